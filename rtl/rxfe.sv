@@ -467,31 +467,36 @@ module rxfe
     .out_q     (fir2_q)
   );
 
-  // Correlator and sync control handshake (see rxfe_correlator)
-  logic corr_tick;
-  logic corr_hit;
-  logic corr_peak;
-  logic corr_busy;
-  logic search_arm;
-  logic sync_mark;
+  logic       corr_tick;
+  logic       corr_hit;
+  logic       corr_done;
+  logic       corr_peak;
+  logic [4:0] corr_peak_age;
+  logic       window_first;
+  logic       window_take;
+  logic       window_last;
+  logic       sync_mark;
 
   rxfe_correlator u_correlator (
-    .clk         (core_clk_int),
-    .rst_n       (core_rst_sync_n),
-    .in_valid    (fir2_valid),
-    .in_i        (fir2_i),
-    .in_q        (fir2_q),
-    .threshold   (threshold),
-    .search_arm  (search_arm),
-    .sync_mark   (sync_mark),
-    .tick        (corr_tick),
-    .hit         (corr_hit),
-    .peak        (corr_peak),
-    .busy        (corr_busy),
-    .demod_i     (demod_i),
-    .demod_q     (demod_q),
-    .demod_valid (demod_valid),
-    .demod_sync  (demod_sync)
+    .clk          (core_clk_int),
+    .rst_n        (core_rst_sync_n),
+    .in_valid     (fir2_valid),
+    .in_i         (fir2_i),
+    .in_q         (fir2_q),
+    .threshold    (threshold),
+    .window_first (window_first),
+    .window_take  (window_take),
+    .window_last  (window_last),
+    .sync_mark    (sync_mark),
+    .tick         (corr_tick),
+    .hit          (corr_hit),
+    .done         (corr_done),
+    .peak         (corr_peak),
+    .peak_age     (corr_peak_age),
+    .demod_i      (demod_i),
+    .demod_q      (demod_q),
+    .demod_valid  (demod_valid),
+    .demod_sync   (demod_sync)
   );
 
   rxfe_sync_ctrl u_sync_ctrl (
@@ -508,9 +513,12 @@ module rxfe
     .noise_valid   (noise_valid),
     .corr_tick     (corr_tick),
     .corr_hit      (corr_hit),
+    .corr_done     (corr_done),
     .corr_peak     (corr_peak),
-    .corr_busy     (corr_busy),
-    .search_arm    (search_arm),
+    .corr_peak_age (corr_peak_age),
+    .window_first  (window_first),
+    .window_take   (window_take),
+    .window_last   (window_last),
     .sync_mark     (sync_mark),
     .retune        (retune),
     .band          (band),

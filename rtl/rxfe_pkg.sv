@@ -27,7 +27,7 @@ package rxfe_pkg;
   localparam logic [11:0] REG_NCO_WORD   = 12'h060;
 
   localparam logic [31:0] ID_VALUE       = 32'h5258_4645;
-  localparam logic [15:0] THRESHOLD_RESET = 16'd0;
+  localparam logic [15:0] THRESHOLD_RESET = 16'd7819;
 
   // Sync states
   localparam logic [1:0] STATE_SEARCH = 2'd0;

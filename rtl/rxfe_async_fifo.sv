@@ -1,0 +1,115 @@
+// ============================================================================
+// rxfe_async_fifo.sv : dual-clock FIFO with Gray-coded pointers
+// ============================================================================
+
+module rxfe_async_fifo #(
+  parameter int WIDTH      = 16,
+  parameter int DEPTH_LOG2 = 3
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst_n,
+  input  logic             wr_valid,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_full,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst_n,
+  input  logic             rd_ready,
+  output logic             rd_valid,
+  output logic [WIDTH-1:0] rd_data
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int PTR_BITS = DEPTH_LOG2 + 1;
+
+  // Full when the pointers differ in their two top Gray bits only
+  localparam logic [PTR_BITS-1:0] FULL_MASK = PTR_BITS'(3) << (DEPTH_LOG2 - 1);
+
+  logic [WIDTH-1:0] store [DEPTH];
+
+  // --------------------------------------------------------------------------
+  // Write side
+  // --------------------------------------------------------------------------
+
+  logic [PTR_BITS-1:0] wr_binary;
+  logic [PTR_BITS-1:0] wr_gray;
+  logic [PTR_BITS-1:0] rd_gray_sync;
+  logic [PTR_BITS-1:0] wr_binary_next;
+  logic                push;
+
+  assign wr_full = (wr_gray == (rd_gray_sync ^ FULL_MASK));
+  assign push = wr_valid && !wr_full;
+  assign wr_binary_next = wr_binary + PTR_BITS'(1);
+
+  // A word offered while full is dropped
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_binary <= '0;
+      wr_gray   <= '0;
+    end else if (push) begin
+      wr_binary <= wr_binary_next;
+      wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (push) begin
+      store[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pointer synchronizers
+  // --------------------------------------------------------------------------
+
+  logic [PTR_BITS-1:0] rd_gray;
+  logic [PTR_BITS-1:0] wr_gray_sync;
+
+  for (genvar i = 0; i < PTR_BITS; i++) begin : g_sync
+    rxfe_sync_cell u_wr_gray_sync (
+      .clk   (rd_clk),
+      .rst_n (rd_rst_n),
+      .d     (wr_gray[i]),
+      .q     (wr_gray_sync[i])
+    );
+
+    rxfe_sync_cell u_rd_gray_sync (
+      .clk   (wr_clk),
+      .rst_n (wr_rst_n),
+      .d     (rd_gray[i]),
+      .q     (rd_gray_sync[i])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Read side
+  // --------------------------------------------------------------------------
+
+  logic [PTR_BITS-1:0] rd_binary;
+  logic [PTR_BITS-1:0] rd_binary_next;
+  logic                stored;
+  logic                load;
+
+  // The output register loads only on a word that the synchronized write
+  // pointer has shown to be complete
+  assign stored = (rd_gray != wr_gray_sync);
+  assign load = stored && (!rd_valid || rd_ready);
+  assign rd_binary_next = rd_binary + PTR_BITS'(1);
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_binary <= '0;
+      rd_gray   <= '0;
+      rd_valid  <= 1'b0;
+      rd_data   <= '0;
+    end else if (load) begin
+      rd_binary <= rd_binary_next;
+      rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
+      rd_valid  <= 1'b1;
+      rd_data   <= store[rd_binary[DEPTH_LOG2-1:0]];
+    end else if (rd_ready) begin
+      rd_valid <= 1'b0;
+    end
+  end
+
+endmodule
