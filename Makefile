@@ -1,0 +1,230 @@
+# ============================================================================
+# Makefile : rxfe synthesis, layout stages and checks
+# ============================================================================
+
+SHELL := /bin/bash
+
+include tools/flow.mk
+
+FLOW_DIR       := build/flow
+SIGNOFF_CONFIG ?= signoff/rxfe.toml
+export FLOW_DIR
+
+RTL_FILES := rtl/rxfe_pkg.sv $(filter-out rtl/rxfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES := $(wildcard constraints/*.sdc)
+MODES     := func shift capture
+
+LAYOUT_COMMON := flow/common.tcl $(SDC_FILES)
+
+# Runs a command into a log, and shows the log's end if it fails
+run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)"; exit 1; }
+
+.PHONY: all ci synth floorplan scan grid global_place stitch place timing images picture \
+        equivalence early check-floorplan check-floorplan-bad check-stages-bad occ \
+        signoff-checks signoff versions clean-flow
+
+all: place timing images
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(FLOW_DIR)/1_synth.v
+
+$(FLOW_DIR)/1_synth.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+	@mkdir -p $(FLOW_DIR)/synth
+	$(call run_logged,$(call SYNTH_RUN,$(FLOW_DIR)/synth,constraints/rxfe_func.sdc,$(RTL_FILES)),$(FLOW_DIR)/1_synth.log)
+	@grep -E 'Cell count|FLOW-040' $(FLOW_DIR)/1_synth.log
+	cp $(FLOW_DIR)/synth/rxfe.v $@
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+floorplan:    $(FLOW_DIR)/2_floorplan.odb
+scan:         $(FLOW_DIR)/3_scan.odb
+grid:         $(FLOW_DIR)/4_grid.odb
+global_place: $(FLOW_DIR)/5_global_place.odb
+stitch:       $(FLOW_DIR)/6_stitch.odb
+place:        $(FLOW_DIR)/7_place.odb
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(LAYOUT_COMMON)
+	$(call run_logged,$(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),flow/floorplan.tcl),$(FLOW_DIR)/2_floorplan.log)
+
+$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/2_floorplan.odb flow/scan_swap.tcl flow/settings/scan.tcl $(LAYOUT_COMMON)
+	$(call run_logged,$(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),flow/scan_swap.tcl),$(FLOW_DIR)/3_scan.log)
+
+$(FLOW_DIR)/4_grid.odb: $(FLOW_DIR)/3_scan.odb flow/power_grid.tcl flow/settings/grid.tcl $(LAYOUT_COMMON)
+	$(call run_logged,$(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),flow/power_grid.tcl),$(FLOW_DIR)/4_grid.log)
+
+$(FLOW_DIR)/5_global_place.odb: $(FLOW_DIR)/4_grid.odb flow/global_place.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(LAYOUT_COMMON)
+	$(call run_logged,$(call LAYOUT_RUN,$(LAYOUT_THREADS_PLACE),flow/global_place.tcl),$(FLOW_DIR)/5_global_place.log)
+
+# Each mode's constraints on the placed netlist, before the stitch
+MODE_CHECKS := $(foreach mode,$(MODES),$(FLOW_DIR)/reports/5_global_place_$(mode).checked)
+
+$(FLOW_DIR)/reports/5_global_place_%.checked: $(FLOW_DIR)/5_global_place.odb flow/check_mode.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(FLOW_DIR)/reports
+	$(call run_logged,STAGE=5_global_place MODE=$* $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),flow/check_mode.tcl),$(FLOW_DIR)/reports/5_global_place_$*.log)
+	@touch $@
+
+$(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/5_global_place.odb $(MODE_CHECKS) flow/scan_stitch.tcl flow/settings/scan.tcl $(LAYOUT_COMMON)
+	$(call run_logged,$(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),flow/scan_stitch.tcl),$(FLOW_DIR)/6_stitch.log)
+	@grep -E '^Chain' $(FLOW_DIR)/6_stitch.log
+
+$(FLOW_DIR)/7_place.odb: $(FLOW_DIR)/6_stitch.odb flow/detail_place.tcl flow/settings/place.tcl $(LAYOUT_COMMON)
+	$(call run_logged,$(call LAYOUT_RUN,$(LAYOUT_THREADS_PLACE),flow/detail_place.tcl),$(FLOW_DIR)/7_place.log)
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+TIMING_REPORTS := $(foreach mode,$(MODES),$(FLOW_DIR)/reports/7_place_$(mode).rpt)
+
+timing: $(TIMING_REPORTS)
+	@grep -H -E '^(wns|tns|hold wns)' $(TIMING_REPORTS)
+
+$(FLOW_DIR)/reports/7_place_%.rpt: $(FLOW_DIR)/7_place.odb flow/report_timing.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(FLOW_DIR)/reports
+	$(call run_logged,STAGE=7_place MODE=$* REPORT=$@ $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),flow/report_timing.tcl),$(FLOW_DIR)/reports/7_place_$*.log)
+
+images: $(FLOW_DIR)/images/2_floorplan.png $(FLOW_DIR)/images/7_place.png
+
+$(FLOW_DIR)/images/%.png: $(FLOW_DIR)/%.odb scripts/save_image.tcl
+	@mkdir -p $(FLOW_DIR)/images
+	$(call run_logged,DEF=$(FLOW_DIR)/$*.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/save_image.tcl,$(FLOW_DIR)/images/$*.log)
+
+# The README's picture. The viewer draws a cell only where a row is at least
+# a pixel high, which takes 1,100 pixels across this die and its margin.
+picture: doc/layout.png
+
+doc/layout.png: $(FLOW_DIR)/7_place.odb scripts/save_image.tcl
+	@mkdir -p $(FLOW_DIR)/images
+	$(call run_logged,DEF=$(FLOW_DIR)/7_place.def IMAGE=$@ WIDTH=1100 QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/save_image.tcl,$(FLOW_DIR)/images/layout.log)
+
+versions:
+	@$(TOOL_VERSIONS)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The placed netlist against the RTL, in functional mode
+EQUIV_DIR     = $(realpath $(FLOW_DIR))/equivalence
+KIT           := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM      := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KINDS    := 1024x64 1024x32 512x32 256x32 64x64
+
+# Cells from the kit's flow platform and SRAMs from the kit, as layout reads them
+SLOW_LIBERTY  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(foreach kind,$(SRAM_KINDS),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(kind)_c2_bm_bist_slow_1p08V_125C.lib)
+
+equivalence: $(FLOW_DIR)/7_place.odb tools/equiv_job.yaml
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	python3 scripts/remove_scan_outputs.py $(FLOW_DIR)/7_place.v $(EQUIV_DIR)/in/netlist.v
+	$(call EQUIV_PREPARE,$(EQUIV_DIR),$(RTL_FILES),$(SLOW_LIBERTY),$(FLOW_DIR)/synth/stages)
+	cd $(EQUIV_DIR) && $(call run_logged,$(call EQUIV_RUN,job.yaml),run.log)
+	@tail -n 1 $(EQUIV_DIR)/run.log
+
+early: $(FLOW_DIR)/7_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/early --early $(FLOW_DIR)/7_place.def
+
+CHECK_FLOORPLAN = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOW_DIR)/7_place.odb
+	DEF=$(FLOW_DIR)/7_place.def $(CHECK_FLOORPLAN)
+
+# The check must reject a layout with a macro turned over and a west pin
+# moved to the east edge, each for its own reason
+BAD_DEF = $(FLOW_DIR)/reports/7_place_bad.def
+
+check-floorplan-bad: $(FLOW_DIR)/7_place.odb
+	@mkdir -p $(FLOW_DIR)/reports
+	python3 scripts/damage_def.py $(FLOW_DIR)/7_place.def $(BAD_DEF)
+	! DEF=$(BAD_DEF) $(CHECK_FLOORPLAN) > $(BAD_DEF).log 2>&1
+	grep -q '^FAIL  macro .* orientation MX' $(BAD_DEF).log
+	grep -q '^FAIL  every signal port on its edge .*adc_clk (east' $(BAD_DEF).log
+	@echo "check_floorplan rejects the damaged layout"
+
+# The stages must stop on a constraint that matches nothing, an unconstrained
+# endpoint, an illegal macro and an unconnected supply pin. Each case runs one
+# stage in a folder of its own on a copy of the constraints or of the grid
+# checkpoint with one fault planted, and must fail for that fault's reason.
+BAD_DIR = $(FLOW_DIR)/bad
+
+define expect_stage_failure
+rm -rf $(BAD_DIR)/$(1) && mkdir -p $(BAD_DIR)/$(1)
+ln -s $(abspath $(FLOW_DIR)/1_synth.v) $(BAD_DIR)/$(1)/1_synth.v
+$(2)
+! FLOW_DIR=$(BAD_DIR)/$(1) $(3) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),$(4)) > $(BAD_DIR)/$(1).log 2>&1
+grep -q '$(5)' $(BAD_DIR)/$(1).log
+@echo "$(4) stops on $(1): $$(grep -m 1 '$(5)' $(BAD_DIR)/$(1).log)"
+endef
+
+DAMAGE_GRID = FAULT=$(1) STAGE=4_grid TARGET=$(BAD_DIR)/$(1)/4_grid.odb $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/damage_stage.tcl) > $(BAD_DIR)/$(1).damage.log 2>&1
+
+check-stages-bad: $(FLOW_DIR)/4_grid.odb scripts/damage_constraints.py scripts/damage_stage.tcl
+	$(call expect_stage_failure,unmatched,python3 scripts/damage_constraints.py unmatched constraints $(BAD_DIR)/unmatched/constraints,CONSTRAINTS_DIR=$(BAD_DIR)/unmatched/constraints,flow/floorplan.tcl,constraints match nothing)
+	$(call expect_stage_failure,unconstrained,python3 scripts/damage_constraints.py unconstrained constraints $(BAD_DIR)/unconstrained/constraints; ln -s $(abspath $(FLOW_DIR)/4_grid.odb) $(BAD_DIR)/unconstrained/4_grid.odb,CONSTRAINTS_DIR=$(BAD_DIR)/unconstrained/constraints,flow/global_place.tcl,^Constraint fault: unconstrained endpoint demod_)
+	$(call expect_stage_failure,macro_overlap,$(call DAMAGE_GRID,macro_overlap),,flow/global_place.tcl,^Macro fault: .* overlaps )
+	$(call expect_stage_failure,open_supply,$(call DAMAGE_GRID,open_supply),,flow/global_place.tcl,^Supply fault: u_regs.* VDD is not on VDD)
+
+# ----------------------------------------------------------------------------
+# Clock controller simulation
+# ----------------------------------------------------------------------------
+
+# The bench must pass as written, and fail with scan_en low for less than its
+# 160 ns minimum
+OCC_DIR = $(FLOW_DIR)/occ
+
+occ:
+	@mkdir -p $(OCC_DIR)
+	$(call run_logged,$(OCC_SIM),$(OCC_DIR)/occ.log)
+	grep -q '^OCC PASS' $(OCC_DIR)/occ.log
+	! $(OCC_SIM_SHORT_SCAN_EN) > $(OCC_DIR)/occ_short_scan_en.log 2>&1
+	grep -q '^OCC FAIL' $(OCC_DIR)/occ_short_scan_en.log
+	@echo "clock controller simulation passes, and fails with scan_en low too short"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CORES := 8
+
+# Mutants join the CI checks once the bench passes: SIGNOFF_MUTANTS=1
+SIGNOFF_MUTANTS ?= 0
+SIGNOFF_CI_GROUPS := lock,design,bench$(if $(filter 1,$(SIGNOFF_MUTANTS)),$(comma)mutants)
+
+signoff-checks:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_CI_GROUPS) --out build/signoff/ci
+
+# Every stage rebuilt from synthesis, the whole sign-off, then the project's
+# own checks, each on its own so that one failure does not hide the others
+OWN_CHECKS := check-floorplan occ equivalence
+
+signoff:
+	rm -f $(FLOW_DIR)/1_synth.v
+	$(MAKE) --no-print-directory place timing images
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/rxfe || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
+	done; \
+	test $$failed -eq 0
+
+# Each check runs on its own, so that one failure does not hide the others
+CI_CHECKS := signoff-checks check-floorplan check-floorplan-bad check-stages-bad occ equivalence early
+
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

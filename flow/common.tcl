@@ -1,0 +1,327 @@
+# ============================================================================
+# common.tcl : kit views, constraints and stage checkpoints
+# ============================================================================
+
+set flow_dir  $::env(FLOW_DIR)
+set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kind {1024x64 1024x32 512x32 256x32 64x64}
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+# Technology LEF and cells as sign-off reads them, from the kit's flow
+# platform, whose via rules the extraction uses. The SRAM views are the kit's
+# own: the platform's copies of two kinds differ only in giving the read data
+# a capacitance limit of 6.4e-14 pF, the kit's 0.064 pF written in farads.
+proc kit_view {kind file} {
+  global kit platform
+  if {[string match RM_* $file]} {
+    return $kit/sg13g2_sram/$kind/$file
+  }
+  return $platform/$kind/$file
+}
+
+proc read_physical_views {} {
+  global sram_kind
+  read_lef [kit_view lef sg13g2_tech.lef]
+  read_lef [kit_view lef sg13g2_stdcell.lef]
+  foreach size $sram_kind {
+    read_lef [kit_view lef RM_IHPSG13_1P_${size}_c2_bm_bist.lef]
+  }
+}
+
+proc read_slow_views {} {
+  global sram_kind
+  read_liberty [kit_view lib sg13g2_stdcell_slow_1p08V_125C.lib]
+  foreach size $sram_kind {
+    read_liberty [kit_view lib RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# CONSTRAINTS_DIR points the stages at another copy of the constraints
+set constraints_dir constraints
+if {[info exists ::env(CONSTRAINTS_DIR)]} {
+  set constraints_dir $::env(CONSTRAINTS_DIR)
+}
+
+# The timer only warns about a name or an exception that matches nothing, so
+# its messages are read back and any such constraint stops the stage
+proc read_constraints {args} {
+  foreach file $args {
+    utl::teeStringBegin
+    set failed [catch {read_sdc $file} message]
+    set text [utl::teeStringEnd]
+    if {$failed} {
+      error "$file: $message"
+    }
+    set unmatched [lsearch -all -inline -regexp [split $text "\n"] {not found|does nothing}]
+    if {[llength $unmatched] > 0} {
+      error "$file: [llength $unmatched] constraints match nothing, the first: [lindex $unmatched 0]"
+    }
+  }
+}
+
+# Layout works on the functional constraints with shift timed beside them;
+# sign-off reads each mode on its own
+proc read_layout_constraints {} {
+  global constraints_dir platform
+  read_constraints $constraints_dir/rxfe_func.sdc $constraints_dir/rxfe_scan.sdc
+  source $platform/setRC.tcl
+}
+
+# Stops on an unconstrained endpoint, a port without a delay, an unclocked
+# register, a loop or a generated clock without a source. An input without
+# a delay and an endpoint reached only from one pass when a set_max_delay
+# bounds them: these are the asynchronous reset pins. A pin on no net is no
+# endpoint yet: scan data inputs stay open until the stitch, which checks
+# them itself.
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops -generated_clocks
+  set text [utl::teeStringEnd]
+
+  set faults {}
+  set kind ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Warning: There (?:is|are) \d+ (.*?)\.?$} $line -> kind]} {
+      continue
+    }
+    set name [string map {\\[ [ \\] ]} [string trim $line]]
+    if {$name eq "" || $kind eq ""} {
+      continue
+    }
+    set pattern [string map {[ \\[ ] \\]} $name]
+    if {[string match "input ports missing*" $kind]} {
+      set ports [get_ports -quiet $pattern]
+      if {[llength $ports] == 0 || [llength [find_timing_paths -from $ports -path_delay max]] == 0} {
+        lappend faults [list "input without delay" $name]
+      }
+    } elseif {[string match "unconstrained endpoint*" $kind]} {
+      set pins [get_pins -quiet $pattern]
+      if {[llength $pins] == 0} {
+        set pins [get_ports -quiet $pattern]
+      } elseif {[get_nets -quiet -of_objects $pins] in {"" NULL}} {
+        continue
+      }
+      if {[llength $pins] == 0 || [llength [find_timing_paths -to $pins -path_delay max]] == 0} {
+        lappend faults [list "unconstrained endpoint" $name]
+      }
+    } else {
+      lappend faults [list $kind $name]
+    }
+  }
+
+  if {[llength $faults] > 0} {
+    set counts {}
+    foreach fault $faults {
+      lassign $fault label name
+      dict incr counts $label
+      if {[dict get $counts $label] <= 5} {
+        puts "Constraint fault: $label $name"
+      }
+    }
+    dict for {label count} $counts {
+      puts "Constraint faults: $count $label"
+    }
+    error "[llength $faults] constraint faults, the first: [join [lindex $faults 0]]"
+  }
+  puts "Constraints: every endpoint and port constrained"
+}
+
+# ----------------------------------------------------------------------------
+# Checkpoints
+# ----------------------------------------------------------------------------
+
+proc load_stage {name} {
+  global flow_dir
+  read_slow_views
+  read_db $flow_dir/$name.odb
+}
+
+proc save_stage {name} {
+  global flow_dir
+  write_db  $flow_dir/$name.odb
+  write_def $flow_dir/$name.def
+}
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc dbu {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc instances_of {master_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock domains
+# ----------------------------------------------------------------------------
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" ? "" : $net}]
+}
+
+# The domain whose controller or mux drives a register's clock, traced back
+# through clock gates and buffers by the clock_roots of the scan settings;
+# none for a clock straight from a port. Clock nets have thousands of loads,
+# so each net is traced once.
+set domain_of_net {}
+
+proc clock_domain {inst} {
+  global domain_of_net
+  set net [pin_net $inst CLK]
+  if {$net eq ""} {
+    return none
+  }
+  set name [$net getName]
+  if {![dict exists $domain_of_net $name]} {
+    dict set domain_of_net $name [trace_domain $net]
+  }
+  return [dict get $domain_of_net $name]
+}
+
+proc trace_domain {net} {
+  global clock_roots
+  for {set depth 0} {$depth < 16 && $net ne ""} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return none
+    }
+    set source [$driver getInst]
+    foreach {domain pattern} $clock_roots {
+      if {[string match $pattern [$source getName]]} {
+        return $domain
+      }
+    }
+    set next [pin_net $source CLK]
+    if {$next eq ""} {
+      set next [pin_net $source A]
+    }
+    set net $next
+  }
+  return none
+}
+
+# ----------------------------------------------------------------------------
+# Legality
+# ----------------------------------------------------------------------------
+
+# Stops on a macro that is movable, off the manufacturing grid, outside the
+# core, over another macro or over a placement row
+proc check_macros {} {
+  set block  [ord::get_db_block]
+  set grid   [[ord::get_db_tech] getManufacturingGrid]
+  set core   [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+
+  set faults {}
+  foreach macro $macros {
+    set name [$macro getName]
+    set box  [$macro getBBox]
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is [$macro getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name reaches outside the core"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $macro && [string compare $name [$other getName]] < 0
+          && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$box xMin] < [$row_box xMax] && [$row_box xMin] < [$box xMax]
+          && [$box yMin] < [$row_box yMax] && [$row_box yMin] < [$box yMax]} {
+        lappend faults "$name stands over row [$row getName]"
+        break
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    foreach fault $faults {
+      puts "Macro fault: $fault"
+    }
+    error "[llength $faults] macro faults, the first: [lindex $faults 0]"
+  }
+  puts "Macros: [llength $macros] fixed, on the grid, inside the core and clear of each other and of the rows"
+}
+
+# Stops on a supply pin of any cell or macro that is not on VDD or VSS, and
+# on supply shapes that do not join up. Before legalization the cells' own
+# rail shapes stand off the rows, so the grid is then checked without them
+# (-floorplanning).
+proc check_supplies {args} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne $wanted} {
+        lappend faults "[$inst getName] [[$iterm getMTerm] getName] is not on $wanted"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    foreach fault [lrange $faults 0 9] {
+      puts "Supply fault: $fault"
+    }
+    error "[llength $faults] supply pins unconnected, the first: [lindex $faults 0]"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net {*}$args
+  }
+  puts "Supplies: every supply pin on VDD or VSS, both grids whole"
+}

@@ -1,0 +1,37 @@
+# ============================================================================
+# detail_place.tcl : design repair and detailed placement
+# ============================================================================
+
+source flow/common.tcl
+source flow/settings/place.tcl
+
+load_stage 6_stitch
+read_layout_constraints
+set_routing_layers -signal $signal_layers
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Slew, load and fanout, scan_en and the chain heads and tails included
+estimate_parasitics -placement
+repair_design
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement -max_displacement $max_displacement
+global_connect
+check_placement -verbose
+check_macros
+check_supplies
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+
+save_stage 7_place
+write_verilog $flow_dir/7_place.v

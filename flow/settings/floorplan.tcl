@@ -1,0 +1,75 @@
+# ============================================================================
+# floorplan.tcl : outline, macro row and pin sides
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set die_width          3840.0
+set die_height          960.0
+set core_margin_x         4.80
+set core_margin_y         7.56
+set target_utilization    0.52
+
+# ----------------------------------------------------------------------------
+# Macro row
+# ----------------------------------------------------------------------------
+
+# Columns along the north edge in data-flow order, west to east. Each column
+# gives its offset from the core's west edge and its macros from north to
+# south, each as SRAM kind and instance pattern. Every macro is R0, which puts
+# its pins on its south edge, facing the logic band. The columns are spread
+# over the strip so that each stands above its unit's logic, and the widest
+# gap, between the FFT's 64x64 stack and the detector tables, takes FFT
+# stages 5 to 10, whose delay lines are flops.
+set macro_channel        40.0
+set macro_columns {
+  {   0.0 {{1024x64 u_delay.*}} }
+  { 860.0 {{512x32  u_fft.*} {256x32 u_fft.*}} }
+  {1400.0 {{64x64   u_fft.u_stage_3.*} {64x64 u_fft.u_stage_4.*} {64x64 u_correlator.*}}}
+  {2660.0 {{1024x32 u_detector.u_power_table.*}} }
+  {3120.0 {{1024x32 u_detector.u_noise_table.*}} }
+}
+set macro_orientation    R0
+
+# SRAM read registers stand in this many rows along their macro's pin edge
+set read_register_rows    2
+set macro_rail_clearance  0.50
+
+# Rows stop this far from each macro's sides, and placement blockages of the
+# same width stand along every column side inside the core, so the channel
+# between two columns is at least twice as wide and free for routing
+set macro_halo           20.0
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# The adc domain and its clock controller are held west of the second macro
+# column, next to the ADC pins, so that the adc clock tree stays short
+set west_region_domain   adc
+set west_region_cells    {u_occ_adc.*}
+
+# The register file and the cfg clock mux are held to the strip east of the
+# last macro column, next to the AXI4-Lite pins
+set east_region_cells    {u_regs.* u_cfg_mux.* u_cfg_rst.*}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Each edge lists its ports in order (west and east from south to north,
+# south from west to east) and the span that they share
+set pin_layer(west)  Metal3
+set pin_layer(east)  Metal3
+set pin_layer(south) Metal2
+
+set pin_span(west)   {  40.0  560.0}
+set pin_span(south)  {1420.0 2170.0}
+set pin_span(east)   {  20.0  940.0}
+
+set pin_order(west)  {core_rst_n core_clk cfg_clk adc_rst_n adc_clk adc_data*}
+set pin_order(south) {demod_quiet demod_valid demod_sync demod_band* demod_i* demod_q*}
+set pin_order(east)  {occ_core_double occ_adc_double test_mode scan_en scan_clk scan_in* scan_out*
+                      cfg_rst_n s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}

@@ -1,0 +1,12 @@
+# ============================================================================
+# place.tcl : placement and repair settings
+# ============================================================================
+
+# Signals route on Metal2 to Metal5; Metal1 holds the cells' pins and rails
+set signal_layers        Metal2-Metal5
+
+# Global placement
+set place_density        0.60
+
+# Detailed placement
+set max_displacement     {60 20}
