@@ -5,7 +5,8 @@
 module rxfe
   import rxfe_pkg::*;
 #(
-  parameter int FFT_WIDTH = 12
+  // Bits per component; 10 comes nearest the planned instance count
+  parameter int FFT_WIDTH = 10
 ) (
   // ADC, west
   input  logic        adc_clk,
