@@ -1,0 +1,108 @@
+.. ============================================================================
+.. design_review.rst : architecture review findings and their cover
+.. ============================================================================
+
+=============================
+Sheetflood-RXFE Design Review
+=============================
+
+.. sectnum::
+
+Review
+======
+
+The architecture of the block was reviewed against the requirements before
+design work. The review worked concrete cases through the architecture step
+by step, recomputed its budgets across boundaries and corners, and reported
+only faults that could be shown with a failing case. A second review of the
+architecture added three cases (S1 to S3). Each fault was then fixed in the
+architecture, or kept with its reason, and the specification describes the
+design with these fixes.
+
+The review also recomputed the following and found them sound: the macro
+row and the outline, the pin counts per edge, the SRAM read margin, the
+delay buffer size, the memory slots, the correlator's 64-cycle slot, the
+word widths at ``FFT_WIDTH`` 10 and 14, the port budgets, the adc and cfg
+clock insertion, and the paths between cfg and core with hold padding. Their
+derivations are given in the specification.
+
+Later work that changes the architecture is reviewed in the same way before
+it is made.
+
+Findings
+========
+
+The findings are listed below. A case is serious when it breaks a function
+or a limit of the specification, and minor when it degrades one or leaves a
+rule unstated. The last column names the run that covers the case, which is
+a bench run from the verification plan, the clock controller simulation, or
+a check of the flow or of sign-off.
+
+====  ============================================  ========  ====================================================  ==================================
+Case  Failing case                                  Severity  Fix, or reason for none                               Covered by
+====  ============================================  ========  ====================================================  ==================================
+R1    A glitch-free capture mux enabled on falling  serious   A latch-based gate on the free-running functional     clock controller simulation
+      edges gets no falling scan_clk edge after               clock opens for one or two cycles after the
+      the last shift, so neither domain receives              synchronized fall of scan_en. A plain mux on scan_en
+      an at-speed pulse and the next slow scan_clk            picks scan_clk or the gated clock, test_mode picks
+      pulse clocks every flop.                                the functional clock, and the tester holds scan_clk
+                                                              low while scan_en changes.
+R2    A 0 shifted into the second stage of a reset  serious   In test_mode each domain reset and each synchronized  scan shift simulation through
+      synchronizer resets its domain during shift,            copy come from the reset pin through a mux after the  every chain on the routed netlist
+      and the loaded pattern is lost.                         synchronizer.                                         (first full pass)
+R3    With one shared core-to-adc handshake, a      serious   The NCO word has a handshake of its own and is the    bench run test=retune_cfg, and the
+      timeout that waits behind a DELAY transfer              only path to the NCO. The delay setting uses a        worst retune in bench run
+      takes 13 to 14 adc cycles to reach the                  second one.                                           test=workload
+      mixer.
+R4    Toggles cleared by one side's reset lose or   serious   Both ends of every FIFO and handshake are cleared by  bench runs test=rst_adc and
+      replay the last transfer, so the delay and              either reset, and the core resends the delay and the  test=rst_core
+      NCO word after an adc or core reset depend              current NCO word once both sides are out of reset.
+      on history.
+R5    A window ending just after demod_quiet rises  serious   A window is quiet when demod_quiet is high at its     bench run test=quiet
+      holds 35 us of a frame, and a 250 us quiet              first and last sample. Quiet windows are summed in
+      slot with m = 3 leaves partial sums in the              the power table, and the noise table is rewritten
+      table that is read as reciprocals.                      with a complete reciprocal set only after quiet ends
+                                                              or 2^m windows.
+R6    A frozen band-5 average needs seven clean     serious   The FFT window counter restarts at every reset and    bench runs test=frames and
+      windows to fall below a band-2 preamble at              clock restart, the first output window is discarded,  test=after_reset
+      10 dB, so the chain reaches band 2 after the            the first used window writes S = P, and in sync the
+      preamble has ended. After power-up, random              FFT restarts three windows before the frame time
+      SRAM contents decide the band for up to 8               expires.
+      ms.
+R7    FIR1 with one real multiplier cannot produce  serious   One I and one Q multiplier share the coefficient.     bench run test=workload
+      48 products every 32 core cycles.                                                                             (baseband_msps)
+R8    A Metal3 core clock trunk reaches the far     serious   The trunks run on Metal5 with non-default rules, the  clock tree check of insertion and
+      east tables at about 2.79 ns, over the 2.7              controller has one gate and one mux, and the FFT      skew per domain and mode, and
+      ns insertion limit.                                     gate sits at the root of its branch. The estimate is  sign-off clocks check after
+                                                              about 2.35 ns.                                        routing (first full pass)
+R9    A coarse hit at count 129 to 135 of N_c =     minor     The timeout counter holds while a fine search runs.   bench run test=timeout_hit
+      136 is still in its fine search when the
+      timeout fires.
+R10   demod_sync lands 0 to 16 samples away from    minor     The baseband output is delayed by a fixed 2L samples  bench run test=timeout_hit (strobe
+      its peak.                                               plus the search pipeline, and demod_sync marks the    position)
+                                                              peak sample.
+R11   An asynchronous cfg reset reaches core flops  minor     The cfg reset is asserted and released synchronously  bench run test=rst_cfg, and
+      through timed paths.                                    to cfg_clk.                                           sign-off crossings check
+R12   A route of 500 to 570 um from an upper        minor     The read registers are placed by script in a row      sign-off timing and electrical
+      stacked 64x64 to the logic band exceeds the             along each pin edge that faces a channel.             checks after routing (first full
+      0.064 pF limit of the read-data pins.                                                                         pass)
+R13   The block takes the whole 3% static drop      minor     No change. The 3% is the block's own limit from its   sign-off ir check after routing
+      limit and leaves none for the chip grid.                TopMetal1 pins, its drop is expected well under 1%,   (first full pass)
+                                                              and the integration notes give the measured figure
+                                                              for the chip's budget.
+R14   The SRAMs have no view at the fast corner's   minor     The fast corner uses the SRAMs' fast_1p32V_m55C view  sign-off corners and slack checks
+      -40 C.                                                  in the flow and in sign-off, and the documents say
+                                                              so.
+S1    An asynchronous core reset reaches running    serious   Every domain reset is asserted and released           bench run test=rst_core, and
+      cfg and demodulator flops at an arbitrary               synchronously to its own clock.                       sign-off crossings and slack
+      time.                                                                                                         checks
+S2    scan_en raised too early cuts the at-speed    serious   A minimum scan_en low time is set, and the cfg        clock controller simulation, swept
+      pulses, and no minimum capture time is                  capture pulse is placed after the at-speed pulses.    over all phases
+      given.                                                  Both are given in the clocking section.
+S3    A quiet slot longer than 2^m windows          serious   The noise table is written once per quiet slot.       bench run test=quiet
+      replaces the noise average with a single                Later quiet windows are ignored, and no decision is
+      window.                                                 reported until demod_quiet has fallen.
+====  ============================================  ========  ====================================================  ==================================
+
+The run records give the result of each covering run, and a case stays open
+until its run has passed on the complete design.

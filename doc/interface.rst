@@ -1,0 +1,398 @@
+.. ============================================================================
+.. interface.rst : ports, registers and access rules of the block
+.. ============================================================================
+
+=========================
+Sheetflood-RXFE Interface
+=========================
+
+.. sectnum::
+
+Design
+======
+
+Sheetflood-RXFE takes 12-bit samples from an ADC at 50 MS/s, finds the one
+of eight bands that carries a preamble, and delivers complex baseband at
+1.5625 MS/s with a band index and a sync strobe to the OFDM demodulator. It
+is configured and observed through an AXI4-Lite slave. The function behind
+the ports, the clocking and the capture protocol are given in the
+specification.
+
+The block has four clock domains. ``core_clk`` (100 MHz) runs the spectrum
+path, the receive chain after the ADC crossing and the demodulator port.
+``adc_clk`` (50 MHz, asynchronous to ``core_clk``) runs the ADC capture,
+delay buffer, NCO, mixer and CIC. ``cfg_clk`` (``core_clk`` divided by 2,
+rising edges aligned) runs the register file, and its paths to and from
+the core domain are timed as synchronous. ``scan_clk`` (25 MHz) runs the
+scan chains in test mode.
+
+Ports
+=====
+
+The ports are listed below. The edge is the side of the block on which the
+pin is placed. Budgets are external delays in ns against the clock named,
+counted from the mean clock arrival at the block's registers, except for
+``adc_data``, whose budget is counted from the ``adc_clk`` pin because the
+converter returns its clock with the data. Every signal is active high
+unless its name ends in ``_n``.
+
+===================  ===  =====  =====  ========  =====================  ===============================================
+Name                 Dir  Width  Edge   Clock     Budget (ns)            Meaning
+===================  ===  =====  =====  ========  =====================  ===============================================
+``adc_clk``          in   1      west                                    ADC data clock, 50 MHz
+``adc_rst_n``        in   1      west   none                             adc domain reset
+``adc_data``         in   12     west   adc_clk   in 2.0 min, 9.0 max    ADC sample, signed
+``core_clk``         in   1      west                                    core clock, 100 MHz
+``core_rst_n``       in   1      west   none                             core domain reset
+``cfg_clk``          in   1      west                                    register clock, ``core_clk`` / 2, aligned
+``demod_i``          out  16     south  core_clk  out 0.0 min, 4.0 max   baseband I, signed, valid with ``demod_valid``
+``demod_q``          out  16     south  core_clk  out 0.0 min, 4.0 max   baseband Q, signed, valid with ``demod_valid``
+``demod_valid``      out  1      south  core_clk  out 0.0 min, 4.0 max   one core cycle high with each sample
+``demod_band``       out  3      south  core_clk  out 0.0 min, 4.0 max   current band, as STATUS.BAND
+``demod_sync``       out  1      south  core_clk  out 0.0 min, 4.0 max   high with the sample at a found preamble peak
+``demod_quiet``      in   1      south  core_clk  in 0.0 min, 4.0 max    high during a quiet slot of the MAC
+``cfg_rst_n``        in   1      east   none                             cfg domain reset
+``s_axi_awaddr``     in   12     east   cfg_clk   in 0.0 min, 10.0 max   write address, byte address
+``s_axi_awvalid``    in   1      east   cfg_clk   in 0.0 min, 10.0 max   write address valid
+``s_axi_awready``    out  1      east   cfg_clk   out 0.0 min, 10.0 max  write address ready
+``s_axi_wdata``      in   32     east   cfg_clk   in 0.0 min, 10.0 max   write data
+``s_axi_wstrb``      in   4      east   cfg_clk   in 0.0 min, 10.0 max   write byte strobes
+``s_axi_wvalid``     in   1      east   cfg_clk   in 0.0 min, 10.0 max   write data valid
+``s_axi_wready``     out  1      east   cfg_clk   out 0.0 min, 10.0 max  write data ready
+``s_axi_bresp``      out  2      east   cfg_clk   out 0.0 min, 10.0 max  write response, OKAY or SLVERR
+``s_axi_bvalid``     out  1      east   cfg_clk   out 0.0 min, 10.0 max  write response valid
+``s_axi_bready``     in   1      east   cfg_clk   in 0.0 min, 10.0 max   write response ready
+``s_axi_araddr``     in   12     east   cfg_clk   in 0.0 min, 10.0 max   read address, byte address
+``s_axi_arvalid``    in   1      east   cfg_clk   in 0.0 min, 10.0 max   read address valid
+``s_axi_arready``    out  1      east   cfg_clk   out 0.0 min, 10.0 max  read address ready
+``s_axi_rdata``      out  32     east   cfg_clk   out 0.0 min, 10.0 max  read data
+``s_axi_rresp``      out  2      east   cfg_clk   out 0.0 min, 10.0 max  read response, OKAY or SLVERR
+``s_axi_rvalid``     out  1      east   cfg_clk   out 0.0 min, 10.0 max  read data valid
+``s_axi_rready``     in   1      east   cfg_clk   in 0.0 min, 10.0 max   read data ready
+``scan_clk``         in   1      east                                    scan clock, 25 MHz
+``scan_en``          in   1      east   scan_clk  in 0.0 min, 16.0 max   1 selects shift, 0 capture
+``test_mode``        in   1      east   static    in 0.0 min, 16.0 max   1 selects test mode
+``scan_in``          in   8      east   scan_clk  in 0.0 min, 16.0 max   scan chain inputs
+``scan_out``         out  8      east   scan_clk  out 0.0 min, 16.0 max  scan chain outputs, driven after scan insertion
+``occ_core_double``  in   1      east   static    in 0.0 min, 16.0 max   two core capture pulses instead of one
+``occ_adc_double``   in   1      east   static    in 0.0 min, 16.0 max   two adc capture pulses instead of one
+===================  ===  =====  =====  ========  =====================  ===============================================
+
+The three reset pins are active low and asynchronous, and each domain takes
+its reset through a reset synchronizer (see Resets). In the shift and
+capture modes every other port is timed at 16 ns against ``scan_clk``.
+``scan_out`` is tied low in the RTL and driven by the scan chains once they
+are inserted.
+
+Register Map
+============
+
+The registers are reached through a 12-bit byte address with 32-bit data.
+Addresses are word aligned, and address bits 1 and 0 are ignored. The
+registers are listed below.
+
+===================  ===============  ======  ============================================
+Offset               Name             Access  Use
+===================  ===============  ======  ============================================
+0x000                ID               RO      block identifier
+0x004                CONTROL          RW      start of detection and search
+0x008                STATUS           RO      sync state, band, noise table, decision
+0x00C                DELAY            RW      delay buffer length
+0x010                DETECT           RW      averaging and noise window count
+0x014                NOISE_EPS        RW      noise floor added per window
+0x018                THRESHOLD        RW      correlator threshold
+0x01C                TIMEOUT          RW      search timeout
+0x020                HOLD             RW      peaks confirmed in hold
+0x024                FRAME            RW      frame time after the last peak
+0x040 + 4c, c = 0-7  BAND_RANGE[c]    RW      bin range of band c
+0x060 + 4c, c = 0-7  NCO_WORD[c]      RW      NCO increment of band c
+===================  ===============  ======  ============================================
+
+The fields of each register are listed below. Bits not listed read 0, and
+writes to them are ignored.
+
+===============  =======  ==============  ===========  ==========================================================
+Register         Bits     Field           Reset        Meaning
+===============  =======  ==============  ===========  ==========================================================
+ID               31:0     ID              0x52584645   fixed, "RXFE" in ASCII
+CONTROL          0        RUN             0            1 runs the FFT and search, 0 idles in search with the FFT
+                                                       clock stopped and no retunes
+STATUS           1:0      STATE           0            0 search, 1 hold, 2 sync
+STATUS           6:4      BAND            0            current band, equal to ``demod_band``
+STATUS           8        NOISE_VALID     0            1 once a noise table has been written after reset
+STATUS           14:12    DECISION        0            latest band decision c*
+STATUS           16       DECISION_SEQ    0            toggles with each new decision
+DELAY            9:0      WORDS           830          delay buffer delay in words of five samples
+DETECT           2:0      AVG_SHIFT       2            power averaging shift a
+DETECT           10:8     NOISE_LOG2      3            noise table over at most 2^m quiet windows (m)
+NOISE_EPS        15:0     EPS             1            epsilon, in units of the per-bin power LSB
+THRESHOLD        15:0     TAU             7819         normalized correlator threshold
+TIMEOUT          15:0     N_C             136          search timeout in decimated samples
+HOLD             3:0      PEAKS           2            peaks confirmed in hold before sync
+FRAME            15:0     FRAME           1024         frame time after the last peak, in decimated samples
+BAND_RANGE[c]    9:0      LO              see below    lowest natural FFT bin of band c
+BAND_RANGE[c]    25:16    HI              see below    highest natural FFT bin of band c
+NCO_WORD[c]      31:0     WORD            see below    NCO increment of band c, f / 50 MHz x 2^32
+===============  =======  ==============  ===========  ==========================================================
+
+The STATUS reset values are those of the core domain. The reset of TAU is
+the package constant ``THRESHOLD_RESET``, which is derived in
+Normalization and Threshold in the specification. The band table resets are
+listed below. Band c is centred at 2.625 + 1.25 c MHz, at natural bin
+k_c = 619.52 + 51.2 c rounded, and its range is k_c - 22 to k_c + 22.
+
+====  ============  ========  ========  ==========
+Band  Centre (MHz)  LO reset  HI reset  WORD reset
+====  ============  ========  ========  ==========
+0     2.625         598       642       0x0D70A3D7
+1     3.875         649       693       0x13D70A3D
+2     5.125         700       744       0x1A3D70A4
+3     6.375         751       795       0x20A3D70A
+4     7.625         802       846       0x270A3D71
+5     8.875         854       898       0x2D70A3D7
+6     10.125        905       949       0x33D70A3D
+7     11.375        956       1000      0x3A3D70A4
+====  ============  ========  ========  ==========
+
+Register Access
+===============
+
+The slave accepts one write and one read at a time, and the two are
+independent. Its timing is listed below. Edges are rising edges of
+``cfg_clk``.
+
+===============================  ==================================================================
+Transfer                         Timing
+===============================  ==================================================================
+AW and W handshakes              AWREADY and WREADY are high while the slave is idle. Each falls on
+                                 the edge after its own handshake and stays low until the edge
+                                 after the B handshake.
+Write commit                     On the first edge after both AW and W have been taken, the
+                                 register is written and BVALID rises. This is the write edge.
+Write response                   BRESP is OKAY, or SLVERR for an unmapped or RO address, and holds
+                                 until BREADY.
+AR handshake                     ARREADY is high while idle, falls on the edge after the handshake
+                                 and stays low until the edge after the R handshake.
+Read data                        On the first edge after the AR handshake, RDATA and RRESP take
+                                 the register and RVALID rises. This is the read edge.
+===============================  ==================================================================
+
+Each byte with a WSTRB bit of 0 keeps its value. A write to an unmapped
+address or to ID or STATUS changes nothing and returns SLVERR. A read of an
+unmapped address returns 0 with SLVERR. The mapped addresses are 0x000 to
+0x024 and 0x040 to 0x07C.
+
+Concurrent Requests
+===================
+
+AXI Requests
+------------
+
+The outcome of AXI requests that meet is listed below.
+
+=============================================  ==============================================================
+Case                                           Outcome
+=============================================  ==============================================================
+AW before W, W before AW, or both on one edge  The same write. It commits on the edge after the later of the
+                                               two handshakes.
+Read and write of one register, read edge      The read returns the old value.
+equal to the write edge
+Read edge after the write edge                 The read returns the new value.
+Read and write of different registers          Independent, in any order.
+A second write before BREADY                   Not taken until the B handshake, because AWREADY and WREADY
+                                               are low.
+STATUS read on a core edge at which a field    The read returns the value before that edge.
+changes
+=============================================  ==============================================================
+
+Registers and the Logic That Uses Them
+--------------------------------------
+
+Every register output is seen by the logic that uses it from the write
+edge on, and since each cfg edge is also a core edge, the first core edge
+that samples a new value is the one 10 ns after the write edge. When each
+new value takes effect is listed below, with the sections of the
+specification that give the unit's rule.
+
+=============================  ====================  =========================================================
+Register                       Used by               New value takes effect
+=============================  ====================  =========================================================
+CONTROL.RUN                    sync control (core)   sampled on the first core edge after the write edge, with
+                                                     the start and stop given in Sync Control
+DELAY.WORDS                    delay buffer (adc)    sent to the adc domain on the configuration handshake
+                                                     (see below), then used from the delay buffer's next read
+DETECT, NOISE_EPS,             band detector (fft)   sampled from the first core edge after the write edge,
+BAND_RANGE[c]                                        by bin and window as the band detector section gives
+THRESHOLD                      correlator (core)     sampled from the first core edge after the write edge,
+                                                     as Normalization and Threshold gives
+TIMEOUT, HOLD, FRAME           sync control (core)   sampled from the first core edge after the write edge,
+                                                     at each tick as Sync Control gives
+NCO_WORD[c]                    retune (core to adc)  only when band c's word is sent, at a retune to band c
+                                                     or at the resend after a reset
+ID, STATUS                     none                  read only
+=============================  ====================  =========================================================
+
+A DELAY write is launched on the first core edge after the write edge when
+the configuration handshake is idle, or on the first core edge after the
+acknowledge of the transfer in flight, at most 8 core cycles later (11 with
+late first stages). The adc side takes the value on the third adc edge
+after the launch, 40 to 60 ns later (80 ns at most with a late first
+stage). Values written faster than the handshake can carry them may never
+reach the adc side, but the last one always does. The delay buffer's output steps by the change in
+delay at its next read (see the delay buffer in the ADC chain section).
+
+An NCO_WORD[c] write whose write edge comes before the core edge that
+launches band c's word is sent with it. A write on the launch edge or later
+is not sent, and the NCO keeps the old word until the next retune to band c
+or the next reset of core or adc. A write to the current band's word alone
+never retunes the NCO.
+
+Crossings
+---------
+
+The outcome of requests that meet on a crossing between core and adc is
+listed below.
+
+=============================================  ==============================================================
+Case                                           Outcome
+=============================================  ==============================================================
+Retune meeting a DELAY transfer, including a   Separate handshakes. The retune is never delayed, and each
+DELAY write in the core cycle before a         transfer completes as if alone.
+timeout
+Retune while a retune is in flight             The new retune is kept pending and launched when the
+                                               acknowledge returns, with the word of the band at that
+                                               edge. Several retunes while busy give one transfer.
+DELAY change while a DELAY transfer is in      The value of the register at the next launch is sent.
+flight
+Sample offered to a full FIFO                  Dropped. This does not happen at the design's rates (see
+                                               Crossings in the specification).
+=============================================  ==============================================================
+
+The retune timing is counted from the core edge at which the sync control
+records a timeout, which is also the edge at which ``demod_band`` changes.
+The retune handshake registers the new band's word on the next core edge,
+and the NCO takes it on the third adc edge after that, 50 to 70 ns after the
+timeout edge (90 ns at most with a late first stage). The specification's
+limit of 12 adc cycles from the timeout edge to the first mixer product on
+the new word is checked as ``retune_adc_cycles`` (see Retune Budget in the
+specification for the steps after the load).
+
+Resets
+======
+
+Each domain has its own reset pin. Every domain reset is asserted and
+released synchronously to its own clock, on the second rising edge of that
+clock after the pin changes, or on the third when the first stage of the
+reset synchronizer resolves late. Below, a domain enters reset on that edge
+after the pin falls and leaves reset on that edge after the pin rises, and
+the first cycle after release is the cycle that follows the edge at which
+the domain leaves reset. A reset takes effect only while its clock runs.
+The minimum low time of each pin is listed below.
+
+==============  ===========================  ==========================================
+Pin             Minimum low time             Also reaches
+==============  ===========================  ==========================================
+``adc_rst_n``   80 ns, both clocks running   core side of the FIFOs and handshakes
+``core_rst_n``  80 ns, both clocks running   adc side of the FIFOs and handshakes, NCO
+``cfg_rst_n``   3 cfg cycles                 nothing outside the register file
+==============  ===========================  ==========================================
+
+Each FIFO and handshake between core and adc is cleared on both sides by
+either reset, through a synchronized copy of the other domain's reset. The
+core side of the crossings therefore enters reset on the second or third
+core edge after either pin falls, and the adc side on the second or third
+adc edge.
+
+Reset of adc Alone
+------------------
+
+While ``adc_rst_n`` is asserted, the ports behave as listed below.
+
+===================  ==========================================================================
+Port                 While asserted
+===================  ==========================================================================
+``adc_data``         Ignored. The capture register holds 0.
+``demod_valid``      Low, because the core side of both FIFOs reads empty, and samples in the
+                     FIFOs are discarded.
+``demod_i/q``        Not valid.
+``demod_sync``       Low.
+``demod_band``       Holds, because no decimated sample arrives to count a timeout.
+``demod_quiet``      Sampled, but no window is formed.
+AXI4-Lite            As usual. STATUS shows the core domain's current state.
+===================  ==========================================================================
+
+After the adc domain leaves reset, the capture register takes ``adc_data``
+on the first adc edge, and that sample is the first one used by the delay
+buffer and the raw FIFO. The raw FIFO carries one word of 0 (the capture
+register's reset value) ahead of it. The NCO word is 0 and the delay is 830
+words until the resend, which reaches the adc side on the third adc edge
+after it leaves reset, the fifth adc edge after the pin rises (the seventh
+at most with late first stages). The NCO then holds the word of the band in
+``demod_band``, with its phase starting from 0, and the delay holds
+DELAY.WORDS. ``demod_valid`` resumes after the latency of the chain, and
+the delay buffer gives samples of 0 until DELAY words have been written.
+
+Reset of core Alone
+-------------------
+
+While ``core_rst_n`` is asserted, the ports behave as listed below.
+
+===================  ==========================================================================
+Port                 While asserted
+===================  ==========================================================================
+``adc_data``         Captured and delayed as usual. The adc side of the crossings and the NCO
+                     are in reset, so the NCO word is 0, the delay is 830 words, and samples
+                     offered to the FIFOs are dropped.
+``demod_valid``      Low.
+``demod_i/q``        Not valid.
+``demod_sync``       Low.
+``demod_band``       0.
+``demod_quiet``      Ignored.
+AXI4-Lite            As usual. STATUS shows the core reset values.
+===================  ==========================================================================
+
+After the core domain leaves reset, ``demod_quiet`` is sampled from the
+first core edge. The core resends band 0's NCO word and the DELAY value,
+which reach the adc side on its third adc edge after it leaves reset, the
+fifth adc edge after the pin rises (the seventh at most). ``demod_band``
+is 0 until the first timeout after a band decision, and no band is decided
+until a quiet slot has given a noise table. ``demod_sync`` stays low until a
+preamble is found after that.
+
+Reset of cfg Alone
+------------------
+
+While ``cfg_rst_n`` is asserted, AWREADY, WREADY and ARREADY are low and
+BVALID and RVALID are low, so no transfer is taken, and a transfer in
+progress is dropped without a response. Every register holds its reset
+value, which the core logic uses at once. RUN is therefore 0, the sync
+control idles in search with no retunes, and ``demod_band`` holds. A DELAY
+value other than 830 changes to 830, which is sent to the adc side as a
+normal DELAY change. The other ports behave as usual.
+
+After the cfg domain leaves reset, AWREADY, WREADY and ARREADY rise on the
+first cfg edge. A request presented in the first cfg cycle after release is
+held by the master, as AXI4-Lite requires, is taken on the next edge and
+completes normally, with every register at its reset value.
+
+Test Interface
+==============
+
+The modes are selected by ``test_mode`` and ``scan_en``, as the following
+table shows.
+
+=========  =========  =======  ======================================================
+Mode       test_mode  scan_en  Clocks
+=========  =========  =======  ======================================================
+func       0          0        ``core_clk``, ``adc_clk`` and ``cfg_clk``
+shift      1          1        ``scan_clk`` in every domain
+capture    1          0        one or two functional pulses on core and adc, chosen
+                               by ``occ_core_double`` and ``occ_adc_double``, and one
+                               ``scan_clk`` pulse on cfg
+=========  =========  =======  ======================================================
+
+``test_mode`` is static during a test. In test mode each domain reset
+comes directly from its pin, so the reset pins must be held high while
+patterns are shifted and captured. The capture protocol, with the minimum
+``scan_en`` low time and the place of the cfg capture pulse, is given in
+Capture Protocol in the specification.

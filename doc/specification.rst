@@ -1,0 +1,572 @@
+.. ============================================================================
+.. specification.rst : receive front end block specification
+.. ============================================================================
+
+=============================
+Sheetflood-RXFE Specification
+=============================
+
+.. sectnum::
+   :depth: 3
+
+Design
+======
+
+Sheetflood-RXFE is the receive synchronization front end of a multi-band
+power-line carrier modem. It takes 12-bit real samples at 50 MS/s, finds
+which of eight 1.25 MHz bands carries a preamble, tunes one receive chain to
+that band and delivers complex baseband at 1.5625 MS/s to the OFDM
+demodulator, together with the band index and a symbol sync strobe.
+
+Three parts of the function follow "Implementation of a Multi-frequency
+Synchronization System Based on Dynamic Band Detection": the band-detection
+statistic (section 3.2), the normalized preamble metric (section 3.1.2) and
+the search, hold and sync state machine (section 3.3).
+
+The block is hardened flat as one level in IHP SG13G2 and is handed to chip
+integration as a hard macro. It contains about 32,000 standard-cell
+instances and eight single-port SRAM macros. The main clock (``core_clk``)
+runs at 100 MHz.
+
+The eight bands are centred at f_c = 2.625 + 1.25 c MHz (c = 0 to 7). The
+spectrum path shifts the input by -12.5 MHz, so band c lies near natural FFT
+bin 619.52 + 51.2 c. The bin range and NCO word of each band are registers,
+and their reset values are listed in the Register File section.
+
+Data Flow
+=========
+
+The spectrum path and the receive chain both start from the ADC samples.
+The spectrum path decides the band once per window of 2,048 ADC samples
+(1,024 complex points). The receive chain sees the same samples later,
+through the delay buffer, so the decision is in place when its window
+reaches the mixer. The sync control retunes the NCO on a timeout to the
+latest decision, searches for the preamble in the correlator output, and
+stops the FFT and detector clocks while it holds a band.
+
+The units are listed below in data-flow order. Each is one module, and the
+SRAM column names the macros that the unit owns.
+
+======================  ===============================  ===========  ==========================================================  ========================
+Unit                    Module (instance)                Clock        Function                                                    SRAM
+======================  ===============================  ===========  ==========================================================  ========================
+ADC capture             ``rxfe_adc_in``                  adc          registers ``adc_data`` every adc cycle
+Delay buffer            ``rxfe_delay``                   adc          packs five samples per word, delay programmable in words    1024x64
+Raw sample crossing     ``rxfe_async_fifo`` (raw)        adc to core  raw 12-bit samples into the core domain
+Half-band               ``rxfe_halfband``                core         quarter-rate shift, real 50 MS/s to complex 25 MS/s
+FFT                     ``rxfe_fft``                     fft          1,024-point radix-2^2 single-path delay feedback            512x32, 256x32, 2x 64x64
+Band detector           ``rxfe_detector``                fft          bin power, window average, noise table, band sums, arg max  2x 1024x32
+NCO                     ``rxfe_nco``                     adc          32-bit phase accumulator, quarter-wave table
+Mixer                   ``rxfe_mixer``                   adc          real sample times complex oscillator
+CIC                     ``rxfe_cic``                     adc          order 3, decimate by 8
+Baseband crossing       ``rxfe_async_fifo`` (bb)         adc to core  CIC output into the core domain
+FIR stages              ``rxfe_fir_decim`` (fir1, fir2)  core         24 taps then 8 taps, each decimating by 2
+Correlator              ``rxfe_correlator``              core         preamble correlation, energy, threshold, fine peak search   64x64
+Sync control            ``rxfe_sync_ctrl``               core         search, hold and sync states, timeout, retune, FFT gate
+Retune crossing         ``rxfe_retune_sync``             core to adc  NCO word on a toggle handshake of its own
+Configuration crossing  ``rxfe_config_sync``             core to adc  delay setting on a second toggle handshake
+Register file           ``rxfe_regs``                    cfg          AXI4-Lite slave, configuration and status registers
+Clock controllers       ``rxfe_occ`` (2), clock mux      core, adc    at-speed capture pulses and shift clock
+Wrappers                ``rxfe_sram_sp`` and others      all          SRAMs, clock gates, synchronizers, reset synchronizers
+======================  ===============================  ===========  ==========================================================  ========================
+
+The fft clock is ``core_clk`` through one clock gate, whose enable comes from
+the sync control. ``demod_band`` is the sync control's band register, and it
+changes on the core edge at which a timeout is recorded. The retune word is
+that band's NCO word from the register file, which the retune crossing
+registers on the next core edge.
+
+Number Formats
+==============
+
+Signed values are two's complement throughout. The formats at the unit
+boundaries are listed below, and each unit section gives its own rounding
+and internal widths.
+
+========================  ================  ===========================================  =====================
+Signal                    Width             Format                                       Rate
+========================  ================  ===========================================  =====================
+ADC sample                12                signed                                       50 MS/s
+Half-band output          2x ``FFT_WIDTH``  signed I and Q                               25 MS/s
+FFT bin                   2x ``FFT_WIDTH``  signed I and Q, natural bin index 0 to 1023  one per 4 core cycles
+NCO word                  32                unsigned, f / 50 MHz x 2^32                  per retune
+NCO phase                 32                accumulator, table phase is bits 31:22       50 MS/s
+Oscillator                2x 14             signed, full scale 8191                      50 MS/s
+Mixer output              2x 16             signed, product shifted right by 10          50 MS/s
+CIC output                2x 16             signed, 25-bit wrapping integrators          6.25 MS/s
+FIR coefficient           14 and 15         signed, sum shifted right by 15              fixed
+FIR output                2x 16             signed, saturated                            3.125 and 1.5625 MS/s
+``demod_i``, ``demod_q``  2x 16             signed                                       1.5625 MS/s
+========================  ================  ===========================================  =====================
+
+Cycle Budgets
+=============
+
+Every stage runs at a fixed rate, so the budgets below are counted in clock
+cycles and hold at every ``FFT_WIDTH``.
+
+Sample Rates
+------------
+
+Every rate in the block is a whole number of core cycles. The rates are
+listed below.
+
+===========================  ===========  ======================
+Point                        Rate (MS/s)  Core cycles per sample
+===========================  ===========  ======================
+ADC capture, raw crossing    50           2
+Half-band output, FFT input  25           4
+CIC output                   6.25         16
+FIR1 output                  3.125        32
+FIR2 output, correlator      1.5625       64
+===========================  ===========  ======================
+
+The FFT takes one complex sample every 4 core cycles, so a window of 1,024
+points lasts 4,096 core cycles (40.96 us) and its output takes the same time
+to stream out.
+
+SRAM Slots
+----------
+
+Every SRAM is single-port, and a read returns its data two cycles after the
+request (see SRAM Read Timing). Each memory fits its accesses into a slot,
+as the following table shows.
+
+=====================  ==================  ====================================================
+Memory                 Slot                Accesses in the slot
+=====================  ==================  ====================================================
+Delay buffer           5 adc cycles        one write of five new samples, one read of five delayed samples
+FFT 512 and 256 lines  4 core cycles       one read and one write at the same address
+FFT 128 line           8 core cycles       one read and one write of a word of two samples
+FFT 64 line            4 core cycles       one read and one write
+Power, noise tables    4 core cycles/bin   read-modify-write of one bin
+Correlator history     64 core cycles      63 reads of older samples, one write of the newest
+=====================  ==================  ====================================================
+
+The correlator takes the newest sample from its input register, so 63 reads
+and one write fill its 64-cycle slot exactly.
+
+Multipliers
+-----------
+
+The multiplier count of each unit follows from the products due in the
+cycles between two of its outputs. The counts are listed below, with W for
+``FFT_WIDTH``.
+
+=========================  ============================  ======================  ================================
+Unit                       Products per output           Core cycles per output  Multipliers
+=========================  ============================  ======================  ================================
+Half-band                  8 odd-lag taps, and tap 8 by  4                       two
+                           shifts and adds
+FFT twiddle, pairs 1 to 4  4 real products per sample    4                       one real multiplier per pair
+Detector                   I^2 and Q^2, then one         4                       one W x W and one 16 x 16
+                           normalization
+FIR1                       24 I and 24 Q                 32                      one I and one Q, sharing the
+                                                                                 coefficient
+FIR2                       8 I and 8 Q                   64                      one I and one Q, sharing the
+                                                                                 coefficient
+Correlator                 64 complex                    64                      three for the complex product,
+                           multiply-accumulates                                  one for energy and metric
+=========================  ============================  ======================  ================================
+
+FIR1 cannot be served by a single real multiplier, because 48 products are
+due every 32 core cycles. With one I and one Q multiplier each is busy for
+24 of the 32 cycles.
+
+The correlator gets exactly 64 core cycles per decimated sample
+(100 MHz / 1.5625 MS/s) and the preamble is 64 samples long, so it runs one
+complex multiply-accumulate every cycle. Its fine peak search is
+time-shared over the same slot.
+
+Retune Budget
+-------------
+
+The specification allows 12 adc cycles from the core edge that records a
+timeout to the first mixer product on the new NCO word. This keeps the mixer
+on the new band within half a decimated sample, which lasts 32 adc cycles.
+The steps are listed below in adc cycles, as planned and as designed in the
+clocking and ADC chain sections. The longer designed figure applies when a
+first synchronizer stage resolves late.
+
+======================================================  =======  ==================
+Step                                                    Planned  Designed
+======================================================  =======  ==================
+Register the word and flip the toggle (one core cycle)  0.5      0.5
+Synchronize the toggle and load the increment           4        2 to 3, or 4
+Accumulate                                              1        1
+Quarter-wave table                                      2        1
+Mixer input register                                    1        0
+Product register                                        1        1
+Total                                                   9.5      5.5 to 6.5, or 7.5
+Margin                                                  2.5      4.5 at least
+======================================================  =======  ==================
+
+The design spends less than the plan because the table takes one stage and
+the mixer multiplies straight from the NCO registers. The bench measures
+every retune and reports the worst as ``retune_adc_cycles``.
+
+The retune crossing has a handshake of its own and is the only path to the
+NCO, so a delay transfer in flight never holds back a retune. Timeouts are
+at least 64 core cycles apart and a round trip of the handshake takes at
+most 11 core cycles, so the retune channel is idle at every timeout.
+
+Sizes and Margins
+=================
+
+Outline
+-------
+
+Utilization is counted as standard cells and macros over the core area on
+the routed design, with a target of 52% at an aspect ratio of 4:1. The SRAM
+area comes from the LEF sizes of the five macro kinds, listed below.
+
+=========  ==================================  =====  =================  ===========
+Macro      Use                                 Count  Size (um)          Area (mm^2)
+=========  ==================================  =====  =================  ===========
+1024x64    delay buffer                        1      784.48 x 336.46    0.264
+1024x32    power table, noise table            2      416.64 x 336.46    0.280
+512x32     FFT 512 line                        1      416.64 x 191.34    0.080
+256x32     FFT 256 line                        1      416.64 x 118.78    0.049
+64x64      FFT 128 and 64 lines, correlator    3      784.48 x 64.36     0.151
+Total                                          8                         0.825
+=========  ==================================  =====  =================  ===========
+
+With about 0.55 mm^2 of standard cells after scan insertion and repair (an
+estimate), the core area is (0.55 + 0.825) / 0.52 = 2.64 mm^2. At 4:1 this
+is 3,252 by 813 um, and the first outline is rounded to 3,250 by 810 um,
+which gives 52.2% at 4.01:1. The outline is fixed after the first full pass
+of the flow and frozen with the RTL.
+
+SRAM Read Timing
+----------------
+
+The slow-corner clock-to-output of the 1024-word macros is 7.3 ns against a
+10 ns cycle. The smaller kinds are faster (about 6.4 ns for 512x32 and
+5.2 ns for 256x32 and 64x64), but every read uses the same scheme. Each read
+data pin goes straight into a register placed at the macro's pins, and only
+that register's output feeds logic, so every SRAM read takes two cycles. The
+read-data pin may drive at most 0.064 pF, which also keeps the register
+close to the pins. The budget of a read into its register is derived below
+for the slowest macro, with every item after the period taken from it.
+
+=====================================================  ==========
+Item                                                   Time (ns)
+=====================================================  ==========
+Core clock period                                      10.0
+Macro clock-to-output, 1024 words, slow corner         7.3
+5% OCV on that arc                                     0.4
+Setup uncertainty                                      0.3
+Register setup with the macro's output slew            0.4
+Clock arrival difference and wire, allowance           0.5
+Remaining (estimate)                                   1.1
+=====================================================  ==========
+
+Delay Buffer
+------------
+
+The delay buffer must hold the samples of a window until the detector has
+decided on it. The latencies from the unit sections add up as follows,
+counted from the first sample of a window leaving the ADC capture register.
+
+==================================  ===========
+Step                                Core cycles
+==================================  ===========
+Raw sample crossing, up to          4
+Half-band, to the FFT input         12
+FFT, to the last bin of the window  8,216
+Detector, to the decision           13
+Total                               8,245
+==================================  ===========
+
+The decision therefore comes 82.45 us, or about 4,123 samples, after the
+window's first sample. The delay buffer delays a sample by 5 (W + 1)
+samples for a setting of W words, and the DELAY register resets to 830
+words, a delay of 4,155 samples (83.1 us). This leaves about 32 samples
+(0.65 us) of margin. The buffer holds 1,024 words, so the delay can grow by
+another 194 words (19.4 us) if a longer pipeline needs it.
+
+Clock Insertion
+---------------
+
+The specification allows an insertion delay of 2.7 ns from the block clock
+pin through the clock controller to every sink, SRAM clock pins included,
+and a skew of 0.6 ns within each domain. The core clock enters at the west
+edge and must reach the noise table at the far east end. The SRAM row blocks
+Metal1 to Metal4 beneath the tree. The estimates for the core clock trunk
+are listed below.
+
+=============================================  ====================  ===========
+Trunk                                          Insertion (estimate)  Against 2.7 ns
+=============================================  ====================  ===========
+Metal3                                         2.79 ns               0.09 ns over
+Metal5, non-default width and spacing          about 2.35 ns         0.35 ns left
+=============================================  ====================  ===========
+
+The trunk is therefore built on Metal5 with non-default width and spacing.
+On its way the functional clock crosses one clock gate and one mux in the
+controller and at most one more gate for the FFT and detector, which is
+placed at the root of their branch. The core controller is placed at the
+centroid of the core sinks, between the west ``core_clk`` pin and the east
+``scan_clk`` pin, so the shift clock meets the same targets. The adc and cfg
+trees are short and are estimated at about 1.8 ns.
+
+Floorplan
+=========
+
+The block is a strip between the transmit path to the north, which has no
+pins, and the demodulator to the south. The SRAMs stand in a row along the
+north edge in data-flow order from west to east, with their pins facing
+south towards the logic. Their first positions are given below.
+
+=====================  =================================================  ============================================
+x from west (um)       Macros                                             Logic below them
+=====================  =================================================  ============================================
+0 to 785               1024x64 delay buffer                               ADC capture, delay buffer, NCO, mixer, CIC
+825 to 1245            512x32 above 256x32                                half-band, FFT stages 1 and 2
+1285 to 2070           three 64x64 stacked: FFT 128 line, FFT 64 line,    FFT stages 3 to 10, FIRs, correlator,
+                       correlator history                                 sync control
+2110 to 2530           1024x32 power table                                detector
+2570 to 2990           1024x32 noise table                                detector, register file at the east end
+=====================  =================================================  ============================================
+
+The row takes 2,990 of the 3,250 um. The 1024-word macros are 336.5 um high,
+and logic fills a band of about 440 um along the south edge, so the column
+under the tallest macro takes about 780 of the 810 um. Channels between
+macros are at least 40 um wide, and soft blockages keep other logic out of
+them. The read registers of a stacked macro whose pins face a channel are
+placed by script in a row along that pin edge, because a route of about
+500 um from the upper 64x64 to the logic band would exceed the 0.064 pF
+output limit. If the cell area differs from the estimate, the correlator
+history moves under the logic band or the strip lengthens, and this section
+is updated to say which.
+
+The pins are placed by interface. The ADC, the reset pins of core and adc
+and the three functional clocks sit on the west edge (17 pins), the
+demodulator port on the south edge below the correlator (38 pins), and the
+AXI4-Lite, cfg reset, scan and clock controller pins on the east edge (128
+pins, an average pitch of 6.3 um over 810 um). The north edge has none.
+The Sheetflood-RXFE Interface document lists every pin with its budget.
+
+The power grid uses the layers listed below. Signals are routed on Metal1 to
+Metal5.
+
+==========  ===========  =================================================================
+Layer       Direction    Use
+==========  ===========  =================================================================
+Metal1      horizontal   standard-cell rails
+Metal5      horizontal   straps over the rows, and across each SRAM to its Metal4 supply pins
+TopMetal1   vertical     straps, which are the block's supply pins
+TopMetal2   none         left to the chip
+==========  ===========  =================================================================
+
+The specification's limit on static drop is 3% on each of VDD and VSS,
+measured from the TopMetal1 pins.
+
+.. include:: spec/adc_chain.rst
+
+.. include:: spec/halfband.rst
+
+.. include:: spec/fft.rst
+
+.. include:: spec/detector.rst
+
+.. include:: spec/baseband.rst
+
+.. include:: spec/registers.rst
+
+.. include:: spec/clocking.rst
+
+Resets
+======
+
+Each domain has its own active-low reset pin (``core_rst_n``, ``adc_rst_n``
+and ``cfg_rst_n``), and a reset of one domain leaves the others running.
+Every domain reset is asserted and released synchronously to its own clock
+through a two-stage reset synchronizer, so the flops' clear pins see a
+reset that changes only on a clock edge of their domain and static timing
+covers every path it starts. A reset therefore takes effect only while its
+clock runs. The edges at which a domain enters and leaves reset and the
+minimum low time of each pin are given in the clocking section.
+
+Each FIFO and handshake between the adc and core domains is cleared on both
+sides when either reset is asserted, using a synchronized copy of the other
+side's reset. Once both sides are out of reset, the core resends the delay
+setting on the configuration handshake and the current band's NCO word on
+the retune handshake. The adc settings are therefore restored a fixed
+number of cycles after the later release, whichever domain was reset.
+
+What each port does while one reset is asserted alone is given below.
+
+================  ==================================  ==================================  ==================================
+Port              adc_rst_n low                       core_rst_n low                      cfg_rst_n low
+================  ==================================  ==================================  ==================================
+adc_data          ignored                             captured and delayed, with the NCO  used, with the delay returning to
+                                                      word at 0 and the delay at 830      830 words if DELAY held another
+                                                      words                               value
+demod_valid       low, because the core side of both  low                                 as usual
+                  FIFOs reads empty
+demod_i, demod_q  not valid                           not valid                           as usual
+demod_sync        low                                 low                                 no new strobe, because RUN = 0
+                                                                                          holds the sync control in search
+demod_band        holds, because no decimated sample  0                                   holds, because RUN = 0 stops
+                  arrives to count a timeout                                              retunes
+demod_quiet       sampled, but no window is formed    ignored                             used as usual
+AXI4-Lite         as usual, and STATUS shows the      as usual, and STATUS shows the      no READY raised, BVALID and RVALID
+                  core's current state                core's reset values                 low
+================  ==================================  ==================================  ==================================
+
+What each port does after that reset ends is given below. The exact edges
+are given in the Resets section of the Sheetflood-RXFE Interface document.
+
+=============================  ==================================  =================================  =================================
+Port                           adc_rst_n released                  core_rst_n released                cfg_rst_n released
+=============================  ==================================  =================================  =================================
+adc_data                       the sample on the first adc edge    used as usual                      used as usual
+                               after release is the first one
+                               used
+demod_valid, demod_i, demod_q  resume after the chain latency,     resume after the chain latency     as usual
+                               with zero samples from the delay
+                               buffer until DELAY words have been
+                               written
+demod_sync                     as usual                            low until a preamble is found      low until RUN is written to 1 and
+                                                                   after a band decision              a preamble is found
+demod_band                     holds, and that band's NCO word     0 until the first timeout after a  as usual once RUN is 1
+                               and the delay are resent, with the  decision, and band 0's NCO word
+                               NCO phase starting at 0             and the delay are resent
+demod_quiet                    as usual                            sampled from the first core edge   as usual
+                                                                   after release
+AXI4-Lite                      as usual                            as usual                           a request in the first cfg cycle
+                                                                                                      after release is taken, and every
+                                                                                                      register holds its reset value
+=============================  ==================================  =================================  =================================
+
+After a core reset the detector has no noise table, so no band is decided
+until a quiet slot has produced one. After a cfg reset RUN is 0, and the
+sync control idles in search with the FFT clock stopped until RUN is
+written to 1.
+
+Test
+====
+
+Every flop except those of the two clock controllers is a scan flop. Eight
+chains are balanced by length, and each stays within one clock domain: six
+on core, one on adc and one on cfg. Scan is inserted after the floorplan by a
+script on the database, and the chains are stitched by location after the
+first global placement. No chain ends on the first stage of a synchronizer.
+In ``test_mode`` each domain's reset comes from its pin, so shifting a
+pattern through a reset synchronizer never resets the domain.
+
+At-speed capture gives one or two functional-rate pulses on ``core_clk``
+(``occ_core_double``) and on ``adc_clk`` (``occ_adc_double``), while the cfg
+domain captures on ``scan_clk``. The capture protocol, including the
+minimum time that ``scan_en`` must stay low and the place of the cfg
+capture pulse after the at-speed pulses, is given in the clocking section.
+
+Sizing
+======
+
+``FFT_WIDTH`` sets the bits per component of the half-band output and the
+FFT datapath, and it moves the cell count more than any other parameter. It
+is planned at 12, and 10 to 14 is accepted. After the first synthesized cell
+count, it is set within that range to come nearest to 32,000 instances.
+Every cycle budget above holds at each width, so the throughput does not
+change. The specification's cell ceiling is 64,000, twice the planned
+count.
+
+Sign-off
+========
+
+The block is signed off in the three modes ``func``, ``shift`` and
+``capture`` at the corners listed below, with 5% OCV.
+
+====================  ======================  =====================  ==========  ====================
+Corner                Standard cells          SRAMs                  RC          Use
+====================  ======================  =====================  ==========  ====================
+Slow                  slow_1p08V_125C         slow_1p08V_125C        maximum     setup and hold
+Fast                  fast_1p32V_m40C         fast_1p32V_m55C        minimum     hold and setup
+Typical               typ_1p20V_25C           typ_1p20V_25C          typical     power and static drop
+====================  ======================  =====================  ==========  ====================
+
+The SRAMs have no view at -40 C, so the fast corner uses their
+fast_1p32V_m55C view, in the flow as in sign-off.
+
+The timing targets for each clock are listed below. Setup uncertainty is 3%
+of the period and hold uncertainty is 50 ps. Skew is at most 0.6 ns within
+each domain, and insertion delay at most 2.7 ns.
+
+============  ===========  ====================  =========================  ======================
+Clock         Period (ns)  Modes                 Setup / hold uncertainty   Relation
+============  ===========  ====================  =========================  ======================
+core_clk      10.0         func, capture         0.30 / 0.05 ns             main
+adc_clk       20.0         func, capture         0.60 / 0.05 ns             asynchronous to core
+cfg_clk       20.0         func                  0.60 / 0.05 ns             core_clk / 2, edges aligned
+scan_clk      40.0         func, shift, capture  1.20 / 0.05 ns             asynchronous
+============  ===========  ====================  =========================  ======================
+
+The port budgets are listed with the ports in the Sheetflood-RXFE Interface
+document.
+
+Verification Plan
+=================
+
+The self-checking testbench runs the RTL against the reference model. Its
+runs are listed below, each selected by ``+test=NAME``.
+
+=================  ===========================================================================
+Run                Covers
+=================  ===========================================================================
+workload           sustained traffic, measuring ``baseband_msps``, ``fft_msps`` and
+                   ``retune_adc_cycles``, and the activity for power
+bands              detection on each of the eight bands against the model
+retune_cfg         a retune meeting a DELAY write in the core cycle before a timeout
+rst_adc            ``adc_rst_n`` alone in mid-traffic, with a sample in the first cycle
+                   after release
+rst_core           ``core_rst_n`` alone in mid-traffic, asserted between core edges
+rst_cfg            ``cfg_rst_n`` alone in mid-traffic, with an access in the first cycle after
+                   release
+quiet              a quiet slot starting mid-window after a frame, one slot shorter and one
+                   longer than 2^m windows
+frames             two frames on different bands back to back
+after_reset        detection started right after reset
+timeout_hit        a coarse hit in the last L samples before a timeout, and the strobe position
+axi                AW and W order, read and write together, WSTRB, unmapped addresses, reset
+                   values
+=================  ===========================================================================
+
+The workload run gives the three figures that the specification bounds.
+``baseband_msps`` must be at least 1.5625, ``fft_msps`` at least 25.0 and
+``retune_adc_cycles`` at most 12.
+
+The other simulations and checks are listed below.
+
+======================================  ================================================================
+Run                                     Covers
+======================================  ================================================================
+Clock controller simulation             both controllers at full rate, swept over all phases, checking
+                                        the programmed pulse count and that no pulse entering or
+                                        leaving capture is short
+Scan shift simulation                   a pattern through every chain on the routed netlist
+Four-state simulation after reset       no control output is unknown after reset
+Equivalence                             the last netlist of the flow against the RTL
+Sign-off                                bench on RTL and netlists, coverage, mutants, equivalence,
+                                        crossings, timing in every mode and corner, electrical rules,
+                                        power grid and static drop, DRC and LVS
+Floorplan and scan check                utilization, keep-outs, pin sides, macro orientation, chains,
+                                        routing layers
+Clock tree check                        skew and insertion delay per domain and mode
+======================================  ================================================================
+
+The run records give the result of each run. A check that has not yet
+passed is listed with its figure and reason in the sign-off pending list.
+
+Design Decisions
+================
+
+Two decisions were taken after the architecture was reviewed:
+
+* Every domain reset is asserted and released synchronously to its own
+  clock. An asynchronous core reset could otherwise reach running cfg and
+  demodulator flops at an arbitrary time (see Resets).
+* ``demod_band`` is the sync control's band register, so it changes on the
+  core edge that records a timeout, ahead of the first baseband sample taken
+  on the new band by the latency of the receive chain.
