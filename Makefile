@@ -16,14 +16,19 @@ MODES     := func shift capture
 
 LAYOUT_COMMON := flow/common.tcl $(SDC_FILES)
 
+KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KINDS := 1024x64 1024x32 512x32 256x32 64x64
+
 # Runs a command into a log, and shows the log's end if it fails
 run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)"; exit 1; }
 
-.PHONY: all ci synth floorplan scan grid global_place stitch place timing images picture \
-        equivalence early check-floorplan check-floorplan-bad check-stages-bad occ \
-        signoff-checks signoff versions clean-flow
+.PHONY: all ci synth floorplan scan grid global_place stitch place clock_tree global_route route \
+        eco final gds timing images picture equivalence early check-floorplan check-floorplan-bad \
+        check-stages-bad clock-report clock-report-bad occ signoff-checks signoff handoff versions \
+        clean-flow
 
-all: place timing images
+all: gds timing images
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -76,6 +81,53 @@ $(FLOW_DIR)/7_place.odb: $(FLOW_DIR)/6_stitch.odb flow/detail_place.tcl flow/set
 	$(call run_logged,$(call LAYOUT_RUN,$(LAYOUT_THREADS_PLACE),flow/detail_place.tcl),$(FLOW_DIR)/7_place.log)
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and ECO
+# ----------------------------------------------------------------------------
+
+clock_tree:   $(FLOW_DIR)/8_clock_tree.odb
+global_route: $(FLOW_DIR)/9_global_route.odb
+route:        $(FLOW_DIR)/10_route.odb
+eco:          $(FLOW_DIR)/11_eco.odb
+final:        $(FLOW_DIR)/12_final.odb
+gds:          $(FLOW_DIR)/12_final.gds
+
+ROUTE_SETTINGS := flow/settings/place.tcl flow/settings/clock_tree.tcl flow/settings/route.tcl
+
+$(FLOW_DIR)/8_clock_tree.odb: $(FLOW_DIR)/7_place.odb flow/clock_tree.tcl $(ROUTE_SETTINGS) $(LAYOUT_COMMON)
+	$(call run_logged,$(call LAYOUT_RUN,$(LAYOUT_THREADS_PLACE),flow/clock_tree.tcl),$(FLOW_DIR)/8_clock_tree.log)
+
+$(FLOW_DIR)/9_global_route.odb: $(FLOW_DIR)/8_clock_tree.odb flow/global_route.tcl $(ROUTE_SETTINGS) $(LAYOUT_COMMON)
+	$(call run_logged,$(call LAYOUT_RUN,$(LAYOUT_THREADS_PLACE),flow/global_route.tcl),$(FLOW_DIR)/9_global_route.log)
+	@grep -E 'GRT-0096|^Total|^worst|^tns' $(FLOW_DIR)/9_global_route.log
+
+$(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_global_route.odb flow/detail_route.tcl $(ROUTE_SETTINGS) $(LAYOUT_COMMON)
+	$(call run_logged,$(call LAYOUT_RUN,$(LAYOUT_THREADS_PLACE),flow/detail_route.tcl),$(FLOW_DIR)/10_route.log)
+
+# The ECO repairs what the routed timing of each mode still misses, a pass
+# each mode, and passes a clean database on unchanged
+ECO_RUN = $(call LAYOUT_RUN,$(LAYOUT_THREADS_PLACE),flow/eco.tcl)
+
+$(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/10_route.odb flow/eco.tcl $(ROUTE_SETTINGS) $(LAYOUT_COMMON)
+	$(call run_logged,ECO_MODE=func ECO_FROM=10_route ECO_TO=11_eco_func $(ECO_RUN),$(FLOW_DIR)/11_eco_func.log)
+	$(call run_logged,ECO_MODE=shift ECO_FROM=11_eco_func ECO_TO=11_eco_shift $(ECO_RUN),$(FLOW_DIR)/11_eco_shift.log)
+	$(call run_logged,ECO_MODE=capture ECO_FROM=11_eco_shift ECO_TO=11_eco $(ECO_RUN),$(FLOW_DIR)/11_eco_capture.log)
+	@grep -h -E '^ECO' $(FLOW_DIR)/11_eco_func.log $(FLOW_DIR)/11_eco_shift.log $(FLOW_DIR)/11_eco_capture.log
+
+$(FLOW_DIR)/12_final.odb: $(FLOW_DIR)/11_eco.odb flow/finish.tcl $(LAYOUT_COMMON)
+	$(call run_logged,$(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),flow/finish.tcl),$(FLOW_DIR)/12_final.log)
+
+# Cell layouts from the kit, merged into the final DEF by KLayout
+CELL_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+             $(foreach kind,$(SRAM_KINDS),$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(kind)_c2_bm_bist.lef)
+CELL_GDS  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+             $(foreach kind,$(SRAM_KINDS),$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_$(kind)_c2_bm_bist.gds)
+
+$(FLOW_DIR)/12_final.gds: $(FLOW_DIR)/12_final.odb scripts/merge_gds.py
+	$(call run_logged,$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_DIR)/12_final.def --tech $(PLATFORM)/sg13g2.lyt \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) --out $@,$(FLOW_DIR)/12_final_gds.log)
+	@tail -n 1 $(FLOW_DIR)/12_final_gds.log
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
@@ -106,22 +158,39 @@ versions:
 	@$(TOOL_VERSIONS)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, abstract, netlist, and for each corner a timing model and parasitics,
+# each corner in a session of its own; constraints of each mode
+HANDOFF_DIR := build/handoff
+HANDOFF_RUN  = HANDOFF_DIR=$(HANDOFF_DIR) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),flow/handoff.tcl)
+
+handoff: $(FLOW_DIR)/12_final.gds flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/12_final.gds $(HANDOFF_DIR)/rxfe.gds
+	cp $(FLOW_DIR)/12_final.v $(HANDOFF_DIR)/rxfe.v
+	$(call run_logged,CORNER=slow MODE=func $(HANDOFF_RUN),$(HANDOFF_DIR)/slow_func.log)
+	$(call run_logged,CORNER=fast MODE=func $(HANDOFF_RUN),$(HANDOFF_DIR)/fast_func.log)
+	$(call run_logged,CORNER=slow MODE=shift $(HANDOFF_RUN),$(HANDOFF_DIR)/slow_shift.log)
+	$(call run_logged,CORNER=slow MODE=capture $(HANDOFF_RUN),$(HANDOFF_DIR)/slow_capture.log)
+	@ls $(HANDOFF_DIR)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-# The placed netlist against the RTL, in functional mode
+# A netlist of the flow against the RTL, in functional mode
 EQUIV_DIR     = $(realpath $(FLOW_DIR))/equivalence
-KIT           := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-PLATFORM      := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_KINDS    := 1024x64 1024x32 512x32 256x32 64x64
+EQUIV_STAGE  ?= 7_place
 
 # Cells from the kit's flow platform and SRAMs from the kit, as layout reads them
 SLOW_LIBERTY  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(foreach kind,$(SRAM_KINDS),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(kind)_c2_bm_bist_slow_1p08V_125C.lib)
 
-equivalence: $(FLOW_DIR)/7_place.odb tools/equiv_job.yaml
+equivalence: $(FLOW_DIR)/$(EQUIV_STAGE).odb tools/equiv_job.yaml
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	python3 scripts/remove_scan_outputs.py $(FLOW_DIR)/7_place.v $(EQUIV_DIR)/in/netlist.v
+	python3 scripts/remove_scan_outputs.py $(FLOW_DIR)/$(EQUIV_STAGE).v $(EQUIV_DIR)/in/netlist.v
 	$(call EQUIV_PREPARE,$(EQUIV_DIR),$(RTL_FILES),$(SLOW_LIBERTY),$(FLOW_DIR)/synth/stages)
 	cd $(EQUIV_DIR) && $(call run_logged,$(call EQUIV_RUN,job.yaml),run.log)
 	@tail -n 1 $(EQUIV_DIR)/run.log
@@ -130,9 +199,32 @@ early: $(FLOW_DIR)/7_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/early --early $(FLOW_DIR)/7_place.def
 
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+CHECK_STAGE    ?= 7_place
 
-check-floorplan: $(FLOW_DIR)/7_place.odb
-	DEF=$(FLOW_DIR)/7_place.def $(CHECK_FLOORPLAN)
+check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	DEF=$(FLOW_DIR)/$(CHECK_STAGE).def $(CHECK_FLOORPLAN)
+
+# Skew and insertion of every domain in each mode at both corners
+CLOCK_STAGE ?= 12_final
+CLOCK_RUN    = STAGE=$(CLOCK_STAGE) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/clock_report.tcl)
+
+clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	@mkdir -p $(FLOW_DIR)/reports
+	@failed=0; \
+	for mode in $(MODES); do for corner in slow fast; do \
+	  report=$(FLOW_DIR)/reports/$(CLOCK_STAGE)_$${mode}_$${corner}.clock; rm -f $$report; \
+	  MODE=$$mode CORNER=$$corner REPORT=$$report $(CLOCK_RUN) > $$report.log 2>&1 || failed=$$((failed + 1)); \
+	  if [ -f $$report ]; then grep -E "^$$mode |^FAIL" $$report | sed "s/^/$$corner  /"; \
+	  else tail -n 5 $$report.log; echo "FAILED: no clock report for $$mode at $$corner"; fi; \
+	done; done; \
+	test $$failed -eq 0
+
+# The check must fail where the insertion target is cut to 1 ns
+clock-report-bad: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	@mkdir -p $(FLOW_DIR)/reports
+	! MODE=func CORNER=slow INSERTION_LIMIT=1.0 REPORT=$(FLOW_DIR)/reports/clock_bad.clock $(CLOCK_RUN) > $(FLOW_DIR)/reports/clock_bad.log 2>&1
+	grep -q '^FAIL  func core: insertion .* over 1.00' $(FLOW_DIR)/reports/clock_bad.clock
+	@echo "clock_report rejects an insertion target of 1 ns: $$(grep -m 1 '^FAIL' $(FLOW_DIR)/reports/clock_bad.clock)"
 
 # The check must reject a layout with a macro turned over and a west pin
 # moved to the east edge, each for its own reason
@@ -198,13 +290,16 @@ SIGNOFF_CI_GROUPS := lock,design,bench$(if $(filter 1,$(SIGNOFF_MUTANTS)),$(comm
 signoff-checks:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_CI_GROUPS) --out build/signoff/ci
 
-# Every stage rebuilt from synthesis, the whole sign-off, then the project's
-# own checks, each on its own so that one failure does not hide the others
-OWN_CHECKS := check-floorplan occ equivalence
+# Every stage rebuilt from synthesis to the GDS, the whole sign-off, then the
+# project's own checks on the final layout, each on its own so that one
+# failure does not hide the others
+OWN_CHECKS := check-floorplan clock-report occ equivalence
 
+signoff: export CHECK_STAGE := 12_final
+signoff: export EQUIV_STAGE := 12_final
 signoff:
 	rm -f $(FLOW_DIR)/1_synth.v
-	$(MAKE) --no-print-directory place timing images
+	$(MAKE) --no-print-directory gds timing images
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/rxfe || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \

@@ -40,6 +40,19 @@ proc read_slow_views {} {
   }
 }
 
+# Both timing corners in one session, for the stages that repair hold. The
+# SRAMs have no view at -40 C, so the fast corner takes their -55 C view.
+proc read_corner_views {} {
+  global sram_kind
+  define_corners slow fast
+  read_liberty -corner slow [kit_view lib sg13g2_stdcell_slow_1p08V_125C.lib]
+  read_liberty -corner fast [kit_view lib sg13g2_stdcell_fast_1p32V_m40C.lib]
+  foreach size $sram_kind {
+    read_liberty -corner slow [kit_view lib RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib]
+    read_liberty -corner fast [kit_view lib RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
@@ -138,9 +151,13 @@ proc check_constrained {} {
 # Checkpoints
 # ----------------------------------------------------------------------------
 
-proc load_stage {name} {
+proc load_stage {name {corners slow}} {
   global flow_dir
-  read_slow_views
+  if {$corners eq "both"} {
+    read_corner_views
+  } else {
+    read_slow_views
+  }
   read_db $flow_dir/$name.odb
 }
 

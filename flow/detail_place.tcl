@@ -13,9 +13,11 @@ set_routing_layers -signal $signal_layers
 # Repair
 # ----------------------------------------------------------------------------
 
-# Slew, load and fanout, scan_en and the chain heads and tails included
+# A buffer at every port that switches, then slew, load and fanout, scan_en
+# and the chain heads and tails included
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 
 # ----------------------------------------------------------------------------
 # Detailed placement

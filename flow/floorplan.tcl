@@ -181,12 +181,52 @@ proc matching_instances {patterns} {
   return $found
 }
 
+# Logic that computes a register's next state, back to the registers, SRAMs
+# and ports that feed it. Reset pins are left out, since their trees are
+# shared by whole domains.
+proc fanin_cone {registers} {
+  set visited {}
+  set cone {}
+  set pending {}
+  foreach inst $registers {
+    dict set visited [$inst getName] 1
+    lappend pending $inst
+  }
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [set driver [driver_of $net]] eq ""} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[dict exists $visited [$source getName]] || [[$source getMaster] isBlock]
+          || [$source findITerm CLK] ne "NULL"} {
+        continue
+      }
+      dict set visited [$source getName] 1
+      lappend cone $source
+      lappend pending $source
+    }
+  }
+  return $cone
+}
+
 set west_members [matching_instances $west_region_cells]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [clock_domain $inst] eq $west_region_domain} {
     lappend west_members $inst
   }
 }
+
+# The adc logic joins its registers in the region. With registers alone
+# inside, the placer drew their logic east over the region's edge, and the
+# wires that crossed it back overflowed Metal3 along that edge.
+lappend west_members {*}[fanin_cone $west_members]
 make_region west_region $core_x0 [expr {[lindex $column_bounds 1 0] - $macro_halo}] $west_members
 
 make_region east_region [expr {[lindex $column_bounds end 1] + $macro_halo}] $core_x1 [matching_instances $east_region_cells]

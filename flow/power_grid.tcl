@@ -54,6 +54,33 @@ add_pdn_connect -grid sram -layers [list $sram_strap_layer $pin_strap_layer]
 
 pdngen
 
+# ----------------------------------------------------------------------------
+# SRAM pin edges
+# ----------------------------------------------------------------------------
+
+# The via stacks from the cell rails up to the TopMetal1 straps stand within
+# half a micron of the SRAM pins wherever a strap crosses the rail under a
+# macro's pin edge, and leave the router no way into those Metal2 pins. These
+# stacks are taken out; the rail keeps its stacks outside the macro's span.
+set cleared 0
+foreach macro [instances_of RM_IHPSG13_*] {
+  set edge [$macro getBBox]
+  foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] in {Metal2 Metal3 Metal4 Metal5}} {
+          if {[$box yMin] < [$edge yMin] && [$box yMin] >= [$edge yMin] - [um $pin_edge_clearance]
+              && [$box xMax] > [$edge xMin] && [$box xMin] < [$edge xMax]} {
+            odb::dbSBox_destroy $box
+            incr cleared
+          }
+        }
+      }
+    }
+  }
+}
+puts "Grid: $cleared via and pad shapes cleared below the SRAM pin edges"
+
 check_supplies
 
 save_stage 4_grid

@@ -23,3 +23,6 @@ set pin_strap_layer     TopMetal1
 set pin_strap_width     3.00
 set pin_strap_pitch    75.60
 set pin_strap_offset   20.00
+
+# Rail via stacks are kept this far below every SRAM pin edge
+set pin_edge_clearance  2.0

@@ -10,3 +10,7 @@ set place_density        0.60
 
 # Detailed placement
 set max_displacement     {60 20}
+
+# Repairs keep this share of every slew and capacitance limit in hand, in
+# percent, for the sign-off extraction at maximum RC
+set limit_margin         20

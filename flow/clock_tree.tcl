@@ -1,0 +1,533 @@
+# ============================================================================
+# clock_tree.tcl : controllers, clock trunks, leaf trees and repair
+# ============================================================================
+
+source flow/common.tcl
+source flow/settings/place.tcl
+source flow/settings/clock_tree.tcl
+source flow/settings/route.tcl
+
+load_stage 7_place both
+read_layout_constraints
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+proc cells_matching {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  if {[llength $found] == 0} {
+    error "no instance matches $patterns"
+  }
+  return $found
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName] drives no net"
+}
+
+# Input pins on a net, without those of the given cells
+proc loads_of {net {skipped {}}} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $skipped [$iterm getInst]] < 0} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc compare_x {a b} {
+  return [expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}]
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+proc port_point {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A point inside the core and inside the logic band
+proc band_point {x y} {
+  global core trunk_top
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [um 20])}]
+  set y [expr {min(max($y, [$core yMin]), [um $trunk_top])}]
+  return [list $x $y]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# ----------------------------------------------------------------------------
+# Controllers
+# ----------------------------------------------------------------------------
+
+# Cells side by side in a few rows around the point; legalization follows
+proc place_around {cells point} {
+  global row_height site_width controller_rows
+  lassign $point x y
+  set y [expr {$y - $y % $row_height}]
+  set index 0
+  set next_x {}
+  foreach inst $cells {
+    set row [expr {$index % $controller_rows}]
+    if {[llength $next_x] <= $row} {
+      lappend next_x $x
+    }
+    set cell_x [lindex $next_x $row]
+    set cell_y [expr {$y + ($row - $controller_rows / 2) * $row_height}]
+    $inst setLocation [expr {$cell_x - $cell_x % $site_width}] $cell_y
+    $inst setPlacementStatus PLACED
+    lset next_x $row [expr {$cell_x + [[$inst getMaster] getWidth]}]
+    incr index
+  }
+}
+
+set controller_point {}
+set controller_cells {}
+
+dict for {domain setting} $controllers {
+  set cells [cells_matching [dict get $setting cells]]
+  set root  [$block findInst [dict get $setting root]]
+  set sinks [loads_of [output_net $root] $cells]
+  foreach gated $gated_roots {
+    set gate [$block findInst $gated]
+    if {[lsearch -exact $cells $gate] >= 0} {
+      lappend sinks {*}[loads_of [output_net $gate] $cells]
+    }
+  }
+  set point [band_point {*}[centroid $sinks]]
+  place_around $cells $point
+  dict set controller_point $domain $point
+  dict set controller_cells $domain $cells
+  puts [format "Controller %-4s %2d cells at (%.0f, %.0f) for %d sinks" \
+    $domain [llength $cells] [dbu [lindex $point 0]] [dbu [lindex $point 1]] [llength $sinks]]
+}
+
+# ----------------------------------------------------------------------------
+# Trunk buffers
+# ----------------------------------------------------------------------------
+
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+set trunk_cells {}
+set trunk_nets {}
+
+# Legalization keeps other cells out of a region, so a trunk buffer that
+# stands in one joins its group
+proc join_region {inst} {
+  lassign [$inst getLocation] x y
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        return
+      }
+    }
+  }
+}
+
+# Verilog gives cells and nets one name space, so each trunk net is named
+# after its driver with a suffix, which names derived from it drop again
+proc stem {net} {
+  return [regsub {_net$} [$net getName] ""]
+}
+
+# A chain of trunk buffers from one point to another, the last one at the
+# far end and the first one a step out, or at the start where a clock pin
+# would otherwise drive the first step. The first buffer's input joins the
+# given net; the last buffer's output net is returned.
+proc trunk_chain {net from to stages name {first 1}} {
+  global block trunk_master trunk_cells trunk_nets
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set driven $net
+  for {set stage $first} {$stage <= $stages} {incr stage} {
+    set x [expr {round($x0 + ($x1 - $x0) * $stage / double($stages))}]
+    set y [expr {round($y0 + ($y1 - $y0) * $stage / double($stages))}]
+    set inst [odb::dbInst_create $block $trunk_master ${name}_$stage]
+    set output [odb::dbNet_create $block ${name}_${stage}_net]
+    [$inst findITerm A] connect $driven
+    [$inst findITerm X] connect $output
+    $inst setLocation {*}[band_point $x $y]
+    $inst setPlacementStatus PLACED
+    join_region $inst
+    lappend trunk_cells $inst
+    lappend trunk_nets $output
+    set driven $output
+  }
+  return $driven
+}
+
+# Trunk buffers are dont_touch once placed, so that mark is lifted while
+# one of their inputs moves
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pin trunks
+# ----------------------------------------------------------------------------
+
+# From each clock pin to every controller that it feeds
+dict for {domain setting} $controllers {
+  set cells [dict get $controller_cells $domain]
+  set to [dict get $controller_point $domain]
+  foreach port [dict get $setting pins] {
+    set net   [[$block findBTerm $port] getNet]
+    set loads [loads_of $net]
+    set mine  {}
+    foreach iterm $loads {
+      if {[lsearch -exact $cells [$iterm getInst]] >= 0} {
+        lappend mine $iterm
+      }
+    }
+    set from [port_point $port]
+    set stages [expr {max(1, int(ceil([dbu [distance $from $to]] / $trunk_spacing)))}]
+    set end [trunk_chain $net $from $to $stages clock_trunk_${port}_$domain 0]
+    move_loads $mine $end
+    lappend trunk_nets $net
+    puts [format "Trunk %-9s to the %-4s controller: %d buffers over %.0f um" \
+      $port $domain [expr {$stages + 1}] [dbu [distance $from $to]]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Branch trunks
+# ----------------------------------------------------------------------------
+
+# Sinks cut into bands along the strip; each band gets a trunk to its centroid
+proc sink_bands {loads} {
+  global sink_band_width
+  set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
+  set low  [tcl::mathfunc::min {*}$xs]
+  set high [tcl::mathfunc::max {*}$xs]
+  set count [expr {max(1, int(ceil([dbu [expr {$high - $low}]] / $sink_band_width)))}]
+  set width [expr {($high - $low) / double($count) + 1}]
+  set bands [lrepeat $count {}]
+  foreach iterm $loads x $xs {
+    set index [expr {int(($x - $low) / $width)}]
+    lset bands $index [concat [lindex $bands $index] [list $iterm]]
+  }
+  return [lsearch -all -inline -not -exact $bands {}]
+}
+
+# The controllers' muxes and the FFT and detector gate are small cells, so
+# each drives one trunk buffer beside it, which drives the rest of the tree
+proc root_buffer {root name} {
+  set net [output_net $root]
+  set loads [loads_of $net]
+  set point [$root getLocation]
+  set output [trunk_chain $net $point $point 1 $name]
+  move_loads $loads $output
+  return $output
+}
+
+# A root with more branches than the kit's fanout limit drives them through
+# one more level of trunk buffers beside it, so every branch of the root
+# keeps the same depth
+proc limit_fanout {net} {
+  global leaf_cluster_size
+  set loads [lsort -command compare_x [loads_of $net]]
+  if {[llength $loads] <= $leaf_cluster_size} {
+    return
+  }
+  set point [[[driver_of $net] getInst] getLocation]
+  set groups [expr {int(ceil([llength $loads] / double($leaf_cluster_size)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set index 0} {$index < $groups} {incr index} {
+    set group [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    move_loads $group [trunk_chain $net $point $point 1 [stem $net]_fanout_$index]
+  }
+}
+
+set tap_nets {}
+set domain_taps {}
+set roots {}
+dict for {domain setting} $controllers {
+  lappend roots $domain [dict get $setting root] 0
+}
+foreach gated $gated_roots {
+  lappend roots $gated_domain $gated 1
+}
+
+foreach {domain root_name gated} $roots {
+  set root  [$block findInst $root_name]
+  set label [expr {$gated ? "${domain}_gated" : $domain}]
+  set net   [root_buffer $root clock_root_$label]
+  set loads [loads_of $net [concat {*}[dict values $controller_cells]]]
+  set from  [band_point {*}[lrange [[$root findITerm [expr {$gated ? "GCLK" : "X"}]] getAvgXY] 1 2]]
+  set bands [sink_bands $loads]
+
+  set farthest 0
+  foreach band $bands {
+    set farthest [expr {max($farthest, [distance $from [band_point {*}[centroid $band]]])}]
+  }
+  set stages [expr {max(1, int(ceil([dbu $farthest] / $trunk_spacing)))}]
+
+  set index 0
+  foreach band $bands {
+    set to [band_point {*}[centroid $band]]
+    set tap [trunk_chain $net $from $to $stages clock_branch_${label}_$index]
+    move_loads $band $tap
+    lappend tap_nets $tap
+    dict lappend domain_taps $domain $tap
+    puts [format "Branch %-10s %d: %4d sinks at (%4.0f, %3.0f), %d buffers" \
+      $label $index [llength $band] [dbu [lindex $to 0]] [dbu [lindex $to 1]] $stages]
+    incr index
+  }
+  lappend trunk_nets $net
+  limit_fanout $net
+}
+
+# ----------------------------------------------------------------------------
+# Legalization and rules
+# ----------------------------------------------------------------------------
+
+detailed_placement -max_displacement $max_displacement
+
+# Trunks and controllers stay where they are and as they are through the
+# leaf trees and every repair
+foreach inst [concat $trunk_cells {*}[dict values $controller_cells]] {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+
+create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_clearance
+foreach net [lsort -unique $trunk_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "Trunks: [llength $trunk_cells] buffers, [llength [lsort -unique $trunk_nets]] nets on the trunk rule"
+
+# ----------------------------------------------------------------------------
+# Leaf trees
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] \
+  -buf_list $leaf_buffers -sink_clustering_size $leaf_cluster_size \
+  -max_skew $leaf_max_skew -max_slew $leaf_max_slew -apply_ndr none
+
+# The tree builder hangs up to 20 top buffers on a tap, over the kit's
+# fanout limit of 8. Every tap gets one more level of trunk buffers, each
+# over at most eight of them and at their centroid, so that the branches stay
+# alike in depth.
+foreach tap $tap_nets {
+  set loads [lsort -command compare_x [loads_of $tap]]
+  set groups [expr {int(ceil([llength $loads] / double($leaf_cluster_size)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set index 0} {$index < $groups} {incr index} {
+    set group [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    set point [centroid $group]
+    set output [trunk_chain $tap $point $point 1 [stem $tap]_split_$index]
+    move_loads $group $output
+    assign_ndr -ndr clock_trunk -net [$output getName]
+  }
+}
+detailed_placement -max_displacement $max_displacement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder gives the SRAMs a shallow tree of their own, which clocks
+# them about 0.7 ns ahead of the registers of their branch. Each SRAM clock
+# pin moves to the nearest leaf buffer of its own branch that has a pin to
+# spare, and the buffers that are left without a load are removed.
+proc remove_unloaded {net} {
+  if {[llength [loads_of $net]] > 0 || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver [driver_of $net]
+  odb::dbNet_destroy $net
+  if {$driver ne "" && [string match clkbuf_* [[$driver getInst] getName]]} {
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    remove_unloaded $input
+  }
+}
+
+foreach macro [instances_of RM_IHPSG13_*] {
+  set pin [$macro findITerm A_CLK]
+  set net [$pin getNet]
+  set driver [[driver_of $net] getInst]
+  if {![regexp {clock_branch_[a-z]+(_gated)?_\d+_\d+} [$driver getName] branch]} {
+    error "[$macro getName] A_CLK is driven by [$driver getName], in no branch"
+  }
+  append branch _net
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 1e12
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_*_$branch [$inst getName]]} {
+      continue
+    }
+    set leaf_net [output_net $inst]
+    if {[llength [loads_of $leaf_net]] >= $leaf_cluster_size} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set leaf_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$leaf_distance < $nearest_distance} {
+      set nearest $leaf_net
+      set nearest_distance $leaf_distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf of $branch has a pin to spare for [$macro getName]"
+  }
+  move_loads [list $pin] $nearest
+  remove_unloaded $net
+  puts [format "SRAM clock: %s on %s, %.0f um away" [$macro getName] [$nearest getName] [dbu $nearest_distance]]
+}
+
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+# Each tap's leaf tree is as deep as its sink count asks, and gated branches
+# stand behind the gate, so branches end apart by up to half a nanosecond.
+# Early branches get more trunk buffers at their tap, each of which adds
+# about one buffer delay, until their latest sink is within a buffer delay of
+# the domain's latest. Trunks are timed on global routes here, because the
+# placement estimate prices them on the lower layers.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {[string match clk* [$inst getName]] || [string match clock_* [$inst getName]]} {
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[tree_sinks [$output getNet]]
+        continue
+      }
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+proc latest_arrival {net} {
+  set latest -1e9
+  foreach iterm [tree_sinks $net] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+dict for {domain taps} $domain_taps {
+  set latest {}
+  foreach tap $taps {
+    dict set latest [$tap getName] [latest_arrival $tap]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $latest]]
+  foreach tap $taps {
+    set stages [expr {int(($target - [dict get $latest [$tap getName]]) / $balance_stage_delay)}]
+    puts [format "Balance %-28s latest %.3f ns of %.3f, %d buffers" [$tap getName] [dict get $latest [$tap getName]] $target $stages]
+    if {$stages == 0} {
+      continue
+    }
+    set loads [loads_of $tap]
+    set point [[driver_of $tap] getInst]
+    set point [$point getLocation]
+    set output [trunk_chain $tap $point $point $stages [stem $tap]_balance]
+    move_loads $loads $output
+  }
+}
+detailed_placement -max_displacement $max_displacement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+# Repairs would otherwise buffer a trunk net of many loads with a small cell
+foreach net $trunk_nets {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  $net setDoNotTouch 1
+}
+
+# Port budgets follow the tree once the constraints are read again
+set ::clock_tree_built 1
+read_layout_constraints
+estimate_parasitics -placement
+report_clock_latency -digits 3
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement -max_displacement $max_displacement
+global_connect
+check_placement -verbose
+check_macros
+check_supplies
+
+estimate_parasitics -placement
+report_clock_latency -digits 3
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+
+save_stage 8_clock_tree
+write_verilog $flow_dir/8_clock_tree.v

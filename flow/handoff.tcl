@@ -1,0 +1,57 @@
+# ============================================================================
+# handoff.tcl : abstract, timing model, parasitics and constraints
+# ============================================================================
+
+source flow/common.tcl
+
+set corner   $::env(CORNER)
+set mode     $::env(MODE)
+set handoff  $::env(HANDOFF_DIR)
+
+# ----------------------------------------------------------------------------
+# Design at one corner
+# ----------------------------------------------------------------------------
+
+# One corner a session, so that no view mixes the slow corner's clock to
+# output into the fast one
+switch $corner {
+  slow {
+    set cell_view sg13g2_stdcell_slow_1p08V_125C.lib
+    set sram_view slow_1p08V_125C
+  }
+  fast {
+    set cell_view sg13g2_stdcell_fast_1p32V_m40C.lib
+    set sram_view fast_1p32V_m55C
+  }
+  default {
+    error "unknown corner $corner"
+  }
+}
+read_liberty [kit_view lib $cell_view]
+foreach size $sram_kind {
+  read_liberty [kit_view lib RM_IHPSG13_1P_${size}_c2_bm_bist_${sram_view}.lib]
+}
+read_db $flow_dir/12_final.odb
+
+set ::clock_tree_built 1
+read_constraints $constraints_dir/rxfe_$mode.sdc
+source $platform/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Constraints of each mode with the port delays as the tree sets them
+write_sdc -map_hpins $handoff/rxfe_$mode.sdc
+
+# Parasitics and the timing model in functional mode, a file each corner
+if {$mode eq "func"} {
+  write_spef $handoff/rxfe_$corner.spef
+  write_timing_model -library_name rxfe_$corner $handoff/rxfe_$corner.lib
+}
+
+# The abstract does not change with the corner
+if {$mode eq "func" && $corner eq "slow"} {
+  write_abstract_lef $handoff/rxfe.lef
+}

@@ -1,0 +1,207 @@
+# ============================================================================
+# clock_report.tcl : clock skew and insertion per domain and mode
+# ============================================================================
+
+source flow/common.tcl
+source flow/settings/scan.tcl
+
+set stage  $::env(STAGE)
+set mode   $::env(MODE)
+set corner $::env(CORNER)
+set report $::env(REPORT)
+
+# ----------------------------------------------------------------------------
+# Targets of the specification
+# ----------------------------------------------------------------------------
+
+# SKEW_LIMIT and INSERTION_LIMIT replace them for a test of the check itself
+set skew_limit      0.6
+set insertion_limit 2.7
+if {[info exists ::env(SKEW_LIMIT)]} {
+  set skew_limit $::env(SKEW_LIMIT)
+}
+if {[info exists ::env(INSERTION_LIMIT)]} {
+  set insertion_limit $::env(INSERTION_LIMIT)
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+switch $corner {
+  slow {
+    read_slow_views
+  }
+  fast {
+    read_liberty [kit_view lib sg13g2_stdcell_fast_1p32V_m40C.lib]
+    foreach size $sram_kind {
+      read_liberty [kit_view lib RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib]
+    }
+  }
+  default {
+    error "unknown corner $corner"
+  }
+}
+read_db $flow_dir/$stage.odb
+set block [ord::get_db_block]
+
+# Sinks are the clock pins of registers and SRAMs behind each controller. The
+# controllers' own flops sample scan_en on the functional clock ahead of the
+# controller and talk only to its gate, so they are left out.
+set sinks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match sg13g2_*lgcp* [$master getName]]} {
+    continue
+  }
+  set skip 0
+  foreach pattern $unscanned {
+    if {[string match $pattern [$inst getName]]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    continue
+  }
+  foreach pin {CLK A_CLK} {
+    if {[set iterm [$inst findITerm $pin]] ne "NULL" && [set net [$iterm getNet]] ne "NULL"} {
+      if {![dict exists $domain_of_net [$net getName]]} {
+        dict set domain_of_net [$net getName] [trace_domain $net]
+      }
+      dict lappend sinks [dict get $domain_of_net [$net getName]] [$inst getName]/$pin
+    }
+  }
+}
+if {[dict exists $sinks none]} {
+  error "[llength [dict get $sinks none]] clock pins trace to no controller, the first: [lindex [dict get $sinks none] 0]"
+}
+foreach domain [dict keys $chain_ports] {
+  if {![dict exists $sinks $domain]} {
+    error "no clock pin traces to the $domain controller"
+  }
+}
+
+# Routed databases are extracted, others estimated from placement
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+set results {}
+set failures {}
+
+# A placed database may be routed globally here (PARASITICS=global), so that
+# the trunks are timed on the layers and widths that they will be routed with
+set parasitics [expr {$routed ? "extracted" : "placement"}]
+if {!$routed && [info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global"} {
+  set parasitics global
+}
+
+set ::clock_tree_built 1
+read_constraints $constraints_dir/rxfe_$mode.sdc
+source $platform/setRC.tcl
+switch $parasitics {
+  extracted {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  }
+  global {
+    source flow/settings/place.tcl
+    source flow/settings/clock_tree.tcl
+    source flow/settings/route.tcl
+    set_routing_layers -signal $signal_layers -clock $trunk_layers
+    foreach {layer adjustment} $layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+  }
+  default {
+    estimate_parasitics -placement
+  }
+}
+
+dict for {domain pins} $sinks {
+  set earliest 1e9
+  set latest  -1e9
+  set first ""
+  set last ""
+  set clocks {}
+  set unclocked 0
+  foreach name $pins {
+    set pin [get_pins $name]
+    set clock [get_property $pin clocks]
+    if {[llength $clock] == 0} {
+      incr unclocked
+      continue
+    }
+    lappend clocks {*}[lmap item $clock { get_property $item full_name }]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+      incr unclocked
+      continue
+    }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set first $name
+    }
+    if {$arrival > $latest} {
+      set latest $arrival
+      set last $name
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  if {$unclocked > 0 || $latest < $earliest} {
+    lappend failures "$mode $domain: $unclocked of [llength $pins] clock pins have no clock arrival"
+    continue
+  }
+  set skew [expr {$latest - $earliest}]
+  lappend results [list $mode $domain [join $clocks ,] [llength $pins] $earliest $latest $skew $first $last]
+  if {$skew > $skew_limit} {
+    lappend failures [format "%s %s: skew %.3f ns over %.2f" $mode $domain $skew $skew_limit]
+  }
+  if {$latest > $insertion_limit} {
+    lappend failures [format "%s %s: insertion %.3f ns over %.2f at %s" $mode $domain $latest $insertion_limit $last]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set out [open $report w]
+puts $out "stage      $stage"
+puts $out "corner     $corner, $parasitics parasitics, late arrivals"
+puts $out "limits     skew $skew_limit ns, insertion $insertion_limit ns"
+puts $out ""
+puts $out [format "%-8s %-6s %-10s %6s %9s %9s %7s" Mode Domain Clock Sinks "Min ns" "Max ns" "Skew"]
+foreach result $results {
+  lassign $result mode domain clocks count earliest latest skew
+  puts $out [format "%-8s %-6s %-10s %6d %9.3f %9.3f %7.3f" $mode $domain $clocks $count $earliest $latest $skew]
+}
+puts $out ""
+foreach result $results {
+  lassign $result mode domain clocks count earliest latest skew first last
+  puts $out "$mode $domain earliest $first, latest $last"
+}
+puts $out ""
+foreach failure $failures {
+  puts $out "FAIL  $failure"
+}
+if {[llength $failures] == 0} {
+  puts $out "PASS  every domain of $mode within skew $skew_limit ns and insertion $insertion_limit ns"
+}
+close $out
+
+set text [open $report]
+puts [read $text]
+close $text
+if {[llength $failures] > 0} {
+  exit 1
+}
