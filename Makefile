@@ -283,9 +283,9 @@ occ:
 
 SIGNOFF_CORES := 8
 
-# Mutants join the CI checks once the bench passes: SIGNOFF_MUTANTS=1
-SIGNOFF_MUTANTS ?= 0
-SIGNOFF_CI_GROUPS := lock,design,bench$(if $(filter 1,$(SIGNOFF_MUTANTS)),$(comma)mutants)
+# Coverage and mutants run in CI since the bench passes; SIGNOFF_MUTANTS=0 leaves them out
+SIGNOFF_MUTANTS ?= 1
+SIGNOFF_CI_GROUPS := lock,design,bench$(if $(filter 1,$(SIGNOFF_MUTANTS)),$(comma)coverage$(comma)mutants)
 
 signoff-checks:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_CI_GROUPS) --out build/signoff/ci
