@@ -13,10 +13,10 @@ Block
 
 Sheetflood-RXFE is delivered as a hard macro in IHP SG13G2 for the strip
 between the transmit path to the north and the OFDM demodulator to the
-south. Its first outline is 3,250 by 810 um, and the LEF view gives the
-final size. Its function, clocks and resets are given in the
-Sheetflood-RXFE Specification, and the behaviour at its ports and registers
-in the Sheetflood-RXFE Interface document.
+south. Its outline is 3,840 by 960 um, which will be frozen with the RTL,
+and the LEF view gives the final size. Its function, clocks and resets are
+given in the Sheetflood-RXFE Specification, and the behaviour at its ports
+and registers in the Sheetflood-RXFE Interface document.
 
 Hand-off Views
 ==============
@@ -52,12 +52,12 @@ document.
 =====  =======================  =====================================  =====  ======  ==============
 Edge   Interface                Ports                                  Count  Layer   Span (um)
 =====  =======================  =====================================  =====  ======  ==============
-West   ADC, clocks, core reset  core_rst_n, core_clk, cfg_clk,         17     Metal3  40 to 440 from
+West   ADC, clocks, core reset  core_rst_n, core_clk, cfg_clk,         17     Metal3  40 to 560 from
                                 adc_rst_n, adc_clk, adc_data[11:0]                    the south
-South  demodulator              demod_quiet, demod_valid, demod_sync,  38     Metal2  1300 to 2050
+South  demodulator              demod_quiet, demod_valid, demod_sync,  38     Metal2  1420 to 2170
                                 demod_band[2:0], demod_i[15:0],                       from the west
                                 demod_q[15:0]
-East   test                     occ_core_double, occ_adc_double,       21     Metal3  20 to 790 from
+East   test                     occ_core_double, occ_adc_double,       21     Metal3  20 to 940 from
                                 test_mode, scan_en, scan_clk,                         the south
                                 scan_in[7:0], scan_out[7:0]
 East   AXI4-Lite                cfg_rst_n, s_axi_aw*, s_axi_w*,        107    Metal3  shared with
@@ -115,7 +115,8 @@ Power
 
 VDD and VSS are brought out as vertical straps on TopMetal1, which are the
 block's supply pins. TopMetal2 is left to the chip, which connects its grid
-to these straps. Signals use Metal1 to Metal5 only.
+to these straps. Signals are routed on Metal2 to Metal5, and Metal1 holds
+only the cell pins and rails.
 
 The specification's limit on static drop is 3% on each rail, measured from
 the block's TopMetal1 pins. The drops of the block and of the chip grid

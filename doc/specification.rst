@@ -24,9 +24,10 @@ statistic (section 3.2), the normalized preamble metric (section 3.1.2) and
 the search, hold and sync state machine (section 3.3).
 
 The block is hardened flat as one level in IHP SG13G2 and is handed to chip
-integration as a hard macro. It contains about 32,000 standard-cell
-instances and eight single-port SRAM macros. The main clock (``core_clk``)
-runs at 100 MHz.
+integration as a hard macro. It contains about 45,000 standard-cell
+instances at ``FFT_WIDTH`` = 10 (45,188 after synthesis in the run "FFT_WIDTH
+10, first row"), where the plan estimated about 32,000, and eight single-port
+SRAM macros. The main clock (``core_clk``) runs at 100 MHz.
 
 The eight bands are centred at f_c = 2.625 + 1.25 c MHz (c = 0 to 7). The
 spectrum path shifts the input by -12.5 MHz, so band c lies near natural FFT
@@ -231,11 +232,25 @@ Macro      Use                                 Count  Size (um)          Area (m
 Total                                          8                         0.825
 =========  ==================================  =====  =================  ===========
 
-With about 0.55 mm^2 of standard cells after scan insertion and repair (an
-estimate), the core area is (0.55 + 0.825) / 0.52 = 2.64 mm^2. At 4:1 this
-is 3,252 by 813 um, and the first outline is rounded to 3,250 by 810 um,
-which gives 52.2% at 4.01:1. The outline is fixed after the first full pass
-of the flow and frozen with the RTL.
+The plan estimated about 0.55 mm^2 of standard cells after scan insertion
+and repair, which gave a core of (0.55 + 0.825) / 0.52 = 2.64 mm^2 and a
+first outline of 3,250 by 810 um. The measured cell area is much larger (see
+Sizing), and would have filled the first outline to about 70%. The strip was
+therefore lengthened, which is the plan's own fallback, and the outline is
+derived again below from the measured cells.
+
+Placement gave 927,262 um^2 of cells in the run "Spread columns, regions"
+and the routed design 972,999 um^2 in the run "First full pass", so about
+0.93 to 0.97 mm^2 of cells remain after scan insertion and repair. The core
+area is then (0.93 to 0.97 + 0.825) / 0.52 = 3.38 to 3.45 mm^2, about
+3.4 mm^2, which is about 3,700 by 925 um at 4:1. The die is rounded up to
+3,840 by 960 um (4.0:1), and its rows give a core of 3,830.4 by 941.2 um
+(3.61 mm^2). The routed design of "First full pass" fills 51.0% of that
+core. This figure also counts the cells that the flow fixes in place, such
+as the SRAM read registers.
+
+The outline was kept through the first full pass of the flow. It will be
+frozen with the RTL, which is not yet frozen.
 
 SRAM Read Timing
 ----------------
@@ -291,9 +306,9 @@ Clock Insertion
 The specification allows an insertion delay of 2.7 ns from the block clock
 pin through the clock controller to every sink, SRAM clock pins included,
 and a skew of 0.6 ns within each domain. The core clock enters at the west
-edge and must reach the noise table at the far east end. The SRAM row blocks
-Metal1 to Metal4 beneath the tree. The estimates for the core clock trunk
-are listed below.
+edge and must reach the noise table near the east end. The SRAM row blocks
+Metal1 to Metal4 beneath the tree. The plan's estimates for the core clock
+trunk are listed below.
 
 =============================================  ====================  ===========
 Trunk                                          Insertion (estimate)  Against 2.7 ns
@@ -302,13 +317,50 @@ Metal3                                         2.79 ns               0.09 ns ove
 Metal5, non-default width and spacing          about 2.35 ns         0.35 ns left
 =============================================  ====================  ===========
 
-The trunk is therefore built on Metal5 with non-default width and spacing.
+The trunks are therefore built of sg13g2_buf_16 at 1,250 um steps on Metal4
+and Metal5, at twice the default width and spacing. They run from each
+clock pin to its controller, and from each controller and the FFT and
+detector gate to taps at the centroids of 400 um bands of sinks. Under each
+tap the tree builder makes the leaf tree, with at most eight loads per
+buffer, a skew bound of 0.2 ns and a slew bound of 0.12 ns. The taps are
+then balanced by further trunk buffers at the early ones. Trunk delays are
+judged on global routes, because placement parasitics priced a 1,000 um
+Metal5 step at 0.42 ns where global routes gave 0.15 ns ("First full
+pass"). Every SRAM clock pin is moved onto a leaf of its own branch,
+because the tree builder otherwise gave the SRAMs a shallow tree 0.7 ns
+ahead of their registers.
+
 On its way the functional clock crosses one clock gate and one mux in the
-controller and at most one more gate for the FFT and detector, which is
-placed at the root of their branch. The core controller is placed at the
-centroid of the core sinks, between the west ``core_clk`` pin and the east
-``scan_clk`` pin, so the shift clock meets the same targets. The adc and cfg
-trees are short and are estimated at about 1.8 ns.
+controller and at most one more gate for the FFT and detector, which stands
+beside the core controller at the root of their branch. Each controller is
+placed at the centroid of the clock pins behind it. The core controller
+stands near x = 2,007 um, between the west ``core_clk`` pin and the east
+``scan_clk`` pin, so the shift clock has a trunk of about the same length.
+The adc controller stands near x = 471 um and the cfg clock mux near
+x = 3,653 um, beside the register file.
+
+The figures measured at the slow corner in the run "First full pass" are
+listed below.
+
+==========================  ===========  ==========
+Figure                      Measured     Limit
+==========================  ===========  ==========
+Core insertion, func        2.44 ns      2.7 ns
+Core insertion, shift       2.65 ns      2.7 ns
+Core insertion, capture     2.76 ns      2.7 ns
+adc insertion, shift        2.09 ns      2.7 ns
+Skew, core                  0.37 ns      0.6 ns
+Skew, adc                   0.23 ns      0.6 ns
+Skew, cfg                   0.04 ns      0.6 ns
+==========================  ===========  ==========
+
+The functional core insertion is 0.09 ns above the plan's estimate for a
+Metal5 trunk and within the limit. In capture the controller's gate and
+scan mux add 0.32 ns, and the latest sinks, which are in the 64x64 stack,
+miss the limit by 0.06 ns. This miss is open and is listed in the sign-off
+pending list. In the run "Fixes, 20% limit margin" the deeper leaves and
+the scan balance raise the core insertion to 2.88 ns in capture and
+2.72 ns in shift, and the adc insertion in shift to 2.79 ns.
 
 Floorplan
 =========
@@ -316,39 +368,71 @@ Floorplan
 The block is a strip between the transmit path to the north, which has no
 pins, and the demodulator to the south. The SRAMs stand in a row along the
 north edge in data-flow order from west to east, with their pins facing
-south towards the logic. Their first positions are given below.
+south towards the logic. Their columns as placed are given below, in x from
+the core's west edge.
 
-=====================  =================================================  ============================================
-x from west (um)       Macros                                             Logic below them
-=====================  =================================================  ============================================
-0 to 785               1024x64 delay buffer                               ADC capture, delay buffer, NCO, mixer, CIC
-825 to 1245            512x32 above 256x32                                half-band, FFT stages 1 and 2
-1285 to 2070           three 64x64 stacked: FFT 128 line, FFT 64 line,    FFT stages 3 to 10, FIRs, correlator,
-                       correlator history                                 sync control
-2110 to 2530           1024x32 power table                                detector
-2570 to 2990           1024x32 noise table                                detector, register file at the east end
-=====================  =================================================  ============================================
+=================  =================================================  ============================================
+x (um)             Macros                                             Logic below or beside them
+=================  =================================================  ============================================
+0 to 784           1024x64 delay buffer                               ADC capture, delay buffer, NCO, mixer, CIC
+860 to 1,277       512x32 above 256x32                                half-band, FFT stages 1 and 2
+1,400 to 2,184     three 64x64 stacked: FFT 128 line, FFT 64 line,    FFT stages 3 and 4, FIRs, correlator,
+                   correlator history                                 sync control
+2,184 to 2,660     none                                               FFT stages 5 to 10
+2,660 to 3,077     1024x32 power table                                detector
+3,120 to 3,537     1024x32 noise table                                detector
+3,557 to 3,830     none                                               register file, cfg clock mux
+=================  =================================================  ============================================
 
-The row takes 2,990 of the 3,250 um. The 1024-word macros are 336.5 um high,
-and logic fills a band of about 440 um along the south edge, so the column
-under the tallest macro takes about 780 of the 810 um. Channels between
-macros are at least 40 um wide, and soft blockages keep other logic out of
-them. The read registers of a stacked macro whose pins face a channel are
-placed by script in a row along that pin edge, because a route of about
-500 um from the upper 64x64 to the logic band would exceed the 0.064 pF
-output limit. If the cell area differs from the estimate, the correlator
-history moves under the logic band or the strip lengthens, and this section
-is updated to say which.
+The columns are spread over the strip so that each stands above the logic
+of its unit. With the plan's packed row, which ended at x = 2,990 um, the
+placer drew the adc logic east towards the AXI4-Lite pins (the NCO at
+x = 2,572 um in the run "FFT_WIDTH 10, first row"), and the adc clock tree
+would have spanned the strip. The gap between the 64x64 stack and the power
+table takes FFT stages 5 to 10, whose delay lines are flops.
 
-The pins are placed by interface. The ADC, the reset pins of core and adc
-and the three functional clocks sit on the west edge (17 pins), the
-demodulator port on the south edge below the correlator (38 pins), and the
-AXI4-Lite, cfg reset, scan and clock controller pins on the east edge (128
-pins, an average pitch of 6.3 um over 810 um). The north edge has none.
-The Sheetflood-RXFE Interface document lists every pin with its budget.
+Two inclusive regions hold logic near its pins and clock controller. The
+west region, from the core's west edge to the second column (x below
+840 um), holds the adc domain, its clock controller and the logic that
+feeds the adc registers. That logic must be inside too, because with the
+registers alone in the region the wires crossing its east edge overflowed
+Metal3. The east region, about 270 um wide beyond the noise table, holds
+the register file and the cfg clock mux next to the AXI4-Lite pins.
 
-The power grid uses the layers listed below. Signals are routed on Metal1 to
-Metal5.
+The macros stand against the north edge of the core. The 1024-word macros
+reach 340 um down from it and the 512x32 and 256x32 column 355 um, which
+leaves a band of about 586 um along the south edge for the logic.
+
+Channels between columns are at least 40 um wide. Rows stop 20 um from the
+side of every macro, and hard placement blockages of the same width stand
+along every column side, so no cell enters a channel. Soft blockages were
+tried first and did not hold, because detailed placement and repair filled
+them with cells. The channels inside the 64x64 stack are left open. The read
+registers of each upper macro are placed by script in two rows along its pin
+edge, because a route round the lower macros to the logic band would exceed
+the 0.064 pF output limit. The address, data and enable drivers of the upper
+macros use the same rows, because their inputs allow 0.6 ns of slew and the
+only way round the lower macros is through the column channels.
+
+The pins are placed by interface, as listed below. West and east spans are
+measured from the south edge and the south span from the west edge of the
+die.
+
+=====  ========================================================  =====  ==============
+Edge   Interface                                                 Pins   Span (um)
+=====  ========================================================  =====  ==============
+West   ADC, reset pins of core and adc, three functional clocks  17     40 to 560
+South  demodulator, below the correlator column                  38     1,420 to 2,170
+East   AXI4-Lite, cfg reset, scan and clock controller pins      128    20 to 940
+North  none                                                      0
+=====  ========================================================  =====  ==============
+
+The east edge has an average pitch of 7.2 um. The Sheetflood-RXFE
+Interface document lists every pin with its budget.
+
+Signals are routed on Metal2 to Metal5, and Metal1 is left to the cell pins
+and rails, within the specification's Metal1 to Metal5. The power grid uses
+the layers listed below.
 
 ==========  ===========  =================================================================
 Layer       Direction    Use
@@ -358,6 +442,10 @@ Metal5      horizontal   straps over the rows, and across each SRAM to its Metal
 TopMetal1   vertical     straps, which are the block's supply pins
 TopMetal2   none         left to the chip
 ==========  ===========  =================================================================
+
+Where a TopMetal1 strap crosses a rail within 2 um of an SRAM pin edge, the
+via stack between them is left out, because it blocked access to the
+macro's Metal2 pins.
 
 The specification's limit on static drop is 3% on each of VDD and VSS,
 measured from the TopMetal1 pins.
@@ -466,12 +554,28 @@ Sizing
 ======
 
 ``FFT_WIDTH`` sets the bits per component of the half-band output and the
-FFT datapath, and it moves the cell count more than any other parameter. It
-is planned at 12, and 10 to 14 is accepted. After the first synthesized cell
-count, it is set within that range to come nearest to 32,000 instances.
-Every cycle budget above holds at each width, so the throughput does not
-change. The specification's cell ceiling is 64,000, twice the planned
-count.
+FFT datapath, and it moves the cell count more than any other parameter.
+The plan set it at 12 and accepts 10 to 14, with the width to be taken in
+that range whose cell count comes nearest to its estimate of 32,000
+instances. The counts of the first synthesis of the full RTL at the slow
+corner are listed below, with that of the run "FFT_WIDTH 10, first row",
+which followed small RTL changes.
+
+================================  =========  ==============
+Synthesis                         Width      Standard cells
+================================  =========  ==============
+First synthesis of the full RTL   12         47,272
+First synthesis of the full RTL   11         45,963
+First synthesis of the full RTL   10         45,315
+FFT_WIDTH 10, first row           10         45,188
+================================  =========  ==============
+
+No accepted width comes near the plan, so ``FFT_WIDTH`` is set to 10, the
+nearest. Every cycle budget above holds at each width, so the throughput
+does not change. The half-band output is scaled by 2^(FFT_WIDTH-12) against
+the ADC step (see Half-Band Decimator), so the spectrum path has less
+dynamic range at 10 bits than at 12. The specification's cell ceiling is
+64,000, twice the planned count.
 
 Sign-off
 ========

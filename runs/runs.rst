@@ -1,0 +1,37 @@
+.. ============================================================================
+.. runs.rst : table of flow runs and their results
+.. ============================================================================
+
+Runs
+====
+
+Every run below was made at the slow corner (slow_1p08V_125C, 5% derates),
+with placement parasitics and ideal clocks up to placement, and with the
+flow's extraction and propagated clocks once routed. WNS and TNS are for
+core_clk in the func mode, and hold is the worst in any mode. Area counts
+standard cells and utilization counts cells and macros over the core.
+Overflow is given as a share of the placer's bins before routing and in
+global routing tracks (t) after. Hold for the first routed layout is
+sign-off's (output hold in shift). The runs are listed in the order they
+were made.
+
+=========================  =======  =======  =====  ======  ========  ====  =========  ===========
+Run                        Stage    WNS ns   TNS    Hold    Overflow  DRC   Cells um2  Utilization
+=========================  =======  =======  =====  ======  ========  ====  =========  ===========
+FFT_WIDTH 10, first row    place    +0.854   0.000  -0.734  0.0998    n/a   925,290    48.5%
+Spread columns, regions    place    +1.088   0.000  -0.735  0.0989    n/a   927,262    48.6%
+First routed layout        ECO      +0.315   0.000  -0.399  2,188 t   0     n/a        n/a
+First full pass            ECO      +0.931   0.000  +0.067  200 t     0     972,999    51.0%
+Fixes, 20% limit margin    ECO      +0.781   0.000  +0.113  241 t     0     968,961    50.9%
+=========================  =======  =======  =====  ======  ========  ====  =========  ===========
+
+The record of each run that decided something is listed below.
+
+=============================  =================================================
+Record                         Decision
+=============================  =================================================
+place_spread_columns.rst       macro columns spread over the strip, adc and
+                               register file regions, outline kept
+first_full_pass.rst            clock trunks and balance, adc logic in its
+                               region, SRAM pin access, an ECO pass per mode
+=============================  =================================================
