@@ -150,9 +150,9 @@ $(FLOW_DIR)/images/%.png: $(FLOW_DIR)/%.odb scripts/save_image.tcl
 # a pixel high, which takes 1,100 pixels across this die and its margin.
 picture: doc/layout.png
 
-doc/layout.png: $(FLOW_DIR)/7_place.odb scripts/save_image.tcl
+doc/layout.png: $(FLOW_DIR)/12_final.odb scripts/save_image.tcl
 	@mkdir -p $(FLOW_DIR)/images
-	$(call run_logged,DEF=$(FLOW_DIR)/7_place.def IMAGE=$@ WIDTH=1100 QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/save_image.tcl,$(FLOW_DIR)/images/layout.log)
+	$(call run_logged,DEF=$(FLOW_DIR)/12_final.def IMAGE=$@ WIDTH=1100 QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/save_image.tcl,$(FLOW_DIR)/images/layout.log)
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -18,6 +18,7 @@ were made.
 =========================  =======  =======  =====  ======  ========  ====  =========  ===========
 Run                        Stage    WNS ns   TNS    Hold    Overflow  DRC   Cells um2  Utilization
 =========================  =======  =======  =====  ======  ========  ====  =========  ===========
+Width sweep, W = 12/11/10  synth    +0.16    n/a    n/a     n/a       n/a   757,844    n/a
 FFT_WIDTH 10, first row    place    +0.854   0.000  -0.734  0.0998    n/a   925,290    48.5%
 Spread columns, regions    place    +1.088   0.000  -0.735  0.0989    n/a   927,262    48.6%
 First routed layout        ECO      +0.315   0.000  -0.399  2,188 t   0     n/a        n/a
