@@ -66,6 +66,7 @@ def read_case(name):
     """Detector settings and segments of tests/cases/NAME.txt."""
     settings = spectrum.default_settings()
     ranges = list(settings["band_range"])
+    echoes = ((0, 0), (0, 0))
     segments = []
     for line in (CASES / f"{name}.txt").read_text().splitlines():
         words = line.split()
@@ -76,6 +77,9 @@ def read_case(name):
             settings["noise_log2"] = int(words[2])
         elif words[0] == "eps":
             settings["noise_eps"] = int(words[1])
+        elif words[0] == "echo":
+            values = [int(w) for w in words[1:5]]
+            echoes = ((values[0], values[1]), (values[2], values[3]))
         elif words[0] == "range":
             ranges[int(words[1])] = (int(words[2]), int(words[3]))
         elif words[0] == "segment":
@@ -84,6 +88,8 @@ def read_case(name):
                 ("samples", "quiet", "dc", "noise", "tone_band", "tone_gain",
                  "tone2_band", "tone2_gain", "preamble_band", "preamble_gain", "preamble_copies"), values))
             segment["band_range"] = list(ranges)
+            segment["echoes"] = echoes
+            echoes = ((0, 0), (0, 0))
             segments.append(segment)
     return settings, segments
 
@@ -102,7 +108,7 @@ def play(segments, wave):
             stim.tone_gain[slot] = 0 if band == NO_BAND else segment[f"{key}_gain"]
         if segment["preamble_band"] != NO_BAND:
             stim.start_preamble(chain.band_word(segment["preamble_band"]), segment["preamble_gain"],
-                                segment["preamble_copies"])
+                                segment["preamble_copies"], segment.get("echoes", ((0, 0), (0, 0))))
         for _ in range(segment["samples"]):
             samples.append(stim.next())
             quiet.append(segment["quiet"])

@@ -54,17 +54,19 @@ class Stimulus:
         self.tone_phase = [0, 0]
         self.tone_gain = [0, 0]
         self.preamble_word = 0
-        self.preamble_phase = 0
         self.preamble_gain = 0
-        self.preamble_index = 0
-        self.preamble_left = 0
+        self.preamble_elapsed = 0
+        self.preamble_length = 0
+        self.echo_delay = [0, 0]
+        self.echo_gain = [0, 0]
 
-    def start_preamble(self, word, gain, repeats):
+    def start_preamble(self, word, gain, repeats, echoes=((0, 0), (0, 0))):
         self.preamble_word = word
-        self.preamble_phase = 0
         self.preamble_gain = gain
-        self.preamble_index = 0
-        self.preamble_left = repeats * len(self.wave_i)
+        self.preamble_elapsed = 0
+        self.preamble_length = repeats * len(self.wave_i)
+        self.echo_delay = [echoes[0][0], echoes[1][0]]
+        self.echo_gain = [echoes[0][1], echoes[1][1]]
 
     def next(self):
         total = self.dc
@@ -80,15 +82,19 @@ class Stimulus:
             total += (self.tone_gain[k] * chain.COS_TABLE[self.tone_phase[k] >> 22]) >> 13
             self.tone_phase[k] = (self.tone_phase[k] + self.tone_word[k]) & MASK
 
-        # Preamble on its carrier
-        if self.preamble_left > 0:
-            index = self.preamble_index
-            phase = self.preamble_phase >> 22
+        # Preamble on its carrier, with up to two delayed copies of itself
+        for path in range(3):
+            delay = 0 if path == 0 else self.echo_delay[path - 1]
+            gain = self.preamble_gain if path == 0 else self.echo_gain[path - 1]
+            position = self.preamble_elapsed - delay
+            if gain == 0 or position < 0 or position >= self.preamble_length:
+                continue
+            phase = ((self.preamble_word * position) & MASK) >> 22
+            index = position % len(self.wave_i)
             term = (self.wave_i[index] * chain.COS_TABLE[phase]
                     - self.wave_q[index] * chain.COS_TABLE[(phase - 256) & 1023])
-            total += ((term >> 13) * self.preamble_gain) >> 15
-            self.preamble_index = (index + 1) % len(self.wave_i)
-            self.preamble_left -= 1
-            self.preamble_phase = (self.preamble_phase + self.preamble_word) & MASK
+            total += ((term >> 13) * gain) >> 15
+        if self.preamble_elapsed < self.preamble_length + sum(self.echo_delay):
+            self.preamble_elapsed += 1
 
         return chain.saturate(total, 12)

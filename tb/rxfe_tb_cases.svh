@@ -25,6 +25,8 @@
   int            case_avg_shift  = 2;
   int            case_noise_log2 = 3;
   int            case_eps        = 1;
+  int            echo_segment[$];
+  int            echo_value[$][4];
   int            range_segment[$];
   int            range_band[$];
   int            range_low[$];
@@ -50,6 +52,11 @@
         void'($sscanf(line, "%s %d %d", word, case_avg_shift, case_noise_log2));
       end else if (word == "eps") begin
         void'($sscanf(line, "%s %d", word, case_eps));
+      end else if (word == "echo") begin
+        int values [4];
+        void'($sscanf(line, "%s %d %d %d %d", word, values[0], values[1], values[2], values[3]));
+        echo_segment.push_back(case_segments.size());
+        echo_value.push_back(values);
       end else if (word == "range") begin
         int band;
         int low;
@@ -93,6 +100,15 @@
     demod_quiet = segment.quiet[0];
   endtask
 
+  // Delayed copies for the preamble that segment n starts
+  task automatic apply_echoes(input int n);
+    foreach (echo_segment[e]) begin
+      if (echo_segment[e] != n) continue;
+      stim.echo_delay = '{echo_value[e][0], echo_value[e][2]};
+      stim.echo_gain  = '{echo_value[e][1], echo_value[e][3]};
+    end
+  endtask
+
   task automatic play_case(input int from, input int to);
     int sample;
     if (from == 0) begin
@@ -105,6 +121,7 @@
     for (int n = from; n <= to && n < case_segments.size(); n++) begin
       segment_first_sample.push_back(adc_edges - play_start_edge);
       apply_segment(case_segments[n]);
+      apply_echoes(n);
       fork
         write_ranges(n);
       join_none
@@ -310,7 +327,7 @@
   // of the metric.
   task automatic run_frames();
     int first_frame_end;
-    detection_setup("frames", 1300.0, 40);
+    detection_setup("frames", 1700.0, 40);
     set_sync_registers(0, 256);
     set_run(1'b1);
     play_case(0, 1);
@@ -319,6 +336,11 @@
       play_case(2, 3);
       marginal_threshold(first_frame_end);
     join
+
+    // The lone copy is searched with M_th = 0.1, so the direct path starts
+    // the search, the first echo wins it and the second echo lies beyond it
+    set_threshold(4887);
+    play_case(4, 6);
     segment_first_sample.push_back(adc_edges - play_start_edge);
     wait_us(10.0);
     detection_finish("frames", 0);

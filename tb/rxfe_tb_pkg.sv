@@ -133,24 +133,26 @@ package rxfe_tb_pkg;
     logic [31:0] tone_phase [2];
     int          tone_gain  [2];
     logic [31:0] preamble_word;
-    logic [31:0] preamble_phase;
     int          preamble_gain;
-    int          preamble_index;
-    int          preamble_left;
+    int          preamble_elapsed;
+    int          preamble_length;
+    int          echo_delay [2];
+    int          echo_gain  [2];
   } stimulus_t;
 
   function automatic void stimulus_reset(ref stimulus_t stim);
-    stim.noise_state    = 32'h1234_5678;
-    stim.dc             = 0;
-    stim.noise_gain     = 0;
-    stim.tone_word      = '{32'd0, 32'd0};
-    stim.tone_phase     = '{32'd0, 32'd0};
-    stim.tone_gain      = '{0, 0};
-    stim.preamble_word  = 32'd0;
-    stim.preamble_phase = 32'd0;
-    stim.preamble_gain  = 0;
-    stim.preamble_index = 0;
-    stim.preamble_left  = 0;
+    stim.noise_state      = 32'h1234_5678;
+    stim.dc               = 0;
+    stim.noise_gain       = 0;
+    stim.tone_word        = '{32'd0, 32'd0};
+    stim.tone_phase       = '{32'd0, 32'd0};
+    stim.tone_gain        = '{0, 0};
+    stim.preamble_word    = 32'd0;
+    stim.preamble_gain    = 0;
+    stim.preamble_elapsed = 0;
+    stim.preamble_length  = 0;
+    stim.echo_delay       = '{0, 0};
+    stim.echo_gain        = '{0, 0};
   endfunction
 
   function automatic logic [31:0] xorshift(input logic [31:0] state);
@@ -198,17 +200,21 @@ package rxfe_tb_pkg;
       stim.tone_phase[k] += stim.tone_word[k];
     end
 
-    // Preamble on its carrier
-    if (stim.preamble_left > 0) begin
-      wave_i = int'(signed'(preamble_wave[stim.preamble_index][31:16]));
-      wave_q = int'(signed'(preamble_wave[stim.preamble_index][15:0]));
-      term = longint'(wave_i) * table_cos(stim.preamble_phase)
-           - longint'(wave_q) * table_sin(stim.preamble_phase);
-      sum += ((term >>> 14) * stim.preamble_gain) >>> 15;
-      stim.preamble_index = (stim.preamble_index + 1) % PREAMBLE_UP;
-      stim.preamble_left--;
-      stim.preamble_phase += stim.preamble_word;
+    // Preamble on its carrier, with up to two delayed copies of itself
+    for (int path = 0; path < 3; path++) begin
+      int          position;
+      int          gain;
+      logic [31:0] phase;
+      position = stim.preamble_elapsed - ((path == 0) ? 0 : stim.echo_delay[path - 1]);
+      gain     = (path == 0) ? stim.preamble_gain : stim.echo_gain[path - 1];
+      if (gain == 0 || position < 0 || position >= stim.preamble_length) continue;
+      phase  = stim.preamble_word * 32'(position);
+      wave_i = int'(signed'(preamble_wave[position % PREAMBLE_UP][31:16]));
+      wave_q = int'(signed'(preamble_wave[position % PREAMBLE_UP][15:0]));
+      term = longint'(wave_i) * table_cos(phase) - longint'(wave_q) * table_sin(phase);
+      sum += ((term >>> 13) * gain) >>> 15;
     end
+    if (stim.preamble_elapsed < stim.preamble_length + stim.echo_delay[0] + stim.echo_delay[1]) stim.preamble_elapsed++;
 
     return saturate(sum, 12);
   endfunction

@@ -19,11 +19,12 @@
   endtask
 
   task automatic stim_preamble(input int band, input int gain, input int repeats);
-    stim.preamble_word  = band_word(band);
-    stim.preamble_phase = 32'd0;
-    stim.preamble_gain  = gain;
-    stim.preamble_index = 0;
-    stim.preamble_left  = repeats * PREAMBLE_UP;
+    stim.preamble_word    = band_word(band);
+    stim.preamble_gain    = gain;
+    stim.preamble_elapsed = 0;
+    stim.preamble_length  = repeats * PREAMBLE_UP;
+    stim.echo_delay       = '{0, 0};
+    stim.echo_gain        = '{0, 0};
   endtask
 
   // NCO words that keep the oscillator at +8191 or -8191 with no sine. Band 0
