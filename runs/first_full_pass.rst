@@ -188,3 +188,35 @@ not ended when this record was written. The bench, coverage, mutants, power
 and IR-drop checks could not run without a bench in design.json. The SPEF
 files of the hand-off come from the flow's one set of extraction rules, so
 the slow and fast files hold the same parasitics.
+
+8 Checks run apart
+------------------
+
+The whole run ended in its drc check when the session that started it
+stopped, and no verdict was written. Once design.json named the bench,
+the checks that need it were run apart with ``signoff run --only`` on the
+same layout and RTL. Their results are listed below.
+
+==================  =======  ==================================================
+Check               Result   Figure or cause
+==================  =======  ==================================================
+design, bench       pass     11 runs, baseband_msps 1.5625, fft_msps 25,
+                             retune_adc_cycles 7
+coverage            pass     lines and branches at the bars
+gatesim             pass     every run on both netlists, after the axi run
+                             stopped judging the AXI rules in test mode
+power               pass     78.7 mW from the workload run
+ir                  pass     0.40% (4.8 mV) static drop on each rail
+mutants             fail     22 of 30 caught over all modules (at least 26);
+                             control bar met
+drc                 open     rerun on its own, no result when this was written
+==================  =======  ==================================================
+
+The mutant check fails on bits of the spectrum path (FFT twiddle product
+and ROM, half-band lines and output, detector reciprocal table and quiet
+count) and on the raw FIFO's read-pointer synchronizer. The bench judges
+band decisions, sync strobes and baseband samples but no spectrum value,
+and one LSB in a bin changes no decision::
+
+  fail all: 73.333 % (at least 85), 22 of 30 caught (3 others proved equivalent, 1 set aside)
+  note: survivor 5 (all): rtl/rxfe_halfband.sv:252: u_halfband.out_q[2] stuck at 0
