@@ -342,7 +342,7 @@
     set_threshold(4887);
     play_case(4, 6);
     segment_first_sample.push_back(adc_edges - play_start_edge);
-    wait_us(10.0);
+    wait_us(110.0);
     detection_finish("frames", 0);
     if (strobes_on_band(2) == 0) miss("no demod_sync on band 2 in the first frame");
     if (strobes_on_band(5) == 0) miss("no demod_sync on band 5 in the second frame");

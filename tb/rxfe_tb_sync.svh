@@ -234,7 +234,6 @@
       if (take && last && searching) begin
         searching = 1'b0;
         age = w - best;
-        if ($test$plusargs("debug_sync")) $display("search ends at window %0d, state %0d, best %0d, found %0d", first + w, state, first + best, found);
         if (found) begin
           since = age;
           case (state)
