@@ -38,6 +38,26 @@ LAYOUT_THREADS_PLACE := 8
 OCC_SIM               = poppy sim -f tests/occ/occ.f --top occ_tb
 OCC_SIM_SHORT_SCAN_EN = $(OCC_SIM) +scan_en_low_ns=100
 
+# Gate-level netlists: the kit's cell models without their specify blocks,
+# and the kit's SRAM models in their functional form. Every flop starts at
+# X. Four threads at most, and a run that has not ended in ten minutes fails.
+GATE_SIM_KIT     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GATE_SIM_SRAMS   = 1024x64 1024x32 512x32 256x32 64x64
+GATE_SIM_MODELS  = -v $(GATE_SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   -v $(GATE_SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   -v $(GATE_SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(foreach kind,$(GATE_SIM_SRAMS),-v $(GATE_SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(kind)_c2_bm_bist.v)
+GATE_SIM_OPTIONS = -nospecify +define+FUNCTIONAL --threads 4 --build-threads 4 --seed 1
+GATE_SIM         = timeout 600 poppy sim $(GATE_SIM_OPTIONS)
+
+# Scan shift through every chain; $(1) netlist, $(2) chain list. The bench
+# exits 1 on a failed check.
+SCAN_SIM  = $(GATE_SIM) -f tests/scan/scan.f $(1) $(GATE_SIM_MODELS) --top scan_tb +chains=$(2)
+
+# Functional mode from X through reset; $(1) netlist. The bench exits 1 on
+# an unknown control output.
+RESET_SIM = $(GATE_SIM) -f tests/reset/reset.f $(1) $(GATE_SIM_MODELS) --top reset_tb
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
