@@ -25,8 +25,8 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
 
 .PHONY: all ci synth floorplan scan grid global_place stitch place clock_tree global_route route \
         eco final gds timing images picture equivalence early check-floorplan check-floorplan-bad \
-        check-stages-bad clock-report clock-report-bad occ signoff-checks signoff handoff versions \
-        clean-flow
+        check-stages-bad clock-report clock-report-bad occ scan-shift scan-shift-bad reset-x reset-x-bad \
+        signoff-checks signoff handoff versions clean-flow
 
 all: gds timing images
 
@@ -278,6 +278,67 @@ occ:
 	@echo "clock controller simulation passes, and fails with scan_en low too short"
 
 # ----------------------------------------------------------------------------
+# Gate-level simulation
+# ----------------------------------------------------------------------------
+
+# Each bench runs on the netlist of a stage, the routed one unless told
+GATE_SIM_DIR = build/scan_sim
+SCAN_STAGE  ?= 12_final
+RESET_STAGE ?= 12_final
+
+# Scan shift: every chain traced in the netlist and held against the stitch
+# log, then a pattern shifted through all eight, each chain's length measured
+SCAN_DIR       = $(GATE_SIM_DIR)/$(SCAN_STAGE)/shift
+SCAN_NETLIST   = $(FLOW_DIR)/$(SCAN_STAGE).v
+SCAN_CHAIN_LOG = $(FLOW_DIR)/6_stitch.log
+SCAN_CHAINS    = python3 scripts/scan_chains.py --log $(SCAN_CHAIN_LOG)
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAIN_LOG) scripts/scan_chains.py
+	@mkdir -p $(SCAN_DIR)
+	$(call run_logged,$(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/chains.txt,$(SCAN_DIR)/chains.log)
+	$(call run_logged,$(call SCAN_SIM,$(SCAN_NETLIST),$(SCAN_DIR)/chains.txt),$(SCAN_DIR)/scan.log)
+	@grep '^SCAN PASS' $(SCAN_DIR)/scan.log
+
+# The bench must fail on a copy of the netlist in which one flop in the
+# middle of a chain is bypassed, for that chain's length alone
+SCAN_BAD_CHAIN ?= 3
+SCAN_BAD_DIR    = $(SCAN_DIR)_bad
+
+scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAIN_LOG) scripts/scan_chains.py scripts/damage_netlist.py
+	@mkdir -p $(SCAN_BAD_DIR)
+	$(call run_logged,python3 scripts/damage_netlist.py $(SCAN_NETLIST) $(SCAN_BAD_DIR)/netlist.v bypass-scan-flop $(SCAN_BAD_CHAIN),$(SCAN_BAD_DIR)/damage.log)
+	$(call run_logged,$(SCAN_CHAINS) --netlist $(SCAN_BAD_DIR)/netlist.v --out $(SCAN_BAD_DIR)/chains.txt,$(SCAN_BAD_DIR)/chains.log)
+	! $(call SCAN_SIM,$(SCAN_BAD_DIR)/netlist.v,$(SCAN_BAD_DIR)/chains.txt) > $(SCAN_BAD_DIR)/scan.log 2>&1
+	grep -q '^SCAN FAIL' $(SCAN_BAD_DIR)/scan.log
+	grep -q '^scan: chain $(SCAN_BAD_CHAIN): measured length [0-9]*, expected [0-9]*$$' $(SCAN_BAD_DIR)/scan.log
+	! grep -E '^scan: chain [0-9]+: ' $(SCAN_BAD_DIR)/scan.log | grep -v '^scan: chain $(SCAN_BAD_CHAIN): measured length '
+	@echo "scan shift rejects a bypassed flop: $$(grep -m 1 '^scan: chain $(SCAN_BAD_CHAIN): measured' $(SCAN_BAD_DIR)/scan.log)"
+
+# Functional mode from X: the control outputs known from reset on
+RESET_DIR     = $(GATE_SIM_DIR)/$(RESET_STAGE)/reset
+RESET_NETLIST = $(FLOW_DIR)/$(RESET_STAGE).v
+
+reset-x: $(RESET_NETLIST)
+	@mkdir -p $(RESET_DIR)
+	$(call run_logged,$(call RESET_SIM,$(RESET_NETLIST)),$(RESET_DIR)/reset.log)
+	@grep '^RESET PASS' $(RESET_DIR)/reset.log
+
+# The bench must fail on a copy of the netlist in which the flop behind one
+# control output has no reset, for that output alone
+RESET_BAD_PORT ?= demod_band[0]
+RESET_BAD_NAME  = $(firstword $(subst [, ,$(RESET_BAD_PORT)))
+RESET_BAD_DIR   = $(RESET_DIR)_bad
+
+reset-x-bad: $(RESET_NETLIST) scripts/scan_chains.py scripts/damage_netlist.py
+	@mkdir -p $(RESET_BAD_DIR)
+	$(call run_logged,python3 scripts/damage_netlist.py $(RESET_NETLIST) $(RESET_BAD_DIR)/netlist.v remove-reset '$(RESET_BAD_PORT)',$(RESET_BAD_DIR)/damage.log)
+	! $(call RESET_SIM,$(RESET_BAD_DIR)/netlist.v) > $(RESET_BAD_DIR)/reset.log 2>&1
+	grep -q '^RESET FAIL' $(RESET_BAD_DIR)/reset.log
+	grep -q '^reset: $(RESET_BAD_NAME) unknown in ' $(RESET_BAD_DIR)/reset.log
+	! grep -E '^reset: [a-z_]+ unknown in ' $(RESET_BAD_DIR)/reset.log | grep -v '^reset: $(RESET_BAD_NAME) unknown in '
+	@echo "reset check rejects a flop without reset: $$(grep -m 1 '^reset: $(RESET_BAD_NAME) unknown in ' $(RESET_BAD_DIR)/reset.log)"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -293,7 +354,7 @@ signoff-checks:
 # Every stage rebuilt from synthesis to the GDS, the whole sign-off, then the
 # project's own checks on the final layout, each on its own so that one
 # failure does not hide the others
-OWN_CHECKS := check-floorplan clock-report occ equivalence
+OWN_CHECKS := check-floorplan clock-report occ equivalence scan-shift reset-x
 
 signoff: export CHECK_STAGE := 12_final
 signoff: export EQUIV_STAGE := 12_final
@@ -309,8 +370,12 @@ signoff:
 	test $$failed -eq 0
 
 # Each check runs on its own, so that one failure does not hide the others
-CI_CHECKS := signoff-checks check-floorplan check-floorplan-bad check-stages-bad occ equivalence early
+CI_CHECKS := signoff-checks check-floorplan check-floorplan-bad check-stages-bad occ \
+             scan-shift scan-shift-bad reset-x reset-x-bad equivalence early
 
+# CI builds the layout up to placement, so the netlist benches run there
+ci: export SCAN_STAGE  := 7_place
+ci: export RESET_STAGE := 7_place
 ci:
 	@passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \

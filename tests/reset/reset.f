@@ -1,0 +1,1 @@
+tests/reset/reset_tb.sv

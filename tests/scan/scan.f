@@ -1,0 +1,1 @@
+tests/scan/scan_tb.sv
