@@ -161,19 +161,27 @@ versions:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, abstract, netlist, and for each corner a timing model and parasitics,
-# each corner in a session of its own; constraints of each mode
-HANDOFF_DIR := build/handoff
-HANDOFF_RUN  = HANDOFF_DIR=$(HANDOFF_DIR) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),flow/handoff.tcl)
+# GDS, abstract, netlist, and for each corner a timing model and the
+# parasitics that sign-off extracted, each corner in a session of its own;
+# constraints of each mode. It reads the whole sign-off run of the layout.
+HANDOFF_DIR     := build/handoff
+HANDOFF_SIGNOFF ?= build/signoff/rxfe
+HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF_DIR) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),flow/handoff.tcl)
+HANDOFF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C
 
 handoff: $(FLOW_DIR)/12_final.gds flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/12_final.gds $(HANDOFF_DIR)/rxfe.gds
 	cp $(FLOW_DIR)/12_final.v $(HANDOFF_DIR)/rxfe.v
-	$(call run_logged,CORNER=slow MODE=func $(HANDOFF_RUN),$(HANDOFF_DIR)/slow_func.log)
-	$(call run_logged,CORNER=fast MODE=func $(HANDOFF_RUN),$(HANDOFF_DIR)/fast_func.log)
-	$(call run_logged,CORNER=slow MODE=shift $(HANDOFF_RUN),$(HANDOFF_DIR)/slow_shift.log)
-	$(call run_logged,CORNER=slow MODE=capture $(HANDOFF_RUN),$(HANDOFF_DIR)/slow_capture.log)
+	@for entry in $(HANDOFF_CORNERS); do \
+	  corner=$${entry%%:*}; spef=$(HANDOFF_SIGNOFF)/parasitics/$${entry#*:}.spef; \
+	  cp $$spef $(HANDOFF_DIR)/rxfe_$$corner.spef || exit 1; \
+	  echo "timing model at $$corner"; \
+	  CORNER=$$corner MODE=func SPEF=$$spef $(HANDOFF_RUN) > $(HANDOFF_DIR)/$${corner}_func.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/$${corner}_func.log; exit 1; }; \
+	done
+	$(call run_logged,CORNER=slow MODE=shift SPEF=$(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(HANDOFF_RUN),$(HANDOFF_DIR)/slow_shift.log)
+	$(call run_logged,CORNER=slow MODE=capture SPEF=$(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(HANDOFF_RUN),$(HANDOFF_DIR)/slow_capture.log)
 	@ls $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
@@ -352,8 +360,8 @@ signoff-checks:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_CI_GROUPS) --out build/signoff/ci
 
 # Every stage rebuilt from synthesis to the GDS, the whole sign-off, then the
-# project's own checks on the final layout, each on its own so that one
-# failure does not hide the others
+# project's own checks on the final layout and the hand-off views, each on
+# its own so that one failure does not hide the others
 OWN_CHECKS := check-floorplan clock-report occ equivalence scan-shift reset-x
 
 signoff: export CHECK_STAGE := 12_final
@@ -363,7 +371,7 @@ signoff:
 	$(MAKE) --no-print-directory gds timing images
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/rxfe || failed=$$((failed + 1)); \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) handoff; do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
 	done; \

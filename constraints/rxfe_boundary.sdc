@@ -30,8 +30,12 @@ set data_inputs [get_ports {adc_rst_n adc_data* core_rst_n cfg_rst_n demod_quiet
                             s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid
                             s_axi_rready scan_en test_mode scan_in* occ_*}]
 
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+# The chip's timing views leave the drivers out, because a view would count
+# them into every arc and the chip times its own drivers
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+}
 set_load         0.010                         [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -143,24 +143,6 @@ set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set trunk_cells {}
 set trunk_nets {}
 
-# Legalization keeps other cells out of a region, so a trunk buffer that
-# stands in one joins its group
-proc join_region {inst} {
-  lassign [$inst getLocation] x y
-  foreach group [[ord::get_db_block] getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} {
-      continue
-    }
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        return
-      }
-    }
-  }
-}
-
 # Verilog gives cells and nets one name space, so each trunk net is named
 # after its driver with a suffix, which names derived from it drop again
 proc stem {net} {
@@ -185,7 +167,6 @@ proc trunk_chain {net from to stages name {first 1}} {
     [$inst findITerm X] connect $output
     $inst setLocation {*}[band_point $x $y]
     $inst setPlacementStatus PLACED
-    join_region $inst
     lappend trunk_cells $inst
     lappend trunk_nets $output
     set driven $output
@@ -254,10 +235,13 @@ proc sink_bands {loads} {
 }
 
 # The controllers' muxes and the FFT and detector gate are small cells, so
-# each drives one trunk buffer beside it, which drives the rest of the tree
+# each drives one trunk buffer beside it, which drives the rest of the tree.
+# The gate itself stays on the core controller's output, ahead of that
+# buffer, because its branches are the domain's latest.
 proc root_buffer {root name} {
+  global block gated_roots
   set net [output_net $root]
-  set loads [loads_of $net]
+  set loads [loads_of $net [lmap gated $gated_roots { $block findInst $gated }]]
   set point [$root getLocation]
   set output [trunk_chain $net $point $point 1 $name]
   move_loads $loads $output
@@ -300,15 +284,12 @@ foreach {domain root_name gated} $roots {
   set from  [band_point {*}[lrange [[$root findITerm [expr {$gated ? "GCLK" : "X"}]] getAvgXY] 1 2]]
   set bands [sink_bands $loads]
 
-  set farthest 0
-  foreach band $bands {
-    set farthest [expr {max($farthest, [distance $from [band_point {*}[centroid $band]]])}]
-  }
-  set stages [expr {max(1, int(ceil([dbu $farthest] / $trunk_spacing)))}]
-
+  # Each band's trunk is as long as its own distance asks; the balance below
+  # brings the near bands up to the latest
   set index 0
   foreach band $bands {
     set to [band_point {*}[centroid $band]]
+    set stages [expr {max(1, int(ceil([dbu [distance $from $to]] / $trunk_spacing)))}]
     set tap [trunk_chain $net $from $to $stages clock_branch_${label}_$index]
     move_loads $band $tap
     lappend tap_nets $tap
@@ -325,7 +306,7 @@ foreach {domain root_name gated} $roots {
 # Legalization and rules
 # ----------------------------------------------------------------------------
 
-detailed_placement -max_displacement $max_displacement
+legalize_cells $max_displacement
 
 # Trunks and controllers stay where they are and as they are through the
 # leaf trees and every repair
@@ -348,6 +329,44 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] \
   -buf_list $leaf_buffers -sink_clustering_size $leaf_cluster_size \
   -max_skew $leaf_max_skew -max_slew $leaf_max_slew -apply_ndr none
 
+# The tree builder keeps its buffers out of the exclusive regions, so leaves
+# of the adc region's registers stood up to 700 um east of them. Every tree
+# buffer whose loads lie in a region moves to their centroid, leaves first,
+# and joins that region when it is legalized.
+proc region_at {point} {
+  lassign $point x y
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+
+set tree_buffers [lsort -decreasing [lmap inst [$block getInsts] {
+  expr {[string match clkbuf_* [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+set moved 0
+foreach name $tree_buffers {
+  set inst [$block findInst $name]
+  set loads [loads_of [output_net $inst]]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set point [centroid $loads]
+  if {[region_at $point] ne "" && [region_at [$inst getLocation]] eq ""} {
+    $inst setLocation {*}$point
+    incr moved
+  }
+}
+puts "Tree buffers moved into a region: $moved"
+
 # The tree builder hangs up to 20 top buffers on a tap, over the kit's
 # fanout limit of 8. Every tap gets one more level of trunk buffers, each
 # over at most eight of them and at their centroid, so that the branches stay
@@ -364,7 +383,7 @@ foreach tap $tap_nets {
     assign_ndr -ndr clock_trunk -net [$output getName]
   }
 }
-detailed_placement -max_displacement $max_displacement
+legalize_cells $max_displacement
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
@@ -489,7 +508,7 @@ dict for {domain taps} $domain_taps {
     move_loads $loads $output
   }
 }
-detailed_placement -max_displacement $max_displacement
+legalize_cells $max_displacement
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
@@ -516,7 +535,7 @@ repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-detailed_placement -max_displacement $max_displacement
+legalize_cells $max_displacement
 global_connect
 check_placement -verbose
 check_macros

@@ -168,6 +168,42 @@ proc save_stage {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Clock tree and repair buffers join no group, so legalization pushes one
+# that stands in an exclusive region out of it, up to 700 um from its loads.
+# Every ungrouped cell inside a region joins that region's group first.
+proc legalize_cells {displacement} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region ne "NULL"} {
+      foreach box [$region getBoundaries] {
+        lappend regions $group $box
+      }
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach {group box} $regions {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "Legalization: $joined cells joined the region that they stand in"
+  detailed_placement -max_displacement $displacement
+}
+
+# ----------------------------------------------------------------------------
 # Queries
 # ----------------------------------------------------------------------------
 

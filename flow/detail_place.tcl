@@ -23,7 +23,7 @@ repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 # Detailed placement
 # ----------------------------------------------------------------------------
 
-detailed_placement -max_displacement $max_displacement
+legalize_cells $max_displacement
 global_connect
 check_placement -verbose
 check_macros

@@ -25,7 +25,7 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $flow_dir/reports/10_route_congestion.rpt
 
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
-detailed_placement -max_displacement $max_displacement
+legalize_cells $max_displacement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -34,7 +34,7 @@ report_tns
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement -max_displacement $max_displacement
+legalize_cells $max_displacement
 check_placement -verbose
 
 # Routes of the cells that repair moved or added

@@ -23,6 +23,10 @@ switch $corner {
     set cell_view sg13g2_stdcell_fast_1p32V_m40C.lib
     set sram_view fast_1p32V_m55C
   }
+  typ {
+    set cell_view sg13g2_stdcell_typ_1p20V_25C.lib
+    set sram_view typ_1p20V_25C
+  }
   default {
     error "unknown corner $corner"
   }
@@ -33,10 +37,18 @@ foreach size $sram_kind {
 }
 read_db $flow_dir/12_final.odb
 
+# Sign-off's own extraction of this corner, at maximum RC for slow,
+# minimum RC for fast and nominal for typical, so that the views match what
+# was signed off
+set spef $::env(SPEF)
+if {![file exists $spef]} {
+  error "no parasitics for the $corner corner: $spef"
+}
+
 set ::clock_tree_built 1
+set ::timing_view 1
 read_constraints $constraints_dir/rxfe_$mode.sdc
-source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_spef $spef
 
 # ----------------------------------------------------------------------------
 # Views
@@ -45,9 +57,8 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 # Constraints of each mode with the port delays as the tree sets them
 write_sdc -map_hpins $handoff/rxfe_$mode.sdc
 
-# Parasitics and the timing model in functional mode, a file each corner
+# Timing model in functional mode, a file each corner
 if {$mode eq "func"} {
-  write_spef $handoff/rxfe_$corner.spef
   write_timing_model -library_name rxfe_$corner $handoff/rxfe_$corner.lib
 }
 

@@ -100,6 +100,19 @@ result [expr {$utilization <= $spec_utilization + $utilization_over && $utilizat
   [format "utilization %.1f%% of %.0f um2 core: cells %.0f um2, macros %.0f um2 (target %.0f%%)" \
      [expr {100 * $utilization}] $core_area $cell_area $macro_area [expr {100 * $spec_utilization}]]
 
+# Outline that the targets give for these cells with the same core margins,
+# from (aspect h - margin x)(h - margin y) = cell and macro area / utilization
+set margin_x  [expr {$die_width - [um [$core dx]]}]
+set margin_y  [expr {$die_height - [um [$core dy]]}]
+set goal_core [expr {($cell_area + $macro_area) / $spec_utilization}]
+set linear    [expr {$spec_aspect * $margin_y + $margin_x}]
+set constant  [expr {$margin_x * $margin_y - $goal_core}]
+set goal_height [expr {($linear + sqrt($linear * $linear - 4 * $spec_aspect * $constant)) / (2 * $spec_aspect)}]
+set goal_width  [expr {$spec_aspect * $goal_height}]
+puts [format "NOTE  outline at %.0f%% and %.1f:1 for these cells: %.1f x %.1f um, die area %.0f um2 (now %.0f um2)" \
+  [expr {100 * $spec_utilization}] $spec_aspect $goal_width $goal_height [expr {$goal_width * $goal_height}] \
+  [expr {$die_width * $die_height}]]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
