@@ -290,7 +290,7 @@ occ:
 # ----------------------------------------------------------------------------
 
 # Each bench runs on the netlist of a stage, the routed one unless told
-GATE_SIM_DIR = build/scan_sim
+GATE_SIM_DIR = $(FLOW_DIR)/gatesim
 SCAN_STAGE  ?= 12_final
 RESET_STAGE ?= 12_final
 

@@ -29,6 +29,11 @@ instances at ``FFT_WIDTH`` = 10 (45,188 after synthesis in the run "FFT_WIDTH
 10, first row"), where the plan estimated about 32,000, and eight single-port
 SRAM macros. The main clock (``core_clk``) runs at 100 MHz.
 
+The RTL is frozen. It last changed in commit 34bd62d, which set
+``FFT_WIDTH`` to 10, and the runs since then found no reason to change it.
+A later change needs its reason from a report, the design review or a
+failing test, and is made as an ECO.
+
 The eight bands are centred at f_c = 2.625 + 1.25 c MHz (c = 0 to 7). The
 spectrum path shifts the input by -12.5 MHz, so band c lies near natural FFT
 bin 619.52 + 51.2 c. The bin range and NCO word of each band are registers,
@@ -243,14 +248,27 @@ Placement gave 927,262 um^2 of cells in the run "Spread columns, regions"
 and the routed design 972,999 um^2 in the run "First full pass", so about
 0.93 to 0.97 mm^2 of cells remain after scan insertion and repair. The core
 area is then (0.93 to 0.97 + 0.825) / 0.52 = 3.38 to 3.45 mm^2, about
-3.4 mm^2, which is about 3,700 by 925 um at 4:1. The die is rounded up to
-3,840 by 960 um (4.0:1), and its rows give a core of 3,830.4 by 941.2 um
-(3.61 mm^2). The routed design of "First full pass" fills 51.0% of that
-core. This figure also counts the cells that the flow fixes in place, such
-as the SRAM read registers.
+3.4 mm^2, which is about 3,700 by 925 um at 4:1. The die was rounded up to
+3,840 by 960 um (4.0:1), whose rows give a core of 3,830.4 by 941.2 um
+(3.61 mm^2).
 
-The outline was kept through the first full pass of the flow. It will be
-frozen with the RTL, which is not yet frozen.
+The routed design of the run "Regions, gated root" holds 990,570 um^2 of
+standard cells (the cells that the flow fixes in place included, fill cells
+excluded) and 824,987 um^2 of SRAM, 50.4% of that core. At 52% and 4:1,
+with the same core margins of 4.8 um at the sides and 7.56 um at the top
+and bottom, these give the outline below.
+
+=====================  =====================  ===================
+Outline                Die (um)               Die area (um^2)
+=====================  =====================  ===================
+52% at 4:1, computed   3,779.6 by 944.9       3,571,328
+As built               3,840 by 960           3,686,400
+=====================  =====================  ===================
+
+The computed outline is the goal for the die area that is frozen with the
+RTL. The layout is still built at 3,840 by 960 um, because a trial at
+3,780 by 945 um stopped in the grid stage on a Metal1 rail below the delay
+buffer macro that no strap reached.
 
 SRAM Read Timing
 ----------------
@@ -317,50 +335,51 @@ Metal3                                         2.79 ns               0.09 ns ove
 Metal5, non-default width and spacing          about 2.35 ns         0.35 ns left
 =============================================  ====================  ===========
 
-The trunks are therefore built of sg13g2_buf_16 at 1,250 um steps on Metal4
-and Metal5, at twice the default width and spacing. They run from each
-clock pin to its controller, and from each controller and the FFT and
-detector gate to taps at the centroids of 400 um bands of sinks. Under each
-tap the tree builder makes the leaf tree, with at most eight loads per
-buffer, a skew bound of 0.2 ns and a slew bound of 0.12 ns. The taps are
-then balanced by further trunk buffers at the early ones. Trunk delays are
-judged on global routes, because placement parasitics priced a 1,000 um
-Metal5 step at 0.42 ns where global routes gave 0.15 ns ("First full
-pass"). Every SRAM clock pin is moved onto a leaf of its own branch,
-because the tree builder otherwise gave the SRAMs a shallow tree 0.7 ns
-ahead of their registers.
+The trunks are therefore built of sg13g2_buf_16 at steps of at most
+1,250 um on Metal4 and Metal5, at twice the default width and spacing. They
+run from each clock pin to its controller, and from each controller and the
+FFT and detector gate to taps at the centroids of 400 um bands of sinks,
+each band's trunk as long as its own distance asks. Under each tap the tree
+builder makes the leaf tree, with at most eight loads per buffer, a skew
+bound of 0.2 ns and a slew bound of 0.12 ns. The taps are then balanced by
+further trunk buffers at the early ones. Trunk delays are judged on global
+routes, because placement parasitics priced a 1,000 um Metal5 step at
+0.42 ns where global routes gave 0.15 ns ("First full pass"). Every SRAM
+clock pin is moved onto a leaf of its own branch, because the tree builder
+otherwise gave the SRAMs a shallow tree 0.7 ns ahead of their registers.
 
 On its way the functional clock crosses one clock gate and one mux in the
-controller and at most one more gate for the FFT and detector, which stands
-beside the core controller at the root of their branch. Each controller is
-placed at the centroid of the clock pins behind it. The core controller
-stands near x = 2,007 um, between the west ``core_clk`` pin and the east
-``scan_clk`` pin, so the shift clock has a trunk of about the same length.
-The adc controller stands near x = 471 um and the cfg clock mux near
-x = 3,653 um, beside the register file.
+controller and at most one more gate for the FFT and detector. That gate
+stands beside the core controller and takes its clock from the
+controller's output, ahead of the root buffer, because its branches are
+the latest of the domain. Each controller is placed at the centroid of the
+clock pins behind it. The core controller stands near x = 2,007 um,
+between the west ``core_clk`` pin and the east ``scan_clk`` pin, so the
+shift clock has a trunk of about the same length. The adc controller
+stands near x = 471 um and the cfg clock mux near x = 3,653 um, beside the
+register file. The adc and register file regions are exclusive, and every
+tree and repair buffer that stands in one joins it, so that no leaf is
+legalized away from its registers.
 
-The figures measured at the slow corner in the run "First full pass" are
-listed below.
+The figures measured at the slow corner in the run "Regions, gated root"
+are listed below.
 
 ==========================  ===========  ==========
 Figure                      Measured     Limit
 ==========================  ===========  ==========
-Core insertion, func        2.44 ns      2.7 ns
-Core insertion, shift       2.65 ns      2.7 ns
-Core insertion, capture     2.76 ns      2.7 ns
-adc insertion, shift        2.09 ns      2.7 ns
-Skew, core                  0.37 ns      0.6 ns
-Skew, adc                   0.23 ns      0.6 ns
-Skew, cfg                   0.04 ns      0.6 ns
+Core insertion, func        2.26 ns      2.7 ns
+Core insertion, shift       2.47 ns      2.7 ns
+Core insertion, capture     2.58 ns      2.7 ns
+adc insertion, shift        2.47 ns      2.7 ns
+Skew, core                  0.26 ns      0.6 ns
+Skew, adc                   0.24 ns      0.6 ns
+Skew, cfg                   0.11 ns      0.6 ns
 ==========================  ===========  ==========
 
-The functional core insertion is 0.09 ns above the plan's estimate for a
-Metal5 trunk and within the limit. In capture the controller's gate and
-scan mux add 0.32 ns, and the latest sinks, which are in the 64x64 stack,
-miss the limit by 0.06 ns. This miss is open and is listed in the sign-off
-pending list. In the run "Fixes, 20% limit margin" the deeper leaves and
-the scan balance raise the core insertion to 2.88 ns in capture and
-2.72 ns in shift, and the adc insertion in shift to 2.79 ns.
+The functional core insertion is 0.09 ns below the plan's estimate for a
+Metal5 trunk. In capture the controller's gate and scan mux add 0.32 ns,
+which leaves 0.12 ns to the limit. These figures include the 5% late
+derate.
 
 Floorplan
 =========
@@ -593,6 +612,9 @@ Typical               typ_1p20V_25C           typ_1p20V_25C          typical    
 
 The SRAMs have no view at -40 C, so the fast corner uses their
 fast_1p32V_m55C view, in the flow as in sign-off.
+
+The block is one level, so it has no timing across a hierarchy to check
+flat. Every path is timed in one flat session by sign-off.
 
 The timing targets for each clock are listed below. Setup uncertainty is 3%
 of the period and hold uncertainty is 50 ps. Skew is at most 0.6 ns within

@@ -24,6 +24,8 @@ Spread columns, regions    place    +1.088   0.000  -0.735  0.0989    n/a   927,
 First routed layout        ECO      +0.315   0.000  -0.399  2,188 t   0     n/a        n/a
 First full pass            ECO      +0.931   0.000  +0.067  200 t     0     972,999    51.0%
 Fixes, 20% limit margin    ECO      +0.781   0.000  +0.113  241 t     0     968,961    50.9%
+Regions, gated root        ECO      +0.515   0.000  +0.111  383 t     0     990,570    50.4%
+Outline 3,780 by 945 um    grid     n/a      n/a    n/a     n/a       n/a   n/a        n/a
 =========================  =======  =======  =====  ======  ========  ====  =========  ===========
 
 The record of each run that decided something is listed below.
@@ -35,4 +37,8 @@ place_spread_columns.rst       macro columns spread over the strip, adc and
                                register file regions, outline kept
 first_full_pass.rst            clock trunks and balance, adc logic in its
                                region, SRAM pin access, an ECO pass per mode
+clock_regions.rst              tree and repair buffers kept in their regions,
+                               the FFT and detector gate ahead of the root
+                               buffer, trunks as long as each band needs; the
+                               outline of 52% at 4:1 and its failed trial
 =============================  =================================================
