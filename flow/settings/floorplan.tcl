@@ -6,8 +6,11 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-set die_width          3840.0
-set die_height          960.0
+# 52% at 4:1 on the site and row grid. The row count is odd: with an even
+# one, the rail below the macro row is the net that no TopMetal1 strap
+# crosses in the channel east of the delay buffer, and it is cut off.
+set die_width          3764.64
+set die_height          941.22
 set core_margin_x         4.80
 set core_margin_y         7.56
 set target_utilization    0.52
