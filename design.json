@@ -96,7 +96,8 @@
       "+test=frames",
       "+test=after_reset",
       "+test=timeout_hit",
-      "+test=axi"
+      "+test=axi",
+      "+test=spectrum"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,8 +45,12 @@ def round_half_even_shift(values, shift):
     return low + up
 
 
-def halfband(takes, width=FFT_WIDTH):
-    """Outputs m = 0, 1, ... from takes x[0], x[1], ..., zeros before take 0."""
+def halfband(takes, width=FFT_WIDTH, parity=0):
+    """Outputs m = 0, 1, ... from takes x[0], x[1], ..., zeros before take 0.
+
+    parity is the count of outputs since reset at output 0, modulo 2, which
+    sets the sign of the quarter-rate shift.
+    """
     x = np.asarray(takes, dtype=np.int64)
     pad = 40
     xp = np.concatenate([np.zeros(pad, dtype=np.int64), x])
@@ -57,7 +61,7 @@ def halfband(takes, width=FFT_WIDTH):
     total = np.full(count, 1 << (s - 1), dtype=np.int64)
     for t, c in enumerate(HALFBAND_TAPS):
         total += c * (xp[base - 15 + 2 * t] - xp[base - 17 - 2 * t])
-    sign = np.where(m % 2 == 0, 1, -1)
+    sign = np.where((m + parity) % 2 == 0, 1, -1)
     out_q = chain.saturate_array(-sign * (total >> s), width)
     centre = xp[base - 16]
     if width >= 13:

@@ -544,6 +544,7 @@ module rxfe_tb;
   `include "rxfe_tb_sync.svh"
   `include "rxfe_tb_runs.svh"
   `include "rxfe_tb_cases.svh"
+  `include "rxfe_tb_spectrum.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -560,6 +561,7 @@ module rxfe_tb;
       "after_reset": run_after_reset();
       "timeout_hit": run_timeout_hit();
       "axi":         run_axi();
+      "spectrum":    run_spectrum();
       default:    abort_run($sformatf("no run named %s", test_name));
     endcase
     finish_run();
