@@ -256,19 +256,25 @@ The routed design of the run "Regions, gated root" holds 990,570 um^2 of
 standard cells (the cells that the flow fixes in place included, fill cells
 excluded) and 824,987 um^2 of SRAM, 50.4% of that core. At 52% and 4:1,
 with the same core margins of 4.8 um at the sides and 7.56 um at the top
-and bottom, these give the outline below.
+and bottom, these give a die of 3,779.6 by 944.9 um (3,571,328 um^2).
 
-=====================  =====================  ===================
-Outline                Die (um)               Die area (um^2)
-=====================  =====================  ===================
-52% at 4:1, computed   3,779.6 by 944.9       3,571,328
-As built               3,840 by 960           3,686,400
-=====================  =====================  ===================
+The die is now 3,764.64 by 941.22 um, the outline nearest that figure on
+the site grid (0.48 um) and with an odd number of rows (245). With an even
+number, as at 3,780 by 945 um, the Metal1 rail below the macro row is the
+supply net that no TopMetal1 strap crosses in the channel east of the
+delay buffer, and that rail piece is cut off from the grid. The routed
+design of the run "Outline 3,765 by 941 um" and the outline that 52% and
+4:1 give for its cells are listed below.
 
-The computed outline is the goal for the die area that is frozen with the
-RTL. The layout is still built at 3,840 by 960 um, because a trial at
-3,780 by 945 um stopped in the grid stage on a Metal1 rail below the delay
-buffer macro that no strap reached.
+======================  =====================  ===================  ===========
+Outline                 Die (um)               Die area (um^2)      Utilization
+======================  =====================  ===================  ===========
+52% at 4:1, computed    3,767.8 by 942.0       3,549,109            52.0%
+As built                3,764.64 by 941.22     3,543,354            52.1%
+======================  =====================  ===================  ===========
+
+The computed outline, 3,549,109 um^2 of die, is the goal for the die area
+that is frozen with the RTL.
 
 SRAM Read Timing
 ----------------
@@ -400,7 +406,7 @@ x (um)             Macros                                             Logic belo
 2,184 to 2,660     none                                               FFT stages 5 to 10
 2,660 to 3,077     1024x32 power table                                detector
 3,120 to 3,537     1024x32 noise table                                detector
-3,557 to 3,830     none                                               register file, cfg clock mux
+3,557 to 3,755     none                                               register file, cfg clock mux
 =================  =================================================  ============================================
 
 The columns are spread over the strip so that each stands above the logic
@@ -657,6 +663,8 @@ after_reset        detection started right after reset
 timeout_hit        a coarse hit in the last L samples before a timeout, and the strobe position
 axi                AW and W order, read and write together, WSTRB, unmapped addresses, reset
                    values
+spectrum           the decision of every window, none included, over a quiet slot that
+                   closes on its 65th window and band sums a few LSB apart
 =================  ===========================================================================
 
 The workload run gives the three figures that the specification bounds.
@@ -671,8 +679,10 @@ Run                                     Covers
 Clock controller simulation             both controllers at full rate, swept over all phases, checking
                                         the programmed pulse count and that no pulse entering or
                                         leaving capture is short
-Scan shift simulation                   a pattern through every chain on the routed netlist
-Four-state simulation after reset       no control output is unknown after reset
+Scan shift simulation                   a 0011 pattern through every chain of the routed netlist,
+                                        each chain's length measured against the stitch
+Four-state simulation after reset       the routed netlist from X through reset in func mode, with
+                                        no control output unknown after reset
 Equivalence                             the last netlist of the flow against the RTL
 Sign-off                                bench on RTL and netlists, coverage, mutants, equivalence,
                                         crossings, timing in every mode and corner, electrical rules,
