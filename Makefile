@@ -25,7 +25,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
 
 .PHONY: all ci synth floorplan scan grid global_place stitch place clock_tree global_route route \
         eco final gds timing images picture equivalence early check-floorplan check-floorplan-bad \
-        check-stages-bad clock-report clock-report-bad occ scan-shift scan-shift-bad reset-x reset-x-bad \
+        check-stages-bad clock-report clock-report-bad occ scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         signoff-checks signoff handoff versions clean-flow
 
 all: gds timing images
@@ -270,6 +270,49 @@ check-stages-bad: $(FLOW_DIR)/4_grid.odb scripts/damage_constraints.py scripts/d
 	$(call expect_stage_failure,open_supply,$(call DAMAGE_GRID,open_supply),,flow/global_place.tcl,^Supply fault: u_regs.* VDD is not on VDD)
 
 # ----------------------------------------------------------------------------
+# NWell rules at the SRAM stacks
+# ----------------------------------------------------------------------------
+
+# The kit's NWell rules on the final GDS with the SRAMs' full layouts, in a
+# window round every column of stacked SRAMs, where sign-off's own view of
+# the SRAMs leaves their top NWell strips floating (see the README). Any
+# marker fails, and so does a window whose run does not end.
+WELLS_DIR  = $(FLOW_DIR)/wells
+WELLS_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc
+WELLS_RULES = -rd run_mode=deep -rd thr=1 -rd threads=1 -rd no_feol=true -rd no_beol=true -rd no_offgrid=true \
+              -rd no_angle=true -rd no_pin=true -rd no_forbidden=true -rd no_recommended=false -rd 'tables=nwell nbulay'
+
+# $(1) folder of windows
+define wells_check
+failed=0; \
+for clip in $(1)/stack_*.gds; do \
+  name=$$(basename $$clip .gds); report=$(1)/$$name.lyrdb; rm -f $$report; \
+  klayout -b -r $(WELLS_DECK) -rd input=$$(realpath $$clip) -rd report=$$(realpath -m $$report) \
+    -rd topcell=$$name -rd top_cell=$$name $(WELLS_RULES) > $(1)/$$name.log 2>&1; \
+  if ! grep -q 'completed in' $(1)/$$name.log || [ ! -f $$report ]; then \
+    echo "FAIL  $$name: the deck did not finish, see $(1)/$$name.log"; failed=1; continue; fi; \
+  markers=$$(grep -c '<item>' $$report || true); \
+  rules=$$(grep -o "<category>[^<]*</category>" $$report | sort -u | sed 's/<[^>]*>//g' | tr '\n' ' '); \
+  if [ $$markers -eq 0 ]; then echo "PASS  $$name: no NWell marker"; \
+  else echo "FAIL  $$name: $$markers markers $$rules"; failed=1; fi; \
+done; \
+test $$failed -eq 0
+endef
+
+wells: $(FLOW_DIR)/12_final.gds scripts/clip_gds.py
+	rm -rf $(WELLS_DIR) && mkdir -p $(WELLS_DIR)
+	$(call run_logged,$(PYTHON_EXE) scripts/clip_gds.py --gds $< --out $(WELLS_DIR),$(WELLS_DIR)/clip.log)
+	@$(call wells_check,$(WELLS_DIR))
+
+# The check must flag two floating wells 1 um apart planted in every window
+wells-bad: $(FLOW_DIR)/12_final.gds scripts/clip_gds.py
+	rm -rf $(WELLS_DIR)_bad && mkdir -p $(WELLS_DIR)_bad
+	$(call run_logged,$(PYTHON_EXE) scripts/clip_gds.py --gds $< --fault --out $(WELLS_DIR)_bad,$(WELLS_DIR)_bad/clip.log)
+	! ( $(call wells_check,$(WELLS_DIR)_bad) ) > $(WELLS_DIR)_bad/check.log 2>&1
+	test $$(grep -c "^FAIL  stack_[0-9]*: [0-9]* markers 'NW.b1'" $(WELLS_DIR)_bad/check.log) -eq $$(ls $(WELLS_DIR)_bad/stack_*.gds | wc -l)
+	@echo "NWell check flags the planted wells: $$(grep -m 1 '^FAIL' $(WELLS_DIR)_bad/check.log)"
+
+# ----------------------------------------------------------------------------
 # Clock controller simulation
 # ----------------------------------------------------------------------------
 
@@ -362,7 +405,7 @@ signoff-checks:
 # Every stage rebuilt from synthesis to the GDS, the whole sign-off, then the
 # project's own checks on the final layout and the hand-off views, each on
 # its own so that one failure does not hide the others
-OWN_CHECKS := check-floorplan clock-report occ equivalence scan-shift reset-x
+OWN_CHECKS := check-floorplan clock-report occ equivalence scan-shift reset-x wells
 
 signoff: export CHECK_STAGE := 12_final
 signoff: export EQUIV_STAGE := 12_final
