@@ -13,8 +13,8 @@ Block
 
 Sheetflood-RXFE is delivered as a hard macro in IHP SG13G2 for the strip
 between the transmit path to the north and the OFDM demodulator to the
-south. Its outline is 3,840 by 960 um, which will be frozen with the RTL,
-and the LEF view gives the final size. Its function, clocks and resets are
+south. Its outline is 3,764.64 by 941.22 um, frozen with the RTL, and
+the LEF view gives the same size. Its function, clocks and resets are
 given in the Sheetflood-RXFE Specification, and the behaviour at its ports
 and registers in the Sheetflood-RXFE Interface document.
 
@@ -31,7 +31,7 @@ GDS      merged layout of the block, SRAMs included    one
 LEF      abstract with outline, pins and obstructions  one
 Liberty  timing abstract of the block                  slow_1p08V_125C, fast_1p32V_m40C, typ_1p20V_25C
 Netlist  final Verilog netlist with scan               one
-SPEF     extracted parasitics of the routed block      maximum and minimum RC
+SPEF     sign-off's extraction of the routed block     maximum, minimum and typical RC
 SDC      block constraints                             func, shift, capture
 =======  ============================================  ===============================================
 
@@ -39,6 +39,11 @@ The SRAMs have no Liberty view at -40 C. The block's fast-corner views are
 therefore built with the SRAMs at their fast_1p32V_m55C view, in the flow as
 in sign-off, and the chip's fast corner should use the block's view as
 delivered.
+
+The Liberty views are written one corner a session, each from sign-off's
+SPEF of that corner and from constraints without the port drivers, so
+that the chip times its own drivers and no view carries another corner's
+clock-to-output.
 
 Pins
 ====

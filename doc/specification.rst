@@ -690,6 +690,8 @@ Sign-off                                bench on RTL and netlists, coverage, mut
 Floorplan and scan check                utilization, keep-outs, pin sides, macro orientation, chains,
                                         routing layers
 Clock tree check                        skew and insertion delay per domain and mode
+NWell check at the SRAM stacks          the kit's NWell rules on the final GDS with the SRAMs' full
+                                        layouts, round every column of stacked SRAMs
 ======================================  ================================================================
 
 The run records give the result of each run. A check that has not yet

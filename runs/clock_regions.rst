@@ -94,7 +94,33 @@ paths still meet the period with 0.3 ns to spare in sign-off.
 
 The routed design holds 990,570 um2 of standard cells and 824,987 um2 of
 SRAM. At 52% utilization and 4:1 with the same core margins, these give a
-die of 3,779.6 by 944.9 um (3,571,328 um2). A trial at 3,780 by 945 um stopped
-in the grid stage, where a Metal1 rail segment below the delay buffer
-macro was left without a strap (PSM-0069 at y = 597 um). The layout stays
-at 3,840 by 960 um (3,686,400 um2, 50.4%) for this run.
+die of 3,779.6 by 944.9 um (3,571,328 um2). A trial at 3,780 by 945 um
+stopped in the grid stage::
+
+  [ERROR PSM-0069] Check connectivity failed on VSS.
+  [WARNING PSM-0038] Unconnected shape on net VSS at (4.800um, 597.020um) - (844.800um, 597.460um), layer: Metal1.
+
+The rail below the delay buffer macro runs from the core's west edge to the
+halo of the next column, and its via stacks under the macro's pin edge are
+cleared so that the router reaches the pins. Its only other stack would be
+at the TopMetal1 strap in the channel at x = 818.6 um, which is VDD. With
+249 rows, as at 960 um, that rail is VDD; with 246 it is VSS. The outline
+was therefore taken at 245 rows, 3,764.64 by 941.22 um, which keeps 4:1.
+
+===============================  ==============================  ==============================
+Figure                           Regions, gated root             Outline 3,765 by 941 um
+===============================  ==============================  ==============================
+Die                              3,840 by 960 um                 3,764.64 by 941.22 um
+Utilization                      50.4%                           52.1%
+Global route overflow            383 tracks                      146 tracks
+Detailed route violations        0                               0
+Setup WNS, func, after the ECO   +0.515 ns                       +0.521 ns
+Hold WNS after the ECO           +0.111 ns                       +0.093 ns
+Core insertion, func / capture   2.260 / 2.578 ns                2.132 / 2.456 ns
+adc insertion, shift             2.465 ns                        2.296 ns
+Skew core / adc / cfg            0.259 / 0.237 / 0.108 ns        0.271 / 0.204 / 0.081 ns
+===============================  ==============================  ==============================
+
+The smaller core carries less overflow, because the macro row's channels
+are shorter and the logic band is denser next to them. Its cells and SRAMs
+give an outline of 3,767.8 by 942.0 um (3,549,109 um2) at 52% and 4:1.

@@ -26,6 +26,7 @@ First full pass            ECO      +0.931   0.000  +0.067  200 t     0     972,
 Fixes, 20% limit margin    ECO      +0.781   0.000  +0.113  241 t     0     968,961    50.9%
 Regions, gated root        ECO      +0.515   0.000  +0.111  383 t     0     990,570    50.4%
 Outline 3,780 by 945 um    grid     n/a      n/a    n/a     n/a       n/a   n/a        n/a
+Outline 3,765 by 941 um    ECO      +0.521   0.000  +0.093  146 t     0     986,299    52.1%
 =========================  =======  =======  =====  ======  ========  ====  =========  ===========
 
 The record of each run that decided something is listed below.
@@ -40,5 +41,6 @@ first_full_pass.rst            clock trunks and balance, adc logic in its
 clock_regions.rst              tree and repair buffers kept in their regions,
                                the FFT and detector gate ahead of the root
                                buffer, trunks as long as each band needs; the
-                               outline of 52% at 4:1 and its failed trial
+                               outline of 52% at 4:1, a failed trial and the
+                               outline taken
 =============================  =================================================
