@@ -65,11 +65,17 @@ make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
 # ----------------------------------------------------------------------------
 
 # Macro bottoms sit just above a row boundary, so the row below each macro
-# stays whole and its top rail clears the macro
+# stays whole and its top rail clears the macro. The boundary is one with a
+# VDD rail (odd from the core's bottom edge), because the SRAMs' NWell
+# reaches 0.225 um below their outline, where the substrate ties under a VSS
+# rail would stand 0.125 um from it (NW.f asks 0.24 um).
 proc macro_floor {y} {
   global core_y0 row_height macro_rail_clearance
-  set boundary [expr {$core_y0 + floor(($y - $macro_rail_clearance - $core_y0) / $row_height) * $row_height}]
-  return [expr {$boundary + $macro_rail_clearance}]
+  set index [expr {int(floor(($y - $macro_rail_clearance - $core_y0) / $row_height))}]
+  if {$index % 2 == 0} {
+    incr index -1
+  }
+  return [expr {$core_y0 + $index * $row_height + $macro_rail_clearance}]
 }
 
 set placed_macros {}
