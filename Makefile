@@ -402,7 +402,8 @@ SIGNOFF_CI_GROUPS := lock,design,bench$(if $(filter 1,$(SIGNOFF_MUTANTS)),$(comm
 signoff-checks:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_CI_GROUPS) --out build/signoff/ci
 
-# Every stage rebuilt from synthesis to the GDS, the whole sign-off, then the
+# Every stage rebuilt from synthesis to the GDS, the whole sign-off, which
+# writes its main figures into runs/signoff.csv to be committed, then the
 # project's own checks on the final layout and the hand-off views, each on
 # its own so that one failure does not hide the others
 OWN_CHECKS := check-floorplan clock-report occ equivalence scan-shift reset-x wells
@@ -413,7 +414,7 @@ signoff:
 	rm -f $(FLOW_DIR)/1_synth.v
 	$(MAKE) --no-print-directory gds timing images
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/rxfe || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/rxfe || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS) handoff; do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \

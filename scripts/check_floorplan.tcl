@@ -394,17 +394,24 @@ result [expr {[lsearch $grid_layers $rail_layer] >= 0 && [lsearch $grid_layers $
               && [lsearch $grid_layers $pin_strap_layer] >= 0}] \
   "power grid has rails on $rail_layer and straps on $row_strap_layer and $pin_strap_layer"
 
+# Wires are read from the DEF's NETS section, since the database gives
+# Tcl no way through a wire's shapes
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+set def_file [open $::env(DEF)]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+  if {[string match "NETS *" $line]} {
+    set in_nets 1
+  } elseif {[string match "END NETS*" $line]} {
+    break
+  } elseif {$in_nets && [regexp {(?:ROUTED|NEW)\s+(\S+)} $line -> layer_name]} {
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] > $top_level} {
       incr high_wires
     }
   }
 }
+close $def_file
 result [expr {$high_wires == 0}] "$high_wires signal wires above $spec_top_signal"
 
 # ----------------------------------------------------------------------------
@@ -482,17 +489,27 @@ proc scan_loads {net} {
   return $loads
 }
 
-# Nets that a net reaches through buffers, itself first
+# Nets that a net reaches through buffers, delay cells and inverters,
+# itself first. Hold repair on the routed layout puts delay cells and
+# inverter pairs into the scan paths.
 proc buffered_nets {net} {
   set found [list $net]
   for {set index 0} {$index < [llength $found] && $index < 256} {incr index} {
     foreach load [scan_loads [lindex $found $index]] {
       lassign $load inst pin
-      if {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {$pin ne "A"} {
+        continue
+      }
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
         set output [net_of $inst X]
-        if {$output ne ""} {
-          lappend found $output
-        }
+      } elseif {[string match sg13g2_inv_* $master]} {
+        set output [net_of $inst Y]
+      } else {
+        continue
+      }
+      if {$output ne ""} {
+        lappend found $output
       }
     }
   }
