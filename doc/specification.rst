@@ -262,19 +262,22 @@ The die is now 3,764.64 by 941.22 um, the outline nearest that figure on
 the site grid (0.48 um) and with an odd number of rows (245). With an even
 number, as at 3,780 by 945 um, the Metal1 rail below the macro row is the
 supply net that no TopMetal1 strap crosses in the channel east of the
-delay buffer, and that rail piece is cut off from the grid. The routed
-design of the run "Outline 3,765 by 941 um" and the outline that 52% and
-4:1 give for its cells are listed below.
+delay buffer, and that rail piece is cut off from the grid. Every SRAM
+stands 0.5 um above a row boundary with a VDD rail, because the SRAMs'
+NWell reaches 0.225 um below their outline and would stand too close to
+the substrate ties under a VSS rail. The routed design of the run "Macros
+on VDD rails" and the outline that 52% and 4:1 give for its cells are
+listed below.
 
 ======================  =====================  ===================  ===========
 Outline                 Die (um)               Die area (um^2)      Utilization
 ======================  =====================  ===================  ===========
-52% at 4:1, computed    3,767.8 by 942.0       3,549,109            52.0%
-As built                3,764.64 by 941.22     3,543,354            52.1%
+52% at 4:1, computed    3,772.6 by 943.2       3,558,164            52.0%
+As built                3,764.64 by 941.22     3,543,354            52.2%
 ======================  =====================  ===================  ===========
 
-The computed outline, 3,549,109 um^2 of die, is the goal for the die area
-that is frozen with the RTL.
+The computed outline, 3,558,164 um^2 of die, is the goal for the die area
+that is frozen with the RTL. The die as built is 0.4% smaller.
 
 SRAM Read Timing
 ----------------

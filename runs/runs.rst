@@ -27,6 +27,7 @@ Fixes, 20% limit margin    ECO      +0.781   0.000  +0.113  241 t     0     968,
 Regions, gated root        ECO      +0.515   0.000  +0.111  383 t     0     990,570    50.4%
 Outline 3,780 by 945 um    grid     n/a      n/a    n/a     n/a       n/a   n/a        n/a
 Outline 3,765 by 941 um    ECO      +0.521   0.000  +0.093  146 t     0     986,299    52.1%
+Macros on VDD rails        ECO      +0.516   0.000  +0.077  164 t     0     990,964    52.2%
 =========================  =======  =======  =====  ======  ========  ====  =========  ===========
 
 The record of each run that decided something is listed below.
@@ -43,4 +44,7 @@ clock_regions.rst              tree and repair buffers kept in their regions,
                                buffer, trunks as long as each band needs; the
                                outline of 52% at 4:1, a failed trial and the
                                outline taken
+whole_signoff.rst              whole sign-off of the frozen outline: NW.f
+                               below the 512x32 mended, NW.b1 at the lower
+                               SRAMs found to come from the checked GDS
 =============================  =================================================
