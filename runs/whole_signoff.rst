@@ -5,9 +5,11 @@
 Whole sign-off runs
 ===================
 
-``make signoff`` was run from a clean checkout on the layout "Outline 3,765
-by 941 um" (commit 780900e). It rebuilt synthesis to GDS in 6 minutes and
-took 111 minutes in all, most of it in the DRC's extra rules.
+``make signoff`` was run twice from a clean checkout: on the layout
+"Outline 3,765 by 941 um" (commit 780900e), and on the layout "Macros on
+VDD rails" (commit ce9751d) after the fixes that the first run called for.
+Each rebuilt synthesis to GDS in about 6 minutes and took close to two
+hours in all, most of it in the DRC's extra rules.
 
 1 Result of commit 780900e
 --------------------------
@@ -85,3 +87,37 @@ them, and the checked GDS holds none of their strips. The layout itself has no s
 ``make wells``, which runs the kit's NWell rules round each stack on the
 final GDS with the full SRAMs, stands in for the sign-off check there. The
 rule is listed in the pending list as a fault of the command.
+
+4 Result of commit ce9751d
+--------------------------
+
+The second run ended SIGNOFF OPEN, with 28 checks passed and the DRC open
+on rule NW.b1 alone, which the pending list names as a fault of the
+command. NW.f is gone. The record check wrote its 16 main figures to
+runs/signoff.csv::
+
+  OPEN  drc          3 of 4 items passed, 7497 s
+          fail rule/NW.b1: 32 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (1195.12, 690.70) in rxfe ...
+  SIGNOFF OPEN rxfe (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures of the two runs are listed below.
+
+============================  ==============================  ==============================
+Figure                        780900e                         ce9751d
+============================  ==============================  ==============================
+Setup slack, worst            +0.501 ns (func, slow)          +0.435 ns (func, slow)
+Hold slack, worst             +0.062 ns (fast)                +0.006 ns (fast)
+Clock pin slew, typical       79.0 ps                         78.6 ps
+Port skew, worst              0.16 ns (shift)                 0.16 ns (shift)
+Power, workload               75.0 mW                         74.7 mW
+Static drop                   0.35% (4.2 mV)                  0.35% (4.2 mV)
+Cells placed                  55,224 (986,299 um2)            55,783 (990,964 um2)
+DRC rules failed              NW.b1 (32), NW.f (1)            NW.b1 (32)
+Mutants caught                22 of 30 (older bench)          29 of 30
+Record                        error, no runs/signoff.csv      written
+============================  ==============================  ==============================
+
+The worst hold path of the second run is the scan input of an FFT register
+fed from the correlator's SRAM read register, met by 6 ps at the fast
+corner. The floorplan check, the clock check and the clock controller
+simulation passed on its layout.
