@@ -119,5 +119,9 @@ Record                        error, no runs/signoff.csv      written
 
 The worst hold path of the second run is the scan input of an FFT register
 fed from the correlator's SRAM read register, met by 6 ps at the fast
-corner. The floorplan check, the clock check and the clock controller
-simulation passed on its layout.
+corner. Every check of the project that ``make signoff`` runs after
+sign-off passed on its layout: the floorplan and scan check, skew and
+insertion, the clock controller simulation, equivalence of the final
+netlist (EQUIVALENT), the scan shift and four-state simulations and the
+NWell check at both stacks. The hand-off views were all written, and the
+whole make signoff took 139 minutes.
