@@ -93,3 +93,9 @@ min = 25.0
 [[goal]]
 figure = "bench_retune_adc_cycles" # timeout to new NCO word at the mixer, worst case
 max = 12
+
+# Outline at RTL freeze: 52% utilization at 4:1 on the routed cells and SRAMs
+
+[[goal]]
+figure = "die_area_um2"
+max = 3558164
