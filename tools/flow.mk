@@ -64,9 +64,12 @@ RESET_SIM = $(GATE_SIM) -f tests/reset/reset.f $(1) $(GATE_SIM_MODELS) --top res
 
 # Proof of $(1)/in/netlist.v against the RTL in functional mode (scan_en held
 # at 0, every clock listed, the resets asserted at the start). The reference
-# leaves out the scan outputs, which the netlist copy lacks as well. Where the
-# reference's findings show an x of the RTL (a read past the end of a table),
-# the netlist may take any value there.
+# leaves out the scan outputs, which the netlist copy lacks as well. An x of
+# the RTL stays free (golden_x free): the netlist must match it for every
+# value, so the proof also shows that no x of the reference reaches an output
+# or a register that matters. The x that the reference reports stem from the
+# defaults of priority selects in rxfe_fir_decim and rxfe_halfband, and are
+# listed in the findings file.
 # $(1) folder, $(2) sources, $(3) Liberty files, $(4) synthesis stages
 comma := ,
 EQUIV_LIBERTY = $(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))
@@ -76,9 +79,8 @@ gatesyn ref --top rxfe --remove-port scan_out --threads 4 $(foreach lib,$(3),--l
   --findings $(1)/in/reference.v.findings -o $(1)/in/reference.v $(2) > $(1)/reference.log 2>&1 \
   || { tail -n 20 $(1)/reference.log; exit 1; }
 cp -r $(4) $(1)/in/stages
-golden_x=free; \
-if grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/reference.v.findings; then golden_x=dont_care; fi; \
-sed -e "s|@LIBERTY@|$(call EQUIV_LIBERTY,$(3))|" -e "s|@GOLDEN_X@|$$golden_x|" tools/equiv_job.yaml > $(1)/job.yaml
+grep -E '^(x|undriven|full_case|parallel_case) ' $(1)/in/reference.v.findings || true
+sed -e "s|@LIBERTY@|$(call EQUIV_LIBERTY,$(3))|" tools/equiv_job.yaml > $(1)/job.yaml
 endef
 
 # $(1) job file; the tool refuses paths through links and inputs beside the
