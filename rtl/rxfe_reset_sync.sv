@@ -20,7 +20,14 @@ module rxfe_reset_sync (
     sync <= meta;
   end
 
-  // Test bypass after the synchronizer, so a shifted pattern never resets the domain
-  assign rst_out_n = test_mode ? rst_in_n : sync;
+  // Test bypass after the synchronizer, so a shifted pattern never resets
+  // the domain. A kit cell, so that the bypass is one known mux in the
+  // netlist and not a gate structure of synthesis' choosing.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (sync),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
