@@ -83,9 +83,31 @@ proc read_constraints {args} {
 # Layout works on the functional constraints with shift timed beside them;
 # sign-off reads each mode on its own
 proc read_layout_constraints {} {
-  global constraints_dir platform
+  global constraints_dir
   read_constraints $constraints_dir/rxfe_func.sdc $constraints_dir/rxfe_scan.sdc
+  set_layout_rc
+}
+
+# The platform's wire values, with each via at the technology LEF's
+# resistance a cut. The platform gives every via 2 ohm against the LEF's
+# 20 ohm, which left clock branches rich in vias 0.2 ns early against
+# sign-off's extraction and hid hold misses at the fast corner.
+# The platform's script writes its values into the technology, which every
+# stage saves and the extraction reads, so the LEF's are read from the file.
+proc set_layout_rc {} {
+  global platform
   source $platform/setRC.tcl
+  set layer ""
+  set file [open [kit_view lef sg13g2_tech.lef]]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]
+              && [[[ord::get_db_tech] findLayer $layer] getType] eq "CUT"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+  close $file
 }
 
 # Stops on an unconstrained endpoint, a port without a delay, an unclocked

@@ -14,7 +14,7 @@ set mode $::env(ECO_MODE)
 load_stage $::env(ECO_FROM) both
 set ::clock_tree_built 1
 read_constraints $constraints_dir/rxfe_$mode.sdc
-source $platform/setRC.tcl
+set_layout_rc
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
 foreach {layer adjustment} $layer_adjustments {

@@ -80,6 +80,7 @@ proc macro_floor {y} {
 
 set placed_macros {}
 set column_bounds {}
+set lower_macros {}
 
 foreach column $macro_columns {
   lassign $column offset stack
@@ -111,6 +112,9 @@ foreach column $macro_columns {
     lappend placed_macros $macro
     puts [format "Macro %-44s %-8s at (%8.2f, %7.2f)" [$macro getName] $kind $x $y]
 
+    if {$top < $core_y1} {
+      lappend lower_macros $macro
+    }
     set top    [expr {$y - $macro_channel}]
     set lowest $y
     set widest [expr {max($widest, $width)}]
@@ -123,9 +127,52 @@ if {$unplaced != 0} {
   error "$unplaced macros have no slot in the macro row"
 }
 
-# Row pieces narrower than a channel are dropped, so no short rail piece is
-# left in a channel
-cut_rows -halo_width_x $macro_halo -halo_width_y 0 -row_min_width $macro_channel
+# Row pieces shorter than two strap pitches are dropped, so that every rail
+# piece crosses at least two TopMetal1 straps of its own net
+source flow/settings/grid.tcl
+set row_min_width [expr {2 * $pin_strap_pitch + $pin_strap_width}]
+cut_rows -halo_width_x $macro_halo -halo_width_y 0 -row_min_width $row_min_width
+
+# No row within the north keep-out of a lower macro in a stack, across the
+# macro and its side halos. Short pieces are dropped as above.
+proc cut_row_span {row x0 x1} {
+  global row_min_width
+  set block  [ord::get_db_block]
+  set site   [$row getSite]
+  set pitch  [$site getWidth]
+  set box    [$row getBBox]
+  lassign [$row getOrigin] origin_x origin_y
+  set name   [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set pieces 0
+  foreach {start end} [list [$box xMin] [expr {min($x0, [$box xMax])}] [expr {max($x1, [$box xMin])}] [$box xMax]] {
+    set start [expr {[$box xMin] + (($start - [$box xMin] + $pitch - 1) / $pitch) * $pitch}]
+    set count [expr {($end - $start) / $pitch}]
+    if {$count * $pitch >= [um $row_min_width]} {
+      odb::dbRow_create $block ${name}_$pieces $site $start $origin_y $orient HORIZONTAL $count $pitch
+      incr pieces
+    }
+  }
+}
+
+set kept_out 0
+foreach macro $lower_macros {
+  set box    [$macro getBBox]
+  set bottom [$box yMax]
+  set top    [expr {$bottom + [um $macro_north_halo]}]
+  set x0     [expr {[$box xMin] - [um $macro_halo]}]
+  set x1     [expr {[$box xMax] + [um $macro_halo]}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] > $bottom && [$row_box yMin] < $top && [$row_box xMax] > $x0 && [$row_box xMin] < $x1} {
+      cut_row_span $row $x0 $x1
+      incr kept_out
+    }
+  }
+}
+puts [format "Macro keep-out: %d rows cut over %d lower macros, %.1f um north" \
+  $kept_out [llength $lower_macros] $macro_north_halo]
 check_macros
 
 # ----------------------------------------------------------------------------

@@ -10,7 +10,7 @@ set report $::env(REPORT)
 
 load_stage $stage
 read_constraints $constraints_dir/rxfe_$mode.sdc
-source $platform/setRC.tcl
+set_layout_rc
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

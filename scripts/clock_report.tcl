@@ -106,7 +106,7 @@ if {!$routed && [info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global
 
 set ::clock_tree_built 1
 read_constraints $constraints_dir/rxfe_$mode.sdc
-source $platform/setRC.tcl
+set_layout_rc
 switch $parasitics {
   extracted {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

@@ -40,6 +40,13 @@ set macro_orientation    R0
 set read_register_rows    2
 set macro_rail_clearance  0.50
 
+# No cell row stands this far above a lower macro of a stack. The SRAMs'
+# NWell reaches their north edge, where the kit's NWell rules ask at most
+# 1.8 um (NW.b1). The keep-out is the side halo, the clearance that the
+# macros' sides and the upper macros' north edges already have, at which
+# sign-off's view of an SRAM keeps none of its NWell strips.
+set macro_north_halo     20.0
+
 # Rows stop this far from each macro's sides, and placement blockages of the
 # same width stand along every column side inside the core, so the channel
 # between two columns is at least twice as wide and free for routing

@@ -24,5 +24,8 @@ set pin_strap_width     3.00
 set pin_strap_pitch    75.60
 set pin_strap_offset   20.00
 
-# Rail via stacks are kept this far below every SRAM pin edge
-set pin_edge_clearance  2.0
+# Rail via stacks this far below an SRAM pin edge are redrawn narrow, each
+# this far from every pin that reaches the edge: Metal2 spacing and a half
+# wire to spare
+set pin_edge_clearance    2.0
+set pin_access_clearance  0.3
