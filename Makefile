@@ -26,7 +26,8 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
 .PHONY: all ci synth floorplan scan grid global_place stitch place clock_tree global_route route \
         eco final gds timing images picture equivalence early check-floorplan check-floorplan-bad \
         check-stages-bad clock-report clock-report-bad occ scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
-        signoff-checks signoff handoff versions clean-flow
+        signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
+        versions clean-flow
 
 all: gds timing images
 
@@ -169,7 +170,7 @@ HANDOFF_SIGNOFF ?= build/signoff/rxfe
 HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF_DIR) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),flow/handoff.tcl)
 HANDOFF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C
 
-handoff: $(FLOW_DIR)/12_final.gds flow/handoff.tcl
+handoff: $(FLOW_DIR)/12_final.gds flow/handoff.tcl flow/common.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/12_final.gds $(HANDOFF_DIR)/rxfe.gds
 	cp $(FLOW_DIR)/12_final.v $(HANDOFF_DIR)/rxfe.v
@@ -183,6 +184,83 @@ handoff: $(FLOW_DIR)/12_final.gds flow/handoff.tcl
 	$(call run_logged,CORNER=slow MODE=shift SPEF=$(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(HANDOFF_RUN),$(HANDOFF_DIR)/slow_shift.log)
 	$(call run_logged,CORNER=slow MODE=capture SPEF=$(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(HANDOFF_RUN),$(HANDOFF_DIR)/slow_capture.log)
 	@ls $(HANDOFF_DIR)
+
+# ----------------------------------------------------------------------------
+# Hand-off checks
+# ----------------------------------------------------------------------------
+
+HANDOFF_CHECK_DIR := build/handoff_check
+
+# Each mode's SDC read alone in a fresh session, on the hand-off netlist and
+# slow SPEF with the kit's views: SDC commands and object queries only, and
+# no warning from the read
+HANDOFF_SDC_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/check_handoff_sdc.tcl)
+
+handoff-sdc: scripts/check_handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@failed=0; \
+	for mode in $(MODES); do \
+	  log=$(HANDOFF_CHECK_DIR)/sdc_$$mode.log; \
+	  MODE=$$mode SDC=$(HANDOFF_DIR)/rxfe_$$mode.sdc $(HANDOFF_SDC_CHECK) > $$log 2>&1 || failed=1; \
+	  grep -E "^(PASS|FAIL)  $$mode: " $$log || tail -n 5 $$log; \
+	  grep -q "^PASS  $$mode: " $$log || { echo "FAIL  $$mode: see $$log"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+# The check must reject a copy of the func SDC whose first reference pin
+# names a missing register, and a copy that sources a file, each for its
+# own reason
+SDC_BAD_DIR = $(HANDOFF_CHECK_DIR)/sdc_bad
+
+handoff-sdc-bad: scripts/check_handoff_sdc.tcl scripts/damage_handoff.py
+	@mkdir -p $(SDC_BAD_DIR)
+	python3 scripts/damage_handoff.py unmatched-pin $(HANDOFF_DIR)/rxfe_func.sdc $(SDC_BAD_DIR)/unmatched_pin.sdc
+	! MODE=func SDC=$(SDC_BAD_DIR)/unmatched_pin.sdc $(HANDOFF_SDC_CHECK) > $(SDC_BAD_DIR)/unmatched_pin.log 2>&1
+	grep -q "^FAIL  func: STA-0363 pin 'u_nowhere.held_value/CLK' not found" $(SDC_BAD_DIR)/unmatched_pin.log
+	python3 scripts/damage_handoff.py sourced-file $(HANDOFF_DIR)/rxfe_func.sdc $(SDC_BAD_DIR)/sourced_file.sdc
+	! MODE=func SDC=$(SDC_BAD_DIR)/sourced_file.sdc $(HANDOFF_SDC_CHECK) > $(SDC_BAD_DIR)/sourced_file.log 2>&1
+	grep -q '^FAIL  func: line 1: source is no SDC command' $(SDC_BAD_DIR)/sourced_file.log
+	@echo "hand-off SDC check rejects both copies: $$(grep -m 1 'not found' $(SDC_BAD_DIR)/unmatched_pin.log)"
+
+# Each corner's timing model under a top that holds the block once, against
+# the block's own timing of the same ports in functional mode: setup and hold
+# at each input, clock to output early and late at each output, rise and
+# fall. A PASS or FAIL line each corner gives the worst difference.
+HANDOFF_TOLERANCE_PS  := 20
+HANDOFF_MODEL_CORNERS := $(foreach entry,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(entry))))
+
+PORT_TIMING = HANDOFF_DIR=$(HANDOFF_DIR) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/port_timing.tcl)
+
+# $(1) corner, $(2) model, $(3) folder
+define model_check
+VIEW=block CORNER=$(1) REPORT=$(3)/$(1)_block.arcs $(PORT_TIMING) > $(3)/$(1)_block.log 2>&1 \
+  || { tail -n 5 $(3)/$(1)_block.log; echo "FAIL  $(1): no timing of the block, see $(3)/$(1)_block.log"; exit 1; }; \
+VIEW=model CORNER=$(1) MODEL=$(2) REPORT=$(3)/$(1)_model.arcs $(PORT_TIMING) > $(3)/$(1)_model.log 2>&1 \
+  || { tail -n 5 $(3)/$(1)_model.log; echo "FAIL  $(1): no timing of the model, see $(3)/$(1)_model.log"; exit 1; }; \
+python3 scripts/compare_port_timing.py --corner $(1) --tolerance $(HANDOFF_TOLERANCE_PS) \
+  --block $(3)/$(1)_block.arcs --model $(3)/$(1)_model.arcs --table $(3)/$(1).table
+endef
+
+handoff-check: scripts/port_timing.tcl scripts/compare_port_timing.py tests/handoff/rxfe_top.v
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@failed=0; \
+	for corner in $(HANDOFF_MODEL_CORNERS); do \
+	  ( $(call model_check,$${corner},$(HANDOFF_DIR)/rxfe_$${corner}.lib,$(HANDOFF_CHECK_DIR)) ) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# The check must fail on a copy of the slow model whose arcs to one output
+# are 100 ps late, at that port alone
+MODEL_BAD_PORT ?= demod_valid
+MODEL_BAD_DIR   = $(HANDOFF_CHECK_DIR)/model_bad
+
+handoff-check-bad: scripts/port_timing.tcl scripts/compare_port_timing.py scripts/damage_handoff.py tests/handoff/rxfe_top.v
+	@mkdir -p $(MODEL_BAD_DIR)
+	python3 scripts/damage_handoff.py delayed-output $(HANDOFF_DIR)/rxfe_slow.lib $(MODEL_BAD_DIR)/rxfe_slow.lib --port $(MODEL_BAD_PORT)
+	! ( $(call model_check,slow,$(MODEL_BAD_DIR)/rxfe_slow.lib,$(MODEL_BAD_DIR)) ) > $(MODEL_BAD_DIR)/check.log 2>&1
+	grep -q '^FAIL  slow: [0-9]* arcs off, .* at $(MODEL_BAD_PORT) (clock to output' $(MODEL_BAD_DIR)/check.log
+	! grep '^FAIL  slow: ' $(MODEL_BAD_DIR)/check.log | grep -v -e ' arcs off, ' -e '^FAIL  slow: $(MODEL_BAD_PORT) (clock to output'
+	@echo "model check rejects the late output: $$(grep -m 1 '^FAIL  slow: $(MODEL_BAD_PORT) ' $(MODEL_BAD_DIR)/check.log)"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -404,8 +482,8 @@ signoff-checks:
 
 # Every stage rebuilt from synthesis to the GDS, the whole sign-off, which
 # writes its main figures into runs/signoff.csv to be committed, then the
-# project's own checks on the final layout and the hand-off views, each on
-# its own so that one failure does not hide the others
+# project's own checks on the final layout, the hand-off views and their
+# checks, each on its own so that one failure does not hide the others
 OWN_CHECKS := check-floorplan clock-report occ equivalence scan-shift reset-x wells
 
 signoff: export CHECK_STAGE := 12_final
@@ -415,7 +493,7 @@ signoff:
 	$(MAKE) --no-print-directory gds timing images
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/rxfe || failed=$$((failed + 1)); \
-	for check in $(OWN_CHECKS) handoff; do \
+	for check in $(OWN_CHECKS) handoff handoff-sdc handoff-check; do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
 	done; \

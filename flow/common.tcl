@@ -53,6 +53,24 @@ proc read_corner_views {} {
   }
 }
 
+# One corner alone, for the timing views and the checks of them
+proc read_corner_views_of {corner} {
+  global sram_kind
+  set views {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+    typ  {typ_1p20V_25C   typ_1p20V_25C}
+  }
+  if {![dict exists $views $corner]} {
+    error "unknown corner $corner"
+  }
+  lassign [dict get $views $corner] cell_view sram_view
+  read_liberty [kit_view lib sg13g2_stdcell_$cell_view.lib]
+  foreach size $sram_kind {
+    read_liberty [kit_view lib RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_view.lib]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------

@@ -14,27 +14,7 @@ set handoff  $::env(HANDOFF_DIR)
 
 # One corner a session, so that no view mixes the slow corner's clock to
 # output into the fast one
-switch $corner {
-  slow {
-    set cell_view sg13g2_stdcell_slow_1p08V_125C.lib
-    set sram_view slow_1p08V_125C
-  }
-  fast {
-    set cell_view sg13g2_stdcell_fast_1p32V_m40C.lib
-    set sram_view fast_1p32V_m55C
-  }
-  typ {
-    set cell_view sg13g2_stdcell_typ_1p20V_25C.lib
-    set sram_view typ_1p20V_25C
-  }
-  default {
-    error "unknown corner $corner"
-  }
-}
-read_liberty [kit_view lib $cell_view]
-foreach size $sram_kind {
-  read_liberty [kit_view lib RM_IHPSG13_1P_${size}_c2_bm_bist_${sram_view}.lib]
-}
+read_corner_views_of $corner
 read_db $flow_dir/12_final.odb
 
 # Sign-off's own extraction of this corner, at maximum RC for slow,
@@ -54,8 +34,12 @@ read_spef $spef
 # Views
 # ----------------------------------------------------------------------------
 
-# Constraints of each mode with the port delays as the tree sets them
-write_sdc -map_hpins $handoff/rxfe_$mode.sdc
+# Constraints of each mode with the port delays as the tree sets them. The
+# reference pin of each budget is the register nearest the mean arrival at
+# the corner of the session, so every mode is written at the slow corner.
+if {$corner eq "slow"} {
+  write_sdc -map_hpins $handoff/rxfe_$mode.sdc
+}
 
 # Timing model in functional mode, a file each corner
 if {$mode eq "func"} {
