@@ -25,7 +25,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
 
 .PHONY: all ci synth floorplan scan grid global_place stitch place clock_tree global_route route \
         eco final gds timing images picture equivalence early check-floorplan check-floorplan-bad \
-        check-stages-bad clock-report clock-report-bad occ scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
+        check-stages-bad clock-report clock-report-bad occ occ-gate occ-gate-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         versions clean-flow
 
@@ -468,6 +468,73 @@ reset-x-bad: $(RESET_NETLIST) scripts/scan_chains.py scripts/damage_netlist.py
 	@echo "reset check rejects a flop without reset: $$(grep -m 1 '^reset: $(RESET_BAD_NAME) unknown in ' $(RESET_BAD_DIR)/reset.log)"
 
 # ----------------------------------------------------------------------------
+# Clock controllers with the layout's delays
+# ----------------------------------------------------------------------------
+
+# Both controllers and the cfg mux of the routed netlist, with their trees,
+# at the slow and the fast corner. Each corner's SDF is written in a session
+# of its own from sign-off's extraction of that corner, and the simulator
+# takes the late values at slow and the early ones at fast.
+OCC_GATE_DIR     = $(GATE_SIM_DIR)/12_final/occ
+OCC_GATE_NETLIST = $(FLOW_DIR)/12_final.v
+OCC_GATE_CORNERS = slow:max fast:min
+OCC_GATE_SPEF    = $(HANDOFF_SIGNOFF)/parasitics/$(lastword $(subst :, ,$(filter $(1):%,$(HANDOFF_CORNERS)))).spef
+OCC_GATE_SDF     = $(foreach entry,$(OCC_GATE_CORNERS),$(OCC_GATE_DIR)/$(firstword $(subst :, ,$(entry)))/rxfe.sdf)
+
+$(OCC_GATE_DIR)/%/rxfe.sdf: $(FLOW_DIR)/12_final.odb scripts/write_sdf.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(@D)
+	$(call run_logged,CORNER=$* SPEF=$(call OCC_GATE_SPEF,$*) SDF=$@ $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/write_sdf.tcl),$(@D)/sdf.log)
+	@grep '^SDF: ' $(@D)/sdf.log
+
+# One run at each corner; $(1) suffix of the run's name and folder, $(2)
+# plusargs, $(3) shell test of the run, which sets reason where the run is not
+# as expected and summary otherwise
+define occ_gate_runs
+@failed=0; \
+for entry in $(OCC_GATE_CORNERS); do \
+  corner=$${entry%%:*}; values=$${entry#*:}; run=$(OCC_GATE_DIR)/$${corner}$(1); \
+  mkdir -p $$run; rm -f $$run/occ.log $$run/violations.txt; start=$$(date +%s); \
+  $(call OCC_GATE_SIM,$(OCC_GATE_NETLIST),$(OCC_GATE_DIR)/$$corner/rxfe.sdf,$$values,$$run/violations.txt,$(2)) > $$run/occ.log 2>&1; \
+  status=$$?; seconds=$$(( $$(date +%s) - start )); reason=""; summary=""; \
+  ( $(call OCC_GATE_ANNOTATED,$$run/occ.log,$(OCC_GATE_DIR)/$$corner/rxfe.sdf) ) > $$run/annotation.txt 2>&1 || reason="$$(tail -n 1 $$run/annotation.txt)"; \
+  echo "      $$corner SDF: $$(tail -n 1 $$run/annotation.txt)"; \
+  $(3) \
+  if [ -z "$$reason" ]; then \
+    echo "PASS  occ-gate$(1) $$corner in $$seconds s: $$summary"; \
+  else \
+    echo "FAIL  occ-gate$(1) $$corner in $$seconds s: $$reason (see $$run/occ.log)"; failed=$$((failed + 1)); \
+  fi; \
+done; \
+test $$failed -eq 0
+endef
+
+# The bench must pass, with the timing checks clean at the controllers
+OCC_GATE_PASSED = \
+  ( $(call OCC_GATE_VIOLATIONS,$$run/violations.txt) ) > $$run/violations.log 2>&1 \
+    || reason=$${reason:-"$$(tail -n 1 $$run/violations.log)"}; \
+  if [ $$status -ne 0 ] || ! grep -q '^OCC PASS' $$run/occ.log; then \
+    reason=$${reason:-"exit $$status, $$(grep -m 1 -E '^occ: |^OCC FAIL' $$run/occ.log || tail -n 1 $$run/occ.log)"}; \
+  fi; \
+  summary="$$(grep -m 1 '^occ: [0-9]* captures' $$run/occ.log | sed 's/^occ: //'), $$(tail -n 1 $$run/violations.log)";
+
+occ-gate: $(OCC_GATE_SDF) $(OCC_GATE_NETLIST)
+	$(call occ_gate_runs,,,$(OCC_GATE_PASSED))
+
+# The bench must fail at each corner with scan_en low for 100 ns, because
+# the cfg capture pulse then reaches the registers before the last adc pulse
+# or less than 10 ns after it
+OCC_GATE_SHORT = \
+  if [ $$status -eq 0 ] || ! grep -q '^OCC FAIL' $$run/occ.log; then \
+    reason=$${reason:-"the run did not end in OCC FAIL (exit $$status)"}; \
+  elif ! grep -q '^occ: cfg capture pulse at the leaves rises .* after the last at-speed pulse' $$run/occ.log; then \
+    reason=$${reason:-"failed for another reason: $$(grep -m 1 '^occ: ' $$run/occ.log)"}; \
+  fi; \
+  summary="fails as it should, $$(grep -m 1 '^occ: cfg capture pulse at the leaves' $$run/occ.log | sed 's/^occ: //')";
+
+occ-gate-bad: $(OCC_GATE_SDF) $(OCC_GATE_NETLIST)
+	$(call occ_gate_runs,-bad,+scan_en_low_ns=100,$(OCC_GATE_SHORT))
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -484,7 +551,7 @@ signoff-checks:
 # writes its main figures into runs/signoff.csv to be committed, then the
 # project's own checks on the final layout, the hand-off views and their
 # checks, each on its own so that one failure does not hide the others
-OWN_CHECKS := check-floorplan clock-report occ equivalence scan-shift reset-x wells
+OWN_CHECKS := check-floorplan clock-report occ occ-gate equivalence scan-shift reset-x wells
 
 signoff: export CHECK_STAGE := 12_final
 signoff: export EQUIV_STAGE := 12_final

@@ -682,6 +682,10 @@ Run                                     Covers
 Clock controller simulation             both controllers at full rate, swept over all phases, checking
                                         the programmed pulse count and that no pulse entering or
                                         leaving capture is short
+Clock controllers with delays           the same checks on the routed netlist with the layout's delays
+                                        at the slow and fast corners, at each controller's output and
+                                        at a register clock pin of each domain, with the cfg capture
+                                        pulse at least 10 ns after the last at-speed pulse
 Scan shift simulation                   a 0011 pattern through every chain of the routed netlist,
                                         each chain's length measured against the stitch
 Four-state simulation after reset       the routed netlist from X through reset in func mode, with

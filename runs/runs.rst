@@ -47,4 +47,7 @@ clock_regions.rst              tree and repair buffers kept in their regions,
 whole_signoff.rst              whole sign-off of the frozen outline: NW.f
                                below the 512x32 mended, NW.b1 at the lower
                                SRAMs found to come from the checked GDS
+occ_gate.rst                   the clock controllers of the final netlist pass
+                               with sign-off's delays at the slow and fast
+                               corners, at every phase of the scan_en fall
 =============================  =================================================

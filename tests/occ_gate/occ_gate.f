@@ -1,0 +1,1 @@
+tests/occ_gate/occ_gate_tb.sv
