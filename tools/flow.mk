@@ -59,6 +59,53 @@ SCAN_SIM  = $(GATE_SIM) -f tests/scan/scan.f $(1) $(GATE_SIM_MODELS) --top scan_
 RESET_SIM = $(GATE_SIM) -f tests/reset/reset.f $(1) $(GATE_SIM_MODELS) --top reset_tb
 
 # ----------------------------------------------------------------------------
+# Gate-level simulation with the layout's delays
+# ----------------------------------------------------------------------------
+
+# Clock controllers of the routed netlist with one corner's SDF; $(1) netlist,
+# $(2) SDF, $(3) min or max, $(4) timing check report, $(5) plusargs. The cell
+# models keep their specify blocks. Notifiers stay at rest, so that the first
+# stage of each scan_en synchronizer, which samples an asynchronous pin and
+# fails its checks at some phases, settles to one side as the silicon would.
+# Every violation is written to the report instead.
+OCC_GATE_OPTIONS = +define+FUNCTIONAL --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1 +no_notifier
+OCC_GATE_SIM     = timeout 600 poppy sim $(OCC_GATE_OPTIONS) -f tests/occ_gate/occ_gate.f $(1) $(GATE_SIM_MODELS) \
+                   --top occ_gate_tb -sdf $(3):occ_gate_tb.dut=$(2) -tchk_report $(4) $(5)
+
+# The annotation line of the log must count as many cells, paths and wires
+# as the SDF holds, with every cell matched, every path and check applied and
+# nothing skipped or unparsed. Every wire must be applied but those to the
+# block's output ports: the simulator leaves a wire to a port of the top
+# unless told otherwise, and even then it left 6 of the 86 (each under 1 ps).
+# No clock passes them. $(1) log, $(2) SDF
+define OCC_GATE_ANNOTATED
+annotation=$$(grep -m 1 '^\[sdf\] ' $(1)) || { echo "no SDF annotation in $(1)"; exit 1; }; \
+read cells paths wires port_wires < <(awk '$$1 == "(CELLTYPE" { cells++ } $$1 == "(IOPATH" { paths++ } \
+  $$1 == "(INTERCONNECT" { wires++; if ($$3 !~ /\./) port_wires++ } END { print cells + 0, paths + 0, wires + 0, port_wires + 0 }' $(2)); \
+[ $$cells -gt 0 ] || { echo "no cell in $(2)"; exit 1; }; \
+for pattern in "cells $$cells/$$cells matched \\(0 not found, 0 CELLTYPE mismatch\\)" "IOPATH $$paths \\($$paths applied\\)" \
+               "INTERCONNECT/PORT $$wires \\($$((wires - port_wires)) applied, 0 unresolved\\)" \
+               'TIMINGCHECK ([0-9]+) \(\1 applied\)' 'skipped constructs 0; parse errors 0'; do \
+  echo "$$annotation" | grep -qE "$$pattern" || { echo "SDF not fully annotated, no match for: $$pattern"; exit 1; }; \
+done; \
+echo "$$annotation; $$port_wires wires to output ports left" | sed -E 's/^\[sdf\] [^:]*: //; s/; NTC[^;]*(;[^;]*)*(; [0-9]+ wires)/\2/'
+endef
+
+# Timing check violations; $(1) report. A width violation at any cell, or
+# any violation at a cell of the controllers or of the cfg mux other than a
+# synchronizer's first stage, fails. The rest are counted.
+define OCC_GATE_VIOLATIONS
+awk -F'\t' 'NR == 1 { found = $$1 == "t" && $$2 == "instance" && $$4 == "check" } END { exit !found }' $(1) \
+  || { echo "no timing check report in $(1)"; exit 1; }; \
+awk -F'\t' 'NR > 1 { total++; \
+    if ($$4 == "$$width") { width++; print "violation: " $$0 } \
+    else if ($$2 ~ /u_scan_en_sync\.meta/) first_stage++; \
+    else if ($$2 ~ /\.u_(occ_core|occ_adc|cfg_mux)\./) { control++; print "violation: " $$0 } } \
+  END { printf "timing checks: %d violations, %d at the scan_en synchronizers'"'"' first stages, %d width, %d at other controller cells\n", \
+               total, first_stage, width, control; exit (width + control > 0) }' $(1)
+endef
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
