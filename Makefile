@@ -27,6 +27,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
         eco final gds timing images picture equivalence early check-floorplan check-floorplan-bad \
         check-stages-bad clock-report clock-report-bad occ occ-gate occ-gate-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
+        pin-table pin-table-check pin-table-check-bad \
         versions clean-flow
 
 all: gds timing images
@@ -261,6 +262,39 @@ handoff-check-bad: scripts/port_timing.tcl scripts/compare_port_timing.py script
 	grep -q '^FAIL  slow: [0-9]* arcs off, .* at $(MODEL_BAD_PORT) (clock to output' $(MODEL_BAD_DIR)/check.log
 	! grep '^FAIL  slow: ' $(MODEL_BAD_DIR)/check.log | grep -v -e ' arcs off, ' -e '^FAIL  slow: $(MODEL_BAD_PORT) (clock to output'
 	@echo "model check rejects the late output: $$(grep -m 1 '^FAIL  slow: $(MODEL_BAD_PORT) ' $(MODEL_BAD_DIR)/check.log)"
+
+# ----------------------------------------------------------------------------
+# Pin table
+# ----------------------------------------------------------------------------
+
+# The integration notes include doc/pins.rst, which is written from the
+# routed layout and committed with the generator
+PIN_TABLE     = python3 scripts/pin_table.py
+PIN_TABLE_DIR = $(FLOW_DIR)/pin_table
+
+pin-table: $(FLOW_DIR)/12_final.odb scripts/pin_table.py
+	$(PIN_TABLE) --def $(FLOW_DIR)/12_final.def --out doc/pins.rst
+
+pin-table-check: $(FLOW_DIR)/12_final.odb scripts/pin_table.py
+	@mkdir -p $(PIN_TABLE_DIR)
+	$(PIN_TABLE) --def $(FLOW_DIR)/12_final.def --out $(PIN_TABLE_DIR)/pins.rst
+	@diff -u doc/pins.rst $(PIN_TABLE_DIR)/pins.rst > $(PIN_TABLE_DIR)/pins.diff \
+	  || { cat $(PIN_TABLE_DIR)/pins.diff; echo "FAILED: doc/pins.rst differs from the layout, make pin-table rewrites it"; exit 1; }
+	@echo "doc/pins.rst matches the layout"
+
+# The check must fail on the damaged copy of the layout that the floorplan
+# check rejects, for its adc_clk moved from the west edge to the east edge
+PIN_TABLE_BAD = $(PIN_TABLE_DIR)/bad
+
+pin-table-check-bad: $(FLOW_DIR)/12_final.odb scripts/pin_table.py scripts/damage_def.py
+	@mkdir -p $(PIN_TABLE_BAD)
+	python3 scripts/damage_def.py $(FLOW_DIR)/12_final.def $(PIN_TABLE_BAD)/12_final.def
+	$(PIN_TABLE) --def $(PIN_TABLE_BAD)/12_final.def --out $(PIN_TABLE_BAD)/pins.rst
+	! diff -u doc/pins.rst $(PIN_TABLE_BAD)/pins.rst > $(PIN_TABLE_BAD)/pins.diff
+	grep -q '^-adc_clk  *in  *Metal3  *170.10 ' $(PIN_TABLE_BAD)/pins.diff
+	grep -q '^+adc_clk  *in  *Metal3  *170.10 ' $(PIN_TABLE_BAD)/pins.diff
+	grep -q '^+West   16 ' $(PIN_TABLE_BAD)/pins.diff
+	@echo "pin table check rejects the moved pin: $$(grep -m 1 '^+adc_clk' $(PIN_TABLE_BAD)/pins.diff)"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -551,7 +585,7 @@ signoff-checks:
 # writes its main figures into runs/signoff.csv to be committed, then the
 # project's own checks on the final layout, the hand-off views and their
 # checks, each on its own so that one failure does not hide the others
-OWN_CHECKS := check-floorplan clock-report occ occ-gate equivalence scan-shift reset-x wells
+OWN_CHECKS := check-floorplan clock-report occ occ-gate equivalence scan-shift reset-x wells pin-table-check
 
 signoff: export CHECK_STAGE := 12_final
 signoff: export EQUIV_STAGE := 12_final

@@ -13,76 +13,43 @@ Block
 
 Sheetflood-RXFE is delivered as a hard macro in IHP SG13G2 for the strip
 between the transmit path to the north and the OFDM demodulator to the
-south. Its outline is 3,764.64 by 941.22 um, frozen with the RTL, and
-the LEF view gives the same size. Its function, clocks and resets are
-given in the Sheetflood-RXFE Specification, and the behaviour at its ports
-and registers in the Sheetflood-RXFE Interface document.
+south. It takes 12-bit ADC samples at 50 MS/s, and gives complex baseband
+at 1.5625 MS/s with a band index and a sync strobe to the demodulator. It
+is configured through an AXI4-Lite slave. The outline is 3,764.64 by
+941.22 um and was frozen with the RTL. The eight SRAMs stand in a row along
+the north edge, and the logic fills a band of about 586 um along the south
+edge.
 
-Hand-off Views
-==============
-
-The views are built by ``make handoff`` from a clean checkout and are
-written to ``build/handoff/``. They are listed below.
-
-=======  ============================================  ===============================================
-View     Content                                       Corners or modes
-=======  ============================================  ===============================================
-GDS      merged layout of the block, SRAMs included    one
-LEF      abstract with outline, pins and obstructions  one
-Liberty  timing abstract of the block                  slow_1p08V_125C, fast_1p32V_m40C, typ_1p20V_25C
-Netlist  final Verilog netlist with scan               one
-SPEF     sign-off's extraction of the routed block     maximum, minimum and typical RC
-SDC      block constraints                             func, shift, capture
-=======  ============================================  ===============================================
-
-The SRAMs have no Liberty view at -40 C. The block's fast-corner views are
-therefore built with the SRAMs at their fast_1p32V_m55C view, in the flow as
-in sign-off, and the chip's fast corner should use the block's view as
-delivered.
-
-The Liberty views are written one corner a session, each from sign-off's
-SPEF of that corner and from constraints without the port drivers, so
-that the chip times its own drivers and no view carries another corner's
-clock-to-output.
+The function, clocking and capture protocol are given in the
+Sheetflood-RXFE Specification, and every port and register in the
+Sheetflood-RXFE Interface document. The figures in these notes come from
+the whole sign-off run of commit ce9751d unless another run is named. That
+run ended SIGNOFF OPEN on one DRC rule, which is explained under Checks.
+Figures that depend on the layout will change with the next layout.
 
 Pins
 ====
 
-The pins are placed by interface, as listed below. Each edge lists its
-ports in order, from south to north on the west and east edges and from
-west to east on the south edge. Every pin, with its direction, clock and
-budget, is listed in the Ports section of the Sheetflood-RXFE Interface
-document.
+The signal pins stand on the west, south and east edges, grouped by
+interface. The ADC, the functional clocks and the core and adc resets are
+on the west edge, the demodulator port on the south edge below the
+correlator, and the AXI4-Lite slave, the cfg reset and the test pins on the
+east edge. The north edge has no pin. Every port meets a buffer inside the
+block, which the sign-off electrical check confirmed in the whole sign-off
+run of commit ce9751d. The abstract gives the antenna areas of each signal
+pin for the chip's antenna check.
 
-=====  =======================  =====================================  =====  ======  ==============
-Edge   Interface                Ports                                  Count  Layer   Span (um)
-=====  =======================  =====================================  =====  ======  ==============
-West   ADC, clocks, core reset  core_rst_n, core_clk, cfg_clk,         17     Metal3  40 to 560 from
-                                adc_rst_n, adc_clk, adc_data[11:0]                    the south
-South  demodulator              demod_quiet, demod_valid, demod_sync,  38     Metal2  1420 to 2170
-                                demod_band[2:0], demod_i[15:0],                       from the west
-                                demod_q[15:0]
-East   test                     occ_core_double, occ_adc_double,       21     Metal3  20 to 940 from
-                                test_mode, scan_en, scan_clk,                         the south
-                                scan_in[7:0], scan_out[7:0]
-East   AXI4-Lite                cfg_rst_n, s_axi_aw*, s_axi_w*,        107    Metal3  shared with
-                                s_axi_b*, s_axi_ar*, s_axi_r*                         test
-North  none                                                            0
-=====  =======================  =====================================  =====  ======  ==============
+The tables below are written from the routed layout of commit ce9751d by
+``make pin-table``, and ``make pin-table-check`` fails when they no longer
+match the layout.
 
-The demodulator port leaves the south edge below the correlator.
-demod_band changes on the core edge at which the sync control records a
-timeout, so in search it leads the first baseband sample taken on the new
-band by the latency of the receive chain. In hold and sync the band does
-not change.
-
-The block's constraints drive the clock pins with sg13g2_buf_8 and every
-other input with sg13g2_buf_4, and load every output with 10 fF. In the
-shift and capture modes every port other than the test pins is timed at
-16 ns against scan_clk.
+.. include:: pins.rst
 
 Clocks
 ======
+
+Sources
+-------
 
 The four clocks are listed below.
 
@@ -92,57 +59,421 @@ Clock     Frequency  Source                                           Relation
 core_clk  100 MHz    board oscillator through a chip pad              main clock
 adc_clk   50 MHz     converter data clock, returned with the samples  asynchronous to core_clk
 cfg_clk   50 MHz     chip clock unit, core_clk divided by 2           synchronous to core_clk, edges aligned
-scan_clk  25 MHz     test pad                                         asynchronous
+scan_clk  25 MHz     test pad                                         asynchronous to all
 ========  =========  ===============================================  ======================================
 
-The chip's clock unit must give cfg_clk as core_clk divided by 2, with its
-rising edges aligned to rising edges of core_clk at the block pins. The
-register file is read directly by core logic and core status is read
-directly by the register file, so the constraints declare cfg_clk a clock
-generated from core_clk at the cfg_clk pin and time the paths between the
-two as synchronous. Any difference between the two arrivals at the pins
-comes out of the margin of those paths and must be checked in the chip's
-own timing.
+The chip's clock unit must deliver cfg_clk as core_clk divided by 2, with
+every rising edge of cfg_clk aligned to a rising edge of core_clk at the
+block pins. The register file is read directly by core logic and core
+status is read directly by the register file, so the paths between the two
+domains are timed as synchronous and have no synchronizer. The block's
+constraints declare cfg_clk a clock generated from the core_clk pin at the
+cfg_clk pin, although no path joins the two pins inside the block. In the
+chip's constraints cfg_clk must be generated at the clock unit's divider
+from the same source as core_clk, so that these paths are timed with both
+real arrivals. Any difference between the two arrivals at the pins comes
+out of the margin of those paths and must be checked in the chip's timing.
 
-At-speed capture uses the block's two clock controllers, one on core_clk
-and one on adc_clk, which pass one or two functional-rate pulses chosen by
-occ_core_double and occ_adc_double. The cfg domain captures on scan_clk.
-test_mode is static during a test, and scan_clk is held low while scan_en
-changes. The full capture protocol, including the minimum time that scan_en
-must stay low, is given in the Capture Protocol section of the
-Sheetflood-RXFE Specification.
+Insertion
+---------
 
-The eight scan chains are split by domain: six on core, one on adc and one
-on cfg. The clock controllers' own flops are not on a chain.
+Every port budget but that of the ADC is counted from the mean clock
+arrival at the block's port registers. The mean arrivals from the clock pin
+in the whole sign-off run of commit ce9751d are listed below.
+
+========  =======  ==========  ========  ==========
+Clock     Mode     Slow (ns)   Typ (ns)  Fast (ns)
+========  =======  ==========  ========  ==========
+core_clk  func     2.17        1.44      1.02
+adc_clk   func     1.16        0.74      0.51
+cfg_clk   func     1.72        1.13      0.80
+scan_clk  shift    2.30        1.50      1.05
+core_clk  capture  2.48        1.63      1.15
+adc_clk   capture  1.48        0.94      0.64
+scan_clk  capture  2.19        1.40      0.98
+========  =======  ==========  ========  ==========
+
+In the same run the port registers of each clock were clocked within
+0.06 ns of their mean in functional mode and within 0.16 ns in shift. The
+worst clock pin slew was 78.6 ps at the typical corner.
+
+Constraints
+===========
+
+Modes
+-----
+
+The block is timed in three modes, each with its own constraints, as the
+following table shows.
+
+=======  =========  =======  ==================================  =================================================
+Mode     test_mode  scan_en  Clocks (period)                     Ports timed
+=======  =========  =======  ==================================  =================================================
+func     0          0        core_clk (10 ns), adc_clk (20 ns),  ADC on adc_clk, demodulator on core_clk,
+                             cfg_clk (core_clk / 2), scan_clk    AXI4-Lite on cfg_clk, test pins on scan_clk
+                             (40 ns)
+shift    1          1        scan_clk (40 ns), also applied at   every port but core_clk, adc_clk and scan_clk
+                             the core_clk and adc_clk pins       on scan_clk, cfg_clk included
+capture  1          0        core_clk, adc_clk and scan_clk      ADC and demodulator as in func, every other
+                                                                 port but the clocks on scan_clk, cfg_clk
+                                                                 included
+=======  =========  =======  ==================================  =================================================
+
+In shift the controllers' own flops see static inputs only, so their
+clock pins are timed at the scan_clk rate. In capture the register file
+runs on scan_clk, and its paths to and from core are bounded to one
+scan_clk period.
+
+Setup uncertainty is 3% of each period (0.30 ns for core_clk, 0.60 ns for
+adc_clk and cfg_clk, 1.20 ns for scan_clk), and hold uncertainty is 50 ps.
+Cell and wire delays are derated by 5% early and late.
+
+Budgets
+-------
+
+The neighbours of the block must meet the budgets listed below. An input
+budget gives the window after the reference edge in which the neighbour's
+data, with its wire, may change. It must have settled by the maximum and
+must not change before the minimum. The maximum of an output budget is the
+time before the next edge that the neighbour and its wire may take for
+setup, and its minimum of 0.0 ns means that they may ask for no hold after
+the edge.
+
+=============  =============================  ===========================  ==============  ==============
+Interface      Ports                          Reference edge               In (ns)         Out (ns)
+=============  =============================  ===========================  ==============  ==============
+ADC            adc_data                       adc_clk at the pin           2.0 to 9.0
+Demodulator    demod_*                        core_clk, mean arrival       0.0 to 4.0      0.0 to 4.0
+AXI4-Lite      s_axi_*                        cfg_clk, mean arrival        0.0 to 10.0     0.0 to 10.0
+Test, func     scan_en, test_mode, scan_in,   scan_clk, mean arrival       0.0 to 16.0     0.0 to 16.0
+               occ_*, scan_out
+Tester         shift and capture, as listed   scan_clk, mean arrival       0.0 to 16.0     0.0 to 16.0
+               under Modes
+Resets         core_rst_n, adc_rst_n,         none, asynchronous           bound 10.0
+               cfg_rst_n                                                   (func)
+=============  =============================  ===========================  ==============  ==============
+
+The ADC budget counts from the adc_clk pin because the converter returns
+its clock with the data. The reset pins enter only through reset
+synchronizers, and in func the block bounds each reset path to them to
+10 ns without clock latency. In func and capture the paths from scan_in
+and the occ pins to the functional clocks, and from the chain tails to
+scan_out, are bounded to 40 ns with their hold taken off.
+
+The block was signed off with every clock pin driven by sg13g2_buf_8,
+every other input by sg13g2_buf_4, and every output loaded with 10 fF. A
+weaker driver or a larger load must be covered by the chip's own timing.
+The margins that the block leaves at its outputs in the whole sign-off run
+of commit ce9751d are listed below.
+
+============  =======  ======  ===========  =============
+Check         Mode     Corner  Margin (ns)  Worst port
+============  =======  ======  ===========  =============
+Output setup  func     slow    +3.059       demod_band[0]
+Output setup  capture  slow    +3.058       demod_band[0]
+Output setup  shift    slow    +20.145      demod_band[0]
+Output hold   func     fast    +0.168       s_axi_awready
+Output hold   capture  fast    +0.168       scan_out[7]
+Output hold   shift    fast    +0.098       scan_out[7]
+============  =======  ======  ===========  =============
 
 Power
 =====
 
-VDD and VSS are brought out as vertical straps on TopMetal1, which are the
-block's supply pins. TopMetal2 is left to the chip, which connects its grid
-to these straps. Signals are routed on Metal2 to Metal5, and Metal1 holds
-only the cell pins and rails.
+Hook-up
+-------
 
-The specification's limit on static drop is 3% on each rail, measured from
-the block's TopMetal1 pins. The drops of the block and of the chip grid
-add, so the chip must budget its own grid on top of the block's figure. The
-block's drop has not yet been measured. It will be given here from the
-sign-off run of the routed block.
+VDD and VSS leave the block as vertical straps on TopMetal1, which are its
+supply pins (see Supply Pins). TopMetal2 is left to the chip, whose grid
+must reach every strap of both nets through vias from TopMetal2. Inside the
+block the straps feed horizontal Metal5 straps over the rows and across
+each SRAM, and these feed the Metal1 rails. Signals use Metal2 to Metal5.
+
+Static Drop
+-----------
+
+The block's share of the chip's IR budget is a static drop of 3% on each
+of VDD and VSS, counted from the block's TopMetal1 pins. The drop measured
+in the whole sign-off run of commit ce9751d is listed below. It was taken
+at the typical corner over the workload run, with every strap held at an
+ideal supply.
+
+=====  ===========  ===========  ========================================  =====
+Net    Drop         Of the 3%    Worst place (x, y in um)                  Limit
+=====  ===========  ===========  ========================================  =====
+VDD    0.352%       12%          correlator history SRAM (1,839.0, 653.8)  3%
+       (4.22 mV)
+VSS    0.084%       2.8%         gated core clock root (2,020.6, 378.4)    3%
+       (1.01 mV)
+=====  ===========  ===========  ========================================  =====
+
+The drop of the chip grid up to the straps adds to these figures. The
+figures hold only when every strap is fed, so a strap left unconnected by
+the chip grid makes them optimistic.
+
+Consumption
+-----------
+
+The power of the block in the workload run at the typical corner, from the
+whole sign-off run of commit ce9751d, is listed below.
+
+=================  ==========
+Part               Power (mW)
+=================  ==========
+Sequential         41.32
+Clock tree         15.30
+SRAMs              9.16
+Combinational      8.89
+Total              74.68
+Of which leakage   0.015
+=================  ==========
+
+The activity comes from a simulation without cell delays, so glitch power
+is left out.
 
 Resets
 ======
 
-Each domain has its own active-low reset, and every domain reset is
-asserted and released synchronously to its own clock through a two-stage
-reset synchronizer. A reset therefore takes effect only while its clock
-runs. ``core_rst_n`` and ``adc_rst_n`` each clear both sides of the
-crossings between the core and adc domains, so each of them must be held
-low with both core_clk and adc_clk running. The resets are independent and
-may be asserted and released in any order. The minimum low time of each pin
-and what every port does while each reset is asserted and after it ends are
-given in the Resets section of the Sheetflood-RXFE Interface document.
+Each domain has its own active-low reset pin, and a reset of one domain
+leaves the others running. Every domain reset is asserted and released
+synchronously to its own clock through a two-stage reset synchronizer, on
+the second rising edge of that clock after the pin changes, or on the third
+when the first stage resolves late. A reset therefore takes effect only
+while its clock runs. The resets are independent and may be asserted and
+released in any order. What each pin needs is listed below.
 
-After a core reset no band is decided until the demodulator has signalled a
-quiet slot on demod_quiet, because the detector needs a noise table. After
-a cfg reset RUN is 0, and the block stays in search with the FFT stopped
-until software writes RUN to 1.
+============  ============  =========================  ====================================================
+Pin           Domain        Minimum low time           Clocks that must run while low
+============  ============  =========================  ====================================================
+core_rst_n    core          80 ns                      core_clk and adc_clk
+adc_rst_n     adc           80 ns                      core_clk and adc_clk
+cfg_rst_n     cfg           3 cfg_clk cycles           cfg_clk
+============  ============  =========================  ====================================================
+
+core_rst_n and adc_rst_n each clear both sides of every FIFO and handshake
+between core and adc, so each must be held low with both clocks running.
+At power-up each clock must run for at least three cycles with its pin low
+before the domain's flops hold their reset values.
+
+A start from power-up that meets these rules takes the steps below.
+
+1. Start core_clk, adc_clk and cfg_clk with all three reset pins low, and
+   hold the pins low for at least 80 ns.
+2. Release the pins in any order. Once both core and adc are out of reset,
+   the core resends the delay setting and the current band's NCO word, so
+   the adc settings are restored a fixed number of cycles after the later
+   release.
+3. Write the configuration through AXI4-Lite and set CONTROL.RUN to 1.
+   After a cfg reset RUN is 0, and the block stays in search with the FFT
+   stopped until RUN is written.
+4. Wait for a quiet slot on demod_quiet. After a core reset no band is
+   decided until the detector has a noise table from a quiet slot.
+
+What every port does while each reset is asserted and after it ends is
+given in the Resets section of the Sheetflood-RXFE Interface document. In
+test mode each domain reset comes straight from its pin, so the three
+reset pins must be held high while patterns are shifted and captured.
+
+Test
+====
+
+Protocol
+--------
+
+test_mode selects test mode and is static during a test. After test_mode
+rises, scan_en must stay high for at least three functional cycles before
+the first capture. In shift every scan flop runs on scan_clk at up to
+25 MHz. In capture the core and adc domains each receive one or two
+functional-rate pulses from their clock controllers, chosen by
+occ_core_double and occ_adc_double, and the cfg domain receives one
+scan_clk pulse. The tester must keep to the rules below at every capture.
+
+==========================================================  ===================================
+Rule                                                        Value
+==========================================================  ===================================
+scan_clk low whenever scan_en changes                       at least 10 ns from either edge
+occ_core_double and occ_adc_double change                   only while scan_en is high, at
+                                                            least 40 ns before it falls
+scan_en low time                                            at least 160 ns
+scan_clk pulses while scan_en is low                        exactly one, the cfg capture pulse
+Rise of the cfg capture pulse after scan_en falls           at least 120 ns
+Fall of the cfg capture pulse before scan_en rises          at least 10 ns
+==========================================================  ===================================
+
+The first functional pulse rises 2 to 4 functional periods after scan_en
+falls, and every pulse has ended 55 ns after it for core and 110 ns for
+adc. With tester cycles of 40 ns, in which scan_clk is high from 10 to
+30 ns and scan_en changes at the start of a cycle, a capture takes four
+cycles with scan_en low and the cfg pulse in the fourth, from 130 to
+150 ns after scan_en falls. The core and adc pulses see the cfg flops with
+their shifted values, and the cfg pulse then sees the core and adc flops
+with their captured values, so pattern generation must model the capture
+in that order. The derivation is given in the Capture Protocol section of
+the Sheetflood-RXFE Specification.
+
+Scan Chains
+-----------
+
+Every flop except those of the two clock controllers is on one of eight
+chains, and each chain stays within one clock domain. Chain n runs from
+scan_in[n] to scan_out[n]. The chains of the whole sign-off run of commit
+ce9751d are listed below, as the scan stitch stage reported them.
+
+=====  ======  =====
+Chain  Domain  Flops
+=====  ======  =====
+0      core    1146
+1      core    1146
+2      core    1146
+3      core    1146
+4      core    1146
+5      core    1147
+6      adc     992
+7      cfg     603
+=====  ======  =====
+
+The 8,472 scan flops therefore need 1,147 shift cycles for a full load,
+45.9 us at 25 MHz. scan_out is tied low in the RTL and driven by the chains
+in the netlist.
+
+Keep-outs
+=========
+
+The core stands 4.80 um inside the west and east edges and 7.56 um inside
+the south and north edges. The SRAMs stand against the north edge of the
+core and reach 340 um (355 um for the 512x32 and 256x32 column) down from
+it. Inside the block, placement blockages 20 um wide stand along every side
+of each SRAM column. They are held in the layout and do not concern the
+chip.
+
+The abstract obstructs each layer where the block's own shapes lie, rather
+than with one rectangle over the whole block. The share of the core that
+it obstructs on each layer, in the abstract of the whole sign-off run of
+commit ce9751d, is listed below.
+
+==========  =====  ==============================================
+Layer       Share  Extent
+==========  =====  ==============================================
+Metal1      98%    whole core
+Metal2      80%    whole core, with free tracks
+Metal3      80%    whole core, with free tracks
+Metal4      61%    whole core, with free tracks
+Metal5      68%    whole core, with free tracks
+TopMetal1   99%    x = 23.30 to 3,730.70 um over the full height
+TopMetal2   0%     none
+==========  =====  ==============================================
+
+The views were extracted and timed with nothing routed above the block. The
+chip must therefore route over the block on TopMetal2 only, although the
+abstract leaves free tracks on Metal2 to Metal5. The chip's wires reach the
+signal pins from outside the outline, on the pin's own layer.
+
+Hand-off Views
+==============
+
+The views are built by ``make handoff`` from the routed layout and
+sign-off's extraction, into build/handoff/. They are listed below. The
+whole sign-off run of commit ce9751d wrote all of them.
+
+=========  ==================================  =============================================  ================================
+View       Files                               Content                                        Corners or modes
+=========  ==================================  =============================================  ================================
+GDS        rxfe.gds                            merged layout with the SRAMs' own layouts      one
+LEF        rxfe.lef                            abstract with outline, pins, antenna areas     one
+                                               and obstructions
+Netlist    rxfe.v                              final netlist with the scan chains             one
+Liberty    rxfe_slow.lib, rxfe_fast.lib,       timing model in functional mode                slow_1p08V_125C, fast_1p32V_m40C,
+           rxfe_typ.lib                                                                       typ_1p20V_25C
+SPEF       rxfe_slow.spef, rxfe_fast.spef,     sign-off's extraction of the routed block      maximum, minimum and typical RC
+           rxfe_typ.spef
+SDC        rxfe_func.sdc, rxfe_shift.sdc,      constraints of the mode with the port budgets  func, shift, capture
+           rxfe_capture.sdc
+=========  ==================================  =============================================  ================================
+
+The SRAMs have no timing view at -40 C, so the fast-corner views were built
+with the SRAMs at their fast_1p32V_m55C view, in the flow as in sign-off.
+The chip's fast corner should use the block's view as delivered. The
+maximum and minimum RC corners scale the kit's nominal capacitance by 1.12
+and 0.88.
+
+The timing models and the constraints leave out the port drivers, because
+a model would count them into every arc and the drivers named are cells of
+the slow corner. The chip times its own drivers. The constraints count
+each budget from the clock pin of a port register that stands for the mean
+arrival, so they serve every corner. Shift and capture have constraints
+and no timing model, so the chip times those modes with the netlist, the
+extraction and the mode's constraints.
+
+Timing Models
+=============
+
+Each timing model gives the block's port timing at one corner in
+functional mode, written in its own session from sign-off's extraction of
+that corner. The model check compares the port timing of each model against
+the block's own timing at the same corner within a tolerance of 20 ps. It
+was not run on the models of commit ce9751d.
+
+A model leaves out every path exception that names a through point or an
+end point. In functional mode the 40 ns bounds from scan_in and the occ
+pins to the functional clocks, and from the chain tails to scan_out, are
+exceptions of that kind. A model therefore times those pins as ordinary
+paths of their clocks and can be tighter there than the block's own
+timing.
+
+Checks
+======
+
+Checked
+-------
+
+The checks of the layout of commit ce9751d and their results are listed
+below. Each ran in the whole sign-off run of that commit, as sign-off's own
+check or as one of the project's checks that ``make signoff`` runs after
+it.
+
+===============================================  =====================================================
+Check                                            Result
+===============================================  =====================================================
+Timing, three modes at three corners             met, setup +0.435 ns (func and capture, slow), hold
+                                                 +0.006 ns (fast, scan input of an FFT register)
+Clock tree, skew and insertion per domain        skew 0.28 ns core, 0.17 ns adc, 0.08 ns cfg, and
+                                                 insertion 2.23 to 2.55 ns, against 0.6 and 2.7 ns
+Electrical rules, three corners                  no pin over its slew, load or fanout limit
+Static drop                                      0.352% VDD, 0.084% VSS, against 3%
+Routing and antenna                              no violation, no open, no short
+LVS                                              match, 195,206 instances, 56,266 nets, 185 ports
+DRC, kit's deck                                  open on NW.b1, 32 markers
+NWell rules at the SRAM stacks, full SRAMs       no marker in either stack
+Equivalence of the final netlist with the RTL    proved, with scan_en held at 0
+Scan shift simulation, final netlist             pass, every chain at its stitched length
+Four-state simulation after reset                no control output unknown
+Clock controller simulation                      pass at every phase
+Testbench on the synthesized and final netlists  pass, every run
+===============================================  =====================================================
+
+The equivalence proof is the project's own run. Sign-off's check of the
+same netlist against the RTL proved all but 440 of its 27,267 compare
+points, which rest on 20,000 random cycles.
+
+The NW.b1 markers come from the way the sign-off command cuts the kit's
+SRAMs out of the checked GDS. It keeps their thin NWell strips next to the
+block's own wells but drops the ties, so each strip counts as a net of its
+own. The kit's deck on the final GDS with the SRAMs' full layouts finds no
+NWell marker at either stack. The run record Whole sign-off runs gives the
+cause in its section on NW.b1 at the lower SRAMs.
+
+Not Checked
+-----------
+
+The following were not checked in that run:
+
+* metal density, and the chip's fill over or around the block
+* the inside of the SRAMs, which DRC and LVS take as the kit's black boxes
+* the timing models against the block's own timing (see Timing Models)
+* dynamic drop, and static drop with the chip grid in place
+* scan_out in the equivalence checks, which compare with scan_en at 0
+* test patterns and their fault coverage, which were not generated
+* Gray coding, pulse widths and held data at the crossings, which the
+  crossings check leaves to the testbench
+* the arrival of cfg_clk against core_clk at the pins, which is the chip's
+  to time
