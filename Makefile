@@ -25,7 +25,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
 
 .PHONY: all ci synth floorplan scan grid global_place stitch place clock_tree global_route route \
         eco final gds timing images picture equivalence early check-floorplan check-floorplan-bad \
-        check-stages-bad clock-report clock-report-bad occ occ-gate occ-gate-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
+        check-stages-bad clock-report clock-report-bad hold-compare occ occ-gate occ-gate-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad \
         versions clean-flow
@@ -158,6 +158,29 @@ doc/layout.png: $(FLOW_DIR)/12_final.odb scripts/save_image.tcl
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# ----------------------------------------------------------------------------
+# Hold against sign-off
+# ----------------------------------------------------------------------------
+
+# Fast-corner hold slack of the worst endpoints at sign-off, as the ECO times
+# them, at the fast corner alone, and with sign-off's parasitics
+HOLD_STAGE     ?= 12_final
+HOLD_ENDPOINTS ?= 200
+HOLD_DIR        = $(FLOW_DIR)/hold
+HOLD_SPEF      ?= build/signoff/rxfe/parasitics/fast_1p32V_m40C.spef
+HOLD_RUN        = STAGE=$(HOLD_STAGE) HOLD_DIR=$(HOLD_DIR)/$* HOLD_ENDPOINTS=$(HOLD_ENDPOINTS) SPEF=$(HOLD_SPEF) \
+                  $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/hold_compare.tcl)
+
+hold-compare: $(foreach mode,$(MODES),$(HOLD_DIR)/$(mode)/compare.rpt)
+
+$(HOLD_DIR)/%/compare.rpt: $(FLOW_DIR)/$(HOLD_STAGE).odb $(HOLD_SPEF) scripts/hold_compare.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(HOLD_DIR)/$*
+	$(call run_logged,MODE=$* VIEW=eco $(HOLD_RUN),$(HOLD_DIR)/$*/eco.log)
+	$(call run_logged,MODE=$* VIEW=fast $(HOLD_RUN),$(HOLD_DIR)/$*/fast.log)
+	$(call run_logged,MODE=$* VIEW=signoff $(HOLD_RUN),$(HOLD_DIR)/$*/signoff.log)
+	$(call run_logged,MODE=$* VIEW=compare $(HOLD_RUN),$(HOLD_DIR)/$*/compare.log)
+	@grep -m 1 -A 2 '^difference' $@ | sed 's/^/$*  /'
 
 # ----------------------------------------------------------------------------
 # Hand-off views
