@@ -25,7 +25,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
 
 .PHONY: all ci synth floorplan scan grid global_place stitch place clock_tree global_route route \
         eco final gds timing images picture equivalence early check-floorplan check-floorplan-bad \
-        check-stages-bad clock-report clock-report-bad hold-compare occ occ-gate occ-gate-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
+        check-stages-bad clock-report clock-report-bad capture-slack hold-compare occ occ-gate occ-gate-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad \
         versions clean-flow
@@ -158,6 +158,17 @@ doc/layout.png: $(FLOW_DIR)/12_final.odb scripts/save_image.tcl
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# ----------------------------------------------------------------------------
+# At-speed capture slack
+# ----------------------------------------------------------------------------
+
+# Worst setup and hold of the core_clk and adc_clk groups in capture mode at
+# the slow and fast corners, from the whole sign-off run's reports
+capture-slack:
+	@mkdir -p $(FLOW_DIR)/reports
+	python3 scripts/capture_slack.py --timing $(HANDOFF_SIGNOFF)/timing > $(FLOW_DIR)/reports/capture_slack.txt
+	@cat $(FLOW_DIR)/reports/capture_slack.txt
 
 # ----------------------------------------------------------------------------
 # Hold against sign-off
@@ -608,7 +619,7 @@ signoff-checks:
 # writes its main figures into runs/signoff.csv to be committed, then the
 # project's own checks on the final layout, the hand-off views and their
 # checks, each on its own so that one failure does not hide the others
-OWN_CHECKS := check-floorplan clock-report occ occ-gate equivalence scan-shift reset-x wells pin-table-check
+OWN_CHECKS := capture-slack check-floorplan clock-report occ occ-gate equivalence scan-shift reset-x wells pin-table-check
 
 signoff: export CHECK_STAGE := 12_final
 signoff: export EQUIV_STAGE := 12_final

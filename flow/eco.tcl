@@ -142,15 +142,50 @@ set scan_stages {}
 if {$mode eq "shift"} {
   set scan_stages [scan_balance]
 }
-puts [format "ECO %s start: setup %.3f ns, hold %.3f ns, %d limit violations, %.0f%% of a limit in hand" \
-  $mode $setup_slack $hold_slack $violations [expr {100 * $share}]]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Hold repair can move a port's loads behind a delay cell and leave another
+# load, such as a reset bypass mux, on the port itself
+proc bare_input_ports {} {
+  global block
+  set bare {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+          && ![string match sg13g2_dlygate* [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare [$net getName]
+        break
+      }
+    }
+  }
+  return $bare
+}
+
+proc buffer_bare_inputs {} {
+  global port_buffer
+  foreach name [bare_input_ports] {
+    insert_buffer -net [get_nets $name] -buffer_cell $port_buffer -buffer_name port_$name -net_name port_$name
+    puts "ECO: buffer put back behind port $name"
+  }
+}
+
+set bare_ports [bare_input_ports]
+puts [format "ECO %s start: setup %.3f ns, hold %.3f ns, %d limit violations, %.0f%% of a limit in hand, %d bare input ports" \
+  $mode $setup_slack $hold_slack $violations [expr {100 * $share}] [llength $bare_ports]]
 
 # ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
 
 proc eco_round {} {
-  global block flow_dir mode setup_margin hold_margin limit_margin max_displacement
+  global block flow_dir mode routed_setup_margin routed_hold_margin limit_margin max_displacement
   global route_bottom_layer route_top_layer fill_cells scan_stages
 
   # Cells as they stand, so that the wires of every cell that repair adds,
@@ -165,8 +200,9 @@ proc eco_round {} {
 
   add_scan_buffers $scan_stages
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $routed_setup_margin
+  repair_timing -hold -hold_margin $routed_hold_margin
+  buffer_bare_inputs
   legalize_cells $max_displacement
   check_placement -verbose
 
@@ -203,12 +239,12 @@ proc eco_round {} {
   check_supplies
 
   routed_timing
-  puts [format "ECO %s end: setup %.3f ns, hold %.3f ns, %d limit violations, %.0f%% of a limit in hand" \
-    $mode [worst_slack -max] [worst_slack -min] [limit_violations] [expr {100 * [limit_share]}]]
+  puts [format "ECO %s end: setup %.3f ns, hold %.3f ns, %d limit violations, %.0f%% of a limit in hand, %d bare input ports" \
+    $mode [worst_slack -max] [worst_slack -min] [limit_violations] [expr {100 * [limit_share]}] [llength [bare_input_ports]]]
 }
 
-if {$setup_slack < 0 || $hold_slack < 0 || $violations > 0 || $share < $limit_margin / 100.0
-    || [dict size $scan_stages] > 0} {
+if {$setup_slack < $routed_setup_margin || $hold_slack < $routed_hold_margin || $violations > 0
+    || $share < $limit_margin / 100.0 || [dict size $scan_stages] > 0 || [llength $bare_ports] > 0} {
   eco_round
 } else {
   puts "ECO $mode: nothing to repair"
