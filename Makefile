@@ -25,7 +25,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
 
 .PHONY: all ci synth floorplan scan grid global_place stitch place clock_tree global_route route \
         eco final gds timing images picture equivalence early check-floorplan check-floorplan-bad \
-        check-stages-bad clock-report clock-report-bad capture-slack hold-compare occ occ-gate occ-gate-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
+        check-stages-bad clock-report clock-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad \
         versions clean-flow
@@ -169,6 +169,13 @@ capture-slack:
 	@mkdir -p $(FLOW_DIR)/reports
 	python3 scripts/capture_slack.py --timing $(HANDOFF_SIGNOFF)/timing > $(FLOW_DIR)/reports/capture_slack.txt
 	@cat $(FLOW_DIR)/reports/capture_slack.txt
+
+# Worst rail drop and bounce in the two rows of read registers under each
+# SRAM's pin edge, from sign-off's static IR analysis
+rail-drop:
+	@mkdir -p $(FLOW_DIR)/reports
+	python3 scripts/rail_drop.py --def $(FLOW_DIR)/12_final.def --ir $(HANDOFF_SIGNOFF)/ir > $(FLOW_DIR)/reports/rail_drop.txt
+	@cat $(FLOW_DIR)/reports/rail_drop.txt
 
 # ----------------------------------------------------------------------------
 # Hold against sign-off
@@ -618,8 +625,13 @@ signoff-checks:
 # Every stage rebuilt from synthesis to the GDS, the whole sign-off, which
 # writes its main figures into runs/signoff.csv to be committed, then the
 # project's own checks on the final layout, the hand-off views and their
-# checks, each on its own so that one failure does not hide the others
-OWN_CHECKS := capture-slack check-floorplan clock-report occ occ-gate equivalence scan-shift reset-x wells pin-table-check
+# checks, then each check on its planted fault, every one on its own so
+# that one failure does not hide the others
+OWN_CHECKS := capture-slack rail-drop hold-compare check-floorplan clock-report occ occ-gate equivalence scan-shift reset-x wells pin-table-check
+
+# The runs of the same checks on planted faults, each of which must fail
+FAULT_CHECKS := check-floorplan-bad clock-report-bad occ-gate-bad scan-shift-bad reset-x-bad wells-bad \
+                pin-table-check-bad handoff-sdc-bad handoff-check-bad
 
 signoff: export CHECK_STAGE := 12_final
 signoff: export EQUIV_STAGE := 12_final
@@ -628,7 +640,7 @@ signoff:
 	$(MAKE) --no-print-directory gds timing images
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/rxfe || failed=$$((failed + 1)); \
-	for check in $(OWN_CHECKS) handoff handoff-sdc handoff-check; do \
+	for check in $(OWN_CHECKS) handoff handoff-sdc handoff-check $(FAULT_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
 	done; \

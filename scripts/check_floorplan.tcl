@@ -637,9 +637,10 @@ foreach name $scan_flops {
 }
 result [expr {$loose == 0}] "$loose synchronizer first stages drive more than their second stage"
 
-# scan_en may reach the scan enables through a buffer tree
+# scan_en may reach the scan enables through a buffer tree. Repair grows
+# it to some 35 cells deep; the bound only stops a loop.
 proc from_port {net port} {
-  for {set depth 0} {$depth < 32 && $net ne ""} {incr depth} {
+  for {set depth 0} {$depth < 128 && $net ne ""} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
         return 1
