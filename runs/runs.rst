@@ -12,8 +12,10 @@ core_clk in the func mode, and hold is the worst in any mode. Area counts
 standard cells and utilization counts cells and macros over the core.
 Overflow is given as a share of the placer's bins before routing and in
 global routing tracks (t) after. Hold for the first routed layout is
-sign-off's (output hold in shift). The runs are listed in the order they
-were made.
+sign-off's (output hold in shift). From the run "Keep-out, LEF vias" on,
+the flow prices each via at the technology LEF's resistance, so its
+routed slacks lie closer to sign-off's. The runs are listed in the order
+they were made.
 
 =========================  =======  =======  =====  ======  ========  ====  =========  ===========
 Run                        Stage    WNS ns   TNS    Hold    Overflow  DRC   Cells um2  Utilization
@@ -28,6 +30,8 @@ Regions, gated root        ECO      +0.515   0.000  +0.111  383 t     0     990,
 Outline 3,780 by 945 um    grid     n/a      n/a    n/a     n/a       n/a   n/a        n/a
 Outline 3,765 by 941 um    ECO      +0.521   0.000  +0.093  146 t     0     986,299    52.1%
 Macros on VDD rails        ECO      +0.516   0.000  +0.077  164 t     0     990,964    52.2%
+Keep-out, LEF vias         ECO      +0.114   0.000  +0.104  106 t     0     n/a        52.8%
+Routed margins             ECO      +0.601   0.000  +0.103  106 t     0     n/a        52.8%
 =========================  =======  =======  =====  ======  ========  ====  =========  ===========
 
 The record of each run that decided something is listed below.
@@ -47,6 +51,10 @@ clock_regions.rst              tree and repair buffers kept in their regions,
 whole_signoff.rst              whole sign-off of the frozen outline: NW.f
                                below the 512x32 mended, NW.b1 at the lower
                                SRAMs found to come from the checked GDS
+closure.rst                    no rows above the lower SRAMs (NW.b1 gone),
+                               narrow rail stacks under the SRAM pin edges,
+                               vias at the LEF's resistance, routed repair to
+                               margins measured against sign-off
 occ_gate.rst                   the clock controllers of the final netlist pass
                                with sign-off's delays at the slow and fast
                                corners, at every phase of the scan_en fall
