@@ -407,18 +407,37 @@ extraction and the mode's constraints.
 Timing Models
 =============
 
-Each timing model gives the block's port timing at one corner in
-functional mode, written in its own session from sign-off's extraction of
-that corner. The model check compares the port timing of each model against
-the block's own timing at the same corner within a tolerance of 20 ps. It
-was not run on the models of commit ce9751d.
+Each Liberty view is extracted in functional mode, one corner a session,
+from the flat routed netlist with sign-off's SPEF of that corner. Every
+input holds setup and hold arcs to the clock that captures it, every
+output holds clock-to-output arcs from the rising edge, and the clock pins
+hold their insertion delay and minimum pulse width. scan_clk, scan_en,
+test_mode and the two lowest address bits of each AXI4-Lite channel have
+no arcs.
 
-A model leaves out every path exception that names a through point or an
-end point. In functional mode the 40 ns bounds from scan_in and the occ
-pins to the functional clocks, and from the chain tails to scan_out, are
-exceptions of that kind. A model therefore times those pins as ordinary
-paths of their clocks and can be tighter there than the block's own
-timing.
+The setup and hold tables include the block's 5% early and late derates,
+but the clock-to-output tables do not. The chip must therefore derate the
+block instance's cell delays by 0.95 early and 1.05 late, with no check
+derate. The models hold none of the block's path exceptions. The chip must
+repeat the bounds on scan_in, occ_core_double, occ_adc_double and scan_out
+(40 ns without clock latency, no hold) and on the three resets (10 ns, no
+hold).
+
+``make handoff-check`` places each model under a top that holds the block
+once, as the chip will, and compares every arc at the first table point
+(zero input and clock slew, 10 fF of load) with the block's own timing of
+the same port, mode and corner. Every arc must match within 20 ps. The
+check is seen to fail on a copy of the slow model whose arcs to one output
+are 100 ps late. Its results on the views of the whole sign-off run of
+commit ce9751d are listed below.
+
+======  ====  ================
+Corner  Arcs  Worst difference
+======  ====  ================
+slow    608   2.5 ps
+fast    608   2.1 ps
+typ     608   2.7 ps
+======  ====  ================
 
 Checks
 ======
@@ -469,7 +488,6 @@ The following were not checked in that run:
 
 * metal density, and the chip's fill over or around the block
 * the inside of the SRAMs, which DRC and LVS take as the kit's black boxes
-* the timing models against the block's own timing (see Timing Models)
 * dynamic drop, and static drop with the chip grid in place
 * scan_out in the equivalence checks, which compare with scan_en at 0
 * test patterns and their fault coverage, which were not generated

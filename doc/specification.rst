@@ -29,10 +29,11 @@ instances at ``FFT_WIDTH`` = 10 (45,188 after synthesis in the run "FFT_WIDTH
 10, first row"), where the plan estimated about 32,000, and eight single-port
 SRAM macros. The main clock (``core_clk``) runs at 100 MHz.
 
-The RTL is frozen. It last changed in commit 34bd62d, which set
-``FFT_WIDTH`` to 10, and the runs since then found no reason to change it.
-A later change needs its reason from a report, the design review or a
-failing test, and is made as an ECO.
+The RTL is frozen. It last changed in commit 884a4c7, which built the
+test-mode bypass of each reset synchronizer from one kit mux cell, on the
+finding that synthesis had mapped it from plain gates. The change before it
+(commit 34bd62d) set ``FFT_WIDTH`` to 10. A later change needs its reason
+from a report, the design review or a failing test, and is made as an ECO.
 
 The eight bands are centred at f_c = 2.625 + 1.25 c MHz (c = 0 to 7). The
 spectrum path shifts the input by -12.5 MHz, so band c lies near natural FFT
@@ -500,7 +501,9 @@ and ``cfg_rst_n``), and a reset of one domain leaves the others running.
 Every domain reset is asserted and released synchronously to its own clock
 through a two-stage reset synchronizer, so the flops' clear pins see a
 reset that changes only on a clock edge of their domain and static timing
-covers every path it starts. A reset therefore takes effect only while its
+covers every path it starts. In test mode one kit mux cell after each
+synchronizer passes the reset pin straight through, so the tester holds
+the resets. A reset therefore takes effect only while its
 clock runs. The edges at which a domain enters and leaves reset and the
 minimum low time of each pin are given in the clocking section.
 
