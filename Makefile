@@ -592,7 +592,11 @@ OCC_GATE_PASSED = \
   fi; \
   summary="$$(grep -m 1 '^occ: [0-9]* captures' $$run/occ.log | sed 's/^occ: //'), $$(tail -n 1 $$run/violations.log)";
 
-occ-gate: $(OCC_GATE_SDF) $(OCC_GATE_NETLIST)
+$(OCC_GATE_DIR)/occ_gate_leaves.svh: $(OCC_GATE_NETLIST) scripts/occ_leaves.py
+	@mkdir -p $(@D)
+	python3 scripts/occ_leaves.py --netlist $(OCC_GATE_NETLIST) --out $@
+
+occ-gate: $(OCC_GATE_SDF) $(OCC_GATE_NETLIST) $(OCC_GATE_DIR)/occ_gate_leaves.svh
 	$(call occ_gate_runs,,,$(OCC_GATE_PASSED))
 
 # The bench must fail at each corner with scan_en low for 100 ns, because
@@ -606,7 +610,7 @@ OCC_GATE_SHORT = \
   fi; \
   summary="fails as it should, $$(grep -m 1 '^occ: cfg capture pulse at the leaves' $$run/occ.log | sed 's/^occ: //')";
 
-occ-gate-bad: $(OCC_GATE_SDF) $(OCC_GATE_NETLIST)
+occ-gate-bad: $(OCC_GATE_SDF) $(OCC_GATE_NETLIST) $(OCC_GATE_DIR)/occ_gate_leaves.svh
 	$(call occ_gate_runs,-bad,+scan_en_low_ns=100,$(OCC_GATE_SHORT))
 
 # ----------------------------------------------------------------------------

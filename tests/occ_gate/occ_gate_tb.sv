@@ -154,9 +154,10 @@ module occ_gate_tb;
   assign probe[0] = dut.\u_occ_core.u_mode_mux.u_cell .X;
   assign probe[1] = dut.\u_occ_adc.u_mode_mux.u_cell .X;
   assign probe[2] = dut.\u_cfg_mux.u_cell .X;
-  assign probe[3] = dut.\u_sync_ctrl.retune$_DFF_PP0_ .CLK;
-  assign probe[4] = dut.\u_delay.filled$_DFFE_PP0P_ .CLK;
-  assign probe[5] = dut.\u_regs.band_hi[41]$_DFFE_PP1P_ .CLK;
+
+  // The leaf registers' names carry the flop kind that synthesis chose, so
+  // they are looked up in the netlist under test
+  `include "occ_gate_leaves.svh"
 
   function automatic int domain_of(input int k);
     return k % 3;
