@@ -70,7 +70,7 @@ RESET_SIM = $(GATE_SIM) -f tests/reset/reset.f $(1) $(GATE_SIM_MODELS) --top res
 # Every violation is written to the report instead.
 OCC_GATE_OPTIONS = +define+FUNCTIONAL --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1 +no_notifier
 OCC_GATE_SIM     = timeout 600 poppy sim $(OCC_GATE_OPTIONS) -f tests/occ_gate/occ_gate.f $(1) $(GATE_SIM_MODELS) \
-                   --top occ_gate_tb -sdf $(3):occ_gate_tb.dut=$(2) -tchk_report $(4) $(5)
+                   +incdir+$(OCC_GATE_DIR) --top occ_gate_tb -sdf $(3):occ_gate_tb.dut=$(2) -tchk_report $(4) $(5)
 
 # The annotation line of the log must count as many cells, paths and wires
 # as the SDF holds, with every cell matched, every path and check applied and
