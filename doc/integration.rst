@@ -22,10 +22,12 @@ edge.
 
 The function, clocking and capture protocol are given in the
 Sheetflood-RXFE Specification, and every port and register in the
-Sheetflood-RXFE Interface document. The figures in these notes come from
-the whole sign-off run of commit ce9751d unless another run is named. That
-run ended SIGNOFF OPEN on one DRC rule, which is explained under Checks.
-Figures that depend on the layout will change with the next layout.
+Sheetflood-RXFE Interface document.
+
+These notes describe release 1.0 (tag v1.0, commit 650cb36), whose layout
+is that of commit bb844c2, built again unchanged. The figures come from the
+whole sign-off run of commit bb844c2 unless another run is named. That run
+ended SIGNOFF PASS, with 29 checks passed and none failed.
 
 Pins
 ====
@@ -36,12 +38,12 @@ on the west edge, the demodulator port on the south edge below the
 correlator, and the AXI4-Lite slave, the cfg reset and the test pins on the
 east edge. The north edge has no pin. Every port meets a buffer inside the
 block, which the sign-off electrical check confirmed in the whole sign-off
-run of commit ce9751d. The abstract gives the antenna areas of each signal
+run of commit bb844c2. The abstract gives the antenna areas of each signal
 pin for the chip's antenna check.
 
-The tables below are written from the routed layout of commit ce9751d by
-``make pin-table``, and ``make pin-table-check`` fails when they no longer
-match the layout.
+The tables below are written from the routed layout by ``make pin-table``,
+and ``make pin-table-check`` fails when they no longer match the layout. They
+matched it in the whole sign-off run of commit bb844c2.
 
 .. include:: pins.rst
 
@@ -79,23 +81,23 @@ Insertion
 
 Every port budget but that of the ADC is counted from the mean clock
 arrival at the block's port registers. The mean arrivals from the clock pin
-in the whole sign-off run of commit ce9751d are listed below.
+in the whole sign-off run of commit bb844c2 are listed below.
 
 ========  =======  ==========  ========  ==========
 Clock     Mode     Slow (ns)   Typ (ns)  Fast (ns)
 ========  =======  ==========  ========  ==========
-core_clk  func     2.17        1.44      1.02
-adc_clk   func     1.16        0.74      0.51
-cfg_clk   func     1.72        1.13      0.80
-scan_clk  shift    2.30        1.50      1.05
-core_clk  capture  2.48        1.63      1.15
-adc_clk   capture  1.48        0.94      0.64
-scan_clk  capture  2.19        1.40      0.98
+core_clk  func     2.12        1.41      0.99
+adc_clk   func     1.20        0.77      0.53
+cfg_clk   func     1.75        1.15      0.81
+scan_clk  shift    2.23        1.45      1.01
+core_clk  capture  2.44        1.60      1.12
+adc_clk   capture  1.52        0.97      0.66
+scan_clk  capture  2.18        1.39      0.97
 ========  =======  ==========  ========  ==========
 
 In the same run the port registers of each clock were clocked within
-0.06 ns of their mean in functional mode and within 0.16 ns in shift. The
-worst clock pin slew was 78.6 ps at the typical corner.
+0.06 ns of their mean in functional mode and within 0.09 ns in shift. The
+worst clock pin slew was 79.6 ps at the typical corner.
 
 Constraints
 ===========
@@ -164,18 +166,18 @@ The block was signed off with every clock pin driven by sg13g2_buf_8,
 every other input by sg13g2_buf_4, and every output loaded with 10 fF. A
 weaker driver or a larger load must be covered by the chip's own timing.
 The margins that the block leaves at its outputs in the whole sign-off run
-of commit ce9751d are listed below.
+of commit bb844c2 are listed below.
 
-============  =======  ======  ===========  =============
+============  =======  ======  ===========  ==============
 Check         Mode     Corner  Margin (ns)  Worst port
-============  =======  ======  ===========  =============
-Output setup  func     slow    +3.059       demod_band[0]
-Output setup  capture  slow    +3.058       demod_band[0]
-Output setup  shift    slow    +20.145      demod_band[0]
-Output hold   func     fast    +0.168       s_axi_awready
-Output hold   capture  fast    +0.168       scan_out[7]
-Output hold   shift    fast    +0.098       scan_out[7]
-============  =======  ======  ===========  =============
+============  =======  ======  ===========  ==============
+Output setup  func     slow    +3.464       demod_band[1]
+Output setup  capture  slow    +3.464       demod_band[1]
+Output setup  shift    slow    +20.558      demod_band[1]
+Output hold   func     fast    +0.280       s_axi_rresp[0]
+Output hold   capture  fast    +0.280       s_axi_rresp[0]
+Output hold   shift    fast    +0.230       scan_out[4]
+============  =======  ======  ===========  ==============
 
 Power
 =====
@@ -194,18 +196,21 @@ Static Drop
 
 The block's share of the chip's IR budget is a static drop of 3% on each
 of VDD and VSS, counted from the block's TopMetal1 pins. The drop measured
-in the whole sign-off run of commit ce9751d is listed below. It was taken
+in the whole sign-off run of commit bb844c2 is listed below. It was taken
 at the typical corner over the workload run, with every strap held at an
 ideal supply.
 
 =====  ===========  ===========  ========================================  =====
 Net    Drop         Of the 3%    Worst place (x, y in um)                  Limit
 =====  ===========  ===========  ========================================  =====
-VDD    0.352%       12%          correlator history SRAM (1,839.0, 653.8)  3%
-       (4.22 mV)
-VSS    0.084%       2.8%         gated core clock root (2,020.6, 378.4)    3%
-       (1.01 mV)
+VDD    0.093%       3.1%         64x64 stack channel (1,685.6, 850.2)      3%
+       (1.11 mV)
+VSS    0.069%       2.3%         64x64 stack channel (1,713.3, 854.1)      3%
+       (0.82 mV)
 =====  ===========  ===========  ========================================  =====
+
+Both worst places lie in the rows of the channel between the FFT stage 3
+and stage 4 SRAMs.
 
 The drop of the chip grid up to the straps adds to these figures. The
 figures hold only when every strap is fed, so a strap left unconnected by
@@ -215,16 +220,16 @@ Consumption
 -----------
 
 The power of the block in the workload run at the typical corner, from the
-whole sign-off run of commit ce9751d, is listed below.
+whole sign-off run of commit bb844c2, is listed below.
 
 =================  ==========
 Part               Power (mW)
 =================  ==========
-Sequential         41.32
-Clock tree         15.30
+Sequential         41.22
+Clock tree         14.20
 SRAMs              9.16
-Combinational      8.89
-Total              74.68
+Combinational      9.17
+Total              73.74
 Of which leakage   0.015
 =================  ==========
 
@@ -317,7 +322,7 @@ Scan Chains
 Every flop except those of the two clock controllers is on one of eight
 chains, and each chain stays within one clock domain. Chain n runs from
 scan_in[n] to scan_out[n]. The chains of the whole sign-off run of commit
-ce9751d are listed below, as the scan stitch stage reported them.
+bb844c2 are listed below, as the scan stitch stage reported them.
 
 =====  ======  =====
 Chain  Domain  Flops
@@ -341,27 +346,34 @@ Keep-outs
 
 The core stands 4.80 um inside the west and east edges and 7.56 um inside
 the south and north edges. The SRAMs stand against the north edge of the
-core and reach 340 um (355 um for the 512x32 and 256x32 column) down from
+core and reach 340 um (362 um for the 512x32 and 256x32 column) down from
 it. Inside the block, placement blockages 20 um wide stand along every side
-of each SRAM column. They are held in the layout and do not concern the
-chip.
+of each SRAM column.
+
+Two stacks hold a lower SRAM under an upper one: the 256x32 under the
+512x32, and the two lower 64x64s of the 64x64 column. No cell row stands
+within 20 um above the north edge of each lower SRAM, across the SRAM and
+its side keep-outs. Row pieces shorter than 154.2 um are dropped, which
+leaves the strip between the FFT columns without rows. These keep-outs are
+held in the layout and do not concern the chip.
 
 The abstract obstructs each layer where the block's own shapes lie, rather
-than with one rectangle over the whole block. The share of the core that
-it obstructs on each layer, in the abstract of the whole sign-off run of
-commit ce9751d, is listed below.
+than with one rectangle over the whole block. Its obstructions on each
+layer, in the abstract of the whole sign-off run of commit bb844c2, are
+listed below. The share of the core obstructed on each layer was not
+measured in that run.
 
-==========  =====  ==============================================
-Layer       Share  Extent
-==========  =====  ==============================================
-Metal1      98%    whole core
-Metal2      80%    whole core, with free tracks
-Metal3      80%    whole core, with free tracks
-Metal4      61%    whole core, with free tracks
-Metal5      68%    whole core, with free tracks
-TopMetal1   99%    x = 23.30 to 3,730.70 um over the full height
-TopMetal2   0%     none
-==========  =====  ==============================================
+==========  ==============================================
+Layer       Extent
+==========  ==============================================
+Metal1      whole core
+Metal2      whole core, with free tracks
+Metal3      whole core, with free tracks
+Metal4      whole core, with free tracks
+Metal5      whole core, with free tracks
+TopMetal1   x = 23.30 to 3,730.70 um over the full height
+TopMetal2   none
+==========  ==============================================
 
 The views were extracted and timed with nothing routed above the block. The
 chip must therefore route over the block on TopMetal2 only, although the
@@ -373,7 +385,7 @@ Hand-off Views
 
 The views are built by ``make handoff`` from the routed layout and
 sign-off's extraction, into build/handoff/. They are listed below. The
-whole sign-off run of commit ce9751d wrote all of them.
+whole sign-off run of commit bb844c2 wrote all of them.
 
 =========  ==================================  =============================================  ================================
 View       Files                               Content                                        Corners or modes
@@ -429,14 +441,14 @@ once, as the chip will, and compares every arc at the first table point
 the same port, mode and corner. Every arc must match within 20 ps. The
 check is seen to fail on a copy of the slow model whose arcs to one output
 are 100 ps late. Its results on the views of the whole sign-off run of
-commit ce9751d are listed below.
+commit bb844c2 are listed below.
 
 ======  ====  ================
 Corner  Arcs  Worst difference
 ======  ====  ================
-slow    608   2.5 ps
-fast    608   2.1 ps
-typ     608   2.7 ps
+slow    608   3.4 ps
+fast    608   2.8 ps
+typ     608   2.9 ps
 ======  ====  ================
 
 Checks
@@ -445,7 +457,7 @@ Checks
 Checked
 -------
 
-The checks of the layout of commit ce9751d and their results are listed
+The checks of the layout of commit bb844c2 and their results are listed
 below. Each ran in the whole sign-off run of that commit, as sign-off's own
 check or as one of the project's checks that ``make signoff`` runs after
 it.
@@ -453,33 +465,39 @@ it.
 ===============================================  =====================================================
 Check                                            Result
 ===============================================  =====================================================
-Timing, three modes at three corners             met, setup +0.435 ns (func and capture, slow), hold
-                                                 +0.006 ns (fast, scan input of an FFT register)
-Clock tree, skew and insertion per domain        skew 0.28 ns core, 0.17 ns adc, 0.08 ns cfg, and
-                                                 insertion 2.23 to 2.55 ns, against 0.6 and 2.7 ns
+Timing, three modes at three corners             met, setup +0.206 ns (func and capture, slow), hold
+                                                 +0.091 ns (fast, data input of the delay-line SRAM)
+Clock tree, skew and insertion per domain        skew 0.24 ns core, 0.19 ns adc, 0.12 ns cfg, and
+                                                 insertion 2.27 to 2.60 ns, against 0.6 and 2.7 ns
 Electrical rules, three corners                  no pin over its slew, load or fanout limit
-Static drop                                      0.352% VDD, 0.084% VSS, against 3%
+Static drop                                      0.093% VDD, 0.069% VSS, against 3%
 Routing and antenna                              no violation, no open, no short
-LVS                                              match, 195,206 instances, 56,266 nets, 185 ports
-DRC, kit's deck                                  open on NW.b1, 32 markers
+LVS                                              match, 190,780 instances, 57,055 nets, 185 ports
+DRC, kit's deck with its extra rules             no marker
 NWell rules at the SRAM stacks, full SRAMs       no marker in either stack
-Equivalence of the final netlist with the RTL    proved, with scan_en held at 0
+Floorplan, ports and scan chains                 every rule met
+Equivalence of the final netlist with the RTL    proved, with scan_en held at 0 and the RTL's
+                                                 unknowns free
 Scan shift simulation, final netlist             pass, every chain at its stitched length
 Four-state simulation after reset                no control output unknown
 Clock controller simulation                      pass at every phase
+Clock controller simulation with delays          pass at slow and fast, narrowest capture pulse
+                                                 4.88 ns against 4.75 ns
 Testbench on the synthesized and final netlists  pass, every run
+Pin tables against the layout                    match
+Hand-off constraints on the hand-off netlist     every object matched, three modes
+Timing models against the block                  every arc within 20 ps
 ===============================================  =====================================================
 
 The equivalence proof is the project's own run. Sign-off's check of the
-same netlist against the RTL proved all but 440 of its 27,267 compare
+same netlist against the RTL proved all but 442 of its 27,267 compare
 points, which rest on 20,000 random cycles.
 
-The NW.b1 markers come from the way the sign-off command cuts the kit's
-SRAMs out of the checked GDS. It keeps their thin NWell strips next to the
-block's own wells but drops the ties, so each strip counts as a net of its
-own. The kit's deck on the final GDS with the SRAMs' full layouts finds no
-NWell marker at either stack. The run record Whole sign-off runs gives the
-cause in its section on NW.b1 at the lower SRAMs.
+The clock controller simulation with delays did not compile in that run,
+because its testbench named the controllers' leaf registers as they were
+called in an earlier layout. The testbench now finds them in the netlist
+under test, and the simulation was run again on the same build. The run
+record Release 1.0 gives the details in its section Whole sign-off run.
 
 Not Checked
 -----------
@@ -495,3 +513,6 @@ The following were not checked in that run:
   crossings check leaves to the testbench
 * the arrival of cfg_clk against core_clk at the pins, which is the chip's
   to time
+* the 3,571 timing-check violations outside the clock controllers at the
+  slow corner of the clock controller simulation with delays, which were
+  reported and not studied

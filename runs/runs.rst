@@ -55,6 +55,9 @@ closure.rst                    no rows above the lower SRAMs (NW.b1 gone),
                                narrow rail stacks under the SRAM pin edges,
                                vias at the LEF's resistance, routed repair to
                                margins measured against sign-off
+release.rst                    whole sign-off run of the release layout
+                               (SIGNOFF PASS), its own checks, the controller
+                               bench's fix, and the release runs
 occ_gate.rst                   the clock controllers of the final netlist pass
                                with sign-off's delays at the slow and fast
                                corners, at every phase of the scan_en fall
