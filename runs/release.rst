@@ -82,3 +82,22 @@ That run's mutation draw left two survivors (28 of 30): the raw FIFO's
 read-pointer synchronizer bit, and the sync control's search condition at
 the end of a window, which the README explains. The whole run's draw left
 only the first (29 of 30).
+
+3 Release run of the release commit
+-----------------------------------
+
+The release commit 650cb36 was checked out clean, its flow rebuilt the
+layout (``make gds timing``, a DEF and netlist byte-identical to those of
+bb844c2 apart from the header), and ``signoff run --release`` judged it in
+57 minutes. It passed, the record check included::
+
+  PASS  drc          3 of 3 items passed, 3079 s
+  PASS  mutants      2 of 2 items passed, 3118 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS rxfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release leaves out the kit's extra DRC rules, which a design of over
+10,000 cells skips at release; the whole run above passed them. Its
+mutation draw left the same two survivors as the release run of bb844c2
+(28 of 30, 93.3%, control 20 of 20). ``make occ-gate``, run on the same
+checkout with the release run's parasitics, passed at both corners.
