@@ -17,6 +17,12 @@ synth = "$flow/1_synth.v"
 def = "$flow/12_final.def"
 gds = "$flow/12_final.gds"
 
+# Release 1.1 power recovery: 20% below release 1.0's 73.74 mW at the
+# workload run
+[[goal]]
+figure = "power_mw"
+max = 59.0
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
