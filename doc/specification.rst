@@ -392,6 +392,56 @@ Metal5 trunk. In capture the controller's gate and scan mux add 0.32 ns,
 which leaves 0.12 ns to the limit. These figures include the 5% late
 derate.
 
+Clock Gating
+------------
+
+Release 1.1 cuts the block's power at the workload from 73.7 mW to a goal
+of at most 59.0 mW. In release 1.0 every register was clocked on every
+core edge, and most of the power went into the clock pins of registers
+whose data move at 25 MS/s or slower. The power table of release 1.0 is in
+the run record "Power of Release 1.0". The registers that hold samples are
+therefore rebuilt as storage that is written once per sample, and each bank
+of them is clocked through a clock gate of its own, as listed below.
+
+=============================  ==============================  ====================================
+Bank                           Storage in release 1.1          Gate enable
+=============================  ==============================  ====================================
+FFT stages 5 to 10, lines      one sample word per stage of    the stage's butterfly cycle, while
+                               the line, shifted as a word     the FFT gate is open
+FIR1 and FIR2, sample rings    twelve and four words, each     the insert of a sample pair, at the
+                               written once at its address     word that the write pointer names
+FIR1 and FIR2, products        as before                       a step of the multiply
+Half-band, sample lines        one sample word per line stage  the take of an even or odd sample
+Detector, band sums            as before                       a bin of a band in the window
+Register file, NCO words       as before                       a write to that register
+=============================  ==============================  ====================================
+
+A ring that turned every core cycle is replaced by words that keep their
+place and a read pointer that turns in its place, so every output leaves the
+unit on the same cycle as in release 1.0. The testbench of release 1.0 is
+locked and checks every latency, so no unit's timing at its ports moves.
+An SRAM is selected only on a cycle with an access.
+
+Every gate is an instance of ``rxfe_clock_gate`` (the kit's
+``sg13g2_slgcp_1``) named ``u_bank_gate`` within its unit, and takes the
+root clock of its domain behind the clock controller, so it stands at the
+same depth as the FFT and detector gate and no register sees two gates.
+The FFT line gates fold the FFT gate's enable into their own. The gate's
+test enable is ``scan_en``, so every gate is open in shift and every scan
+chain shifts through its banks. In capture ``scan_en`` is low, and each gate
+follows its functional enable, which the capture pulses then test. The
+enable of each gate comes from a register of its own domain and has at least
+half a period before the gate's latch closes, so gating setup and hold are
+timed by the layout tool and by sign-off like any other path.
+
+Every gate stands beside its domain's controller, as the FFT and detector
+gate does, and roots a branch of its own. The trunk from the gate to its
+registers then toggles only while the gate is open, where a gate placed by
+its registers would need a trunk that toggles on every edge. Gates and
+their branches are balanced against the rest of the domain, so the skew
+limit of 0.6 ns and the insertion limit of 2.7 ns still hold in every mode.
+The measured figures are given in the Clock Insertion section.
+
 Floorplan
 =========
 
