@@ -24,7 +24,7 @@ The function, clocking and capture protocol are given in the
 Sheetflood-RXFE Specification, and every port and register in the
 Sheetflood-RXFE Interface document.
 
-These notes describe release 1.0 (tag v1.0, commit 650cb36), whose layout
+These notes describe release 1.0 (commit 650cb36), whose layout
 is that of commit bb844c2, built again unchanged. The figures come from the
 whole sign-off run of commit bb844c2 unless another run is named. That run
 ended SIGNOFF PASS, with 29 checks passed and none failed.

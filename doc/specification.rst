@@ -29,7 +29,7 @@ instances at ``FFT_WIDTH`` = 10 (45,188 after synthesis in the run "FFT_WIDTH
 10, first row"), where the plan estimated about 32,000, and eight single-port
 SRAM macros. The main clock (``core_clk``) runs at 100 MHz.
 
-This specification describes release 1.0 (tag v1.0, commit 650cb36). The
+This specification describes release 1.0 (commit 650cb36). The
 RTL is frozen. It last changed in commit 884a4c7, which built the
 test-mode bypass of each reset synchronizer from one kit mux cell, on the
 finding that synthesis had mapped it from plain gates. The change before it

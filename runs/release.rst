@@ -6,7 +6,7 @@ Release 1.0
 ===========
 
 Release 1.0 is the layout of commit bb844c2, built again unchanged by the
-release commit 650cb36 (tag v1.0). The release commit adds the record of
+release commit 650cb36. The release commit adds the record of
 the whole run, the documents and the fix of the controller bench below, and
 its flow gave the same DEF and netlist as that of bb844c2, compared byte
 for byte apart from the header.
