@@ -26,6 +26,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
 .PHONY: all ci synth floorplan scan grid global_place stitch place clock_tree global_route route \
         eco final gds timing images picture equivalence early check-floorplan check-floorplan-bad \
         check-stages-bad clock-report clock-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
+        parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad \
         versions clean-flow
@@ -199,6 +200,67 @@ $(HOLD_DIR)/%/compare.rpt: $(FLOW_DIR)/$(HOLD_STAGE).odb $(HOLD_SPEF) scripts/ho
 	$(call run_logged,MODE=$* VIEW=signoff $(HOLD_RUN),$(HOLD_DIR)/$*/signoff.log)
 	$(call run_logged,MODE=$* VIEW=compare $(HOLD_RUN),$(HOLD_DIR)/$*/compare.log)
 	@grep -m 1 -A 2 '^difference' $@ | sed 's/^/$*  /'
+
+# ----------------------------------------------------------------------------
+# Routed parasitics against sign-off
+# ----------------------------------------------------------------------------
+
+# Setup at slow and hold at fast of the worst endpoints with sign-off's
+# parasitics, against the release 1.0 flow's single nominal extraction and
+# against the ECO's extraction at each corner's scale. The ECO's view must
+# stay within the routed margins. On a stage other than the one that
+# sign-off extracted, paths through nets that differ from it are left out,
+# which in shift takes every path behind the scan clock buffers of the ECO.
+PARASITICS_DIR    = $(FLOW_DIR)/parasitics
+PARASITICS_STAGE ?= 12_final
+PARASITICS_MODES ?= $(MODES)
+PARASITICS_SPEF  ?= build/signoff/rxfe/parasitics
+PARASITICS_RUN    = STAGE=$(PARASITICS_STAGE) SIGNOFF_SPEF=$(PARASITICS_SPEF) \
+                    $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/parasitics_compare.tcl)
+PARASITICS_LAYOUT = $(if $(filter-out 12_final,$(PARASITICS_STAGE)),--layout $(FLOW_DIR)/$(PARASITICS_STAGE).def \
+                    --signoff-layout $(FLOW_DIR)/12_final.def)
+PARASITICS_SETS   = $(PARASITICS_SPEF)/slow_1p08V_125C.spef $(PARASITICS_SPEF)/fast_1p32V_m40C.spef
+
+parasitics-compare: $(foreach mode,$(PARASITICS_MODES),$(PARASITICS_DIR)/$(PARASITICS_STAGE)/$(mode)/compare.rpt)
+
+$(PARASITICS_DIR)/$(PARASITICS_STAGE)/%/compare.rpt: $(FLOW_DIR)/$(PARASITICS_STAGE).odb $(PARASITICS_SETS) \
+    scripts/parasitics_compare.tcl scripts/parasitics_compare.py $(ROUTE_SETTINGS) $(LAYOUT_COMMON)
+	@mkdir -p $(@D)
+	$(call run_logged,MODE=$* VIEW=nominal COMPARE_DIR=$(@D) $(PARASITICS_RUN),$(@D)/nominal.log)
+	$(call run_logged,MODE=$* VIEW=flow COMPARE_DIR=$(@D) $(PARASITICS_RUN),$(@D)/flow.log)
+	$(call run_logged,MODE=$* VIEW=signoff COMPARE_DIR=$(@D) $(PARASITICS_RUN),$(@D)/signoff.log)
+	@rm -f $@
+	python3 scripts/parasitics_compare.py --folder $(@D) --mode $* $(PARASITICS_LAYOUT) --report $(@D)/compare.txt > $(@D)/compare.log 2>&1 \
+	  || { cat $(@D)/compare.log; exit 1; }
+	@grep -E '^(view|nominal|flow) |^(setup|hold) at ' $(@D)/compare.txt | sed 's/^/$*  /'
+	@grep -E '^(PASS|FAIL)' $(@D)/compare.txt
+	mv $(@D)/compare.txt $@
+
+# The check must fail where the ECO's view drops the corner scales, as the
+# release 1.0 flow timed it, for its setup difference
+PARASITICS_BAD_DIR = $(PARASITICS_DIR)/bad
+
+parasitics-compare-bad: $(FLOW_DIR)/12_final.odb $(PARASITICS_SETS) scripts/parasitics_compare.tcl scripts/parasitics_compare.py
+	@mkdir -p $(PARASITICS_BAD_DIR)
+	$(call run_logged,MODE=func VIEW=flow PARASITICS_SCALES='slow 1 fast 1' COMPARE_DIR=$(PARASITICS_BAD_DIR) \
+	  STAGE=12_final SIGNOFF_SPEF=$(PARASITICS_SPEF) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/parasitics_compare.tcl),$(PARASITICS_BAD_DIR)/flow.log)
+	$(call run_logged,MODE=func VIEW=signoff COMPARE_DIR=$(PARASITICS_BAD_DIR) \
+	  STAGE=12_final SIGNOFF_SPEF=$(PARASITICS_SPEF) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/parasitics_compare.tcl),$(PARASITICS_BAD_DIR)/signoff.log)
+	! python3 scripts/parasitics_compare.py --folder $(PARASITICS_BAD_DIR) --mode func --views flow \
+	  --report $(PARASITICS_BAD_DIR)/compare.txt > $(PARASITICS_BAD_DIR)/compare.log 2>&1
+	grep -q '^FAIL  func: setup: flow reads up to [0-9.]* ns more slack than sign-off, over the margin' $(PARASITICS_BAD_DIR)/compare.txt
+	@echo "parasitics check rejects the unscaled extraction: $$(grep -m 1 '^FAIL' $(PARASITICS_BAD_DIR)/compare.txt)"
+
+# Each corner's capacitance scale from the flow's nominal extraction of the
+# layout that sign-off extracted, with the layer by layer fit behind it
+parasitics-calibrate: $(FLOW_DIR)/12_final.odb $(PARASITICS_SETS) scripts/parasitics_compare.tcl scripts/calibrate_parasitics.py
+	@mkdir -p $(PARASITICS_DIR)/calibrate
+	$(call run_logged,VIEW=extract STAGE=12_final COMPARE_DIR=$(PARASITICS_DIR)/calibrate \
+	  $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/parasitics_compare.tcl),$(PARASITICS_DIR)/calibrate/extract.log)
+	$(call run_logged,python3 scripts/calibrate_parasitics.py --flow $(PARASITICS_DIR)/calibrate/extract.spef \
+	  --signoff slow=$(PARASITICS_SPEF)/slow_1p08V_125C.spef --signoff fast=$(PARASITICS_SPEF)/fast_1p32V_m40C.spef \
+	  --signoff typ=$(PARASITICS_SPEF)/typ_1p20V_25C.spef --def $(FLOW_DIR)/12_final.def,$(PARASITICS_DIR)/calibrate.txt)
+	@cat $(PARASITICS_DIR)/calibrate.txt
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -631,11 +693,11 @@ signoff-checks:
 # project's own checks on the final layout, the hand-off views and their
 # checks, then each check on its planted fault, every one on its own so
 # that one failure does not hide the others
-OWN_CHECKS := capture-slack rail-drop hold-compare check-floorplan clock-report occ occ-gate equivalence scan-shift reset-x wells pin-table-check
+OWN_CHECKS := capture-slack rail-drop hold-compare parasitics-compare check-floorplan clock-report occ occ-gate equivalence scan-shift reset-x wells pin-table-check
 
 # The runs of the same checks on planted faults, each of which must fail
 FAULT_CHECKS := check-floorplan-bad clock-report-bad occ-gate-bad scan-shift-bad reset-x-bad wells-bad \
-                pin-table-check-bad handoff-sdc-bad handoff-check-bad
+                pin-table-check-bad handoff-sdc-bad handoff-check-bad parasitics-compare-bad
 
 signoff: export CHECK_STAGE := 12_final
 signoff: export EQUIV_STAGE := 12_final

@@ -188,6 +188,56 @@ proc check_constrained {} {
 }
 
 # ----------------------------------------------------------------------------
+# Routed parasitics
+# ----------------------------------------------------------------------------
+
+# The kit's rules, extracted once into $folder/$name.spef
+proc extract_routed {folder name} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $folder/$name.spef
+}
+
+# That extraction at each corner of scales, read from a copy whose
+# capacitance unit carries the corner's scale. A session of one corner reads
+# its copy alone.
+proc read_scaled_parasitics {folder name scales} {
+  foreach {corner scale} $scales {
+    set copy $folder/${name}_$corner.spef
+    scale_spef_capacitance $folder/$name.spef $copy $scale
+    if {[sta::multi_corner]} {
+      read_spef -corner $corner $copy
+    } else {
+      read_spef $copy
+    }
+    file delete $copy
+  }
+}
+
+# Only the header changes, so the rest of the file is copied as it stands
+proc scale_spef_capacitance {source target scale} {
+  set in  [open $source]
+  set out [open $target w]
+  set found 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+      puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+      set found 1
+      break
+    }
+    puts $out $line
+  }
+  if {$found} {
+    fcopy $in $out
+  }
+  close $in
+  close $out
+  if {!$found} {
+    error "$source: no capacitance unit in the header"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Checkpoints
 # ----------------------------------------------------------------------------
 

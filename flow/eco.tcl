@@ -13,7 +13,6 @@ source flow/settings/scan.tcl
 set mode $::env(ECO_MODE)
 load_stage $::env(ECO_FROM) both
 set ::clock_tree_built 1
-read_constraints $constraints_dir/rxfe_$mode.sdc
 set_layout_rc
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
@@ -28,16 +27,22 @@ set block [ord::get_db_block]
 # Routed timing
 # ----------------------------------------------------------------------------
 
-# SIGNOFF_SPEF names a folder of sign-off's parasitics of this database,
-# which the first reading then takes in place of the flow's own extraction
-proc routed_timing {{spef_dir ""}} {
-  global platform
+# The flow's own extraction at each corner's capacitance scale. SIGNOFF_SPEF
+# names a folder of sign-off's parasitics of this database, which the first
+# reading then takes instead.
+set signoff_spef [expr {[info exists ::env(SIGNOFF_SPEF)] ? $::env(SIGNOFF_SPEF) : ""}]
+
+proc read_parasitics {spef_dir} {
+  global flow_dir mode extraction_scales
   if {$spef_dir ne ""} {
     read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
     read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
   } else {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    read_scaled_parasitics $flow_dir 11_eco_$mode $extraction_scales
   }
+}
+
+proc routed_timing {} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
@@ -48,14 +53,23 @@ proc limit_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 }
 
-# Worst slew or load slack as a share of its limit. Sign-off extracts at
-# maximum RC, which reads slews about 11% above this extraction, so a share
-# under the repair margin counts as a miss.
+# Worst slew or load slack as a share of its limit; a share under the repair
+# margin counts as a miss
 proc limit_share {} {
   return [expr {min([sta::max_slew_check_slack_limit], [sta::max_capacitance_check_slack_limit])}]
 }
 
-routed_timing [expr {[info exists ::env(SIGNOFF_SPEF)] ? $::env(SIGNOFF_SPEF) : ""}]
+# The constraints place port delays at mean clock arrivals, so the
+# parasitics are read before them, as sign-off reads them, and again after
+# for the nets that the constraints load
+if {$signoff_spef eq ""} {
+  extract_routed $flow_dir 11_eco_$mode
+}
+read_parasitics $signoff_spef
+read_constraints $constraints_dir/rxfe_$mode.sdc
+read_parasitics $signoff_spef
+
+routed_timing
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
 set violations  [limit_violations]
@@ -238,6 +252,8 @@ proc eco_round {} {
   check_macros
   check_supplies
 
+  extract_routed $flow_dir 11_eco_$mode
+  read_parasitics ""
   routed_timing
   puts [format "ECO %s end: setup %.3f ns, hold %.3f ns, %d limit violations, %.0f%% of a limit in hand, %d bare input ports" \
     $mode [worst_slack -max] [worst_slack -min] [limit_violations] [expr {100 * [limit_share]}] [llength [bare_input_ports]]]

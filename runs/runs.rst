@@ -58,6 +58,10 @@ closure.rst                    no rows above the lower SRAMs (NW.b1 gone),
 release.rst                    whole sign-off run of the release layout
                                (SIGNOFF PASS), its own checks, the controller
                                bench's fix, and the release runs
+repair_parasitics.rst          routed repair on the flow's extraction at
+                               sign-off's corner capacitance, calibrated on
+                               the release layout, with margins of 0.06 ns
+                               setup and 0.08 ns hold from the residual
 occ_gate.rst                   the clock controllers of the final netlist pass
                                with sign-off's delays at the slow and fast
                                corners, at every phase of the scan_en fall

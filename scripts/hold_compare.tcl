@@ -24,9 +24,16 @@ proc read_fast_views {} {
   }
 }
 
-proc flow_extraction {} {
-  global platform
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# The flow's extraction at the scale of each corner given, read before the
+# constraints and again after, as the ECO reads it
+proc flow_extraction {corners} {
+  global folder extraction_scales constraints_dir mode
+  set_layout_rc
+  extract_routed $folder flow
+  set scales [concat {*}[lmap corner $corners {list $corner [dict get $extraction_scales $corner]}]]
+  read_scaled_parasitics $folder flow $scales
+  read_constraints $constraints_dir/rxfe_$mode.sdc
+  read_scaled_parasitics $folder flow $scales
 }
 
 # A net of the SPEF that the design lacks is only a warning
@@ -84,6 +91,7 @@ proc write_endpoints {file corner_option} {
 
 if {$view ne "compare"} {
   source flow/common.tcl
+  source flow/settings/route.tcl
   set stage $::env(STAGE)
   set ::clock_tree_built 1
   set corner_option {}
@@ -91,17 +99,13 @@ if {$view ne "compare"} {
   switch $view {
     eco {
       load_stage $stage both
-      read_constraints $constraints_dir/rxfe_$mode.sdc
-      set_layout_rc
-      flow_extraction
+      flow_extraction {slow fast}
       set corner_option {-corner fast}
     }
     fast {
       read_fast_views
       read_db $flow_dir/$stage.odb
-      read_constraints $constraints_dir/rxfe_$mode.sdc
-      set_layout_rc
-      flow_extraction
+      flow_extraction fast
     }
     signoff {
       read_fast_views
@@ -214,8 +218,8 @@ if {$view eq "compare"} {
 
   say "mode       $mode"
   say "endpoints  [llength $rows], the worst at sign-off's fast corner"
-  say "eco        both corners loaded, flow extraction, fast corner"
-  say "fast       fast corner alone, flow extraction"
+  say "eco        both corners loaded, flow extraction at each scale, fast corner"
+  say "fast       fast corner alone, flow extraction at its scale"
   say "signoff    fast corner alone, sign-off parasitics"
   say ""
 

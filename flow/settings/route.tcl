@@ -34,13 +34,19 @@ set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_
 # Routed repair
 # ----------------------------------------------------------------------------
 
-# The ECO repairs to these margins in the flow's own extraction, which is
-# one nominal model without couplings. Against sign-off's maximum RC at the
-# slow corner it read setup up to 0.56 ns better on the FFT stage 3 write
-# paths, whose long wires run through the stack's channel; against minimum
-# RC at the fast corner it read hold at most 0.03 ns better.
-set routed_setup_margin  0.60
-set routed_hold_margin   0.10
+# The ECO times the kit's nominal extraction at each corner with these
+# capacitance scales, as make parasitics-calibrate derives them. They are
+# sign-off's maximum and minimum RC (1.12 and 0.88) times the 0.986 that
+# sign-off's nominal extraction gives over the flow's on nets of 20 fF or
+# more, measured on the release 1.0 layout (commit 650cb36).
+set extraction_scales    {slow 1.104 fast 0.868}
+
+# Each margin is the largest amount by which the ECO's timing read more
+# slack than sign-off's parasitics over the worst 1,000 endpoints of every
+# mode, routed and final, of that layout (0.026 ns setup, 0.041 ns hold),
+# plus a guard of 0.03 ns, rounded up.
+set routed_setup_margin  0.06
+set routed_hold_margin   0.08
 
 # Input ports must drive buffers only; this one is put back where repair
 # leaves a port on logic
