@@ -91,18 +91,23 @@ done; \
 echo "$$annotation; $$port_wires wires to output ports left" | sed -E 's/^\[sdf\] [^:]*: //; s/; NTC[^;]*(;[^;]*)*(; [0-9]+ wires)/\2/'
 endef
 
-# Timing check violations; $(1) report. A width violation at any cell, or
-# any violation at a cell of the controllers or of the cfg mux other than a
-# synchronizer's first stage, fails. The rest are counted.
+# Timing check violations; $(1) report, $(2) log, $(3) SDF, $(4) min or
+# max, $(5) netlist. The report's rows must number what the run's summary
+# line counts. They are passed on as plain rows (event and reference time,
+# instance under the bench's scope, cell, check, limit and shortfall, in
+# ps), and scripts/occ_violations.py sorts them into the classes that
+# tests/occ_gate/violation_classes.toml lists. Any other violation fails.
 define OCC_GATE_VIOLATIONS
-awk -F'\t' 'NR == 1 { found = $$1 == "t" && $$2 == "instance" && $$4 == "check" } END { exit !found }' $(1) \
+awk -F'\t' 'NR == 1 { found = $$1 == "t" && $$2 == "instance" && $$3 == "cell" && $$4 == "check" \
+    && $$5 == "t_ref" && $$6 == "t_event" && $$7 == "limit" && $$8 == "short_by" } END { exit !found }' $(1) \
   || { echo "no timing check report in $(1)"; exit 1; }; \
-awk -F'\t' 'NR > 1 { total++; \
-    if ($$4 == "$$width") { width++; print "violation: " $$0 } \
-    else if ($$2 ~ /u_scan_en_sync\.meta/) first_stage++; \
-    else if ($$2 ~ /\.u_(occ_core|occ_adc|cfg_mux)\./) { control++; print "violation: " $$0 } } \
-  END { printf "timing checks: %d violations, %d at the scan_en synchronizers'"'"' first stages, %d width, %d at other controller cells\n", \
-               total, first_stage, width, control; exit (width + control > 0) }' $(1)
+counted=$$(sed -n -E 's/^\[tchk\] timing checks \(report-only, unit 1ps\): ([0-9]+) violation.*/\1/p' $(2)); \
+[ -n "$$counted" ] || { echo "no timing check summary in $(2)"; exit 1; }; \
+[ $$(( $$(wc -l < $(1)) - 1 )) -eq $$counted ] || { echo "$(1) holds other than the $$counted violations counted"; exit 1; }; \
+awk -F'\t' -v OFS='\t' 'NR > 1 { sub(/^occ_gate_tb\.dut\./, "", $$2); sub(/^\$$/, "", $$4); print $$6, $$5, $$2, $$3, $$4, $$7, $$8 }' \
+  $(1) > $(1).rows; \
+python3 scripts/occ_violations.py --classes tests/occ_gate/violation_classes.toml --rows $(1).rows --log $(2) \
+  --sdf $(3) --values $(4) --netlist $(5)
 endef
 
 # ----------------------------------------------------------------------------
