@@ -8,6 +8,7 @@ include tools/flow.mk
 
 FLOW_DIR       := build/flow
 SIGNOFF_CONFIG ?= signoff/rxfe.toml
+SIGNOFF_OUT    ?= build/signoff/rxfe
 export FLOW_DIR
 
 RTL_FILES := rtl/rxfe_pkg.sv $(filter-out rtl/rxfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -25,7 +26,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
 
 .PHONY: all ci synth floorplan scan grid global_place stitch place clock_tree global_route route \
         eco final gds timing images picture equivalence early check-floorplan check-floorplan-bad \
-        check-stages-bad clock-report clock-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
+        check-stages-bad clock-report clock-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad occ-gate-classes-bad scan-en-delay scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad \
@@ -168,14 +169,18 @@ versions:
 # the slow and fast corners, from the whole sign-off run's reports
 capture-slack:
 	@mkdir -p $(FLOW_DIR)/reports
-	python3 scripts/capture_slack.py --timing $(HANDOFF_SIGNOFF)/timing > $(FLOW_DIR)/reports/capture_slack.txt
+	python3 scripts/capture_slack.py --timing $(SIGNOFF_OUT)/timing > $(FLOW_DIR)/reports/capture_slack.txt
 	@cat $(FLOW_DIR)/reports/capture_slack.txt
+
+# ----------------------------------------------------------------------------
+# Rail drop at the read registers
+# ----------------------------------------------------------------------------
 
 # Worst rail drop and bounce in the two rows of read registers under each
 # SRAM's pin edge, from sign-off's static IR analysis
 rail-drop:
 	@mkdir -p $(FLOW_DIR)/reports
-	python3 scripts/rail_drop.py --def $(FLOW_DIR)/12_final.def --ir $(HANDOFF_SIGNOFF)/ir > $(FLOW_DIR)/reports/rail_drop.txt
+	python3 scripts/rail_drop.py --def $(FLOW_DIR)/12_final.def --ir $(SIGNOFF_OUT)/ir > $(FLOW_DIR)/reports/rail_drop.txt
 	@cat $(FLOW_DIR)/reports/rail_drop.txt
 
 # ----------------------------------------------------------------------------
@@ -187,7 +192,7 @@ rail-drop:
 HOLD_STAGE     ?= 12_final
 HOLD_ENDPOINTS ?= 200
 HOLD_DIR        = $(FLOW_DIR)/hold
-HOLD_SPEF      ?= build/signoff/rxfe/parasitics/fast_1p32V_m40C.spef
+HOLD_SPEF      ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 HOLD_RUN        = STAGE=$(HOLD_STAGE) HOLD_DIR=$(HOLD_DIR)/$* HOLD_ENDPOINTS=$(HOLD_ENDPOINTS) SPEF=$(HOLD_SPEF) \
                   $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/hold_compare.tcl)
 
@@ -214,7 +219,7 @@ $(HOLD_DIR)/%/compare.rpt: $(FLOW_DIR)/$(HOLD_STAGE).odb $(HOLD_SPEF) scripts/ho
 PARASITICS_DIR    = $(FLOW_DIR)/parasitics
 PARASITICS_STAGE ?= 12_final
 PARASITICS_MODES ?= $(MODES)
-PARASITICS_SPEF  ?= build/signoff/rxfe/parasitics
+PARASITICS_SPEF  ?= $(SIGNOFF_OUT)/parasitics
 PARASITICS_RUN    = STAGE=$(PARASITICS_STAGE) SIGNOFF_SPEF=$(PARASITICS_SPEF) \
                     $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/parasitics_compare.tcl)
 PARASITICS_LAYOUT = $(if $(filter-out 12_final,$(PARASITICS_STAGE)),--layout $(FLOW_DIR)/$(PARASITICS_STAGE).def \
@@ -270,7 +275,6 @@ parasitics-calibrate: $(FLOW_DIR)/12_final.odb $(PARASITICS_SETS) scripts/parasi
 # parasitics that sign-off extracted, each corner in a session of its own;
 # constraints of each mode. It reads the whole sign-off run of the layout.
 HANDOFF_DIR     := build/handoff
-HANDOFF_SIGNOFF ?= build/signoff/rxfe
 HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF_DIR) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),flow/handoff.tcl)
 HANDOFF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C
 
@@ -279,14 +283,14 @@ handoff: $(FLOW_DIR)/12_final.gds flow/handoff.tcl flow/common.tcl
 	cp $(FLOW_DIR)/12_final.gds $(HANDOFF_DIR)/rxfe.gds
 	cp $(FLOW_DIR)/12_final.v $(HANDOFF_DIR)/rxfe.v
 	@for entry in $(HANDOFF_CORNERS); do \
-	  corner=$${entry%%:*}; spef=$(HANDOFF_SIGNOFF)/parasitics/$${entry#*:}.spef; \
+	  corner=$${entry%%:*}; spef=$(SIGNOFF_OUT)/parasitics/$${entry#*:}.spef; \
 	  cp $$spef $(HANDOFF_DIR)/rxfe_$$corner.spef || exit 1; \
 	  echo "timing model at $$corner"; \
 	  CORNER=$$corner MODE=func SPEF=$$spef $(HANDOFF_RUN) > $(HANDOFF_DIR)/$${corner}_func.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_DIR)/$${corner}_func.log; exit 1; }; \
 	done
-	$(call run_logged,CORNER=slow MODE=shift SPEF=$(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(HANDOFF_RUN),$(HANDOFF_DIR)/slow_shift.log)
-	$(call run_logged,CORNER=slow MODE=capture SPEF=$(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(HANDOFF_RUN),$(HANDOFF_DIR)/slow_capture.log)
+	$(call run_logged,CORNER=slow MODE=shift SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(HANDOFF_RUN),$(HANDOFF_DIR)/slow_shift.log)
+	$(call run_logged,CORNER=slow MODE=capture SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(HANDOFF_RUN),$(HANDOFF_DIR)/slow_capture.log)
 	@ls $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
@@ -615,7 +619,7 @@ reset-x-bad: $(RESET_NETLIST) scripts/scan_chains.py scripts/damage_netlist.py
 OCC_GATE_DIR     = $(GATE_SIM_DIR)/12_final/occ
 OCC_GATE_NETLIST = $(FLOW_DIR)/12_final.v
 OCC_GATE_CORNERS = slow:max fast:min
-OCC_GATE_SPEF    = $(HANDOFF_SIGNOFF)/parasitics/$(lastword $(subst :, ,$(filter $(1):%,$(HANDOFF_CORNERS)))).spef
+OCC_GATE_SPEF    = $(SIGNOFF_OUT)/parasitics/$(lastword $(subst :, ,$(filter $(1):%,$(HANDOFF_CORNERS)))).spef
 OCC_GATE_SDF     = $(foreach entry,$(OCC_GATE_CORNERS),$(OCC_GATE_DIR)/$(firstword $(subst :, ,$(entry)))/rxfe.sdf)
 
 $(OCC_GATE_DIR)/%/rxfe.sdf: $(FLOW_DIR)/12_final.odb scripts/write_sdf.tcl $(LAYOUT_COMMON)
@@ -625,15 +629,16 @@ $(OCC_GATE_DIR)/%/rxfe.sdf: $(FLOW_DIR)/12_final.odb scripts/write_sdf.tcl $(LAY
 
 # One run at each corner; $(1) suffix of the run's name and folder, $(2)
 # plusargs, $(3) shell test of the run, which sets reason where the run is not
-# as expected and summary otherwise
+# as expected and summary otherwise, $(4) SDF in each corner's folder if not
+# rxfe.sdf
 define occ_gate_runs
 @failed=0; \
 for entry in $(OCC_GATE_CORNERS); do \
-  corner=$${entry%%:*}; values=$${entry#*:}; run=$(OCC_GATE_DIR)/$${corner}$(1); \
+  corner=$${entry%%:*}; values=$${entry#*:}; run=$(OCC_GATE_DIR)/$${corner}$(1); sdf=$(OCC_GATE_DIR)/$$corner/$(or $(4),rxfe.sdf); \
   mkdir -p $$run; rm -f $$run/occ.log $$run/violations.txt; start=$$(date +%s); \
-  $(call OCC_GATE_SIM,$(OCC_GATE_NETLIST),$(OCC_GATE_DIR)/$$corner/rxfe.sdf,$$values,$$run/violations.txt,$(2)) > $$run/occ.log 2>&1; \
+  $(call OCC_GATE_SIM,$(OCC_GATE_NETLIST),$$sdf,$$values,$$run/violations.txt,$(2)) > $$run/occ.log 2>&1; \
   status=$$?; seconds=$$(( $$(date +%s) - start )); reason=""; summary=""; \
-  ( $(call OCC_GATE_ANNOTATED,$$run/occ.log,$(OCC_GATE_DIR)/$$corner/rxfe.sdf) ) > $$run/annotation.txt 2>&1 || reason="$$(tail -n 1 $$run/annotation.txt)"; \
+  ( $(call OCC_GATE_ANNOTATED,$$run/occ.log,$$sdf) ) > $$run/annotation.txt 2>&1 || reason="$$(tail -n 1 $$run/annotation.txt)"; \
   echo "      $$corner SDF: $$(tail -n 1 $$run/annotation.txt)"; \
   $(3) \
   if [ -z "$$reason" ]; then \
@@ -645,10 +650,10 @@ done; \
 test $$failed -eq 0
 endef
 
-# The bench must pass, with the timing checks clean at the controllers
+# The bench must pass, with every timing check violation in a listed class
 OCC_GATE_PASSED = \
-  ( $(call OCC_GATE_VIOLATIONS,$$run/violations.txt) ) > $$run/violations.log 2>&1 \
-    || reason=$${reason:-"$$(tail -n 1 $$run/violations.log)"}; \
+  ( $(call OCC_GATE_VIOLATIONS,$$run/violations.txt,$$run/occ.log,$$sdf,$$values,$(OCC_GATE_NETLIST)) ) \
+    > $$run/violations.log 2>&1 || reason=$${reason:-"$$(tail -n 1 $$run/violations.log)"}; \
   if [ $$status -ne 0 ] || ! grep -q '^OCC PASS' $$run/occ.log; then \
     reason=$${reason:-"exit $$status, $$(grep -m 1 -E '^occ: |^OCC FAIL' $$run/occ.log || tail -n 1 $$run/occ.log)"}; \
   fi; \
@@ -660,6 +665,18 @@ $(OCC_GATE_DIR)/occ_gate_leaves.svh: $(OCC_GATE_NETLIST) scripts/occ_leaves.py
 
 occ-gate: $(OCC_GATE_SDF) $(OCC_GATE_NETLIST) $(OCC_GATE_DIR)/occ_gate_leaves.svh
 	$(call occ_gate_runs,,,$(OCC_GATE_PASSED))
+
+# Delay of scan_en to every scan enable at each corner, and its setup at the
+# first shift edge where it changes 10 ns before scan_clk rises, as the bench
+# drives it. A report, since no mode of the constraints times these paths.
+SCAN_EN_REPORTS = $(foreach entry,$(OCC_GATE_CORNERS),$(OCC_GATE_DIR)/$(firstword $(subst :, ,$(entry)))/scan_en.rpt)
+
+scan-en-delay: $(SCAN_EN_REPORTS)
+
+$(OCC_GATE_DIR)/%/scan_en.rpt: $(FLOW_DIR)/12_final.odb scripts/scan_en_timing.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(@D)
+	$(call run_logged,CORNER=$* SPEF=$(call OCC_GATE_SPEF,$*) REPORT=$@ $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/scan_en_timing.tcl),$(@D)/scan_en.log)
+	@grep '^scan_en: ' $(@D)/scan_en.log | sed 's/^/$*  /'
 
 # The bench must fail at each corner with scan_en low for 100 ns, because
 # the cfg capture pulse then reaches the registers before the last adc pulse
@@ -674,6 +691,34 @@ OCC_GATE_SHORT = \
 
 occ-gate-bad: $(OCC_GATE_SDF) $(OCC_GATE_NETLIST) $(OCC_GATE_DIR)/occ_gate_leaves.svh
 	$(call occ_gate_runs,-bad,+scan_en_low_ns=100,$(OCC_GATE_SHORT))
+
+# The timing check classes must not take a violation of their own kind at
+# another register. At the slow corner an SDF copy raises the scan enable
+# setup of one core register outside every class to 9 ns, so that the
+# scan_en rise after each capture reaches it too close to the first shift
+# edge. The bench must still pass, and every violation left unlisted must
+# be that register's.
+OCC_GATE_PLANTED = u_sync_ctrl.retune
+
+OCC_GATE_UNLISTED = \
+  ( $(call OCC_GATE_VIOLATIONS,$$run/violations.txt,$$run/occ.log,$$sdf,$$values,$(OCC_GATE_NETLIST)) ) \
+    > $$run/violations.log 2>&1 && reason=$${reason:-"every violation in a listed class"}; \
+  captures=$$(sed -n 's/^occ: \([0-9]*\) captures.*/\1/p' $$run/occ.log); \
+  planted=$$(sed -n 's/^unlisted at $(OCC_GATE_PLANTED)\$$[A-Z0-9_]* SCE setup: //p' $$run/violations.log); \
+  if [ $$status -ne 0 ] || ! grep -q '^OCC PASS' $$run/occ.log; then \
+    reason=$${reason:-"exit $$status, $$(grep -m 1 -E '^occ: |^OCC FAIL' $$run/occ.log || tail -n 1 $$run/occ.log)"}; \
+  elif [ -z "$$captures" ] || [ "$$planted" != "$$captures" ]; then \
+    reason=$${reason:-"$${planted:-no} unlisted SCE violations at $(OCC_GATE_PLANTED), not one each of $${captures:-the} captures"}; \
+  elif grep '^unlisted at ' $$run/violations.log | grep -q -v '^unlisted at $(OCC_GATE_PLANTED)\$$'; then \
+    reason=$${reason:-"unlisted at another register: $$(grep '^unlisted at ' $$run/violations.log | grep -m 1 -v '$(OCC_GATE_PLANTED)')"}; \
+  fi; \
+  summary="fails as it should, $$(tail -n 1 $$run/violations.log | sed 's/^timing checks: //')";
+
+occ-gate-classes-bad: OCC_GATE_CORNERS = slow:max
+occ-gate-classes-bad: $(OCC_GATE_DIR)/slow/rxfe.sdf $(OCC_GATE_NETLIST) $(OCC_GATE_DIR)/occ_gate_leaves.svh scripts/damage_sdf.py
+	python3 scripts/damage_sdf.py $(OCC_GATE_DIR)/slow/rxfe.sdf $(OCC_GATE_DIR)/slow/rxfe_planted.sdf \
+	  --register $(OCC_GATE_PLANTED) --setup 9.0
+	$(call occ_gate_runs,-classes-bad,,$(OCC_GATE_UNLISTED),rxfe_planted.sdf)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -696,7 +741,7 @@ signoff-checks:
 OWN_CHECKS := capture-slack rail-drop hold-compare parasitics-compare check-floorplan clock-report occ occ-gate equivalence scan-shift reset-x wells pin-table-check
 
 # The runs of the same checks on planted faults, each of which must fail
-FAULT_CHECKS := check-floorplan-bad clock-report-bad occ-gate-bad scan-shift-bad reset-x-bad wells-bad \
+FAULT_CHECKS := check-floorplan-bad clock-report-bad occ-gate-bad occ-gate-classes-bad scan-shift-bad reset-x-bad wells-bad \
                 pin-table-check-bad handoff-sdc-bad handoff-check-bad parasitics-compare-bad
 
 signoff: export CHECK_STAGE := 12_final
@@ -705,7 +750,7 @@ signoff:
 	rm -f $(FLOW_DIR)/1_synth.v
 	$(MAKE) --no-print-directory gds timing images
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/rxfe || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS) handoff handoff-sdc handoff-check $(FAULT_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \

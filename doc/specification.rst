@@ -739,7 +739,8 @@ Clock controller simulation             both controllers at full rate, swept ove
 Clock controllers with delays           the same checks on the routed netlist with the layout's delays
                                         at the slow and fast corners, at each controller's output and
                                         at a register clock pin of each domain, with the cfg capture
-                                        pulse at least 10 ns after the last at-speed pulse
+                                        pulse at least 10 ns after the last at-speed pulse and every
+                                        timing check violation in a listed class
 Scan shift simulation                   a 0011 pattern through every chain of the routed netlist,
                                         each chain's length measured against the stitch
 Four-state simulation after reset       the routed netlist from X through reset in func mode, with
@@ -754,6 +755,18 @@ Clock tree check                        skew and insertion delay per domain and 
 NWell check at the SRAM stacks          the kit's NWell rules on the final GDS with the SRAMs' full
                                         layouts, round every column of stacked SRAMs
 ======================================  ================================================================
+
+The clock controllers with delays keep the kit's timing checks, and a
+violation passes only if it falls in one of the classes listed beside
+their testbench. Each class gives its cause and written reason, the check
+and pins it covers, the registers by their RTL names, and either a window
+between two of the testbench's pin changes or a ``scan_en`` edge. A class
+with an edge takes a violation only at the time at which that edge reaches
+the pin, which is the time of the pin change plus the delay that the SDF
+gives along the ``scan_en`` tree of the netlist under test, within 5 ps.
+The pin of a violation is the one whose limit in the SDF equals the
+reported limit. Any violation outside the classes, and any that cannot be
+read, fails the run, and the count of each class is reported.
 
 The run records give the result of each run. A check that has not yet
 passed is listed with its figure and reason in the sign-off pending list.

@@ -172,8 +172,8 @@ proc bare_input_ports {} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
-          && ![string match sg13g2_dlygate* [[[$iterm getInst] getMaster] getName]]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
         lappend bare [$net getName]
         break
       }

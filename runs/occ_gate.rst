@@ -51,8 +51,10 @@ such cuts well below that limit.
 The first stage of each ``scan_en`` synchronizer samples an asynchronous
 pin and fails its setup check at some phases. Notifiers are kept at rest,
 so that the stage settles to one side instead of going unknown, and every
-violation is listed. A width violation at any register, or any violation
-at a controller cell other than those first stages, fails the run.
+violation is listed. In this run a width violation at any register, or any
+violation at a controller cell other than those first stages, failed it.
+Since release 1.0 every violation must fall in a listed class instead
+(section 3).
 
 2 Results
 ---------
@@ -103,7 +105,122 @@ after it::
   occ: cfg capture pulse at the leaves rises -0.20 ns after the last at-speed pulse, below 10.0 ns (scan_en fall at 2992.50 ns)
   OCC FAIL (488 errors)
 
-3 Unchecked
+3 Violation Classes
+-------------------
+
+On the layout of release 1.0 (commit 650cb36, whose layout is that of
+bb844c2) the run passes at both corners with 3,587 timing check violations
+at the slow corner and 23 at the fast corner. Each was traced to its cause
+with the waveforms of its pins, the SDF delays along the ``scan_en`` tree
+and the static timing of the same paths on sign-off's parasitics, one
+corner a session (``make scan-en-delay``). They fall in the five classes
+below, which the list of violation classes beside the bench now holds with
+the reason for each. The check counts the violations of each class, and
+any other violation fails the run (``make occ-gate-classes-bad``).
+
+============  ===================  ================================================  =====  ====
+Class         Cause                Pins and time                                     Slow   Fast
+============  ===================  ================================================  =====  ====
+power_up      unknown propagation  SCE of any scan flop, before the first value of   220    0
+                                   ``scan_en`` has reached it
+reset_entry   unknown propagation  D of synchronizer first stages and held words,    5      0
+                                   before the resets are released
+func_scan_en  mode change          SCE of any scan flop, as the ``scan_en`` rise in  146    15
+                                   func mode reaches it
+shift_entry   real timing path     SCE in FFT stages 3 and 4, as the ``scan_en``     3,200  0
+                                   rise after a capture reaches it
+scan_en_sync  asynchronous pin     D of the controllers' ``scan_en`` synchronizers,  16     8
+                                   as a ``scan_en`` edge reaches it
+Total                                                                                3,587  23
+============  ===================  ================================================  =====  ====
+
+A class with an edge takes a violation only at the time at which that edge
+of ``scan_en`` reaches the pin. That time is the bench's mark of the pin
+change plus the delay that the SDF gives along the tree of the netlist,
+which came within 3 ps of the simulator's times. The pin of a violation is
+the one whose limit in the SDF is the one reported.
+
+The bench drives ``scan_en`` low from time zero, and every net of the tree
+stays unknown until that value has passed. At the slow corner it reaches
+the scan enable of ``u_fir1.out_q[1]`` at 6.741 ns, 0.308 ns before the
+first ``core_clk`` edge at its clock pin, against a setup time of 0.400 ns.
+Every register is then unknown and in reset.
+
+The reset synchronizers assert each domain on its second clock edge. At the
+slow corner the adc domain's reset reaches ``u_bb_fifo.wr_gray[2]`` at
+36.437 ns, and that pointer bit reaches the first stage of its core
+synchronizer at 36.845 ns, 0.252 ns before the core edge. The held words of
+``u_retune_sync`` resolve the same way after the cfg domain's reset at
+28.071 ns.
+
+``scan_en`` rises in func mode at 1,411.0 ns, asynchronous to the
+functional clocks. The tree delays a rise by 2.17 to 16.23 ns at the slow
+corner, so the scan enables see it over 14 ns, and those that see it
+within a setup time of a functional edge are reported. The scan enable of
+``u_fir1.ring[10][31]`` rises at 1,416.769 ns and its clock at 1,417.080 ns.
+The shift that follows loads every chain, so no value taken then is used.
+
+The first stage of each ``scan_en`` synchronizer samples the pin. The core
+one fails its setup at the slow corner in one capture of every 20 (its D
+rises at 5,505.376 ns and its clock at 5,505.568 ns), and the adc one fails
+at the fast corner in one of every 40.
+
+After each capture the bench raises ``scan_en`` 10 ns before the first shift
+pulse, which the Protocol section of the Sheetflood-RXFE Integration Notes
+allows. At the slow corner the scan enable of ``u_fft.u_stage_3.out_q[6]``
+sees that rise 11.826 ns after the pin, 0.380 ns before the shift edge at
+its clock pin, against a setup time of 0.404 ns. Ten such registers are
+reported at every capture. Registers that see the rise still later are not
+reported at all. The scan enable of ``u_fft.u_stage_3.g_sram.sram_wdata[3]``
+rises 4.031 ns after the shift edge at its clock pin, so that register takes
+its functional data on the pulse. The static timing of ``scan_en`` changing
+10 ns before ``scan_clk`` rises is listed below for the shift mode's
+constraints with ``scan_en`` left free. The worst endpoint is
+``u_fft.u_stage_3.g_sram.sram_wdata[3]`` at both corners.
+
+======  ==============================  ==============================
+Corner  Bare, as simulated              With the mode's uncertainty
+                                        and derates
+======  ==============================  ==============================
+slow    278 enables late, -4.426 ns     1,022 enables late, -6.547 ns
+fast    none late, +5.124 ns            none late, +3.587 ns
+======  ==============================  ==============================
+
+This path is real and open. No mode of the constraints times it, because
+each holds ``scan_en`` constant. The layout's own constraints let
+``scan_en`` change up to 16 ns after a ``scan_clk`` edge, which leaves it
+24 ns of the 40 ns period against the 10 ns that the bench leaves. The
+bench does not compare shifted data, so it passes.
+
+On the layout of ce9751d the slow corner gave 20 such violations: two at
+handshake synchronizers during reset (reset_entry) and 18 at FFT registers
+as ``scan_en`` rose in func mode (func_scan_en). The bench has changed
+since only in the names of its leaf registers. The layouts differ in the
+``scan_en`` tree. The layout of ce9751d was built again from that commit
+(its netlist holds the same 54,521 timed cells as the one that the earlier
+run annotated), and both trees are compared below, timed with the layout's
+own extraction at the slow corner.
+
+===========  ==========  =========  =============  ================
+Layout       Tree cells  Inverters  Deepest path   Delay to the
+                                    (cells)        enables (ns)
+===========  ==========  =========  =============  ================
+ce9751d      1,910       0          14             1.23 to 6.12
+release 1.0  1,980       398        35             2.05 to 15.24
+===========  ==========  =========  =============  ================
+
+The clock tree stage's setup repair rebuilt the tree on the release layout,
+from 1,323 cells and 11 deep to 1,744 cells and 33 deep. Its buffering pass
+was kept there (919 buffers removed and 1,519 inserted over the block),
+while on ce9751d the same pass was taken back and the tree stayed 12 deep in
+that stage. Between the two commits the layout's wire model took each via at
+the technology LEF's resistance, and the reset bypass cell and the keep-outs
+above the SRAMs changed the netlist and the floorplan. Which of these tipped
+the repair was not isolated. A tree 2.5 times slower spreads the func-mode
+rise over more functional edges, moves the power-up settling past the first
+clock edge and carries the rise after a capture past the first shift edge.
+
+4 Unchecked
 -----------
 
 The timer writes no delay for the set and reset arcs of the flops (8,480
@@ -113,3 +230,12 @@ that resolves late is not modelled, although the sweep moves the fall of
 ``scan_en`` across each sampling edge, which gives the same pulse latency
 one edge later. The SDF of each corner holds equal early and late values,
 because sign-off's derates are not written into it.
+
+The classes name their pins by the limit that the SDF gives, so a
+violation at a pin whose limit equals that of a listed pin of the same
+register would be taken for the listed one. The check was seen to fail on
+a raised limit at one register, and not on a stimulus moved. Waveforms
+were taken at the slow corner only, and the fast corner's violations were
+sorted by the same classes. The layout of ce9751d was compared with the
+layout's own extraction alone, since sign-off's parasitics of it were not
+kept.

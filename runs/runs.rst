@@ -64,5 +64,7 @@ repair_parasitics.rst          routed repair on the flow's extraction at
                                setup and 0.08 ns hold from the residual
 occ_gate.rst                   the clock controllers of the final netlist pass
                                with sign-off's delays at the slow and fast
-                               corners, at every phase of the scan_en fall
+                               corners, at every phase of the scan_en fall;
+                               its timing check violations sorted into five
+                               classes, one of them a real scan_en path
 =============================  =================================================

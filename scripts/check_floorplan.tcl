@@ -20,6 +20,10 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set failures 0
 
+# Deepest chain of cells that a clock or scan_en trace follows. Repair grows
+# the scan_en tree to some 35 cells, so the bound only stops a loop.
+set trace_depth 128
+
 proc um {value} {
   return [ord::dbu_to_microns $value]
 }
@@ -452,8 +456,8 @@ proc clock_domain {inst} {
 }
 
 proc trace_domain {net} {
-  global clock_roots
-  for {set depth 0} {$depth < 32 && $net ne ""} {incr depth} {
+  global clock_roots trace_depth
+  for {set depth 0} {$depth < $trace_depth && $net ne ""} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq ""} {
       return none
@@ -637,10 +641,10 @@ foreach name $scan_flops {
 }
 result [expr {$loose == 0}] "$loose synchronizer first stages drive more than their second stage"
 
-# scan_en may reach the scan enables through a buffer tree. Repair grows
-# it to some 35 cells deep; the bound only stops a loop.
+# scan_en may reach the scan enables through a buffer tree
 proc from_port {net port} {
-  for {set depth 0} {$depth < 128 && $net ne ""} {incr depth} {
+  global trace_depth
+  for {set depth 0} {$depth < $trace_depth && $net ne ""} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
         return 1

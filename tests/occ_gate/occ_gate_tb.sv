@@ -271,6 +271,11 @@ module occ_gate_tb;
     if (failures <= 20) $display("occ: %s", message);
   endtask
 
+  // Times of the pin changes that the timing check classes refer to
+  task automatic mark(input string pin_change);
+    $display("mark: %0.3f %s", $realtime, pin_change);
+  endtask
+
   task automatic expect_pulses(input int k, input int expected, input string phase, input real fall_time);
     if (pulses[k] != expected) begin
       report($sformatf("%s %s: %0d pulses, expected %0d (scan_en fall at %0.2f ns)",
@@ -329,12 +334,14 @@ module occ_gate_tb;
     capturing = 1'b1;
     fall_time = $realtime;
     scan_en = 1'b0;
+    mark("scan_en fall capture");
     #(scan_en_low - CFG_PULSE_LEAD);
     scan_clk = 1'b1;
     #(SCAN_PERIOD / 2.0);
     scan_clk = 1'b0;
     #(CFG_PULSE_LEAD - SCAN_PERIOD / 2.0);
     scan_en = 1'b1;
+    mark("scan_en rise capture");
     capturing = 1'b0;
 
     // The cfg pulse follows every at-speed pulse at both levels
@@ -392,10 +399,12 @@ module occ_gate_tb;
 
     // Functional mode from power-up: resets low with the clocks running,
     // released between edges, and the clocks watched from then on
+    mark("scan_en fall power-up");
     #(RESET_LOW + RESET_RELEASE_SKEW);
     adc_rst_n  = 1'b1;
     core_rst_n = 1'b1;
     cfg_rst_n  = 1'b1;
+    mark("resets rise release");
     watching   = 1'b1;
 
     // 100 core cycles from a point clear of every delayed core edge
@@ -417,9 +426,11 @@ module occ_gate_tb;
     // switch of test_mode itself may cut a functional pulse and is not
     // judged, because test_mode changes only while the block is idle.
     scan_en = 1'b1;
+    mark("scan_en rise func");
     #(SCAN_PERIOD);
     watching = 1'b0;
     test_mode = 1'b1;
+    mark("test_mode rise shift");
     #(4 * ADC_PERIOD);
     mode = SHIFT;
     for (int k = 0; k < POINTS; k++) begin
