@@ -271,26 +271,28 @@ parasitics-calibrate: $(FLOW_DIR)/12_final.odb $(PARASITICS_SETS) scripts/parasi
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, abstract, netlist, and for each corner a timing model and the
-# parasitics that sign-off extracted, each corner in a session of its own;
-# constraints of each mode. It reads the whole sign-off run of the layout.
+# GDS, abstract, netlist, and for each corner the parasitics that sign-off
+# extracted and a timing model of each mode, every mode and corner in a
+# session of its own; constraints of each mode. It reads the whole sign-off
+# run of the layout.
 HANDOFF_DIR     := build/handoff
 HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF_DIR) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),flow/handoff.tcl)
 HANDOFF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C
 
 handoff: $(FLOW_DIR)/12_final.gds flow/handoff.tcl flow/common.tcl
 	@mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/*.lib
 	cp $(FLOW_DIR)/12_final.gds $(HANDOFF_DIR)/rxfe.gds
 	cp $(FLOW_DIR)/12_final.v $(HANDOFF_DIR)/rxfe.v
 	@for entry in $(HANDOFF_CORNERS); do \
 	  corner=$${entry%%:*}; spef=$(SIGNOFF_OUT)/parasitics/$${entry#*:}.spef; \
 	  cp $$spef $(HANDOFF_DIR)/rxfe_$$corner.spef || exit 1; \
-	  echo "timing model at $$corner"; \
-	  CORNER=$$corner MODE=func SPEF=$$spef $(HANDOFF_RUN) > $(HANDOFF_DIR)/$${corner}_func.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_DIR)/$${corner}_func.log; exit 1; }; \
+	  for mode in $(MODES); do \
+	    echo "timing model of $$mode at $$corner"; \
+	    log=$(HANDOFF_DIR)/$${mode}_$$corner.log; \
+	    CORNER=$$corner MODE=$$mode SPEF=$$spef $(HANDOFF_RUN) > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  done; \
 	done
-	$(call run_logged,CORNER=slow MODE=shift SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(HANDOFF_RUN),$(HANDOFF_DIR)/slow_shift.log)
-	$(call run_logged,CORNER=slow MODE=capture SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(HANDOFF_RUN),$(HANDOFF_DIR)/slow_capture.log)
 	@ls $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
@@ -330,45 +332,87 @@ handoff-sdc-bad: scripts/check_handoff_sdc.tcl scripts/damage_handoff.py
 	grep -q '^FAIL  func: line 1: source is no SDC command' $(SDC_BAD_DIR)/sourced_file.log
 	@echo "hand-off SDC check rejects both copies: $$(grep -m 1 'not found' $(SDC_BAD_DIR)/unmatched_pin.log)"
 
-# Each corner's timing model under a top that holds the block once, against
-# the block's own timing of the same ports in functional mode: setup and hold
-# at each input, clock to output early and late at each output, rise and
-# fall. A PASS or FAIL line each corner gives the worst difference.
+# Each mode's timing model at each corner under a top that holds the block
+# once, against the block's own timing of the same ports in that mode: setup
+# and hold at each input, clock to output early and late at each output,
+# rise and fall, and each clock pin's insertion delay. Both sides are timed at
+# every point of a grid of input slews, set on every input, by loads, set
+# on every output. The grid spans the range that the integration notes allow
+# the chip, and puts its middle points between the models' table indices.
+# A PASS or FAIL line each mode and corner gives the worst difference.
 HANDOFF_TOLERANCE_PS  := 20
+HANDOFF_SLEWS         := 0.02 0.15 0.5
+HANDOFF_LOADS         := 0.005 0.05 0.15
 HANDOFF_MODEL_CORNERS := $(foreach entry,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(entry))))
+HANDOFF_GRID           = $(HANDOFF_CHECK_DIR)/grid.txt
+HANDOFF_BLOCK_ARCS     = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_block.arcs))
 
-PORT_TIMING = HANDOFF_DIR=$(HANDOFF_DIR) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/port_timing.tcl)
+PORT_TIMING = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SLEWS='$(HANDOFF_SLEWS)' HANDOFF_LOADS='$(HANDOFF_LOADS)' \
+              $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/port_timing.tcl)
 
-# $(1) corner, $(2) model, $(3) folder
+# The block's timing of a mode at a corner, written again when the hand-off
+# views or the grid change
+$(HANDOFF_GRID): FORCE
+	@mkdir -p $(@D)
+	@echo 'slews $(HANDOFF_SLEWS) loads $(HANDOFF_LOADS)' | cmp -s - $@ || echo 'slews $(HANDOFF_SLEWS) loads $(HANDOFF_LOADS)' > $@
+
+$(HANDOFF_CHECK_DIR)/%_block.arcs: $(HANDOFF_GRID) $(HANDOFF_DIR)/rxfe.v scripts/port_timing.tcl flow/common.tcl
+	rm -f $@
+	$(call run_logged,VIEW=block MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@.part $(PORT_TIMING),$(HANDOFF_CHECK_DIR)/$*_block.log)
+	mv $@.part $@
+
+FORCE:
+
+# $(1) mode, $(2) corner, $(3) model, $(4) folder of the model's report
 define model_check
-VIEW=block CORNER=$(1) REPORT=$(3)/$(1)_block.arcs $(PORT_TIMING) > $(3)/$(1)_block.log 2>&1 \
-  || { tail -n 5 $(3)/$(1)_block.log; echo "FAIL  $(1): no timing of the block, see $(3)/$(1)_block.log"; exit 1; }; \
-VIEW=model CORNER=$(1) MODEL=$(2) REPORT=$(3)/$(1)_model.arcs $(PORT_TIMING) > $(3)/$(1)_model.log 2>&1 \
-  || { tail -n 5 $(3)/$(1)_model.log; echo "FAIL  $(1): no timing of the model, see $(3)/$(1)_model.log"; exit 1; }; \
-python3 scripts/compare_port_timing.py --corner $(1) --tolerance $(HANDOFF_TOLERANCE_PS) \
-  --block $(3)/$(1)_block.arcs --model $(3)/$(1)_model.arcs --table $(3)/$(1).table
+VIEW=model MODE=$(1) CORNER=$(2) MODEL=$(3) REPORT=$(4)/$(1)_$(2)_model.arcs $(PORT_TIMING) > $(4)/$(1)_$(2)_model.log 2>&1 \
+  || { tail -n 5 $(4)/$(1)_$(2)_model.log; echo "FAIL  $(1) $(2): no timing of the model, see $(4)/$(1)_$(2)_model.log"; exit 1; }; \
+python3 scripts/compare_port_timing.py --mode $(1) --corner $(2) --slews '$(HANDOFF_SLEWS)' --loads '$(HANDOFF_LOADS)' \
+  --tolerance $(HANDOFF_TOLERANCE_PS) --block $(HANDOFF_CHECK_DIR)/$(1)_$(2)_block.arcs \
+  --model $(4)/$(1)_$(2)_model.arcs --table $(4)/$(1)_$(2).table --listed $(HANDOFF_LISTED)
 endef
 
-handoff-check: scripts/port_timing.tcl scripts/compare_port_timing.py tests/handoff/rxfe_top.v
-	@mkdir -p $(HANDOFF_CHECK_DIR)
+# Arcs that the model writer is known to miss by more than the tolerance,
+# each with a wider bound and its reason
+HANDOFF_LISTED := tests/handoff/model_differences.txt
+
+handoff-check: $(HANDOFF_BLOCK_ARCS) scripts/compare_port_timing.py tests/handoff/rxfe_top.v $(HANDOFF_LISTED)
 	@failed=0; \
-	for corner in $(HANDOFF_MODEL_CORNERS); do \
-	  ( $(call model_check,$${corner},$(HANDOFF_DIR)/rxfe_$${corner}.lib,$(HANDOFF_CHECK_DIR)) ) || failed=1; \
-	done; \
+	for mode in $(MODES); do for corner in $(HANDOFF_MODEL_CORNERS); do \
+	  ( $(call model_check,$${mode},$${corner},$(HANDOFF_DIR)/rxfe_$${mode}_$${corner}.lib,$(HANDOFF_CHECK_DIR)) ) || failed=1; \
+	done; done; \
 	test $$failed -eq 0
 
-# The check must fail on a copy of the slow model whose arcs to one output
-# are 100 ps late, at that port alone
+# The check must fail on a copy of each mode's slow model whose arcs to one
+# output are 100 ps late, at that port alone. It must also fail on a copy of
+# the functional slow model in which they are 100 ps late only from a load
+# of 0.1 pF on, at that port and at the grid's heavier loads alone, which a
+# comparison at the first load would pass.
 MODEL_BAD_PORT ?= demod_valid
+MODEL_BAD_LOAD ?= 0.1
 MODEL_BAD_DIR   = $(HANDOFF_CHECK_DIR)/model_bad
 
-handoff-check-bad: scripts/port_timing.tcl scripts/compare_port_timing.py scripts/damage_handoff.py tests/handoff/rxfe_top.v
-	@mkdir -p $(MODEL_BAD_DIR)
-	python3 scripts/damage_handoff.py delayed-output $(HANDOFF_DIR)/rxfe_slow.lib $(MODEL_BAD_DIR)/rxfe_slow.lib --port $(MODEL_BAD_PORT)
-	! ( $(call model_check,slow,$(MODEL_BAD_DIR)/rxfe_slow.lib,$(MODEL_BAD_DIR)) ) > $(MODEL_BAD_DIR)/check.log 2>&1
-	grep -q '^FAIL  slow: [0-9]* arcs off, .* at $(MODEL_BAD_PORT) (clock to output' $(MODEL_BAD_DIR)/check.log
-	! grep '^FAIL  slow: ' $(MODEL_BAD_DIR)/check.log | grep -v -e ' arcs off, ' -e '^FAIL  slow: $(MODEL_BAD_PORT) (clock to output'
-	@echo "model check rejects the late output: $$(grep -m 1 '^FAIL  slow: $(MODEL_BAD_PORT) ' $(MODEL_BAD_DIR)/check.log)"
+# A comparison that the unchanged model already fails is no failure of the
+# planted fault. $(1) mode, $(2) fault, $(3) further options of the fault
+define expect_model_failure
+rm -rf $(MODEL_BAD_DIR)/$(1)_$(2) && mkdir -p $(MODEL_BAD_DIR)/$(1)_$(2)/unchanged
+python3 scripts/damage_handoff.py $(2) $(HANDOFF_DIR)/rxfe_$(1)_slow.lib $(MODEL_BAD_DIR)/$(1)_$(2)/rxfe_$(1)_slow.lib --port $(MODEL_BAD_PORT) $(3)
+( $(call model_check,$(1),slow,$(HANDOFF_DIR)/rxfe_$(1)_slow.lib,$(MODEL_BAD_DIR)/$(1)_$(2)/unchanged) ) > $(MODEL_BAD_DIR)/$(1)_$(2)/unchanged/check.log 2>&1 || true
+grep '^FAIL  $(1) slow: ' $(MODEL_BAD_DIR)/$(1)_$(2)/unchanged/check.log | grep -v ' comparisons off, ' > $(MODEL_BAD_DIR)/$(1)_$(2)/unchanged/faults.txt || true
+! ( $(call model_check,$(1),slow,$(MODEL_BAD_DIR)/$(1)_$(2)/rxfe_$(1)_slow.lib,$(MODEL_BAD_DIR)/$(1)_$(2)) ) > $(MODEL_BAD_DIR)/$(1)_$(2)/check.log 2>&1
+grep -q '^FAIL  $(1) slow: [0-9]* comparisons off, .* at $(MODEL_BAD_PORT) (clock to output' $(MODEL_BAD_DIR)/$(1)_$(2)/check.log
+! grep '^FAIL  $(1) slow: ' $(MODEL_BAD_DIR)/$(1)_$(2)/check.log | grep -v -x -F -f $(MODEL_BAD_DIR)/$(1)_$(2)/unchanged/faults.txt \
+  | grep -v -e ' comparisons off, ' -e '^FAIL  $(1) slow: $(MODEL_BAD_PORT) (clock to output'
+@echo "model check rejects the $(2) fault in $(1): $$(grep -m 1 '^FAIL  $(1) slow: $(MODEL_BAD_PORT) ' $(MODEL_BAD_DIR)/$(1)_$(2)/check.log)"
+endef
+
+handoff-check-bad: $(foreach mode,$(MODES),$(HANDOFF_CHECK_DIR)/$(mode)_slow_block.arcs) \
+                   scripts/compare_port_timing.py scripts/damage_handoff.py tests/handoff/rxfe_top.v
+	$(call expect_model_failure,func,delayed-output)
+	$(call expect_model_failure,shift,delayed-output)
+	$(call expect_model_failure,capture,delayed-output)
+	$(call expect_model_failure,func,delayed-heavy-load,--from-load $(MODEL_BAD_LOAD))
+	! grep '^FAIL  func slow: .*, load $(firstword $(HANDOFF_LOADS)) pF: ' $(MODEL_BAD_DIR)/func_delayed-heavy-load/check.log
 
 # ----------------------------------------------------------------------------
 # Pin table

@@ -128,6 +128,48 @@ proc set_layout_rc {} {
   close $file
 }
 
+# A clock applied at several ports, as scan_clk in shift, becomes a clock per
+# port with its period, the default waveform that every clock of the block
+# has, and the uncertainty given. The port of the clock's own name, or else
+# the first, keeps the clock and the port delays on it; each other port's
+# clock takes the port's name. Returns the clock of each source port.
+proc clock_per_port {setup hold} {
+  set clock_of {}
+  foreach clock [all_clocks] {
+    set name  [get_full_name $clock]
+    set ports {}
+    foreach port [get_property $clock sources] {
+      lappend ports [get_full_name $port]
+    }
+    set ports [lsort $ports]
+    if {[llength $ports] == 0} {
+      continue
+    }
+    if {[llength $ports] == 1} {
+      dict set clock_of [lindex $ports 0] $name
+      continue
+    }
+
+    set keep [expr {$name in $ports ? $name : [lindex $ports 0]}]
+    set period [get_property $clock period]
+    set propagated [get_property $clock is_propagated]
+    foreach port $ports {
+      set port_clock [expr {$port eq $keep ? $name : $port}]
+      if {$port ne $keep && [llength [get_clocks -quiet $port_clock]] > 0} {
+        error "clock $port_clock exists already, so $name cannot be split at $port"
+      }
+      create_clock -name $port_clock -period $period [get_ports $port]
+      set_clock_uncertainty -setup $setup [get_clocks $port_clock]
+      set_clock_uncertainty -hold  $hold  [get_clocks $port_clock]
+      if {$propagated} {
+        set_propagated_clock [get_clocks $port_clock]
+      }
+      dict set clock_of $port $port_clock
+    }
+  }
+  return $clock_of
+}
+
 # Stops on an unconstrained endpoint, a port without a delay, an unclocked
 # register, a loop or a generated clock without a source. An input without
 # a delay and an endpoint reached only from one pass when a set_max_delay

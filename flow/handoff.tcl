@@ -12,8 +12,8 @@ set handoff  $::env(HANDOFF_DIR)
 # Design at one corner
 # ----------------------------------------------------------------------------
 
-# One corner a session, so that no view mixes the slow corner's clock to
-# output into the fast one
+# One mode and one corner a session, so that no view mixes the slow corner's
+# clock to output into the fast one
 read_corner_views_of $corner
 read_db $flow_dir/12_final.odb
 
@@ -41,10 +41,17 @@ if {$corner eq "slow"} {
   write_sdc -map_hpins $handoff/rxfe_$mode.sdc
 }
 
-# Timing model in functional mode, a file each corner
-if {$mode eq "func"} {
-  write_timing_model -library_name rxfe_$corner $handoff/rxfe_$corner.lib
+# In shift, scan_clk is applied at the core_clk and adc_clk pins as well,
+# where it clocks the controllers' own flops. The model writer states every
+# arc of a clock at one of its pins, which put the checks of those flops at
+# the scan_clk pin and their hold 0.5 ns high at the slow corner. The model
+# is therefore written with a clock at each pin, at scan_clk's uncertainty.
+if {$mode eq "shift"} {
+  clock_per_port 1.20 0.05
 }
+
+# Timing model of the mode at the corner, named for both
+write_timing_model -library_name rxfe_${mode}_$corner $handoff/rxfe_${mode}_$corner.lib
 
 # The abstract does not change with the corner
 if {$mode eq "func" && $corner eq "slow"} {

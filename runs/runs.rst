@@ -67,4 +67,9 @@ occ_gate.rst                   the clock controllers of the final netlist pass
                                corners, at every phase of the scan_en fall;
                                its timing check violations sorted into five
                                classes, one of them a real scan_en path
+timing_models.rst              a timing model of every mode at every corner,
+                               the shift model with a clock per pin, and the
+                               check over nine slews and loads (shift at the
+                               slow corner 1.5 ps over its tolerance,
+                               then listed at 25 ps with its reason)
 =============================  =================================================

@@ -63,10 +63,58 @@ def delayed_output(text, port):
     return text[:start] + damaged + text[end:]
 
 
+def table_axes(text):
+    """The index lists of each table template, by template name."""
+    axes = {}
+    for match in re.finditer(r"lu_table_template\((\w+)\)\s*\{([^}]*)\}", text):
+        variables = dict(re.findall(r"variable_(\d)\s*:\s*(\w+)\s*;", match.group(2)))
+        indices = dict(re.findall(r'index_(\d)\s*\("([^"]*)"\)', match.group(2)))
+        axes[match.group(1)] = {variables[number]: [float(value) for value in indices[number].split(",")]
+                                for number in variables}
+    return axes
+
+
+def delayed_heavy_load(text, port, from_load):
+    """Every clock to output delay of one port 100 ps later where the table's
+    load is from_load or more, so that only the heavier loads see it."""
+    start = text.find(f'pin("{port}")')
+    if start < 0:
+        sys.exit(f"no pin {port} in the model")
+    end = group_end(text, start)
+    pin = text[start:end]
+    axes = table_axes(text)
+    changed = 0
+
+    def delay_table(match):
+        nonlocal changed
+        template = axes.get(match.group(2))
+        if template is None or "total_output_net_capacitance" not in template:
+            sys.exit(f"pin {port}: table {match.group(2)} has no load axis")
+        loads = template["total_output_net_capacitance"]
+        rows = re.findall(r'"([^"]*)"', match.group(4))
+        table = [[float(value) for value in row.split(",")] for row in rows]
+        by_column = list(template).index("total_output_net_capacitance") == 1
+        for row_number, row in enumerate(table):
+            for column_number in range(len(row)):
+                load = loads[column_number] if by_column else loads[row_number]
+                if load >= from_load:
+                    row[column_number] += 0.1
+                    changed += 1
+        values = ", ".join('"' + ",".join(f"{value:.5f}" for value in row) + '"' for row in table)
+        return match.group(1) + match.group(3) + "(" + values + ")"
+
+    damaged = re.sub(r"(cell_(?:rise|fall)\((\w+)\)\s*\{\s*)(values)(\([^;]*\))", delay_table, pin)
+    if changed == 0:
+        sys.exit(f"pin {port} has no delay at a load of {from_load} pF or more")
+    print(f"{port}: {changed} delays 100 ps later from a load of {from_load} pF on")
+    return text[:start] + damaged + text[end:]
+
+
 FAULTS = {
     "unmatched-pin": unmatched_pin,
     "sourced-file": sourced_file,
     "delayed-output": delayed_output,
+    "delayed-heavy-load": delayed_heavy_load,
 }
 
 
@@ -76,10 +124,16 @@ def main():
     parser.add_argument("source", type=pathlib.Path)
     parser.add_argument("target", type=pathlib.Path)
     parser.add_argument("--port", default="")
+    parser.add_argument("--from-load", type=float, help="pF")
     args = parser.parse_args()
 
     text = args.source.read_text()
-    damaged = FAULTS[args.fault](text, args.port)
+    if args.fault == "delayed-heavy-load":
+        if args.from_load is None:
+            sys.exit("the delayed-heavy-load fault needs --from-load")
+        damaged = delayed_heavy_load(text, args.port, args.from_load)
+    else:
+        damaged = FAULTS[args.fault](text, args.port)
     if damaged == text:
         sys.exit(f"{args.source}: the {args.fault} fault changed nothing")
     args.target.parent.mkdir(parents=True, exist_ok=True)
