@@ -367,6 +367,7 @@ module rxfe
   ) u_halfband (
     .clk       (core_clk_int),
     .rst_n     (core_link_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (raw_valid),
     .in_sample (raw_sample),
     .out_valid (hb_valid),
@@ -443,6 +444,7 @@ module rxfe
   ) u_fir1 (
     .clk       (core_clk_int),
     .rst_n     (core_link_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (bb_valid),
     .in_i      (bb_word[2*BB_WIDTH-1:BB_WIDTH]),
     .in_q      (bb_word[BB_WIDTH-1:0]),
@@ -460,6 +462,7 @@ module rxfe
   ) u_fir2 (
     .clk       (core_clk_int),
     .rst_n     (core_link_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (fir1_valid),
     .in_i      (fir1_i),
     .in_q      (fir1_q),

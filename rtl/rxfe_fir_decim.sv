@@ -7,6 +7,7 @@ module rxfe_fir_decim #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
@@ -64,12 +65,13 @@ module rxfe_fir_decim #(
   // Pair assembly
   // --------------------------------------------------------------------------
 
-  // Even and odd samples, counted from reset, form one ring word
+  // Even and odd samples, counted from reset, form one word
   logic        odd;
   logic        pair_ready;
   logic [31:0] even_sample;
   logic [31:0] odd_sample;
   logic        insert;
+  logic        pair_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,24 +89,34 @@ module rxfe_fir_decim #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && !odd) begin
-      even_sample <= {in_i, in_q};
-    end
-    if (in_valid && odd) begin
+  // Pair registers
+  if (1) begin : g_pair
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (in_valid),
+      .test_enable (scan_en),
+      .gclk        (pair_clk)
+    );
+  end
+
+  always_ff @(posedge pair_clk) begin
+    if (odd) begin
       odd_sample <= {in_i, in_q};
+    end else begin
+      even_sample <= {in_i, in_q};
     end
   end
 
   // --------------------------------------------------------------------------
-  // Sample ring
+  // Sample words
   // --------------------------------------------------------------------------
 
-  // The ring turns one word every cycle and has no hold enable. A new pair
-  // may only replace the word leaving the last slot when the previous pair
-  // sits in the first slot, which is when phase is 0, so the words stay in
-  // order of age. The pair waits for that cycle, at most WORDS - 1 cycles.
-  logic [63:0]           ring [WORDS];
+  // Each pair is written once, into the word of the oldest pair, and stays
+  // there. The insert still waits for phase 0, up to WORDS - 1 cycles, as it
+  // did when the words turned as a ring, because the stage's latency follows
+  // from that wait.
+  logic [63:0]           word [WORDS];
+  logic [PHASE_BITS-1:0] pointer;
   logic [PHASE_BITS-1:0] phase;
   logic [PHASE_BITS:0]   needed;
   logic                  due;
@@ -114,15 +126,36 @@ module rxfe_fir_decim #(
   assign insert = pair_ready && (phase == '0) && !computing;
   assign due    = insert && (needed == 1);
 
-  // Ring turn
-  always_ff @(posedge clk) begin
-    ring[0] <= insert ? {even_sample, odd_sample} : ring[WORDS-1];
-    for (int k = 1; k < WORDS; k++) begin
-      ring[k] <= ring[k-1];
+  // One gate per word
+  for (genvar k = 0; k < WORDS; k++) begin : g_word
+    logic        word_clk;
+    logic [63:0] pair;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (insert && (pointer == PHASE_BITS'(k))),
+      .test_enable (scan_en),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      pair <= {even_sample, odd_sample};
+    end
+
+    assign word[k] = pair;
+  end
+
+  // The pointer names the oldest word. It moves on at each insert, and once
+  // per step while computing, which brings it round twice to where it began.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else if (insert || computing) begin
+      pointer <= (pointer == PHASE_BITS'(WORDS - 1)) ? '0 : pointer + 1'b1;
     end
   end
 
-  // Ring phase
+  // Insert phase
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
@@ -183,8 +216,9 @@ module rxfe_fir_decim #(
   logic                        product_valid;
   logic                        product_first;
   logic                        product_last;
+  logic                        product_clk;
 
-  // Coefficient register leads the ring by one step
+  // Coefficient register leads the words by one step
   always_ff @(posedge clk) begin
     if (due) begin
       coef <= coefficient('0);
@@ -193,10 +227,30 @@ module rxfe_fir_decim #(
     end
   end
 
-  assign sample = second_turn ? ring[WORDS-1][63:32] : ring[WORDS-1][31:0];
+  // One-hot select, so that a pointer past the last word reads zero
+  logic [63:0] selected;
+
+  always_comb begin
+    selected = '0;
+    for (int k = 0; k < WORDS; k++) begin
+      selected |= (pointer == PHASE_BITS'(k)) ? word[k] : '0;
+    end
+  end
+
+  assign sample = second_turn ? selected[63:32] : selected[31:0];
+
+  // Product registers
+  if (1) begin : g_product
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (computing),
+      .test_enable (scan_en),
+      .gclk        (product_clk)
+    );
+  end
 
   // Shared coefficient, one multiplier each
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     product_i <= signed'(sample[31:16]) * coef;
     product_q <= signed'(sample[15:0]) * coef;
   end
@@ -224,12 +278,21 @@ module rxfe_fir_decim #(
   logic signed [ACC_WIDTH-1:0] acc_i;
   logic signed [ACC_WIDTH-1:0] acc_q;
   logic                        acc_done;
+  logic                        acc_clk;
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      acc_i <= (product_first ? ROUNDING : acc_i) + product_i;
-      acc_q <= (product_first ? ROUNDING : acc_q) + product_q;
-    end
+  // Accumulators
+  if (1) begin : g_acc
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (product_valid),
+      .test_enable (scan_en),
+      .gclk        (acc_clk)
+    );
+  end
+
+  always_ff @(posedge acc_clk) begin
+    acc_i <= (product_first ? ROUNDING : acc_i) + product_i;
+    acc_q <= (product_first ? ROUNDING : acc_q) + product_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -252,17 +315,34 @@ module rxfe_fir_decim #(
     return value[SHIFT+15:SHIFT];
   endfunction
 
+  logic output_clk;
+
+  // The gate also opens while rst_n is low, because a simulation clears the
+  // outputs only at a clock edge when rst_n starts low and never falls
+  if (1) begin : g_output
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (acc_done || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (output_clk)
+    );
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_i     <= '0;
-      out_q     <= '0;
     end else begin
       out_valid <= acc_done;
-      if (acc_done) begin
-        out_i <= saturate(acc_i);
-        out_q <= saturate(acc_q);
-      end
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      out_i <= saturate(acc_i);
+      out_q <= saturate(acc_q);
     end
   end
 

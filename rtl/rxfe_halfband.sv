@@ -9,6 +9,7 @@ module rxfe_halfband
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic [ADC_WIDTH-1:0] in_sample,
   output logic                 out_valid,
@@ -83,27 +84,57 @@ module rxfe_halfband
   // Sample lines
   // --------------------------------------------------------------------------
 
-  // Each line shifts one 3-bit digit every cycle and loads a sample every
-  // fourth cycle, which saves a hold multiplexer on every bit. A sample of
-  // age a sits at digit 4a + k, k cycles after the load.
-  localparam int DIGIT       = ADC_WIDTH / 4;
-  localparam int ODD_STAGES  = 72;
-  localparam int EVEN_STAGES = 44;
+  // Each line shifts one whole sample per take, so the sample of age a
+  // sits in word a
+  localparam int ODD_WORDS  = 18;
+  localparam int EVEN_WORDS = 11;
 
-  logic [ODD_STAGES*DIGIT-1:0]  odd_line;
-  logic [EVEN_STAGES*DIGIT-1:0] even_line;
+  logic [ADC_WIDTH-1:0] odd_line  [ODD_WORDS];
+  logic [ADC_WIDTH-1:0] even_line [EVEN_WORDS];
+  logic                 odd_clk;
+  logic                 even_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates also open while rst_n is low, because a simulation clears the
+  // lines only at a clock edge when rst_n starts low and never falls
+  if (1) begin : g_odd
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (take_odd || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (odd_clk)
+    );
+  end
+
+  if (1) begin : g_even
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (take_even || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (even_clk)
+    );
+  end
+
+  // Odd takes
+  always_ff @(posedge odd_clk or negedge rst_n) begin
     if (!rst_n) begin
-      odd_line  <= '0;
-      even_line <= '0;
+      odd_line <= '{default: '0};
     end else begin
-      odd_line[ODD_STAGES*DIGIT-1:4*DIGIT]   <= odd_line[(ODD_STAGES-1)*DIGIT-1:3*DIGIT];
-      odd_line[4*DIGIT-1:DIGIT]              <= take_odd ? sample[ADC_WIDTH-1:DIGIT] : odd_line[3*DIGIT-1:0];
-      odd_line[DIGIT-1:0]                    <= sample[DIGIT-1:0];
-      even_line[EVEN_STAGES*DIGIT-1:4*DIGIT] <= even_line[(EVEN_STAGES-1)*DIGIT-1:3*DIGIT];
-      even_line[4*DIGIT-1:DIGIT]             <= take_even ? sample[ADC_WIDTH-1:DIGIT] : even_line[3*DIGIT-1:0];
-      even_line[DIGIT-1:0]                   <= sample[DIGIT-1:0];
+      odd_line[0] <= sample;
+      for (int a = 1; a < ODD_WORDS; a++) begin
+        odd_line[a] <= odd_line[a-1];
+      end
+    end
+  end
+
+  // Even takes
+  always_ff @(posedge even_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_line <= '{default: '0};
+    end else begin
+      even_line[0] <= sample;
+      for (int a = 1; a < EVEN_WORDS; a++) begin
+        even_line[a] <= even_line[a-1];
+      end
     end
   end
 
@@ -115,11 +146,11 @@ module rxfe_halfband
   // of h and of the shift cancel, so every pair is newer minus older
   localparam int TAP [9] = '{2592, 825, 450, 278, 177, 110, 67, 37, 21};
 
-  function automatic logic signed [ADC_WIDTH:0] pair(input int newer, input int older, input int shift);
+  function automatic logic signed [ADC_WIDTH:0] pair(input int newer, input int older);
     logic signed [ADC_WIDTH-1:0] newer_sample;
     logic signed [ADC_WIDTH-1:0] older_sample;
-    newer_sample = odd_line[DIGIT*(4*newer+shift) +: ADC_WIDTH];
-    older_sample = odd_line[DIGIT*(4*older+shift) +: ADC_WIDTH];
+    newer_sample = odd_line[newer];
+    older_sample = odd_line[older];
     pair         = (ADC_WIDTH+1)'(newer_sample) - (ADC_WIDTH+1)'(older_sample);
   endfunction
 
@@ -134,23 +165,23 @@ module rxfe_halfband
   always_ff @(posedge clk) begin
     case (step)
       2'd0 : begin
-        pair_a <= pair(8, 9, 0);
-        pair_b <= pair(7, 10, 0);
+        pair_a <= pair(8, 9);
+        pair_b <= pair(7, 10);
       end
       2'd1 : begin
-        pair_a <= pair(6, 11, 1);
-        pair_b <= pair(5, 12, 1);
+        pair_a <= pair(6, 11);
+        pair_b <= pair(5, 12);
       end
       2'd2 : begin
-        pair_a <= pair(4, 13, 2);
-        pair_b <= pair(3, 14, 2);
+        pair_a <= pair(4, 13);
+        pair_b <= pair(3, 14);
       end
       default : begin
-        pair_a <= pair(2, 15, 3);
-        pair_b <= pair(1, 16, 3);
+        pair_a <= pair(2, 15);
+        pair_b <= pair(1, 16);
       end
     endcase
-    pair_c <= pair(0, 17, 0);
+    pair_c <= pair(0, 17);
   end
 
   // --------------------------------------------------------------------------
@@ -235,13 +266,23 @@ module rxfe_halfband
 
   // The even sample of output m is ten samples old one cycle after an even
   // load. It is scaled by 2^(FFT_WIDTH-13) with rounding half to even.
+  localparam int DIGIT = ADC_WIDTH / 4;
+
+  logic [1:0]                     lag;
+  logic [2*ADC_WIDTH-1:0]         centre_pair;
   logic signed [ADC_WIDTH-1:0]    centre;
   logic signed [ADC_WIDTH+12:0]   centre_scaled;
   logic signed [ADC_WIDTH+12:0]   centre_biased;
   logic signed [RESULT_WIDTH-1:0] centre_rounded;
   logic signed [RESULT_WIDTH-1:0] sum_rounded;
 
-  assign centre         = even_line[DIGIT*40 +: ADC_WIDTH];
+  // Between outputs, out_i repeats what the former digit-serial line gave:
+  // the low digits of the centre sample above the high digits of the next
+  // newer one, one more digit each cycle after the load. The port then
+  // matches release 1.0 on every cycle.
+  assign lag            = phase - 2'd1;
+  assign centre_pair    = {even_line[10], even_line[9]};
+  assign centre         = centre_pair[ADC_WIDTH-DIGIT*lag +: ADC_WIDTH];
   assign centre_scaled  = (ADC_WIDTH+13)'(centre) <<< 12;
   assign centre_biased  = centre_scaled
                         + (ADC_WIDTH+13)'((64'sd1 <<< (SHIFT - 1)) - 1)

@@ -91,19 +91,26 @@ Sample Storage and Schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The history is held in flip-flops as pairs (x[2p], x[2p+1]), one 64-bit word
-per pair, in a ring of TAPS/2 words. The ring turns by one word every core
-cycle and has no hold enable. The register ``phase`` counts the cycles since
-the last insert modulo TAPS/2 and is 0 after reset. A complete pair is
-inserted in the first cycle in which it waits, ``phase`` is 0 and no output
-is being computed. The insert replaces the word that leaves the last slot,
-which is then the oldest pair, so the ring stays in order of age.
+per pair, in TAPS/2 words. A word is written only when its pair is inserted,
+through a clock gate of its own, and keeps its place until the pair is the
+oldest and is replaced. The register ``pointer`` names the word of the
+oldest pair and moves on by one word at each insert. The register ``phase``
+counts the cycles since the last insert modulo TAPS/2 and is 0 after reset.
+A complete pair is inserted in the first cycle in which it waits, ``phase``
+is 0 and no output is being computed. The wait for ``phase`` is the
+schedule of the ring of release 1.0, which turned one word every cycle, and
+is kept so that every latency stays as released.
 
 When the inserted pair completes an output, the output is computed over the
-next TAPS cycles, two turns of the ring. On the first turn the odd sample of
-each word is multiplied by c_(2s+1), and on the second turn the even sample
-by c_(2s), where s counts the words from the oldest. One I and one Q
-multiplier share the coefficient register, and the products are registered
-before they are added. The order of the sum does not change the result.
+next TAPS cycles, two turns of ``pointer`` through the words from the oldest
+pair to the newest, after which it names the oldest word again. On the first
+turn the odd sample of each word is multiplied by c_(2s+1), and on the
+second turn the even sample by c_(2s), where s counts the words from the
+oldest. One I and one Q multiplier share the coefficient register, and the
+products are registered before they are added. The order of the sum does
+not change the result. The pair, product, accumulator and output registers
+are each clocked through a gate that opens only in the cycles in which they
+load.
 
 FIR Timing
 ~~~~~~~~~~
@@ -121,7 +128,7 @@ sample overwrites it. The chain gives 16 and 32 cycles on average to FIR1
 and 32 and 64 to FIR2, with a jitter of one or two cycles from the crossing.
 
 While the reset is asserted ``out_valid`` is low and the outputs are 0. The
-ring is not reset, and the first output waits for TAPS inputs.
+sample words are not reset, and the first output waits for TAPS inputs.
 
 FIR Ports
 ~~~~~~~~~
@@ -133,6 +140,7 @@ Port           Dir    Bits   Function
 =============  =====  =====  ====================================================
 ``clk``        in     1      ``core_clk``
 ``rst_n``      in     1      active-low reset, asserted and released on a clock edge
+``scan_en``    in     1      opens every clock gate of the unit while high
 ``in_valid``   in     1      one cycle high per input sample
 ``in_i/q``     in     16     input sample, signed
 ``out_valid``  out    1      one cycle high per output sample

@@ -30,6 +30,7 @@ Port           Direction  Width        Description
 =============  =========  ===========  ==================================================
 ``clk``        in         1            core clock
 ``rst_n``      in         1            reset, active low (the crossing's link reset)
+``scan_en``    in         1            opens both clock gates of the unit while high
 ``in_valid``   in         1            ``in_sample`` holds a new ADC sample
 ``in_sample``  in         12           ADC sample, two's complement
 ``out_valid``  out        1            high for one cycle with each output sample
