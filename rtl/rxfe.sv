@@ -390,6 +390,9 @@ module rxfe
     .FFT_WIDTH (FFT_WIDTH)
   ) u_fft (
     .clk         (fft_clk),
+    .root_clk    (core_clk_int),
+    .gate_enable (fft_enable),
+    .scan_en     (scan_en),
     .rst_n       (core_rst_sync_n),
     .restart     (fft_restart),
     .in_valid    (hb_valid),

@@ -8,6 +8,9 @@ module rxfe_fft
   parameter int FFT_WIDTH = 12
 ) (
   input  logic                 clk,
+  input  logic                 root_clk,
+  input  logic                 gate_enable,
+  input  logic                 scan_en,
   input  logic                 rst_n,
   input  logic                 restart,
   input  logic                 in_valid,
@@ -29,33 +32,48 @@ module rxfe_fft
   // --------------------------------------------------------------------------
 
   // The grid starts on the first sample after reset or restart and then runs
-  // freely, one slot every four cycles, because the flop delay lines shift
-  // every cycle.
+  // freely, one slot every four cycles, because every stage works on a fixed
+  // cycle of the slot.
   logic       running;
   logic [1:0] phase;
   logic [9:0] slot;
+  logic       running_next;
+  logic [1:0] phase_next;
+  logic [9:0] slot_next;
   logic       take;
+
+  // Next state, which the stages also decode into flops of their own
+  always_comb begin
+    running_next = running;
+    phase_next   = phase;
+    slot_next    = slot;
+    if (restart) begin
+      running_next = 1'b0;
+      phase_next   = 2'd0;
+      slot_next    = 10'd0;
+    end else if (!running) begin
+      running_next = in_valid;
+    end else begin
+      phase_next = phase + 2'd1;
+      if (phase == 2'd3) begin
+        slot_next = slot + 10'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       phase   <= 2'd0;
       slot    <= 10'd0;
-    end else if (restart) begin
-      running <= 1'b0;
-      phase   <= 2'd0;
-      slot    <= 10'd0;
-    end else if (!running) begin
-      running <= in_valid;
+      take    <= 1'b0;
     end else begin
-      phase <= phase + 2'd1;
-      if (phase == 2'd3) begin
-        slot <= slot + 10'd1;
-      end
+      running <= running_next;
+      phase   <= phase_next;
+      slot    <= slot_next;
+      take    <= running_next && phase_next == 2'd0;
     end
   end
-
-  assign take = running && phase == 2'd0;
 
   // --------------------------------------------------------------------------
   // Input sample
@@ -92,7 +110,17 @@ module rxfe_fft
   // A slot without a new sample takes zero
   assign sample_quiet = fresh && held_quiet;
 
-  always_ff @(posedge clk) begin
+  // Stage 1 reads the sample only in the cycle after the take
+  logic sample_clk;
+
+  rxfe_clock_gate u_bank_gate (
+    .clk         (root_clk),
+    .enable      (gate_enable && take),
+    .test_enable (scan_en),
+    .gclk        (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     sample_i <= fresh ? held_i : '0;
     sample_q <= fresh ? held_q : '0;
   end
@@ -184,15 +212,20 @@ module rxfe_fft
     .ROUND     (1'b1),
     .MEMORY    (1)
   ) u_stage_1 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .running (running),
-    .phase   (phase),
-    .slot    (slot),
-    .in_i    (sample_i),
-    .in_q    (sample_q),
-    .out_i   (stage_1_i),
-    .out_q   (stage_1_q)
+    .clk          (clk),
+    .root_clk     (root_clk),
+    .gate_enable  (gate_enable),
+    .scan_en      (scan_en),
+    .rst_n        (rst_n),
+    .phase        (phase),
+    .slot         (slot),
+    .running_next (running_next),
+    .phase_next   (phase_next),
+    .slot_next    (slot_next),
+    .in_i         (sample_i),
+    .in_q         (sample_q),
+    .out_i        (stage_1_i),
+    .out_q        (stage_1_q)
   );
 
   rxfe_fft_stage #(
@@ -202,18 +235,22 @@ module rxfe_fft
     .STEP      (2),
     .ROUND     (1'b0),
     .ROTATE    (1'b1),
-    .HOLD      (1'b1),
     .MEMORY    (1)
   ) u_stage_2 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .running (running),
-    .phase   (phase),
-    .slot    (slot),
-    .in_i    (stage_1_i),
-    .in_q    (stage_1_q),
-    .out_i   (stage_2_i),
-    .out_q   (stage_2_q)
+    .clk          (clk),
+    .root_clk     (root_clk),
+    .gate_enable  (gate_enable),
+    .scan_en      (scan_en),
+    .rst_n        (rst_n),
+    .phase        (phase),
+    .slot         (slot),
+    .running_next (running_next),
+    .phase_next   (phase_next),
+    .slot_next    (slot_next),
+    .in_i         (stage_1_i),
+    .in_q         (stage_1_q),
+    .out_i        (stage_2_i),
+    .out_q        (stage_2_q)
   );
 
   rxfe_fft_twiddle #(
@@ -221,13 +258,17 @@ module rxfe_fft
     .PAIR  (1),
     .STEP  (2)
   ) u_twiddle_1 (
-    .clk   (clk),
-    .phase (phase),
-    .slot  (slot),
-    .in_i  (stage_2_i),
-    .in_q  (stage_2_q),
-    .out_i (twiddle_1_i),
-    .out_q (twiddle_1_q)
+    .clk         (clk),
+    .root_clk    (root_clk),
+    .gate_enable (gate_enable),
+    .scan_en     (scan_en),
+    .rst_n       (rst_n),
+    .phase_next  (phase_next),
+    .slot_next   (slot_next),
+    .in_i         (stage_2_i),
+    .in_q         (stage_2_q),
+    .out_i        (twiddle_1_i),
+    .out_q        (twiddle_1_q)
   );
 
   // --------------------------------------------------------------------------
@@ -250,15 +291,20 @@ module rxfe_fft
     .MEMORY     (2),
     .SRAM_WIDTH (64)
   ) u_stage_3 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .running (running),
-    .phase   (phase),
-    .slot    (slot),
-    .in_i    (twiddle_1_i),
-    .in_q    (twiddle_1_q),
-    .out_i   (stage_3_i),
-    .out_q   (stage_3_q)
+    .clk          (clk),
+    .root_clk     (root_clk),
+    .gate_enable  (gate_enable),
+    .scan_en      (scan_en),
+    .rst_n        (rst_n),
+    .phase        (phase),
+    .slot         (slot),
+    .running_next (running_next),
+    .phase_next   (phase_next),
+    .slot_next    (slot_next),
+    .in_i         (twiddle_1_i),
+    .in_q         (twiddle_1_q),
+    .out_i        (stage_3_i),
+    .out_q        (stage_3_q)
   );
 
   rxfe_fft_stage #(
@@ -268,19 +314,23 @@ module rxfe_fft
     .STEP       (9),
     .ROUND      (1'b0),
     .ROTATE     (1'b1),
-    .HOLD       (1'b1),
     .MEMORY     (1),
     .SRAM_WIDTH (64)
   ) u_stage_4 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .running (running),
-    .phase   (phase),
-    .slot    (slot),
-    .in_i    (stage_3_i),
-    .in_q    (stage_3_q),
-    .out_i   (stage_4_i),
-    .out_q   (stage_4_q)
+    .clk          (clk),
+    .root_clk     (root_clk),
+    .gate_enable  (gate_enable),
+    .scan_en      (scan_en),
+    .rst_n        (rst_n),
+    .phase        (phase),
+    .slot         (slot),
+    .running_next (running_next),
+    .phase_next   (phase_next),
+    .slot_next    (slot_next),
+    .in_i         (stage_3_i),
+    .in_q         (stage_3_q),
+    .out_i        (stage_4_i),
+    .out_q        (stage_4_q)
   );
 
   rxfe_fft_twiddle #(
@@ -288,13 +338,17 @@ module rxfe_fft
     .PAIR  (2),
     .STEP  (9)
   ) u_twiddle_2 (
-    .clk   (clk),
-    .phase (phase),
-    .slot  (slot),
-    .in_i  (stage_4_i),
-    .in_q  (stage_4_q),
-    .out_i (twiddle_2_i),
-    .out_q (twiddle_2_q)
+    .clk         (clk),
+    .root_clk    (root_clk),
+    .gate_enable (gate_enable),
+    .scan_en     (scan_en),
+    .rst_n       (rst_n),
+    .phase_next  (phase_next),
+    .slot_next   (slot_next),
+    .in_i         (stage_4_i),
+    .in_q         (stage_4_q),
+    .out_i        (twiddle_2_i),
+    .out_q        (twiddle_2_q)
   );
 
   // --------------------------------------------------------------------------
@@ -315,15 +369,20 @@ module rxfe_fft
     .STEP      (15),
     .ROUND     (1'b1)
   ) u_stage_5 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .running (running),
-    .phase   (phase),
-    .slot    (slot),
-    .in_i    (twiddle_2_i),
-    .in_q    (twiddle_2_q),
-    .out_i   (stage_5_i),
-    .out_q   (stage_5_q)
+    .clk          (clk),
+    .root_clk     (root_clk),
+    .gate_enable  (gate_enable),
+    .scan_en      (scan_en),
+    .rst_n        (rst_n),
+    .phase        (phase),
+    .slot         (slot),
+    .running_next (running_next),
+    .phase_next   (phase_next),
+    .slot_next    (slot_next),
+    .in_i         (twiddle_2_i),
+    .in_q         (twiddle_2_q),
+    .out_i        (stage_5_i),
+    .out_q        (stage_5_q)
   );
 
   rxfe_fft_stage #(
@@ -332,18 +391,22 @@ module rxfe_fft
     .LENGTH    (16),
     .STEP      (16),
     .ROUND     (1'b0),
-    .ROTATE    (1'b1),
-    .HOLD      (1'b1)
+    .ROTATE    (1'b1)
   ) u_stage_6 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .running (running),
-    .phase   (phase),
-    .slot    (slot),
-    .in_i    (stage_5_i),
-    .in_q    (stage_5_q),
-    .out_i   (stage_6_i),
-    .out_q   (stage_6_q)
+    .clk          (clk),
+    .root_clk     (root_clk),
+    .gate_enable  (gate_enable),
+    .scan_en      (scan_en),
+    .rst_n        (rst_n),
+    .phase        (phase),
+    .slot         (slot),
+    .running_next (running_next),
+    .phase_next   (phase_next),
+    .slot_next    (slot_next),
+    .in_i         (stage_5_i),
+    .in_q         (stage_5_q),
+    .out_i        (stage_6_i),
+    .out_q        (stage_6_q)
   );
 
   rxfe_fft_twiddle #(
@@ -351,13 +414,17 @@ module rxfe_fft
     .PAIR  (3),
     .STEP  (16)
   ) u_twiddle_3 (
-    .clk   (clk),
-    .phase (phase),
-    .slot  (slot),
-    .in_i  (stage_6_i),
-    .in_q  (stage_6_q),
-    .out_i (twiddle_3_i),
-    .out_q (twiddle_3_q)
+    .clk         (clk),
+    .root_clk    (root_clk),
+    .gate_enable (gate_enable),
+    .scan_en     (scan_en),
+    .rst_n       (rst_n),
+    .phase_next  (phase_next),
+    .slot_next   (slot_next),
+    .in_i         (stage_6_i),
+    .in_q         (stage_6_q),
+    .out_i        (twiddle_3_i),
+    .out_q        (twiddle_3_q)
   );
 
   // --------------------------------------------------------------------------
@@ -378,15 +445,20 @@ module rxfe_fft
     .STEP      (22),
     .ROUND     (1'b1)
   ) u_stage_7 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .running (running),
-    .phase   (phase),
-    .slot    (slot),
-    .in_i    (twiddle_3_i),
-    .in_q    (twiddle_3_q),
-    .out_i   (stage_7_i),
-    .out_q   (stage_7_q)
+    .clk          (clk),
+    .root_clk     (root_clk),
+    .gate_enable  (gate_enable),
+    .scan_en      (scan_en),
+    .rst_n        (rst_n),
+    .phase        (phase),
+    .slot         (slot),
+    .running_next (running_next),
+    .phase_next   (phase_next),
+    .slot_next    (slot_next),
+    .in_i         (twiddle_3_i),
+    .in_q         (twiddle_3_q),
+    .out_i        (stage_7_i),
+    .out_q        (stage_7_q)
   );
 
   rxfe_fft_stage #(
@@ -395,18 +467,22 @@ module rxfe_fft
     .LENGTH    (4),
     .STEP      (23),
     .ROUND     (1'b0),
-    .ROTATE    (1'b1),
-    .HOLD      (1'b1)
+    .ROTATE    (1'b1)
   ) u_stage_8 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .running (running),
-    .phase   (phase),
-    .slot    (slot),
-    .in_i    (stage_7_i),
-    .in_q    (stage_7_q),
-    .out_i   (stage_8_i),
-    .out_q   (stage_8_q)
+    .clk          (clk),
+    .root_clk     (root_clk),
+    .gate_enable  (gate_enable),
+    .scan_en      (scan_en),
+    .rst_n        (rst_n),
+    .phase        (phase),
+    .slot         (slot),
+    .running_next (running_next),
+    .phase_next   (phase_next),
+    .slot_next    (slot_next),
+    .in_i         (stage_7_i),
+    .in_q         (stage_7_q),
+    .out_i        (stage_8_i),
+    .out_q        (stage_8_q)
   );
 
   rxfe_fft_twiddle #(
@@ -414,13 +490,17 @@ module rxfe_fft
     .PAIR  (4),
     .STEP  (23)
   ) u_twiddle_4 (
-    .clk   (clk),
-    .phase (phase),
-    .slot  (slot),
-    .in_i  (stage_8_i),
-    .in_q  (stage_8_q),
-    .out_i (twiddle_4_i),
-    .out_q (twiddle_4_q)
+    .clk         (clk),
+    .root_clk    (root_clk),
+    .gate_enable (gate_enable),
+    .scan_en     (scan_en),
+    .rst_n       (rst_n),
+    .phase_next  (phase_next),
+    .slot_next   (slot_next),
+    .in_i         (stage_8_i),
+    .in_q         (stage_8_q),
+    .out_i        (twiddle_4_i),
+    .out_q        (twiddle_4_q)
   );
 
   // --------------------------------------------------------------------------
@@ -439,15 +519,20 @@ module rxfe_fft
     .STEP      (29),
     .ROUND     (1'b1)
   ) u_stage_9 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .running (running),
-    .phase   (phase),
-    .slot    (slot),
-    .in_i    (twiddle_4_i),
-    .in_q    (twiddle_4_q),
-    .out_i   (stage_9_i),
-    .out_q   (stage_9_q)
+    .clk          (clk),
+    .root_clk     (root_clk),
+    .gate_enable  (gate_enable),
+    .scan_en      (scan_en),
+    .rst_n        (rst_n),
+    .phase        (phase),
+    .slot         (slot),
+    .running_next (running_next),
+    .phase_next   (phase_next),
+    .slot_next    (slot_next),
+    .in_i         (twiddle_4_i),
+    .in_q         (twiddle_4_q),
+    .out_i        (stage_9_i),
+    .out_q        (stage_9_q)
   );
 
   // Saturates the pair's WIDTH_5 result to the output width
@@ -457,18 +542,22 @@ module rxfe_fft
     .LENGTH    (1),
     .STEP      (30),
     .ROUND     (1'b0),
-    .ROTATE    (1'b1),
-    .HOLD      (1'b1)
+    .ROTATE    (1'b1)
   ) u_stage_10 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .running (running),
-    .phase   (phase),
-    .slot    (slot),
-    .in_i    (stage_9_i),
-    .in_q    (stage_9_q),
-    .out_i   (stage_10_i),
-    .out_q   (stage_10_q)
+    .clk          (clk),
+    .root_clk     (root_clk),
+    .gate_enable  (gate_enable),
+    .scan_en      (scan_en),
+    .rst_n        (rst_n),
+    .phase        (phase),
+    .slot         (slot),
+    .running_next (running_next),
+    .phase_next   (phase_next),
+    .slot_next    (slot_next),
+    .in_i         (stage_9_i),
+    .in_q         (stage_9_q),
+    .out_i        (stage_10_i),
+    .out_q        (stage_10_q)
   );
 
   assign out_i = stage_10_i;

@@ -9,15 +9,19 @@ module rxfe_fft_stage #(
   parameter int STEP       = 1,     // butterfly cycle after the take
   parameter bit ROUND      = 1'b1,  // halve the output
   parameter bit ROTATE     = 1'b0,  // -j on the second half of odd blocks
-  parameter bit HOLD       = 1'b0,  // output held for the twiddle stage
   parameter int MEMORY     = 0,     // 0 flops, 1 SRAM, 2 SRAM two samples a word
   parameter int SRAM_WIDTH = 32
 ) (
   input  logic                        clk,
+  input  logic                        root_clk,
+  input  logic                        gate_enable,
+  input  logic                        scan_en,
   input  logic                        rst_n,
-  input  logic                        running,
   input  logic [1:0]                  phase,
   input  logic [9:0]                  slot,
+  input  logic                        running_next,
+  input  logic [1:0]                  phase_next,
+  input  logic [9:0]                  slot_next,
   input  logic signed [IN_WIDTH-1:0]  in_i,
   input  logic signed [IN_WIDTH-1:0]  in_q,
   output logic signed [OUT_WIDTH-1:0] out_i,
@@ -34,23 +38,59 @@ module rxfe_fft_stage #(
   localparam logic [1:0] BUTTERFLY_PHASE = 2'(STEP % 4);
   localparam logic [1:0] READ_PHASE      = 2'((STEP + 1) % 4);
 
+  // Constant over the four cycles from the read request to the butterfly.
+  // The lines ahead of this stage delay the window by 1024 - 2 LENGTH.
+  function automatic logic [9:0] position_at(input logic [9:0] at_slot, input logic [1:0] at_phase);
+    position_at = 10'(({at_slot, at_phase} - 12'(STEP - 3)) >> 2) + 10'(2 * LENGTH);
+  endfunction
+
+  localparam logic [9:0] RESET_POSITION = position_at(10'd0, 2'd0);
+
   logic [9:0] position;
+  logic [9:0] position_next;
   logic       butterfly_cycle;
   logic       second_half;
   logic       rotate;
 
-  // Constant over the four cycles from the read request to the butterfly.
-  // The lines ahead of this stage delay the window by 1024 - 2 LENGTH.
-  assign position = 10'(({slot, phase} - 12'(STEP - 3)) >> 2) + 10'(2 * LENGTH);
+  assign position      = position_at(slot, phase);
+  assign position_next = position_at(slot_next, phase_next);
 
-  assign butterfly_cycle = (phase == BUTTERFLY_PHASE);
-  assign second_half     = position[LOG_LENGTH];
+  // Decoded a cycle ahead from the counters' next state, so that the
+  // butterfly selects start at flops beside the stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      butterfly_cycle <= 1'b0;
+      second_half     <= RESET_POSITION[LOG_LENGTH];
+    end else begin
+      butterfly_cycle <= running_next && phase_next == BUTTERFLY_PHASE;
+      second_half     <= position_next[LOG_LENGTH];
+    end
+  end
 
   if (ROTATE) begin : g_rotate
-    assign rotate = position[LOG_LENGTH+1];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rotate <= RESET_POSITION[LOG_LENGTH+1];
+      end else begin
+        rotate <= position_next[LOG_LENGTH+1];
+      end
+    end
   end else begin : g_no_rotate
     assign rotate = 1'b0;
   end
+
+  // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+
+  logic bank_clk;
+
+  rxfe_clock_gate u_bank_gate (
+    .clk         (root_clk),
+    .enable      (gate_enable && butterfly_cycle),
+    .test_enable (scan_en),
+    .gclk        (bank_clk)
+  );
 
   // --------------------------------------------------------------------------
   // Butterfly
@@ -106,11 +146,12 @@ module rxfe_fft_stage #(
     end
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (!HOLD || butterfly_cycle) begin
-      out_i <= saturate(scale(sum_i));
-      out_q <= saturate(scale(sum_q));
-    end
+  // The next stage reads the output in the cycle after the butterfly and a
+  // twiddle stage over the four cycles after it, so it loads on the
+  // butterfly cycle alone
+  always_ff @(posedge bank_clk) begin
+    out_i <= saturate(scale(sum_i));
+    out_q <= saturate(scale(sum_q));
   end
 
   // --------------------------------------------------------------------------
@@ -119,28 +160,18 @@ module rxfe_fft_stage #(
 
   if (MEMORY == 0) begin : g_flops
 
-    // The line shifts one digit every cycle and a sample is loaded every
-    // fourth, so no register needs a hold multiplexer. The three extra digit
-    // stages align the oldest sample with the butterfly cycle.
-    localparam int DIGIT  = (2 * LINE_WIDTH + 3) / 4;
-    localparam int STAGES = 4 * LENGTH + 3;
+    // One word per sample, shifted on the butterfly cycle
+    logic [LENGTH-1:0][2*LINE_WIDTH-1:0] line;
 
-    logic [4*DIGIT-1:0]      word_in;
-    logic [4*DIGIT-1:0]      word_out;
-    logic [STAGES*DIGIT-1:0] line;
-
-    assign word_in = (4*DIGIT)'({line_in_i, line_in_q});
-
-    always_ff @(posedge clk) begin
-      line[STAGES*DIGIT-1:4*DIGIT] <= line[(STAGES-1)*DIGIT-1:3*DIGIT];
-      line[4*DIGIT-1:DIGIT]        <= butterfly_cycle ? word_in[4*DIGIT-1:DIGIT] : line[3*DIGIT-1:0];
-      line[DIGIT-1:0]              <= word_in[DIGIT-1:0];
+    always_ff @(posedge bank_clk) begin
+      line[0] <= {line_in_i, line_in_q};
+      for (int word = 1; word < LENGTH; word++) begin
+        line[word] <= line[word-1];
+      end
     end
 
-    assign word_out = line[STAGES*DIGIT-1:(STAGES-4)*DIGIT];
-
-    assign line_out_i = word_out[2*LINE_WIDTH-1:LINE_WIDTH];
-    assign line_out_q = word_out[LINE_WIDTH-1:0];
+    assign line_out_i = line[LENGTH-1][2*LINE_WIDTH-1:LINE_WIDTH];
+    assign line_out_q = line[LENGTH-1][LINE_WIDTH-1:0];
 
   end else begin : g_sram
 
@@ -148,7 +179,9 @@ module rxfe_fft_stage #(
     localparam bit PACKED    = (MEMORY == 2);
     localparam int WORDS     = PACKED ? LENGTH / 2 : LENGTH;
     localparam int ADDR_BITS = $clog2(WORDS);
+    localparam int ADDR_LOW  = PACKED ? 1 : 0;
 
+    logic                  read_cycle;
     logic                  even;
     logic                  read_request;
     logic                  write_request;
@@ -157,13 +190,24 @@ module rxfe_fft_stage #(
     logic [ADDR_BITS-1:0]  sram_addr;
     logic [SRAM_WIDTH-1:0] sram_wdata;
     logic [SRAM_WIDTH-1:0] sram_rdata;
-    logic [31:0]           sample_in;
     logic [31:0]           sample_out;
 
-    assign even          = !PACKED || !position[0];
-    assign read_request  = running && phase == READ_PHASE && even;
-    assign write_request = running && butterfly_cycle && (!PACKED || !even);
-    assign sample_in     = {16'(line_in_i), 16'(line_in_q)};
+    // Each component is sign-extended to 16 bits in the word, so only the
+    // line width is registered
+    function automatic logic [31:0] sram_sample(input logic [2*LINE_WIDTH-1:0] sample);
+      sram_sample = {16'($signed(sample[2*LINE_WIDTH-1:LINE_WIDTH])), 16'($signed(sample[LINE_WIDTH-1:0]))};
+    endfunction
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_cycle <= 1'b0;
+      end else begin
+        read_cycle <= running_next && phase_next == READ_PHASE;
+      end
+    end
+
+    assign read_request  = read_cycle && even;
+    assign write_request = butterfly_cycle && (!PACKED || !even);
 
     // Requests
     always_ff @(posedge clk or negedge rst_n) begin
@@ -176,27 +220,42 @@ module rxfe_fft_stage #(
       end
     end
 
-    if (PACKED) begin : g_packed
-      logic [31:0] held;
+    always_ff @(posedge clk) begin
+      sram_addr <= position[ADDR_LOW+ADDR_BITS-1:ADDR_LOW];
+    end
 
-      always_ff @(posedge clk) begin
-        if (butterfly_cycle && even) begin
-          held <= sample_in;
+    if (PACKED) begin : g_packed
+      logic [2*LINE_WIDTH-1:0] held;
+      logic [2*LINE_WIDTH-1:0] write_sample;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          even <= !RESET_POSITION[0];
+        end else begin
+          even <= !position_next[0];
         end
       end
 
-      always_ff @(posedge clk) begin
-        sram_addr  <= position[ADDR_BITS:1];
-        sram_wdata <= {held, sample_in};
+      // The even sample stays in held until after its odd partner's write
+      always_ff @(posedge bank_clk) begin
+        if (even) begin
+          held <= {line_in_i, line_in_q};
+        end
+        write_sample <= {line_in_i, line_in_q};
       end
 
+      assign sram_wdata = {sram_sample(held), sram_sample(write_sample)};
       assign sample_out = even ? sram_rdata[63:32] : sram_rdata[31:0];
     end else begin : g_single
-      always_ff @(posedge clk) begin
-        sram_addr  <= position[ADDR_BITS-1:0];
-        sram_wdata <= SRAM_WIDTH'(sample_in);
+      logic [2*LINE_WIDTH-1:0] write_sample;
+
+      assign even = 1'b1;
+
+      always_ff @(posedge bank_clk) begin
+        write_sample <= {line_in_i, line_in_q};
       end
 
+      assign sram_wdata = SRAM_WIDTH'(sram_sample(write_sample));
       assign sample_out = sram_rdata[31:0];
     end
 

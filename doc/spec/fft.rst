@@ -23,12 +23,16 @@ sample.
 Ports
 -----
 
-The ports are listed below. All are on ``fft_clk``.
+The ports are listed below. All are on ``fft_clk`` except the three inputs
+of the stage clock gates, which are on the core clock.
 
 ===============  =========  ==========  ==================================================
 Port             Direction  Width       Description
 ===============  =========  ==========  ==================================================
 ``clk``          in         1           ``fft_clk``
+``root_clk``     in         1           core clock ahead of the FFT gate, for the stage gates
+``gate_enable``  in         1           enable of the FFT gate
+``scan_en``      in         1           opens every stage gate in scan shift
 ``rst_n``        in         1           core reset, active low
 ``restart``      in         1           synchronous restart from sync control
 ``in_valid``     in         1           ``in_i``, ``in_q`` and ``in_quiet`` hold a new sample
@@ -48,11 +52,11 @@ Port             Direction  Width       Description
 Samples and windows
 -------------------
 
-The FFT runs on a grid of slots of exactly four cycles, because its flop delay
-lines shift every cycle. After reset, and after ``restart`` falls, the grid
-waits for ``in_valid``. That sample starts the grid and becomes slot 0, and
-each later slot takes the sample that arrived since the previous slot. The
-half-band decimator delivers a sample every fourth cycle, so in normal
+The FFT runs on a grid of slots of exactly four cycles, because every stage
+works on a fixed cycle of the slot. After reset, and after ``restart`` falls,
+the grid waits for ``in_valid``. That sample starts the grid and becomes slot
+0, and each later slot takes the sample that arrived since the previous slot.
+The half-band decimator delivers a sample every fourth cycle, so in normal
 operation every slot takes exactly one new sample, one cycle after its
 ``in_valid``. Window w is made of slots 1024 w to 1024 w + 1023.
 
@@ -209,7 +213,18 @@ Memory           Line        Word
 64x64            64          [31:0] as for 512x32, [63:32] zero
 ===============  ==========  ===============================================
 
-The flop lines shift one quarter of a sample every cycle and load a sample
-every fourth cycle, so none of their registers needs a hold multiplexer. A
-line of L samples has 4 L + 3 stages of one quarter of a sample, rounded up
-to whole bits.
+A flop line of L samples is L words of one sample each, which shift by one
+word on the stage's butterfly cycle. Each stage has one clock gate, which
+opens on its butterfly cycle while the grid runs and ``gate_enable`` is high.
+The line, the output register and the SRAM write data of the stage are
+clocked through it, so they load once per slot. Each twiddle stage has three
+gates, one for the first product of each part (two cycles in four), one for
+the real part and one for the imaginary part (one cycle in four each). Both
+parts are read by the next butterfly in its butterfly cycle. The sample
+register at the FFT input has a gate of its own, which opens on the take
+cycle.
+
+The butterfly selects, the SRAM requests and the twiddle load step are
+decoded one cycle ahead from the next state of the slot counter into
+registers beside each stage. Within the stages the counter then reaches only
+these registers, the SRAM addresses and the twiddle exponents.
