@@ -210,7 +210,8 @@ module rxfe
     .band          (band),
     .noise_valid   (noise_valid),
     .decision_band (decision_band),
-    .decision_seq  (decision_seq)
+    .decision_seq  (decision_seq),
+    .scan_en       (scan_en)
   );
 
   // --------------------------------------------------------------------------
@@ -275,7 +276,8 @@ module rxfe
     .in_q      (mixer_q),
     .out_valid (cic_valid),
     .out_i     (cic_i),
-    .out_q     (cic_q)
+    .out_q     (cic_q),
+    .scan_en   (scan_en)
   );
 
   // --------------------------------------------------------------------------
@@ -299,7 +301,8 @@ module rxfe
     .rd_rst_n (core_link_rst_n),
     .rd_ready (1'b1),
     .rd_valid (raw_valid),
-    .rd_data  (raw_sample)
+    .rd_data  (raw_sample),
+    .scan_en  (scan_en)
   );
 
   logic                  bb_valid;
@@ -319,7 +322,8 @@ module rxfe
     .rd_rst_n (core_link_rst_n),
     .rd_ready (1'b1),
     .rd_valid (bb_valid),
-    .rd_data  (bb_word)
+    .rd_data  (bb_word),
+    .scan_en  (scan_en)
   );
 
   logic                retune;
@@ -337,7 +341,8 @@ module rxfe
     .dst_clk   (adc_clk_int),
     .dst_rst_n (adc_link_rst_n),
     .dst_load  (nco_load),
-    .dst_word  (nco_word_adc)
+    .dst_word  (nco_word_adc),
+    .scan_en   (scan_en)
   );
 
   logic config_busy;
@@ -414,6 +419,9 @@ module rxfe
   ) u_detector (
     .clk           (fft_clk),
     .rst_n         (core_rst_sync_n),
+    .root_clk      (core_clk_int),
+    .gate_enable   (fft_enable),
+    .scan_en       (scan_en),
     .restart       (fft_restart),
     .in_valid      (bin_valid),
     .in_index      (bin_index),
@@ -503,7 +511,8 @@ module rxfe
     .demod_i      (demod_i),
     .demod_q      (demod_q),
     .demod_valid  (demod_valid),
-    .demod_sync   (demod_sync)
+    .demod_sync   (demod_sync),
+    .scan_en      (scan_en)
   );
 
   rxfe_sync_ctrl u_sync_ctrl (

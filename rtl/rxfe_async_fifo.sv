@@ -16,7 +16,9 @@ module rxfe_async_fifo #(
   input  logic             rd_rst_n,
   input  logic             rd_ready,
   output logic             rd_valid,
-  output logic [WIDTH-1:0] rd_data
+  output logic [WIDTH-1:0] rd_data,
+
+  input  logic             scan_en
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -52,9 +54,19 @@ module rxfe_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (push) begin
-      store[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+  // A gate for each word
+  for (genvar k = 0; k < DEPTH; k++) begin : g_word
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (wr_clk),
+      .enable      (push && (wr_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(k))),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      store[k] <= wr_data;
     end
   end
 
@@ -98,17 +110,38 @@ module rxfe_async_fifo #(
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_binary <= '0;
-      rd_gray   <= '0;
-      rd_valid  <= 1'b0;
-      rd_data   <= '0;
+      rd_valid <= 1'b0;
     end else if (load) begin
-      rd_binary <= rd_binary_next;
-      rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
-      rd_valid  <= 1'b1;
-      rd_data   <= store[rd_binary[DEPTH_LOG2-1:0]];
+      rd_valid <= 1'b1;
     end else if (rd_ready) begin
       rd_valid <= 1'b0;
+    end
+  end
+
+  // Read pointer and output word. The gate also opens while rd_rst_n is
+  // low, because in simulation a register behind a closed gate takes its
+  // reset only on a fall of rd_rst_n, and a reset that is low from the start
+  // has none.
+  if (1'b1) begin : g_read
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (rd_clk),
+      .enable      (load | ~rd_rst_n),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        rd_binary <= '0;
+        rd_gray   <= '0;
+        rd_data   <= '0;
+      end else begin
+        rd_binary <= rd_binary_next;
+        rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
+        rd_data   <= store[rd_binary[DEPTH_LOG2-1:0]];
+      end
     end
   end
 

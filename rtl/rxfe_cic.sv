@@ -11,7 +11,8 @@ module rxfe_cic
   input  logic [BB_WIDTH-1:0] in_q,
   output logic                out_valid,
   output logic [BB_WIDTH-1:0] out_i,
-  output logic [BB_WIDTH-1:0] out_q
+  output logic [BB_WIDTH-1:0] out_q,
+  input  logic                scan_en
 );
 
   localparam int WIDTH    = 25;
@@ -80,27 +81,55 @@ module rxfe_cic
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        delay1[c] <= '0;
-        delay2[c] <= '0;
-        delay3[c] <= '0;
-        comb1[c]  <= '0;
-        comb2[c]  <= '0;
-      end
-    end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (count == 3'd7) begin
+  // A gate for each phase. Every gate in this file also opens while rst_n
+  // is low, because in simulation a register behind a closed gate takes its
+  // reset only on a fall of rst_n, and a reset that is low from the start
+  // has none.
+  if (1'b1) begin : g_comb1
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      ((count == 3'd7) | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          comb1[c]  <= '0;
+          delay1[c] <= '0;
+        end
+      end else begin
+        for (int c = 0; c < CHANNELS; c++) begin
           comb1[c]  <= integrator3[c] - delay1[c];
           delay1[c] <= integrator3[c];
         end
-        if (count == 3'd0) begin
+      end
+    end
+  end
+
+  if (1'b1) begin : g_comb2
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      ((count == 3'd0) | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          comb2[c]  <= '0;
+          delay2[c] <= '0;
+        end
+      end else begin
+        for (int c = 0; c < CHANNELS; c++) begin
           comb2[c]  <= comb1[c] - delay2[c];
           delay2[c] <= comb1[c];
-        end
-        if (count == 3'd1) begin
-          delay3[c] <= comb2[c];
         end
       end
     end
@@ -113,11 +142,33 @@ module rxfe_cic
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_i     <= '0;
-      out_q     <= '0;
     end else begin
       out_valid <= (count == 3'd1);
-      if (count == 3'd1) begin
+    end
+  end
+
+  // The third comb's delay and the output load together
+  if (1'b1) begin : g_output
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      ((count == 3'd1) | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          delay3[c] <= '0;
+        end
+        out_i <= '0;
+        out_q <= '0;
+      end else begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          delay3[c] <= comb2[c];
+        end
         out_i <= BB_WIDTH'(comb3[0] >>> SHIFT);
         out_q <= BB_WIDTH'(comb3[1] >>> SHIFT);
       end

@@ -23,7 +23,8 @@ module rxfe_correlator #(
   output logic [15:0] demod_i,
   output logic [15:0] demod_q,
   output logic        demod_valid,
-  output logic        demod_sync
+  output logic        demod_sync,
+  input  logic        scan_en
 );
 
   localparam int LENGTH       = 64;
@@ -53,8 +54,17 @@ module rxfe_correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
+  if (1'b1) begin : g_input
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (in_valid),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
       input_i <= signed'(in_i);
       input_q <= signed'(in_q);
     end
@@ -263,6 +273,8 @@ module rxfe_correlator #(
   logic [15:0] operand_a;
   logic [15:0] operand_b;
   logic [31:0] product;
+  logic        operand_load;
+  logic        product_load;
 
   logic [15:0] norm_i;
   logic [15:0] norm_q;
@@ -289,33 +301,60 @@ module rxfe_correlator #(
 
   assign magnitude = square_source[15] ? -square_source : square_source;
 
-  always_ff @(posedge clk) begin
-    operand_a <= magnitude;
-    operand_b <= magnitude;
-    if (at[5]) begin
-      operand_a <= threshold;
-      operand_b <= norm_energy;
-    end
-    if (at[6]) begin
-      operand_a <= best_power[15:0];
-      operand_b <= norm_energy;
-    end
-    if (at[7]) begin
-      operand_a <= best_power[31:16];
-      operand_b <= norm_energy;
-    end
-    if (at[8]) begin
-      operand_a <= power[15:0];
-      operand_b <= best_energy;
-    end
-    if (at[9]) begin
-      operand_a <= power[31:16];
-      operand_b <= best_energy;
+  // Products are read at steps 2, 3 and 5 to 11 only, so the operands load
+  // at steps 0 to 9 and the product at steps 1 to 10
+  assign operand_load = slot_active && (step <= 6'd9);
+  assign product_load = slot_active && (step >= 6'd1) && (step <= 6'd10);
+
+  if (1'b1) begin : g_operand
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (operand_load),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      operand_a <= magnitude;
+      operand_b <= magnitude;
+      if (at[5]) begin
+        operand_a <= threshold;
+        operand_b <= norm_energy;
+      end
+      if (at[6]) begin
+        operand_a <= best_power[15:0];
+        operand_b <= norm_energy;
+      end
+      if (at[7]) begin
+        operand_a <= best_power[31:16];
+        operand_b <= norm_energy;
+      end
+      if (at[8]) begin
+        operand_a <= power[15:0];
+        operand_b <= best_energy;
+      end
+      if (at[9]) begin
+        operand_a <= power[31:16];
+        operand_b <= best_energy;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    product <= operand_a * operand_b;
+  if (1'b1) begin : g_product
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (product_load),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      product <= operand_a * operand_b;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -328,26 +367,45 @@ module rxfe_correlator #(
   logic [ENERGY_WIDTH-1:0] energy;
 
   // The write word collects the new sample and its energy
-  always_ff @(posedge clk) begin
-    if (at[2]) begin
-      sram_wdata <= {product, input_i, input_q};
-    end
-    if (at[3]) begin
-      sram_wdata[63:32] <= sram_wdata[63:32] + product;
+  if (1'b1) begin : g_write
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (at[2] || at[3]),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      if (at[2]) begin
+        sram_wdata <= {product, input_i, input_q};
+      end else begin
+        sram_wdata[63:32] <= sram_wdata[63:32] + product;
+      end
     end
   end
 
-  // Running sum
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      energy     <= '0;
-      energy_old <= '0;
-    end else begin
-      if (at[2]) begin
-        energy     <= energy - ENERGY_WIDTH'(energy_old);
-        energy_old <= (samples >= 7'd64) ? sram_rdata[63:32] : '0;
-      end
-      if (at[4]) begin
+  // Running sum. This gate and the others of registers with a reset also
+  // open while rst_n is low, because in simulation a register behind a
+  // closed gate takes its reset only on a fall of rst_n, and a reset that is
+  // low from the start has none.
+  if (1'b1) begin : g_energy
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (at[2] || at[4] || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        energy <= '0;
+      end else if (at[2]) begin
+        energy <= energy - ENERGY_WIDTH'(energy_old);
+      end else begin
         energy <= energy + ENERGY_WIDTH'(sram_wdata[63:32]);
       end
     end
@@ -373,18 +431,44 @@ module rxfe_correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (at[1]) begin
+  if (1'b1) begin : g_scale
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (at[1]),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
       scale       <= scale_next;
       norm_energy <= 16'(energy >> (2 * scale_next));
     end
   end
 
-  // Normalized correlation
-  always_ff @(posedge clk) begin
-    if (at[2]) begin
+  // Normalized correlation, and the energy leaving the window
+  if (1'b1) begin : g_norm
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (at[2] || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
       norm_i <= 16'(acc_i >>> (scale + 4'(PEAK_SHIFT)));
       norm_q <= 16'(acc_q >>> (scale + 4'(PEAK_SHIFT)));
+    end
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        energy_old <= '0;
+      end else begin
+        energy_old <= (samples >= 7'd64) ? sram_rdata[63:32] : '0;
+      end
     end
   end
 
@@ -399,12 +483,22 @@ module rxfe_correlator #(
   assign complete  = (samples == 7'd65);
 
   // Normalized power
-  always_ff @(posedge clk) begin
-    if (at[5]) begin
-      power <= product;
-    end
-    if (at[6]) begin
-      power <= power + product;
+  if (1'b1) begin : g_power
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (at[5] || at[6]),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      if (at[5]) begin
+        power <= product;
+      end else begin
+        power <= power + product;
+      end
     end
   end
 
@@ -429,18 +523,26 @@ module rxfe_correlator #(
   // the left, so its sign decides, and a tie keeps the earlier sample.
   logic signed [48:0] balance;
 
-  always_ff @(posedge clk) begin
-    if (at[8]) begin
-      balance <= 49'(product);
-    end
-    if (at[9]) begin
-      balance <= balance + 49'({product, 16'b0});
-    end
-    if (at[10]) begin
-      balance <= balance - 49'(product);
-    end
-    if (at[11]) begin
-      balance <= balance - 49'({product, 16'b0});
+  if (1'b1) begin : g_balance
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (at[8] || at[9] || at[10] || at[11]),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      if (at[8]) begin
+        balance <= 49'(product);
+      end else if (at[9]) begin
+        balance <= balance + 49'({product, 16'b0});
+      end else if (at[10]) begin
+        balance <= balance - 49'(product);
+      end else begin
+        balance <= balance - 49'({product, 16'b0});
+      end
     end
   end
 
@@ -475,8 +577,17 @@ module rxfe_correlator #(
   assign found_next = first_pending ? hit : (best_found || hit);
   assign age_next   = replace ? '0 : best_age + 1'b1;
 
-  always_ff @(posedge clk) begin
-    if (at[12] && take_pending && replace) begin
+  if (1'b1) begin : g_best
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (at[12] && take_pending && replace),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
       best_power  <= power;
       best_energy <= norm_energy;
     end
@@ -523,8 +634,6 @@ module rxfe_correlator #(
       mark_count   <= '0;
       demod_valid  <= 1'b0;
       demod_sync   <= 1'b0;
-      demod_i      <= '0;
-      demod_q      <= '0;
     end else begin
       demod_valid <= 1'b0;
       demod_sync  <= 1'b0;
@@ -534,8 +643,6 @@ module rxfe_correlator #(
       end
       if (mult_output && output_ready) begin
         demod_valid <= 1'b1;
-        demod_i     <= sram_rdata[31:16];
-        demod_q     <= sram_rdata[15:0];
         if (mark_pending) begin
           if (mark_count == '0) begin
             demod_sync   <= 1'b1;
@@ -544,6 +651,27 @@ module rxfe_correlator #(
             mark_count <= mark_count - 1'b1;
           end
         end
+      end
+    end
+  end
+
+  if (1'b1) begin : g_demod
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      ((mult_output && output_ready) || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        demod_i <= '0;
+        demod_q <= '0;
+      end else begin
+        demod_i <= sram_rdata[31:16];
+        demod_q <= sram_rdata[15:0];
       end
     end
   end

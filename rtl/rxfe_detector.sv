@@ -9,6 +9,9 @@ module rxfe_detector
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        root_clk,
+  input  logic                        gate_enable,
+  input  logic                        scan_en,
   input  logic                        restart,
   input  logic                        in_valid,
   input  logic [BIN_BITS-1:0]         in_index,
@@ -175,30 +178,68 @@ module rxfe_detector
   // Bin pipeline
   // --------------------------------------------------------------------------
 
+  // The kind, flags and index of each bin are written once, into one of two
+  // tag words in turn. Bins come at least four cycles apart, so the eight
+  // steps hold at most two of them, and a step with a newer bin ahead of it
+  // reads the older word.
+  localparam int TAG_BITS = 5 + BIN_BITS;
+
   logic [8:1]          valid;
+  logic                bin_load;
+  logic                tag_next;
+  logic [TAG_BITS-1:0] tag [2];
   mode_t               mode  [1:8];
   logic [8:1]          first;
   logic [8:1]          last;
   logic [BIN_BITS-1:0] index [1:8];
 
+  assign bin_load = taken & (bin_mode != MODE_NONE);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid <= '0;
+      valid    <= '0;
+      tag_next <= 1'b0;
     end else begin
-      valid <= {valid[7:1], taken & (bin_mode != MODE_NONE)};
+      valid <= {valid[7:1], bin_load};
+      if (bin_load) begin
+        tag_next <= ~tag_next;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    mode[1]  <= bin_mode;
-    first[1] <= in_first;
-    last[1]  <= in_last;
-    index[1] <= in_index;
-    for (int k = 2; k <= 8; k++) begin
-      mode[k]  <= mode[k-1];
-      first[k] <= first[k-1];
-      last[k]  <= last[k-1];
-      index[k] <= index[k-1];
+  // A bin that is taken but not used also writes the next word, and the
+  // next used bin overwrites it. The word that it replaces is then at least
+  // eight cycles old and has left the steps.
+  for (genvar w = 0; w < 2; w++) begin : g_tag
+    logic                bank_clk;
+    logic [TAG_BITS-1:0] word;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (root_clk),
+      .enable      (gate_enable & taken & (tag_next == 1'(w))),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      word <= {bin_mode, in_first, in_last, in_index};
+    end
+
+    assign tag[w] = word;
+  end
+
+  always_comb begin
+    logic older;
+    logic which;
+
+    older = 1'b0;
+    for (int k = 1; k <= 8; k++) begin
+      which    = older ? tag_next : ~tag_next;
+      mode[k]  = mode_t'(tag[which][TAG_BITS-1 -: 3]);
+      first[k] = tag[which][BIN_BITS+1];
+      last[k]  = tag[which][BIN_BITS];
+      index[k] = tag[which][BIN_BITS-1:0];
+      older    = older | valid[k];
     end
   end
 
@@ -252,9 +293,21 @@ module rxfe_detector
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    operand     <= operand_next;
-    operand_low <= 7'(power_scaled & low_mask);
+  // Read at step 4 only
+  if (1'b1) begin : g_operand
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (root_clk),
+      .enable      (gate_enable & valid[3]),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      operand     <= operand_next;
+      operand_low <= 7'(power_scaled & low_mask);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -307,7 +360,22 @@ module rxfe_detector
 
   always_ff @(posedge clk) begin
     power_address <= valid[4] ? index[4] : index[1];
-    power_wdata   <= power_next;
+  end
+
+  // Written to the table and normalized at step 5
+  if (1'b1) begin : g_power
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (root_clk),
+      .enable      (gate_enable & valid[4]),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      power_wdata <= power_next;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -361,17 +429,50 @@ module rxfe_detector
   // --------------------------------------------------------------------------
 
   logic        pass_load;
+  logic        search_load;
+  logic        pass_product;
+  logic        search_product;
   logic [15:0] factor_a;
   logic [15:0] factor_b;
   logic [31:0] product;
   logic [31:0] noise_rdata;
 
-  assign pass_load = valid[4] & (mode[4] == MODE_PASS);
+  assign pass_load      = valid[4] & (mode[4] == MODE_PASS);
+  assign search_load    = valid[6] & is_search(mode[6]);
+  assign pass_product   = valid[5] & (mode[5] == MODE_PASS);
+  assign search_product = valid[7] & is_search(mode[7]);
 
-  always_ff @(posedge clk) begin
-    factor_a <= pass_load ? {8'd0, pass_count} : mantissa_s;
-    factor_b <= pass_load ? table_value : noise_rdata[15:0];
-    product  <= factor_a * factor_b;
+  // Factors load at step 4 of a pass or step 6 of a search, and the
+  // product one step later
+  if (1'b1) begin : g_factor
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (root_clk),
+      .enable      (gate_enable & (pass_load | search_load)),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      factor_a <= pass_load ? {8'd0, pass_count} : mantissa_s;
+      factor_b <= pass_load ? table_value : noise_rdata[15:0];
+    end
+  end
+
+  if (1'b1) begin : g_product
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (root_clk),
+      .enable      (gate_enable & (pass_product | search_product)),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      product <= factor_a * factor_b;
+    end
   end
 
   // Count times table value to 16 significant bits
@@ -423,7 +524,21 @@ module rxfe_detector
 
   always_ff @(posedge clk) begin
     noise_address <= pass_write ? index[6] : index[3];
-    noise_wdata   <= {10'd0, reciprocal_exponent, reciprocal_mantissa};
+  end
+
+  if (1'b1) begin : g_noise
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (root_clk),
+      .enable      (gate_enable & pass_write),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      noise_wdata <= {10'd0, reciprocal_exponent, reciprocal_mantissa};
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -466,6 +581,9 @@ module rxfe_detector
   ) u_bands (
     .clk           (clk),
     .rst_n         (rst_n),
+    .root_clk      (root_clk),
+    .gate_enable   (gate_enable),
+    .scan_en       (scan_en),
     .bin_valid     (valid[8] & is_search(mode[8])),
     .bin_first     (first[8]),
     .bin_last      (last[8]),

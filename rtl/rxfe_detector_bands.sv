@@ -10,6 +10,9 @@ module rxfe_detector_bands
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      root_clk,
+  input  logic                      gate_enable,
+  input  logic                      scan_en,
   input  logic                      bin_valid,
   input  logic                      bin_first,
   input  logic                      bin_last,
@@ -38,8 +41,17 @@ module rxfe_detector_bands
   end
 
   // Held for the four cycles of the bin's slot
-  always_ff @(posedge clk) begin
-    if (bin_valid) begin
+  if (1'b1) begin : g_held
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (root_clk),
+      .enable      (gate_enable & bin_valid),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
       held_band  <= in_band;
       held_value <= bin_value;
       held_first <= bin_first;
@@ -48,25 +60,26 @@ module rxfe_detector_bands
   end
 
   // --------------------------------------------------------------------------
-  // Band sums, a ring of four pairs
+  // Band sums
   // --------------------------------------------------------------------------
 
-  // The ring turns every cycle, so its registers need no load enable.
-  // Position 0 feeds the two adders and position 3 takes their result. Over
-  // the four cycles of a bin every pair passes the adders once. The adder
-  // controls are registered one cycle ahead for the pair that reaches
-  // position 0 next.
-  logic [2:0]            add_step;
-  logic [1:0]            head;
-  logic [2*SUM_BITS-1:0] ring [4];
-  logic                  next_adding;
-  logic [BANDS-1:0]      next_band;
-  logic [1:0]            next_head;
-  logic                  clear;
-  logic                  take_low;
-  logic                  take_high;
-  logic [SUM_BITS-1:0]   low_total;
-  logic [SUM_BITS-1:0]   high_total;
+  // Each band keeps its sum in a word of its own, and head names the pair
+  // of bands at the two adders. Over the four cycles of a bin every pair
+  // passes once. The adder controls are registered one cycle ahead for the
+  // pair that head names next.
+  logic [2:0]          add_step;
+  logic [1:0]          head;
+  logic [SUM_BITS-1:0] sum [BANDS];
+  logic                next_adding;
+  logic [BANDS-1:0]    next_band;
+  logic [1:0]          next_head;
+  logic                clear;
+  logic                take_low;
+  logic                take_high;
+  logic [SUM_BITS-1:0] low_sum;
+  logic [SUM_BITS-1:0] high_sum;
+  logic [SUM_BITS-1:0] low_total;
+  logic [SUM_BITS-1:0] high_total;
 
   assign next_adding = bin_valid | (add_step[2:0] != '0);
   assign next_band   = bin_valid ? in_band : held_band;
@@ -84,37 +97,63 @@ module rxfe_detector_bands
     end
   end
 
-  assign low_total  = (clear ? '0 : ring[0][SUM_BITS-1:0])
-                    + (take_low ? SUM_BITS'(held_value) : '0);
-  assign high_total = (clear ? '0 : ring[0][2*SUM_BITS-1:SUM_BITS])
-                    + (take_high ? SUM_BITS'(held_value) : '0);
+  // A sum reaches its adder only when it is added to, so that the adders
+  // stay still between the bins of the bands
+  assign low_sum  = (take_low & ~clear) ? sum[{head, 1'b0}] : '0;
+  assign high_sum = (take_high & ~clear) ? sum[{head, 1'b1}] : '0;
 
-  always_ff @(posedge clk) begin
-    ring[0] <= ring[1];
-    ring[1] <= ring[2];
-    ring[2] <= ring[3];
-    ring[3] <= {high_total, low_total};
+  assign low_total  = low_sum + (take_low ? SUM_BITS'(held_value) : '0);
+  assign high_total = high_sum + (take_high ? SUM_BITS'(held_value) : '0);
+
+  // Band words
+  for (genvar c = 0; c < BANDS; c++) begin : g_sum
+    logic                bank_clk;
+    logic                take;
+    logic [SUM_BITS-1:0] word;
+
+    assign take = (c % 2 == 0) ? take_low : take_high;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (root_clk),
+      .enable      (gate_enable & (head == 2'(c / 2)) & (clear | take)),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      word <= (c % 2 == 0) ? low_total : high_total;
+    end
+
+    assign sum[c] = word;
   end
 
   // --------------------------------------------------------------------------
-  // Arg max at ring position 3
+  // Arg max
   // --------------------------------------------------------------------------
 
-  // Steps start one cycle after the last bin's first add, so each reads a
-  // pair just after its final add and before the next window's first bin
-  // reaches it. Pairs come in any order, so a tie is settled by the key
-  // {sum, 7 - band}, in which the lower band is larger.
+  // Steps start one cycle after the last bin's first add, so each reads the
+  // pair that left the adders in the cycle before, just after its final add
+  // and before the next window's first bin reaches it. Pairs come in any
+  // order, so a tie is settled by the key {sum, 7 - band}, in which the
+  // lower band is larger.
   logic [3:0]            max_step;
+  logic                  max_active;
   logic [1:0]            max_pair;
+  logic [SUM_BITS-1:0]   max_low;
+  logic [SUM_BITS-1:0]   max_high;
   logic [SUM_BITS+2:0]   low_key;
   logic [SUM_BITS+2:0]   high_key;
   logic [SUM_BITS+2:0]   best_key;
   logic [SUM_BITS+2:0]   middle_key;
   logic [SUM_BITS+2:0]   next_key;
 
-  assign max_pair = head - 2'd1;
-  assign low_key  = {ring[3][SUM_BITS-1:0], ~{max_pair, 1'b0}};
-  assign high_key = {ring[3][2*SUM_BITS-1:SUM_BITS], ~{max_pair, 1'b1}};
+  // Sums reach the comparators only during the steps, for the same reason
+  assign max_active = max_step != '0;
+  assign max_pair   = head - 2'd1;
+  assign max_low    = max_active ? sum[{max_pair, 1'b0}] : '0;
+  assign max_high   = max_active ? sum[{max_pair, 1'b1}] : '0;
+  assign low_key    = {max_low, ~{max_pair, 1'b0}};
+  assign high_key   = {max_high, ~{max_pair, 1'b1}};
 
   always_comb begin
     middle_key = low_key;
@@ -128,8 +167,20 @@ module rxfe_detector_bands
     end
   end
 
-  always_ff @(posedge clk) begin
-    best_key <= next_key;
+  // Read in steps 1 to 3 only
+  if (1'b1) begin : g_best
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (root_clk),
+      .enable      (gate_enable & (max_step[2:0] != '0)),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      best_key <= next_key;
+    end
   end
 
   // --------------------------------------------------------------------------

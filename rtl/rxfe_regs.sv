@@ -7,6 +7,7 @@ module rxfe_regs
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic [11:0]               s_axi_awaddr,
   input  logic                      s_axi_awvalid,
@@ -156,6 +157,7 @@ module rxfe_regs
   logic [BANDS-1:0] write_band;
   logic [BANDS-1:0] write_nco;
   logic             write_ok;
+  logic             write_control;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -188,6 +190,8 @@ module rxfe_regs
     endcase
   end
 
+  assign write_control = commit & write_ok & ~write_table;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_bresp <= RESP_OKAY;
@@ -204,47 +208,62 @@ module rxfe_regs
 
   assign noise_log2 = {1'b0, noise_log2_field};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      run              <= 1'b0;
-      delay_words      <= DELAY_RESET;
-      avg_shift        <= AVG_SHIFT_RESET;
-      noise_log2_field <= NOISE_LOG_RESET;
-      noise_eps        <= EPS_RESET;
-      threshold        <= THRESHOLD_RESET;
-      timeout          <= TIMEOUT_RESET;
-      hold_peaks       <= HOLD_RESET;
-      frame_time       <= FRAME_RESET;
-    end else if (commit) begin
-      case (write_index)
-        INDEX_CONTROL: begin
-          run <= (run & ~byte_mask[0]) | write_merge[0];
-        end
-        INDEX_DELAY: begin
-          delay_words <= (delay_words & ~byte_mask[9:0]) | write_merge[9:0];
-        end
-        INDEX_DETECT: begin
-          avg_shift        <= (avg_shift & ~byte_mask[2:0]) | write_merge[2:0];
-          noise_log2_field <= (noise_log2_field & ~byte_mask[10:8]) | write_merge[10:8];
-        end
-        INDEX_NOISE_EPS: begin
-          noise_eps <= (noise_eps & ~byte_mask[15:0]) | write_merge[15:0];
-        end
-        INDEX_THRESHOLD: begin
-          threshold <= (threshold & ~byte_mask[15:0]) | write_merge[15:0];
-        end
-        INDEX_TIMEOUT: begin
-          timeout <= (timeout & ~byte_mask[15:0]) | write_merge[15:0];
-        end
-        INDEX_HOLD: begin
-          hold_peaks <= (hold_peaks & ~byte_mask[3:0]) | write_merge[3:0];
-        end
-        INDEX_FRAME: begin
-          frame_time <= (frame_time & ~byte_mask[15:0]) | write_merge[15:0];
-        end
-        default: begin
-        end
-      endcase
+  // One gate for the bank, open on a write to any register in it. Every
+  // gate in this file also opens while rst_n is low, because in simulation a
+  // register behind a closed gate takes its reset only on a fall of rst_n,
+  // and a reset that is low from the start has none.
+  if (1'b1) begin : g_control
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (write_control | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        run              <= 1'b0;
+        delay_words      <= DELAY_RESET;
+        avg_shift        <= AVG_SHIFT_RESET;
+        noise_log2_field <= NOISE_LOG_RESET;
+        noise_eps        <= EPS_RESET;
+        threshold        <= THRESHOLD_RESET;
+        timeout          <= TIMEOUT_RESET;
+        hold_peaks       <= HOLD_RESET;
+        frame_time       <= FRAME_RESET;
+      end else begin
+        case (write_index)
+          INDEX_CONTROL: begin
+            run <= (run & ~byte_mask[0]) | write_merge[0];
+          end
+          INDEX_DELAY: begin
+            delay_words <= (delay_words & ~byte_mask[9:0]) | write_merge[9:0];
+          end
+          INDEX_DETECT: begin
+            avg_shift        <= (avg_shift & ~byte_mask[2:0]) | write_merge[2:0];
+            noise_log2_field <= (noise_log2_field & ~byte_mask[10:8]) | write_merge[10:8];
+          end
+          INDEX_NOISE_EPS: begin
+            noise_eps <= (noise_eps & ~byte_mask[15:0]) | write_merge[15:0];
+          end
+          INDEX_THRESHOLD: begin
+            threshold <= (threshold & ~byte_mask[15:0]) | write_merge[15:0];
+          end
+          INDEX_TIMEOUT: begin
+            timeout <= (timeout & ~byte_mask[15:0]) | write_merge[15:0];
+          end
+          INDEX_HOLD: begin
+            hold_peaks <= (hold_peaks & ~byte_mask[3:0]) | write_merge[3:0];
+          end
+          INDEX_FRAME: begin
+            frame_time <= (frame_time & ~byte_mask[15:0]) | write_merge[15:0];
+          end
+          default: begin
+          end
+        endcase
+      end
     end
   end
 
@@ -252,25 +271,45 @@ module rxfe_regs
   // Band tables
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < BANDS; c++) begin
-        band_lo[c*BIN_BITS +: BIN_BITS]   <= BAND_CENTRE[c] - BIN_BITS'(BAND_HALF_WIDTH);
-        band_hi[c*BIN_BITS +: BIN_BITS]   <= BAND_CENTRE[c] + BIN_BITS'(BAND_HALF_WIDTH);
-        nco_words[c*NCO_BITS +: NCO_BITS] <= NCO_RESET[c];
+  // A gate for each entry
+  for (genvar c = 0; c < BANDS; c++) begin : g_band
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (write_band[c] | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        band_lo[c*BIN_BITS +: BIN_BITS] <= BAND_CENTRE[c] - BIN_BITS'(BAND_HALF_WIDTH);
+        band_hi[c*BIN_BITS +: BIN_BITS] <= BAND_CENTRE[c] + BIN_BITS'(BAND_HALF_WIDTH);
+      end else begin
+        band_lo[c*BIN_BITS +: BIN_BITS] <= (band_lo[c*BIN_BITS +: BIN_BITS] & ~byte_mask[9:0])
+                                           | write_merge[9:0];
+        band_hi[c*BIN_BITS +: BIN_BITS] <= (band_hi[c*BIN_BITS +: BIN_BITS] & ~byte_mask[25:16])
+                                           | write_merge[25:16];
       end
-    end else begin
-      for (int c = 0; c < BANDS; c++) begin
-        if (write_band[c]) begin
-          band_lo[c*BIN_BITS +: BIN_BITS] <= (band_lo[c*BIN_BITS +: BIN_BITS] & ~byte_mask[9:0])
-                                             | write_merge[9:0];
-          band_hi[c*BIN_BITS +: BIN_BITS] <= (band_hi[c*BIN_BITS +: BIN_BITS] & ~byte_mask[25:16])
-                                             | write_merge[25:16];
-        end
-        if (write_nco[c]) begin
-          nco_words[c*NCO_BITS +: NCO_BITS] <= (nco_words[c*NCO_BITS +: NCO_BITS] & ~byte_mask)
-                                               | write_merge;
-        end
+    end
+  end
+
+  for (genvar c = 0; c < BANDS; c++) begin : g_nco
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (write_nco[c] | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        nco_words[c*NCO_BITS +: NCO_BITS] <= NCO_RESET[c];
+      end else begin
+        nco_words[c*NCO_BITS +: NCO_BITS] <= (nco_words[c*NCO_BITS +: NCO_BITS] & ~byte_mask) | write_merge;
       end
     end
   end
@@ -366,13 +405,24 @@ module rxfe_regs
   end
 
   // Read data is sampled on the edge at which RVALID rises
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s_axi_rdata <= '0;
-      s_axi_rresp <= RESP_OKAY;
-    end else if (ar_held) begin
-      s_axi_rdata <= read_word;
-      s_axi_rresp <= read_ok ? RESP_OKAY : RESP_SLVERR;
+  if (1'b1) begin : g_read
+    logic bank_clk;
+
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (ar_held | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        s_axi_rdata <= '0;
+        s_axi_rresp <= RESP_OKAY;
+      end else begin
+        s_axi_rdata <= read_word;
+        s_axi_rresp <= read_ok ? RESP_OKAY : RESP_SLVERR;
+      end
     end
   end
 

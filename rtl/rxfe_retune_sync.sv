@@ -14,7 +14,9 @@ module rxfe_retune_sync
   input  logic                dst_clk,
   input  logic                dst_rst_n,
   output logic                dst_load,
-  output logic [NCO_BITS-1:0] dst_word
+  output logic [NCO_BITS-1:0] dst_word,
+
+  input  logic                scan_en
 );
 
   // --------------------------------------------------------------------------
@@ -28,6 +30,7 @@ module rxfe_retune_sync
   logic                in_flight;
   logic                launch;
   logic [NCO_BITS-1:0] held_word;
+  logic                bank_clk;
 
   assign in_flight = (request != acknowledge_sync);
   assign launch = (send || pending) && !in_flight;
@@ -47,11 +50,16 @@ module rxfe_retune_sync
     end
   end
 
+  rxfe_clock_gate u_bank_gate (
+    .clk         (src_clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gclk        (bank_clk)
+  );
+
   // No reset here, so a load made while the source enters reset sees a steady word
-  always_ff @(posedge src_clk) begin
-    if (launch) begin
-      held_word <= src_word;
-    end
+  always_ff @(posedge bank_clk) begin
+    held_word <= src_word;
   end
 
   // Acknowledge back to the source

@@ -320,10 +320,14 @@ Implementation
 
 The detector has two multipliers, each with a registered output. I^2 and
 Q^2 share one W x W signed multiplier on consecutive cycles. A 16 x 16
-unsigned multiplier forms n Tv in a pass and mS mR in search. The band sums
-are held in a ring of four pairs of 32-bit registers that turns every cycle,
-with two adders between its last and first pair, so that every pair passes
-the adders once in the four cycles of a bin. The ring's 256 registers
-therefore switch in every cycle of the FFT clock, also between bins. The
-arg max reads the pair leaving the adders, two bands an edge, and orders
-the pairs by the key T_c * 8 + (7 - c).
+unsigned multiplier forms n Tv in a pass and mS mR in search. The kind,
+flags and index of a bin are written once, into one of two words in turn,
+because bins come at least four cycles apart and the eight steps of the
+schedule hold at most two of them.
+
+Each band sum is a 32-bit register of its own. The four pairs of bands
+pass two shared adders in turn, so that every pair passes once in the four
+cycles of a bin. A sum is clocked through its own clock gate, which opens
+only on the edges that clear the sum or add a bin of its band. The arg max
+reads the pair that left the adders on the edge before, two bands an edge,
+and orders the pairs by the key T_c * 8 + (7 - c).
