@@ -27,7 +27,7 @@ module rxfe_async_fifo #(
   // Full when the pointers differ in their two top Gray bits only
   localparam logic [PTR_BITS-1:0] FULL_MASK = PTR_BITS'(3) << (DEPTH_LOG2 - 1);
 
-  logic [WIDTH-1:0] store [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] store;
 
   // --------------------------------------------------------------------------
   // Write side
