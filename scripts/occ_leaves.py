@@ -8,11 +8,12 @@ import re
 import sys
 
 # Register of each domain whose clock pin the bench watches, by its RTL name;
-# synthesis appends a suffix that follows the flop's kind
+# synthesis appends a suffix that follows the flop's kind. Each is clocked
+# by its domain's tree without a bank gate, so it sees every capture pulse.
 LEAVES = (
     ("core", "u_sync_ctrl.retune"),
     ("adc", "u_delay.filled"),
-    ("cfg", "u_regs.band_hi[41]"),
+    ("cfg", "u_regs.s_axi_bvalid"),
 )
 
 
