@@ -26,7 +26,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
 
 .PHONY: all ci synth floorplan scan grid global_place stitch place clock_tree global_route route \
         eco final gds timing images picture equivalence early check-floorplan check-floorplan-bad \
-        check-stages-bad clock-report clock-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad occ-gate-classes-bad scan-en-delay scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
+        check-stages-bad clock-report clock-report-bad reset-report reset-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad occ-gate-classes-bad scan-en-delay scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad \
@@ -97,7 +97,7 @@ gds:          $(FLOW_DIR)/12_final.gds
 
 ROUTE_SETTINGS := flow/settings/place.tcl flow/settings/clock_tree.tcl flow/settings/route.tcl
 
-$(FLOW_DIR)/8_clock_tree.odb: $(FLOW_DIR)/7_place.odb flow/clock_tree.tcl $(ROUTE_SETTINGS) $(LAYOUT_COMMON)
+$(FLOW_DIR)/8_clock_tree.odb: $(FLOW_DIR)/7_place.odb flow/clock_tree.tcl flow/settings/scan.tcl $(ROUTE_SETTINGS) $(LAYOUT_COMMON)
 	$(call run_logged,$(call LAYOUT_RUN,$(LAYOUT_THREADS_PLACE),flow/clock_tree.tcl),$(FLOW_DIR)/8_clock_tree.log)
 
 $(FLOW_DIR)/9_global_route.odb: $(FLOW_DIR)/8_clock_tree.odb flow/global_route.tcl $(ROUTE_SETTINGS) $(LAYOUT_COMMON)
@@ -490,12 +490,50 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	done; done; \
 	test $$failed -eq 0
 
-# The check must fail where the insertion target is cut to 1 ns
+# The check must fail where the insertion target is cut to 1 ns, and where a
+# false path hides the enable of the FFT and detector gate, each for its own
+# reason
+CLOCK_BAD_GATE ?= u_fft_gate.u_cell
+
 clock-report-bad: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	@mkdir -p $(FLOW_DIR)/reports
 	! MODE=func CORNER=slow INSERTION_LIMIT=1.0 REPORT=$(FLOW_DIR)/reports/clock_bad.clock $(CLOCK_RUN) > $(FLOW_DIR)/reports/clock_bad.log 2>&1
 	grep -q '^FAIL  func core: insertion .* over 1.00' $(FLOW_DIR)/reports/clock_bad.clock
 	@echo "clock_report rejects an insertion target of 1 ns: $$(grep -m 1 '^FAIL' $(FLOW_DIR)/reports/clock_bad.clock)"
+	! MODE=func CORNER=slow UNTIMED_GATE=$(CLOCK_BAD_GATE) REPORT=$(FLOW_DIR)/reports/clock_bad_gate.clock $(CLOCK_RUN) > $(FLOW_DIR)/reports/clock_bad_gate.log 2>&1
+	grep -q '^FAIL  func gates: 1 of [0-9]* enables untimed, the first $(CLOCK_BAD_GATE)/GATE$$' $(FLOW_DIR)/reports/clock_bad_gate.clock
+	! grep '^FAIL' $(FLOW_DIR)/reports/clock_bad_gate.clock | grep -v '^FAIL  func gates: '
+	@echo "clock_report rejects an untimed gate enable: $$(grep -m 1 '^FAIL' $(FLOW_DIR)/reports/clock_bad_gate.clock)"
+
+# Depth, delay, and recovery and removal slack of every reset tree in each
+# mode at both corners
+RESET_TREE_STAGE ?= 12_final
+RESET_TREE_RUN    = STAGE=$(RESET_TREE_STAGE) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/reset_report.tcl)
+
+reset-report: $(FLOW_DIR)/$(RESET_TREE_STAGE).odb
+	@mkdir -p $(FLOW_DIR)/reports
+	@failed=0; \
+	for mode in $(MODES); do for corner in slow fast; do \
+	  report=$(FLOW_DIR)/reports/$(RESET_TREE_STAGE)_$${mode}_$${corner}.reset; rm -f $$report; \
+	  MODE=$$mode CORNER=$$corner REPORT=$$report $(RESET_TREE_RUN) > $$report.log 2>&1 || failed=$$((failed + 1)); \
+	  if [ -f $$report ]; then grep -E "^$$mode |^FAIL" $$report | grep -v ' deepest ' | sed "s/^/$$corner  /"; \
+	  else tail -n 5 $$report.log; echo "FAILED: no reset report for $$mode at $$corner"; fi; \
+	done; done; \
+	test $$failed -eq 0
+
+# The check must fail on a copy of the layout in which twelve small buffers
+# stand ahead of the deepest reset pin of the core reset, for that tree's
+# depth alone
+RESET_TREE_BAD_DIR = $(FLOW_DIR)/bad/reset_chain
+
+reset-report-bad: $(FLOW_DIR)/$(RESET_TREE_STAGE).odb scripts/damage_stage.tcl
+	rm -rf $(RESET_TREE_BAD_DIR) && mkdir -p $(RESET_TREE_BAD_DIR)
+	$(call run_logged,FAULT=reset_chain STAGE=$(RESET_TREE_STAGE) TARGET=$(RESET_TREE_BAD_DIR)/$(RESET_TREE_STAGE).odb \
+	  $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/damage_stage.tcl),$(RESET_TREE_BAD_DIR)/damage.log)
+	! FLOW_DIR=$(RESET_TREE_BAD_DIR) MODE=func CORNER=slow REPORT=$(RESET_TREE_BAD_DIR)/func_slow.reset $(RESET_TREE_RUN) > $(RESET_TREE_BAD_DIR)/func_slow.log 2>&1
+	grep -q '^FAIL  func u_core_rst: [0-9]* buffers deep at .*, over ' $(RESET_TREE_BAD_DIR)/func_slow.reset
+	! grep '^FAIL' $(RESET_TREE_BAD_DIR)/func_slow.reset | grep -v '^FAIL  func u_core_rst: [0-9]* buffers deep '
+	@echo "reset_report rejects the chain: $$(grep -m 1 '^FAIL' $(RESET_TREE_BAD_DIR)/func_slow.reset)"
 
 # The check must reject a layout with a macro turned over and a west pin
 # moved to the east edge, each for its own reason
@@ -782,10 +820,10 @@ signoff-checks:
 # project's own checks on the final layout, the hand-off views and their
 # checks, then each check on its planted fault, every one on its own so
 # that one failure does not hide the others
-OWN_CHECKS := capture-slack rail-drop hold-compare parasitics-compare check-floorplan clock-report occ occ-gate equivalence scan-shift reset-x wells pin-table-check
+OWN_CHECKS := capture-slack rail-drop hold-compare parasitics-compare check-floorplan clock-report reset-report occ occ-gate equivalence scan-shift reset-x wells pin-table-check
 
 # The runs of the same checks on planted faults, each of which must fail
-FAULT_CHECKS := check-floorplan-bad clock-report-bad occ-gate-bad occ-gate-classes-bad scan-shift-bad reset-x-bad wells-bad \
+FAULT_CHECKS := check-floorplan-bad clock-report-bad reset-report-bad occ-gate-bad occ-gate-classes-bad scan-shift-bad reset-x-bad wells-bad \
                 pin-table-check-bad handoff-sdc-bad handoff-check-bad parasitics-compare-bad
 
 signoff: export CHECK_STAGE := 12_final

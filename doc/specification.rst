@@ -348,22 +348,30 @@ Metal5, non-default width and spacing          about 2.35 ns         0.35 ns lef
 
 The trunks are therefore built of sg13g2_buf_16 at steps of at most
 1,250 um on Metal4 and Metal5, at twice the default width and spacing. They
-run from each clock pin to its controller, and from each controller and the
-FFT and detector gate to taps at the centroids of 400 um bands of sinks,
-each band's trunk as long as its own distance asks. Under each tap the tree
-builder makes the leaf tree, with at most eight loads per buffer, a skew
-bound of 0.2 ns and a slew bound of 0.12 ns. The taps are then balanced by
-further trunk buffers at the early ones. Trunk delays are judged on global
-routes, because placement parasitics priced a 1,000 um Metal5 step at
-0.42 ns where global routes gave 0.15 ns ("First full pass"). Every SRAM
-clock pin is moved onto a leaf of its own branch, because the tree builder
-otherwise gave the SRAMs a shallow tree 0.7 ns ahead of their registers.
+run from each clock pin to its controller, and from each controller and
+each clock gate to taps at the centroids of 400 um bands of sinks, each
+band's trunk as long as its own distance asks. A gate whose sinks lie in
+one band drives a single chain to it, and where that band lies within
+200 um of the gate, the buffer beside the gate is the tap. Under each tap
+the tree builder makes the leaf tree, with at most eight loads per buffer,
+a skew bound of 0.2 ns and a slew bound of 0.12 ns. The taps are then
+balanced by further trunk buffers at the early ones, up to 0.1 ns ahead of
+the domain's latest tap, which global routes place later than extraction
+does. Trunk delays are judged on global routes, because placement
+parasitics priced a 1,000 um Metal5 step at 0.42 ns where global routes
+gave 0.15 ns ("First full pass"). Every SRAM clock pin is moved onto a leaf
+of its own branch, because the tree builder otherwise gave the SRAMs a
+shallow tree 0.7 ns ahead of their registers.
 
 On its way the functional clock crosses one clock gate and one mux in the
-controller and at most one more gate for the FFT and detector. That gate
-stands beside the core controller and takes its clock from the
-controller's output, ahead of the root buffer, because its branches are
-the latest of the domain. Each controller is placed at the centroid of the
+controller and at most one more clock gate. Every such gate stands beside
+its controller and takes its clock from the controller's output, ahead of
+the root buffer. The controller's mux drives the root buffer and the gate
+with the most sinks, whose branches are the latest of the domain. The other
+gates hang on sg13g2_buf_4 feed buffers beside it, eight gates to a feed,
+so that the mux stays lightly loaded, and several feeds hang on one more
+feed. Each domain's gates take ``scan_en`` through a small tree of their
+own beside the controller. Each controller is placed at the centroid of the
 clock pins behind it. The core controller stands near x = 2,007 um,
 between the west ``core_clk`` pin and the east ``scan_clk`` pin, so the
 shift clock has a trunk of about the same length. The adc controller
@@ -614,6 +622,47 @@ After a core reset the detector has no noise table, so no band is decided
 until a quiet slot has produced one. After a cfg reset RUN is 0, and the
 sync control idles in search with the FFT clock stopped until RUN is
 written to 1.
+
+Reset Trees
+-----------
+
+Each synchronized reset, and each gate that joins one domain's reset with
+the synchronized copy of the other's, drives a planned buffer tree. An
+sg13g2_buf_16 stands beside the driver, trunks of sg13g2_buf_16 at steps of
+at most 1,250 um run from it to the centroid of each 400 um band of reset
+pins, and under each tap a tree of sg13g2_buf_8 and sg13g2_buf_4 drives at
+most eight loads per buffer. The repairs of the layout leave these trees as
+they are. No reset pin may therefore stand more than nine buffers from its
+driver. That is one root buffer, four trunk buffers for the longest run of
+4,315 um within the logic band, one fanout level for a root of more than
+eight bands, and three levels under a tap, which serve up to 4,096 pins.
+
+The release of a reset leaves the synchronizer on a clock edge and must
+reach every reset pin of the domain by the recovery time before the next
+edge, and no sooner than the removal time after the same edge. The core
+domain has the shortest period, so its worst pins set both margins, which
+are derived below from the run "Planned reset trees" in functional mode.
+Recovery is taken at the slow corner and removal at the fast corner, and
+each item is given in ns as it adds to the margin.
+
+=====================================================  ========  =======
+Item                                                   Recovery  Removal
+=====================================================  ========  =======
+Core clock period                                      10.00     0.00
+Clock uncertainty                                      -0.30     -0.05
+Clock skew between the launching and the checked flop  -0.10     -0.10
+Synchronizer clock-to-output and bypass mux            -0.89     +0.27
+Reset trees, with the gate that joins two resets       -1.33     +0.37
+Library recovery or removal time                       -0.23     +0.07
+Margin                                                 7.14      0.56
+=====================================================  ========  =======
+
+The recovery margin leaves room for a reset tree six times as slow. The
+removal margin rests on the shortest path, which always passes the root
+buffer and one trunk buffer. The adc and cfg domains run at 20 ns and keep
+over 16 ns of recovery margin in that run. In capture the cfg domain runs
+on ``scan_clk``, and its removal margin there is 0.48 ns, the least of any
+mode.
 
 Test
 ====

@@ -1,11 +1,12 @@
 # ============================================================================
-# clock_tree.tcl : controllers, clock trunks, leaf trees and repair
+# clock_tree.tcl : controllers, gates, clock trunks, leaf trees and repair
 # ============================================================================
 
 source flow/common.tcl
 source flow/settings/place.tcl
 source flow/settings/clock_tree.tcl
 source flow/settings/route.tcl
+source flow/settings/scan.tcl
 
 load_stage 7_place both
 read_layout_constraints
@@ -90,49 +91,126 @@ proc distance {from to} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# The domain whose controller root drives a clock net, traced back through
+# buffers. A clock from another gate or from no controller stops the stage.
+proc root_domain {net} {
+  global controllers
+  for {set depth 0} {$depth < 16 && $net ne ""} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    dict for {domain setting} $controllers {
+      if {[$inst getName] eq [dict get $setting root]} {
+        return $domain
+      }
+    }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      error "[$net getName] comes from [$inst getName], not from a controller root"
+    }
+    set net [pin_net $inst A]
+  }
+  error "a clock net traces to no controller root"
+}
+
+# Branch names follow the gate's unit, such as u_fir1_g_word_3
+proc gate_label {gate} {
+  set path [regsub {(\.u_bank_gate)?\.u_cell$} [$gate getName] ""]
+  return [string trim [regsub -all {[^A-Za-z0-9]+} $path _] _]
+}
+
+set gates [cells_matching $gated_roots]
+set gate_domain {}
+set gate_labels {}
+foreach gate $gates {
+  set domain [root_domain [pin_net $gate CLK]]
+  set root_net [output_net [$block findInst [dict get $controllers $domain root]]]
+  if {[pin_net $gate CLK] ne $root_net} {
+    puts "Gate [$gate getName] moves from [[pin_net $gate CLK] getName] onto the $domain root"
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $root_net
+  }
+  set label [gate_label $gate]
+  if {$label in [dict values $gate_labels]} {
+    error "two gates take the branch name $label"
+  }
+  dict set gate_domain [$gate getName] $domain
+  dict set gate_labels [$gate getName] $label
+}
+
+proc sink_count {iterm} {
+  return [llength [loads_of [output_net [$iterm getInst]]]]
+}
+
+proc compare_sinks {a b} {
+  return [expr {[sink_count $b] - [sink_count $a]}]
+}
+
+# A domain's gates, those with the most sinks first
+proc gates_of {domain} {
+  global gates gate_domain
+  set mine [lmap gate $gates { expr {[dict get $gate_domain [$gate getName]] eq $domain ? [$gate findITerm CLK] : [continue]} }]
+  return [lmap iterm [lsort -command compare_sinks $mine] { $iterm getInst }]
+}
+
+# ----------------------------------------------------------------------------
 # Controllers
 # ----------------------------------------------------------------------------
 
-# Cells side by side in a few rows around the point; legalization follows
+# Cells side by side in rows around the point, as many rows as keep the
+# block about as tall as it is wide; legalization follows
 proc place_around {cells point} {
   global row_height site_width controller_rows
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set rows [expr {max($controller_rows, int(ceil(sqrt(double($width) / $row_height))))}]
+  set rows [expr {$rows | 1}]
   lassign $point x y
+  set x [expr {$x - $width / $rows / 2}]
   set y [expr {$y - $y % $row_height}]
   set index 0
   set next_x {}
   foreach inst $cells {
-    set row [expr {$index % $controller_rows}]
+    set row [expr {$index % $rows}]
     if {[llength $next_x] <= $row} {
       lappend next_x $x
     }
     set cell_x [lindex $next_x $row]
-    set cell_y [expr {$y + ($row - $controller_rows / 2) * $row_height}]
+    set cell_y [expr {$y + ($row - $rows / 2) * $row_height}]
     $inst setLocation [expr {$cell_x - $cell_x % $site_width}] $cell_y
     $inst setPlacementStatus PLACED
     lset next_x $row [expr {$cell_x + [[$inst getMaster] getWidth]}]
     incr index
   }
+  return $rows
 }
 
 set controller_point {}
 set controller_cells {}
 
+# The root comes last among the controller's cells and the gates follow it,
+# the deepest first, so that those on the root stand next to it
 dict for {domain setting} $controllers {
-  set cells [cells_matching [dict get $setting cells]]
+  set mine  [gates_of $domain]
   set root  [$block findInst [dict get $setting root]]
+  set cells [cells_matching [dict get $setting cells]]
+  set cells [concat [lsearch -all -inline -not -exact $cells $root] [list $root] $mine]
   set sinks [loads_of [output_net $root] $cells]
-  foreach gated $gated_roots {
-    set gate [$block findInst $gated]
-    if {[lsearch -exact $cells $gate] >= 0} {
-      lappend sinks {*}[loads_of [output_net $gate] $cells]
-    }
+  foreach gate $mine {
+    lappend sinks {*}[loads_of [output_net $gate] $cells]
   }
   set point [band_point {*}[centroid $sinks]]
-  place_around $cells $point
+  set rows [place_around $cells $point]
   dict set controller_point $domain $point
   dict set controller_cells $domain $cells
-  puts [format "Controller %-4s %2d cells at (%.0f, %.0f) for %d sinks" \
-    $domain [llength $cells] [dbu [lindex $point 0]] [dbu [lindex $point 1]] [llength $sinks]]
+  puts [format "Controller %-4s %2d cells with %2d gates in %d rows at (%.0f, %.0f) for %d sinks" \
+    $domain [llength $cells] [llength $mine] $rows [dbu [lindex $point 0]] [dbu [lindex $point 1]] [llength $sinks]]
 }
 
 # ----------------------------------------------------------------------------
@@ -151,17 +229,18 @@ proc stem {net} {
 
 # A chain of trunk buffers from one point to another, the last one at the
 # far end and the first one a step out, or at the start where a clock pin
-# would otherwise drive the first step. The first buffer's input joins the
-# given net; the last buffer's output net is returned.
-proc trunk_chain {net from to stages name {first 1}} {
+# or a gate would otherwise drive the first step. The first buffer's input
+# joins the given net; the last buffer's output net is returned.
+proc trunk_chain {net from to stages name {first 1} {cell ""}} {
   global block trunk_master trunk_cells trunk_nets
+  set master [expr {$cell eq "" ? $trunk_master : [[ord::get_db] findMaster $cell]}]
   lassign $from x0 y0
   lassign $to x1 y1
   set driven $net
   for {set stage $first} {$stage <= $stages} {incr stage} {
-    set x [expr {round($x0 + ($x1 - $x0) * $stage / double($stages))}]
-    set y [expr {round($y0 + ($y1 - $y0) * $stage / double($stages))}]
-    set inst [odb::dbInst_create $block $trunk_master ${name}_$stage]
+    set x [expr {$stages == 0 ? $x0 : round($x0 + ($x1 - $x0) * $stage / double($stages))}]
+    set y [expr {$stages == 0 ? $y0 : round($y0 + ($y1 - $y0) * $stage / double($stages))}]
+    set inst [odb::dbInst_create $block $master ${name}_$stage]
     set output [odb::dbNet_create $block ${name}_${stage}_net]
     [$inst findITerm A] connect $driven
     [$inst findITerm X] connect $output
@@ -186,6 +265,87 @@ proc move_loads {loads net} {
     $inst setDoNotTouch $kept
   }
 }
+
+# ----------------------------------------------------------------------------
+# Gate test enables
+# ----------------------------------------------------------------------------
+
+# Placement repair chains the gates' SCE pins and the controllers' scan_en
+# pins through small buffers, up to six deep, where the gates first stood.
+# That chain is taken apart here. Each domain's gates get a small tree of
+# their own beside the controller, eight pins to a buffer, and every other
+# load goes back on the net behind the scan_en port buffer. The scan flops'
+# own tree from the stitch stays as it is.
+proc enable_source {} {
+  set net [[[ord::get_db_block] findBTerm scan_en] getNet]
+  set loads [loads_of $net]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [output_net [[lindex $loads 0] getInst]]
+  }
+  return $net
+}
+
+proc enable_buffer {name point loads} {
+  global block gate_enable_buffer
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $gate_enable_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm X] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inst setLocation {*}$point
+  $inst setPlacementStatus PLACED
+  return [$inst findITerm A]
+}
+
+set source [enable_source]
+set repeaters {}
+set others {}
+set nets [list $source]
+for {set index 0} {$index < [llength $nets]} {incr index} {
+  foreach iterm [loads_of [lindex $nets $index]] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match scan_en_buffer_* [$inst getName]]} {
+      lappend repeaters $inst
+      lappend nets [output_net $inst]
+    } elseif {[lsearch -exact $gates $inst] < 0} {
+      lappend others $iterm
+    }
+  }
+}
+
+set enable_buffers 0
+dict for {domain setting} $controllers {
+  set pins [lmap gate [gates_of $domain] { $gate findITerm SCE }]
+  set inputs {}
+  set count [expr {int(ceil([llength $pins] / double($leaf_cluster_size)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set group [lrange $pins [expr {$index * $leaf_cluster_size}] [expr {($index + 1) * $leaf_cluster_size - 1}]]
+    lappend inputs [enable_buffer scan_en_gates_${domain}_$index [centroid $group] $group]
+    incr enable_buffers
+  }
+  if {[llength $inputs] > 1} {
+    set inputs [list [enable_buffer scan_en_gates_$domain [centroid $inputs] $inputs]]
+    incr enable_buffers
+  }
+  lappend others {*}$inputs
+}
+foreach iterm $others {
+  if {[$iterm getNet] ne $source} {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $source
+  }
+}
+foreach inst $repeaters {
+  set net [output_net $inst]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "Gate test enables: [llength $gates] pins on $enable_buffers buffers, [llength $repeaters] repair buffers taken out,\
+  [llength [loads_of $source]] loads behind the scan_en port buffer"
 
 # ----------------------------------------------------------------------------
 # Pin trunks
@@ -234,18 +394,48 @@ proc sink_bands {loads} {
   return [lsearch -all -inline -not -exact $bands {}]
 }
 
-# The controllers' muxes and the FFT and detector gate are small cells, so
-# each drives one trunk buffer beside it, which drives the rest of the tree.
-# The gate itself stays on the core controller's output, ahead of that
-# buffer, because its branches are the domain's latest.
+# The controllers' muxes and the gates are small cells, so each drives one
+# trunk buffer beside it, which drives the rest of the tree. The gates stay on
+# their controller's output, ahead of that buffer, because their branches
+# are the domain's latest.
 proc root_buffer {root name} {
-  global block gated_roots
+  global gates
   set net [output_net $root]
-  set loads [loads_of $net [lmap gated $gated_roots { $block findInst $gated }]]
+  set loads [loads_of $net $gates]
   set point [$root getLocation]
   set output [trunk_chain $net $point $point 1 $name]
   move_loads $loads $output
   return $output
+}
+
+# A root drives its root buffer and the gates with the most sinks itself,
+# since the deepest branches set the domain's insertion and every other load
+# slows the root. The other gates hang on feed buffers beside the root, eight
+# to a buffer, and more than one feed hang on a feed of their own.
+proc feed_gates {root domain} {
+  global gates leaf_cluster_size gate_feed_buffer gates_on_root
+  set net [output_net $root]
+  set loads [lsort -command compare_sinks [lmap iterm [loads_of $net] {
+    expr {[lsearch -exact $gates [$iterm getInst]] >= 0 ? $iterm : [continue]}
+  }]]
+  if {[llength $loads] <= $gates_on_root} {
+    return 0
+  }
+  set fed [lsort -command compare_x [lrange $loads $gates_on_root end]]
+  set feeds [expr {int(ceil([llength $fed] / double($leaf_cluster_size)))}]
+  if {$feeds > $leaf_cluster_size} {
+    error "$domain has [llength $loads] gates, more than one level of feed buffers takes"
+  }
+  set size [expr {int(ceil([llength $fed] / double($feeds)))}]
+  set point [$root getLocation]
+  if {$feeds > 1} {
+    set net [trunk_chain $net $point $point 1 clock_feed_$domain 1 $gate_feed_buffer]
+  }
+  for {set index 0} {$index < $feeds} {incr index} {
+    set group [lrange $fed [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    move_loads $group [trunk_chain $net $point $point 1 clock_feed_${domain}_$index 1 $gate_feed_buffer]
+  }
+  return [expr {$feeds > 1 ? $feeds + 1 : $feeds}]
 }
 
 # A root with more branches than the kit's fanout limit drives them through
@@ -266,23 +456,53 @@ proc limit_fanout {net} {
   }
 }
 
+proc report_branch {label index band to stages} {
+  puts [format "Branch %-20s %d: %4d sinks at (%4.0f, %3.0f), %d buffers" \
+    $label $index [llength $band] [dbu [lindex $to 0]] [dbu [lindex $to 1]] $stages]
+}
+
 set tap_nets {}
 set domain_taps {}
 set roots {}
+set feeds 0
 dict for {domain setting} $controllers {
-  lappend roots $domain [dict get $setting root] 0
+  lappend roots $domain [dict get $setting root] $domain
 }
-foreach gated $gated_roots {
-  lappend roots $gated_domain $gated 1
+foreach gate $gates {
+  lappend roots [dict get $gate_domain [$gate getName]] [$gate getName] [dict get $gate_labels [$gate getName]]
 }
 
-foreach {domain root_name gated} $roots {
+foreach {domain root_name label} $roots {
   set root  [$block findInst $root_name]
-  set label [expr {$gated ? "${domain}_gated" : $domain}]
+  set gated [expr {$label ne $domain}]
+  set from  [band_point {*}[lrange [[$root findITerm [expr {$gated ? "GCLK" : "X"}]] getAvgXY] 1 2]]
+
+  # A gate whose sinks form one band drives a single chain to it, which
+  # starts beside the gate and ends at the band's tap. Near sinks leave
+  # that chain at the one buffer beside the gate.
+  if {$gated} {
+    set bands [sink_bands [loads_of [output_net $root]]]
+    if {[llength $bands] == 1} {
+      set band  [lindex $bands 0]
+      set to    [band_point {*}[centroid $band]]
+      set reach [dbu [distance $from $to]]
+      set stages [expr {$reach <= $gate_tap_reach ? 0 : max(1, int(ceil($reach / $trunk_spacing)))}]
+      lappend trunk_nets [output_net $root]
+      set tap [trunk_chain [output_net $root] $from $to $stages clock_branch_${label}_0 0]
+      move_loads $band $tap
+      lappend tap_nets $tap
+      dict lappend domain_taps $domain $tap
+      report_branch $label 0 $band $to [expr {$stages + 1}]
+      continue
+    }
+  }
+
   set net   [root_buffer $root clock_root_$label]
   set loads [loads_of $net [concat {*}[dict values $controller_cells]]]
-  set from  [band_point {*}[lrange [[$root findITerm [expr {$gated ? "GCLK" : "X"}]] getAvgXY] 1 2]]
   set bands [sink_bands $loads]
+  if {!$gated} {
+    incr feeds [feed_gates $root $domain]
+  }
 
   # Each band's trunk is as long as its own distance asks; the balance below
   # brings the near bands up to the latest
@@ -294,12 +514,94 @@ foreach {domain root_name gated} $roots {
     move_loads $band $tap
     lappend tap_nets $tap
     dict lappend domain_taps $domain $tap
-    puts [format "Branch %-10s %d: %4d sinks at (%4.0f, %3.0f), %d buffers" \
-      $label $index [llength $band] [dbu [lindex $to 0]] [dbu [lindex $to 1]] $stages]
+    report_branch $label $index $band $to $stages
     incr index
   }
   lappend trunk_nets $net
   limit_fanout $net
+}
+puts "Gates: [llength $gates] roots of their own, $feeds feed buffers, [llength $tap_nets] taps"
+
+# ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+
+# Placement repair strings each synchronized reset through chains of small
+# buffers, the core reset through over 20 of them. Each reset is rebuilt as
+# the clock branches are, with a root buffer beside its driver, a trunk to
+# the centroid of each band of its loads, and under each tap a tree of at
+# most eight loads a buffer. The repairs leave these trees as they are.
+proc tap_tree {tap iterms name} {
+  global block leaf_cluster_size reset_leaf_buffer reset_tree_buffer
+  set points [lmap iterm $iterms { concat [lrange [$iterm getAvgXY] 1 2] [list $iterm] }]
+  set level 0
+  set cells {}
+  while {[llength $points] > $leaf_cluster_size} {
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? $reset_leaf_buffer : $reset_tree_buffer}]]
+    set next {}
+    set index 0
+    foreach group [split_group $points $leaf_cluster_size] {
+      set inst [odb::dbInst_create $block $master ${name}_${level}_$index]
+      set net [odb::dbNet_create $block ${name}_${level}_${index}_net]
+      [$inst findITerm X] connect $net
+      foreach point $group {
+        [lindex $point 2] connect $net
+      }
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend cells $inst
+      lappend next [list $x $y [$inst findITerm A]]
+      incr index
+    }
+    set points $next
+    incr level
+  }
+  foreach point $points {
+    [lindex $point 2] connect $tap
+  }
+  foreach inst $cells {
+    $inst setDoNotTouch 1
+    [output_net $inst] setDoNotTouch 1
+  }
+  return $level
+}
+
+foreach root [reset_roots $reset_synchronizers] {
+  set label [reset_label $root]
+  set net [output_net $root]
+  lassign [buffer_cone $net] cone repeaters
+  set sinks [lmap {iterm depth} $cone { set iterm }]
+  set deepest [tcl::mathfunc::max 0 {*}[lmap {iterm depth} $cone { set depth }]]
+  if {[llength $sinks] <= $leaf_cluster_size && [llength $repeaters] == 0} {
+    continue
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  foreach {inst depth} $repeaters {
+    set output [output_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+
+  set point [$root getLocation]
+  set trunk [trunk_chain $net $point $point 1 reset_root_$label]
+  set from [band_point {*}$point]
+  set index 0
+  foreach band [sink_bands $sinks] {
+    set to [band_point {*}[centroid $band]]
+    set stages [expr {max(1, int(ceil([dbu [distance $from $to]] / $trunk_spacing)))}]
+    set tap [trunk_chain $trunk $from $to $stages reset_trunk_${label}_$index]
+    set levels [tap_tree $tap $band reset_tree_${label}_$index]
+    puts [format "Reset %-12s %d: %4d loads at (%4.0f, %3.0f), %d trunk buffers, %d levels below" \
+      $label $index [llength $band] [dbu [lindex $to 0]] [dbu [lindex $to 1]] $stages $levels]
+    incr index
+  }
+  lappend trunk_nets $trunk
+  limit_fanout $trunk
+  puts "Reset $label: [llength $sinks] loads, [expr {[llength $repeaters] / 2}] repair buffers taken out, up to $deepest deep"
 }
 
 # ----------------------------------------------------------------------------
@@ -368,11 +670,14 @@ foreach name $tree_buffers {
 puts "Tree buffers moved into a region: $moved"
 
 # The tree builder hangs up to 20 top buffers on a tap, over the kit's
-# fanout limit of 8. Every tap gets one more level of trunk buffers, each
-# over at most eight of them and at their centroid, so that the branches stay
-# alike in depth.
+# fanout limit of 8. Such a tap gets one more level of trunk buffers, each
+# over at most eight of them and at their centroid. The balance below evens
+# out the depth that this adds.
 foreach tap $tap_nets {
   set loads [lsort -command compare_x [loads_of $tap]]
+  if {[llength $loads] <= $leaf_cluster_size} {
+    continue
+  }
   set groups [expr {int(ceil([llength $loads] / double($leaf_cluster_size)))}]
   set size [expr {int(ceil([llength $loads] / double($groups)))}]
   for {set index 0} {$index < $groups} {incr index} {
@@ -411,19 +716,31 @@ proc remove_unloaded {net} {
   }
 }
 
+# The branch of a leaf is the tap net in its name
+set tap_names [lmap net $tap_nets { $net getName }]
+
+proc branch_of {inst} {
+  global tap_names
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> branch] && $branch in $tap_names} {
+    return $branch
+  }
+  set output [output_net $inst]
+  return [expr {[$output getName] in $tap_names ? [$output getName] : ""}]
+}
+
 foreach macro [instances_of RM_IHPSG13_*] {
   set pin [$macro findITerm A_CLK]
   set net [$pin getNet]
   set driver [[driver_of $net] getInst]
-  if {![regexp {clock_branch_[a-z]+(_gated)?_\d+_\d+} [$driver getName] branch]} {
+  set branch [branch_of $driver]
+  if {$branch eq ""} {
     error "[$macro getName] A_CLK is driven by [$driver getName], in no branch"
   }
-  append branch _net
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""
   set nearest_distance 1e12
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_*_$branch [$inst getName]]} {
+    if {![string match clkbuf_leaf_* [$inst getName]] || [branch_of $inst] ne $branch} {
       continue
     }
     set leaf_net [output_net $inst]
@@ -450,11 +767,12 @@ foreach macro [instances_of RM_IHPSG13_*] {
 # ----------------------------------------------------------------------------
 
 # Each tap's leaf tree is as deep as its sink count asks, and gated branches
-# stand behind the gate, so branches end apart by up to half a nanosecond.
+# stand behind their gate and maybe a feed, so branches end apart by up to a
+# nanosecond.
 # Early branches get more trunk buffers at their tap, each of which adds
 # about one buffer delay, until their latest sink is within a buffer delay of
-# the domain's latest. Trunks are timed on global routes here, because the
-# placement estimate prices them on the lower layers.
+# a point a margin ahead of the domain's latest. Trunks are timed on global
+# routes here, because the placement estimate prices them on the lower layers.
 proc tree_sinks {net} {
   set sinks {}
   foreach iterm [loads_of $net] {
@@ -496,7 +814,7 @@ dict for {domain taps} $domain_taps {
   }
   set target [tcl::mathfunc::max {*}[dict values $latest]]
   foreach tap $taps {
-    set stages [expr {int(($target - [dict get $latest [$tap getName]]) / $balance_stage_delay)}]
+    set stages [expr {max(0, int(($target - $balance_margin - [dict get $latest [$tap getName]]) / $balance_stage_delay))}]
     puts [format "Balance %-28s latest %.3f ns of %.3f, %d buffers" [$tap getName] [dict get $latest [$tap getName]] $target $stages]
     if {$stages == 0} {
       continue
@@ -547,6 +865,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
+report_gate_enables $gated_roots
 
 save_stage 8_clock_tree
 write_verilog $flow_dir/8_clock_tree.v

@@ -386,7 +386,8 @@ proc pin_net {inst pin} {
 # The domain whose controller or mux drives a register's clock, traced back
 # through clock gates and buffers by the clock_roots of the scan settings;
 # none for a clock straight from a port. Clock nets have thousands of loads,
-# so each net is traced once.
+# so each net is traced once. A gated branch with its feed, balance and split
+# buffers runs over 20 cells deep, and the bound only stops a loop.
 set domain_of_net {}
 
 proc clock_domain {inst} {
@@ -404,7 +405,7 @@ proc clock_domain {inst} {
 
 proc trace_domain {net} {
   global clock_roots
-  for {set depth 0} {$depth < 16 && $net ne ""} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne ""} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq ""} {
       return none
@@ -422,6 +423,176 @@ proc trace_domain {net} {
     set net $next
   }
   return none
+}
+
+# ----------------------------------------------------------------------------
+# Buffer trees
+# ----------------------------------------------------------------------------
+
+# Groups of at most limit points, as few as can be, cut across the longer
+# extent in proportion to the groups that each side takes
+proc split_group {points limit} {
+  set groups [expr {([llength $points] + $limit - 1) / $limit}]
+  if {$groups <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $points]
+  set left_groups [expr {$groups / 2}]
+  set cut [expr {round(double([llength $sorted]) * $left_groups / $groups)}]
+  return [concat [split_group [lrange $sorted 0 $cut-1] $limit] [split_group [lrange $sorted $cut end] $limit]]
+}
+
+# ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+
+# Loads of a net and of the buffers behind it, and those buffers, each with
+# its depth below the net
+proc buffer_cone {net} {
+  set sinks {}
+  set buffers {}
+  set pending [list $net 0]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net depth]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend buffers $inst [expr {$depth + 1}]
+        set output [pin_net $inst X]
+        if {$output ne ""} {
+          lappend pending $output [expr {$depth + 1}]
+        }
+      } else {
+        lappend sinks $iterm $depth
+      }
+    }
+  }
+  return [list $sinks $buffers]
+}
+
+# The drivers of the synchronized resets: the bypass mux of each reset
+# synchronizer, and every gate that joins two such resets, found among the
+# loads of the muxes' trees
+proc reset_roots {patterns} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend roots $inst
+        break
+      }
+    }
+  }
+  set roots [lsort -command compare_names $roots]
+  set joins {}
+  foreach root $roots {
+    foreach {iterm depth} [lindex [buffer_cone [output_net_of $root]] 0] {
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] eq "NULL" && ![[$inst getMaster] isBlock] && [lsearch -exact $joins $inst] < 0
+          && [resets_registers $inst]} {
+        lappend joins $inst
+      }
+    }
+  }
+  return [concat $roots [lsort -command compare_names $joins]]
+}
+
+proc resets_registers {inst} {
+  set net [output_net_of $inst]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach {iterm depth} [lindex [buffer_cone $net] 0] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A root's name in its tree: the synchronizer's, or for a joining gate the
+# domain of the registers that it resets
+proc reset_label {root} {
+  if {[regexp {^(.*)\.u_bypass$} [$root getName] -> label]} {
+    return [regsub -all {[^A-Za-z0-9]+} $label _]
+  }
+  foreach {iterm depth} [lindex [buffer_cone [output_net_of $root]] 0] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      return [clock_domain [$iterm getInst]]_link
+    }
+  }
+  return [regsub -all {[^A-Za-z0-9]+} [$root getName] _]
+}
+
+proc output_net_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Clock gate enables
+# ----------------------------------------------------------------------------
+
+# Worst setup and hold slack at the enable pins of the clock gates, as the
+# library's gating checks against each gate's clock pin give them. Returns
+# the pin count, the pins that no check reaches, and the worst slack and its
+# pin for setup and for hold.
+proc gate_enable_slack {patterns} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend pins [get_pins [$inst getName]/GATE]
+        break
+      }
+    }
+  }
+  set untimed {}
+  set worst {setup {1e30 ""} hold {1e30 ""}}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set slacks [list setup [get_property $pin slack_max] hold [get_property $pin slack_min]]
+    set timed 1
+    foreach {kind slack} $slacks {
+      if {$slack eq "" || abs($slack) > 1e6} {
+        set timed 0
+      }
+    }
+    if {!$timed} {
+      lappend untimed $name
+      continue
+    }
+    foreach {kind slack} $slacks {
+      if {$slack < [lindex [dict get $worst $kind] 0]} {
+        dict set worst $kind [list $slack $name]
+      }
+    }
+  }
+  return [list [llength $pins] $untimed {*}[dict get $worst setup] {*}[dict get $worst hold]]
+}
+
+proc report_gate_enables {patterns} {
+  lassign [gate_enable_slack $patterns] count untimed setup setup_pin hold hold_pin
+  if {[llength $untimed] > 0} {
+    puts "Gate enables: [llength $untimed] of $count untimed, the first [lindex $untimed 0]"
+  }
+  if {$count > [llength $untimed]} {
+    puts [format "Gate enables: %d timed, worst setup %.3f ns at %s, worst hold %.3f ns at %s" \
+      [expr {$count - [llength $untimed]}] $setup $setup_pin $hold $hold_pin]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -47,6 +47,7 @@ proc routed_timing {} {
   report_worst_slack -min
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_gate_enables $::gated_roots
 }
 
 proc limit_violations {} {

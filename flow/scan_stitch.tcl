@@ -236,23 +236,6 @@ foreach entry [lrange $cone 1 end] {
   odb::dbNet_destroy [lindex $entry 0]
 }
 
-# Groups of at most limit points, as few as can be, cut across the longer
-# extent in proportion to the groups that each side takes
-proc split_group {points limit} {
-  set groups [expr {([llength $points] + $limit - 1) / $limit}]
-  if {$groups <= 1} {
-    return [list $points]
-  }
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $points]
-  set left_groups [expr {$groups / 2}]
-  set cut [expr {round(double([llength $sorted]) * $left_groups / $groups)}]
-  return [concat [split_group [lrange $sorted 0 $cut-1] $limit] [split_group [lrange $sorted $cut end] $limit]]
-}
-
 # Each point is {x y iterm}; every level puts a buffer at the middle of each
 # group of eight and hands its input pin to the level above
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]

@@ -32,6 +32,7 @@ Outline 3,765 by 941 um    ECO      +0.521   0.000  +0.093  146 t     0     986,
 Macros on VDD rails        ECO      +0.516   0.000  +0.077  164 t     0     990,964    52.2%
 Keep-out, LEF vias         ECO      +0.114   0.000  +0.104  106 t     0     n/a        52.8%
 Routed margins             ECO      +0.601   0.000  +0.103  106 t     0     n/a        52.8%
+Planned reset trees        ECO      +0.607   0.000  +0.109  102 t     0     n/a        n/a
 =========================  =======  =======  =====  ======  ========  ====  =========  ===========
 
 The record of each run that decided something is listed below.
@@ -62,6 +63,10 @@ repair_parasitics.rst          routed repair on the flow's extraction at
                                sign-off's corner capacitance, calibrated on
                                the release layout, with margins of 0.06 ns
                                setup and 0.08 ns hold from the residual
+reset_trees.rst                planned reset trees along the strip, clock
+                               gates found by pattern beside their
+                               controllers, the balance 0.1 ns short of the
+                               latest tap
 occ_gate.rst                   the clock controllers of the final netlist pass
                                with sign-off's delays at the slow and fast
                                corners, at every phase of the scan_en fall;

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/settings/scan.tcl
+source flow/settings/clock_tree.tcl
 
 set stage  $::env(STAGE)
 set mode   $::env(MODE)
@@ -14,7 +15,8 @@ set report $::env(REPORT)
 # Targets of the specification
 # ----------------------------------------------------------------------------
 
-# SKEW_LIMIT and INSERTION_LIMIT replace them for a test of the check itself
+# SKEW_LIMIT and INSERTION_LIMIT replace them for a test of the check itself,
+# and UNTIMED_GATE names a gate whose enable a false path then hides
 set skew_limit      0.6
 set insertion_limit 2.7
 if {[info exists ::env(SKEW_LIMIT)]} {
@@ -45,10 +47,31 @@ switch $corner {
 read_db $flow_dir/$stage.odb
 set block [ord::get_db_block]
 
-# Sinks are the clock pins of registers and SRAMs behind each controller. The
-# controllers' own flops sample scan_en on the functional clock ahead of the
-# controller and talk only to its gate, so they are left out.
+# Sinks are the clock pins of registers and SRAMs behind each controller,
+# those behind a clock gate included. The controllers' own flops sample
+# scan_en on the functional clock ahead of the controller and talk only to
+# its gate, so they are left out.
+proc gated_net {net} {
+  global gated_roots
+  for {set depth 0} {$depth < 64 && $net ne ""} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set source [$driver getInst]
+    foreach pattern $gated_roots {
+      if {[string match $pattern [$source getName]]} {
+        return 1
+      }
+    }
+    set net [pin_net $source A]
+  }
+  return 0
+}
+
 set sinks {}
+set gated {}
+set gated_nets {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match sg13g2_*lgcp* [$master getName]]} {
@@ -68,7 +91,15 @@ foreach inst [$block getInsts] {
       if {![dict exists $domain_of_net [$net getName]]} {
         dict set domain_of_net [$net getName] [trace_domain $net]
       }
-      dict lappend sinks [dict get $domain_of_net [$net getName]] [$inst getName]/$pin
+      set domain [dict get $domain_of_net [$net getName]]
+      dict lappend sinks $domain [$inst getName]/$pin
+      if {![dict exists $gated $domain]} {
+        dict set gated $domain 0
+      }
+      if {![dict exists $gated_nets [$net getName]]} {
+        dict set gated_nets [$net getName] [gated_net $net]
+      }
+      dict incr gated $domain [dict get $gated_nets [$net getName]]
     }
   }
 }
@@ -107,6 +138,9 @@ if {!$routed && [info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global
 set ::clock_tree_built 1
 read_constraints $constraints_dir/rxfe_$mode.sdc
 set_layout_rc
+if {[info exists ::env(UNTIMED_GATE)]} {
+  set_false_path -to [get_pins $::env(UNTIMED_GATE)/GATE]
+}
 switch $parasitics {
   extracted {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -162,12 +196,34 @@ dict for {domain pins} $sinks {
     continue
   }
   set skew [expr {$latest - $earliest}]
-  lappend results [list $mode $domain [join $clocks ,] [llength $pins] $earliest $latest $skew $first $last]
+  lappend results [list $mode $domain [join $clocks ,] [llength $pins] [dict get $gated $domain] $earliest $latest $skew $first $last]
   if {$skew > $skew_limit} {
     lappend failures [format "%s %s: skew %.3f ns over %.2f" $mode $domain $skew $skew_limit]
   }
   if {$latest > $insertion_limit} {
     lappend failures [format "%s %s: insertion %.3f ns over %.2f at %s" $mode $domain $latest $insertion_limit $last]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Gate enables
+# ----------------------------------------------------------------------------
+
+# Every gate's enable must meet the library's setup and hold checks against
+# the gate's clock pin
+lassign [gate_enable_slack $gated_roots] gate_count untimed setup setup_pin hold hold_pin
+if {$gate_count == 0} {
+  lappend failures "$mode gates: no gate matches $gated_roots"
+}
+if {[llength $untimed] > 0} {
+  lappend failures "$mode gates: [llength $untimed] of $gate_count enables untimed, the first [lindex $untimed 0]"
+}
+if {$gate_count > [llength $untimed]} {
+  if {$setup < 0} {
+    lappend failures [format "%s gates: setup %.3f ns at %s" $mode $setup $setup_pin]
+  }
+  if {$hold < 0} {
+    lappend failures [format "%s gates: hold %.3f ns at %s" $mode $hold $hold_pin]
   }
 }
 
@@ -180,22 +236,27 @@ puts $out "stage      $stage"
 puts $out "corner     $corner, $parasitics parasitics, late arrivals"
 puts $out "limits     skew $skew_limit ns, insertion $insertion_limit ns"
 puts $out ""
-puts $out [format "%-8s %-6s %-10s %6s %9s %9s %7s" Mode Domain Clock Sinks "Min ns" "Max ns" "Skew"]
+puts $out [format "%-8s %-6s %-10s %6s %6s %9s %9s %7s" Mode Domain Clock Sinks Gated "Min ns" "Max ns" "Skew"]
 foreach result $results {
-  lassign $result mode domain clocks count earliest latest skew
-  puts $out [format "%-8s %-6s %-10s %6d %9.3f %9.3f %7.3f" $mode $domain $clocks $count $earliest $latest $skew]
+  lassign $result mode domain clocks count behind earliest latest skew
+  puts $out [format "%-8s %-6s %-10s %6d %6d %9.3f %9.3f %7.3f" $mode $domain $clocks $count $behind $earliest $latest $skew]
 }
 puts $out ""
 foreach result $results {
-  lassign $result mode domain clocks count earliest latest skew first last
+  lassign $result mode domain clocks count behind earliest latest skew first last
   puts $out "$mode $domain earliest $first, latest $last"
 }
 puts $out ""
+if {$gate_count > [llength $untimed]} {
+  puts $out [format "%s gates %d enables timed, worst setup %.3f ns at %s" $mode [expr {$gate_count - [llength $untimed]}] $setup $setup_pin]
+  puts $out [format "%s gates %d enables timed, worst hold %.3f ns at %s" $mode [expr {$gate_count - [llength $untimed]}] $hold $hold_pin]
+  puts $out ""
+}
 foreach failure $failures {
   puts $out "FAIL  $failure"
 }
 if {[llength $failures] == 0} {
-  puts $out "PASS  every domain of $mode within skew $skew_limit ns and insertion $insertion_limit ns"
+  puts $out "PASS  every domain of $mode within skew $skew_limit ns and insertion $insertion_limit ns, every gate enable met"
 }
 close $out
 

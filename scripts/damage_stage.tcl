@@ -36,6 +36,38 @@ switch $fault {
     [$inst findITerm VDD] disconnect
     puts "Disconnected VDD of [$inst getName]"
   }
+  reset_chain {
+    # Twelve small buffers ahead of the core reset's deepest reset pin
+    source flow/settings/clock_tree.tcl
+    set root [lindex [lmap inst [reset_roots $reset_synchronizers] {
+      expr {[string match u_core_rst.* [$inst getName]] ? $inst : [continue]}
+    }] 0]
+    set pin ""
+    set deepest -1
+    foreach {iterm depth} [lindex [buffer_cone [output_net_of $root]] 0] {
+      if {[[$iterm getMTerm] getName] eq "RESET_B" && $depth > $deepest} {
+        set pin $iterm
+        set deepest $depth
+      }
+    }
+    set master [[ord::get_db] findMaster sg13g2_buf_1]
+    set driven [$pin getNet]
+    lassign [[$pin getInst] getLocation] x y
+    [$pin getInst] setDoNotTouch 0
+    $driven setDoNotTouch 0
+    $pin disconnect
+    for {set index 0} {$index < 12} {incr index} {
+      set inst [odb::dbInst_create $block $master reset_fault_$index]
+      set net [odb::dbNet_create $block reset_fault_${index}_net]
+      [$inst findITerm A] connect $driven
+      [$inst findITerm X] connect $net
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set driven $net
+    }
+    $pin connect $driven
+    puts "Twelve buffers ahead of [[$pin getInst] getName]/RESET_B, which stood $deepest deep"
+  }
   default {
     error "unknown fault $fault"
   }

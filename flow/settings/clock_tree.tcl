@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_tree.tcl : clock controllers, trunks and leaf tree settings
+# clock_tree.tcl : clock controllers, gates, trunks and leaf settings
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -8,20 +8,33 @@
 
 # Each domain's controller cells, the cell whose output roots the domain's
 # tree, and the block clock pins that feed it. Every controller is placed at
-# the centroid of the register and SRAM clock pins behind it, and the FFT and
-# detector gate stands beside the core controller at the root of its branch.
+# the centroid of the register and SRAM clock pins behind it.
 set controllers {
-  core {cells {u_occ_core.* u_fft_gate.*} root u_occ_core.u_mode_mux.u_cell pins {core_clk scan_clk}}
-  adc  {cells {u_occ_adc.*}               root u_occ_adc.u_mode_mux.u_cell  pins {adc_clk scan_clk}}
-  cfg  {cells {u_cfg_mux.*}               root u_cfg_mux.u_cell             pins {cfg_clk scan_clk}}
+  core {cells {u_occ_core.*} root u_occ_core.u_mode_mux.u_cell pins {core_clk scan_clk}}
+  adc  {cells {u_occ_adc.*}  root u_occ_adc.u_mode_mux.u_cell  pins {adc_clk scan_clk}}
+  cfg  {cells {u_cfg_mux.*}  root u_cfg_mux.u_cell             pins {cfg_clk scan_clk}}
 }
 
-# Clock gates inside a domain's tree, each a root of branches of its own
-set gated_domain           core
-set gated_roots            {u_fft_gate.u_cell}
+# Clock gates inside a domain's tree. Each takes its domain's root clock,
+# stands beside that controller and roots branches of its own.
+set gated_roots            {u_fft_gate.u_cell *u_bank_gate.u_cell}
 
-# Controller cells are spread over this many rows around their place
+# Controller cells and their gates fill at least this many rows around their
+# place, and more once the rows grow longer than the block is tall
 set controller_rows        3
+
+# A root drives its root buffer and this many gates, those with the most
+# sinks. Every other gate hangs on a small feed buffer beside it, eight gates
+# to a feed, so that the root's load stays light.
+set gates_on_root          1
+set gate_feed_buffer       sg13g2_buf_4
+
+# A gate whose sinks lie in one band within this distance is its own tap, so
+# the buffer beside it drives the leaf tree
+set gate_tap_reach         200.0
+
+# Test enables of the gates, eight to a buffer beside them
+set gate_enable_buffer     sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
 # Trunks
@@ -46,6 +59,11 @@ set sink_band_width        400.0
 # early branches are brought up to the domain's latest
 set balance_stage_delay    0.105
 
+# Early branches are brought up to this much ahead of the domain's latest.
+# Global routes put the latest tap of a gated core tree 0.2 ns later than
+# extraction did, so branches padded right up to it came out after it.
+set balance_margin         0.10
+
 # ----------------------------------------------------------------------------
 # Leaves
 # ----------------------------------------------------------------------------
@@ -58,6 +76,19 @@ set leaf_max_skew          0.20
 # Register clock pins must see no more than 150 ps at the typical corner,
 # which is about this at the slow corner that the tree is built for
 set leaf_max_slew          0.12
+
+# ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+
+# Bypass mux of every reset synchronizer. The gates that join two of these
+# resets are found behind them, and each root gets a tree of its own.
+set reset_synchronizers    {u_*_rst*.u_bypass}
+
+# Under each reset tap, buffers of at most eight loads, the smaller one at the
+# reset pins and the larger one in the levels above
+set reset_leaf_buffer      sg13g2_buf_4
+set reset_tree_buffer      sg13g2_buf_8
 
 # ----------------------------------------------------------------------------
 # Scan clock
