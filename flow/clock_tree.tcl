@@ -413,29 +413,48 @@ proc root_buffer {root name} {
 # slows the root. The other gates hang on feed buffers beside the root, eight
 # to a buffer, and more than one feed hang on a feed of their own.
 proc feed_gates {root domain} {
-  global gates leaf_cluster_size gate_feed_buffer gates_on_root
+  global gates leaf_cluster_size gate_feed_buffer gates_on_root root_gates
   set net [output_net $root]
-  set loads [lsort -command compare_sinks [lmap iterm [loads_of $net] {
+  set named {}
+  set others {}
+  set gate_loads [lmap iterm [loads_of $net] {
     expr {[lsearch -exact $gates [$iterm getInst]] >= 0 ? $iterm : [continue]}
-  }]]
-  if {[llength $loads] <= $gates_on_root} {
+  }]
+  foreach iterm [lsort -command compare_sinks $gate_loads] {
+    if {[lsearch -exact $root_gates [[$iterm getInst] getName]] >= 0} {
+      lappend named $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  set on_root [expr {[llength $named] + $gates_on_root}]
+  set loads [concat $named $others]
+  if {[llength $loads] <= $on_root} {
     return 0
   }
-  set fed [lsort -command compare_x [lrange $loads $gates_on_root end]]
+  set fed [lsort -command compare_x [lrange $loads $on_root end]]
   set feeds [expr {int(ceil([llength $fed] / double($leaf_cluster_size)))}]
-  if {$feeds > $leaf_cluster_size} {
-    error "$domain has [llength $loads] gates, more than one level of feed buffers takes"
-  }
   set size [expr {int(ceil([llength $fed] / double($feeds)))}]
   set point [$root getLocation]
-  if {$feeds > 1} {
-    set net [trunk_chain $net $point $point 1 clock_feed_$domain 1 $gate_feed_buffer]
+
+  # Feeds hang on common feed buffers at one depth, up to eight each, so
+  # that every fed gate sits two buffers below the root
+  set commons [expr {$feeds > 1 ? int(ceil($feeds / double($leaf_cluster_size))) : 0}]
+  if {$commons + $on_root + 1 > $leaf_cluster_size} {
+    error "$domain has [llength $loads] gates, more than two levels of feed buffers take"
   }
+  set common_nets {}
+  for {set index 0} {$index < $commons} {incr index} {
+    set name [expr {$commons == 1 ? "clock_feed_$domain" : "clock_feed_${domain}_common_$index"}]
+    lappend common_nets [trunk_chain $net $point $point 1 $name 1 $gate_feed_buffer]
+  }
+  set per_common [expr {$commons > 0 ? int(ceil($feeds / double($commons))) : 0}]
   for {set index 0} {$index < $feeds} {incr index} {
     set group [lrange $fed [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
-    move_loads $group [trunk_chain $net $point $point 1 clock_feed_${domain}_$index 1 $gate_feed_buffer]
+    set driver [expr {$commons > 0 ? [lindex $common_nets [expr {$index / $per_common}]] : $net}]
+    move_loads $group [trunk_chain $driver $point $point 1 clock_feed_${domain}_$index 1 $gate_feed_buffer]
   }
-  return [expr {$feeds > 1 ? $feeds + 1 : $feeds}]
+  return [expr {$feeds + $commons}]
 }
 
 # A root with more branches than the kit's fanout limit drives them through

@@ -23,11 +23,14 @@ set gated_roots            {u_fft_gate.u_cell *u_bank_gate.u_cell}
 # place, and more once the rows grow longer than the block is tall
 set controller_rows        3
 
-# A root drives its root buffer and this many gates, those with the most
-# sinks. Every other gate hangs on a small feed buffer beside it, eight gates
-# to a feed, so that the root's load stays light.
+# A root drives its root buffer, the gates named here, and this many more
+# gates, those with the most sinks. Every other gate hangs two feed buffers
+# below it, eight gates to a feed, so that the root's load stays light. The
+# FFT and detector gate spans the strip, so its branches are the latest of
+# the core domain and it stays on the root.
+set root_gates             {u_fft_gate.u_cell}
 set gates_on_root          1
-set gate_feed_buffer       sg13g2_buf_4
+set gate_feed_buffer       sg13g2_buf_8
 
 # A gate whose sinks lie in one band within this distance is its own tap, so
 # the buffer beside it drives the leaf tree
