@@ -106,3 +106,54 @@ S3    A quiet slot longer than 2^m windows          serious   The noise table is
 
 The run records give the result of each covering run, and a case stays open
 until its run has passed on the complete design.
+
+Review of Release 1.1
+=====================
+
+The clock gating plan of release 1.1 (specification, section Clock
+Gating) was reviewed against the requirements before the RTL was changed,
+in ordinary operation, in mode changes and in its budgets. The findings are
+listed below, with the change or reason and the run that covers each.
+
+====  ============================================  ========  ====================================================  ==================================
+Case  Failing case                                  Severity  Fix, or reason for none                               Covered by
+====  ============================================  ========  ====================================================  ==================================
+G1    The band sums and other detector banks take   serious   Every gate of the FFT and the detector folds the FFT  bench runs test=frames and
+      the root clock, so with enables frozen                  gate's enable into its own, so none opens while the   test=workload, which hold a band,
+      behind the shut FFT gate they would add the             FFT gate is shut. The SRAMs of both units stay        and equivalence of the routed
+      same bin on every edge of a hold.                       behind the FFT gate.                                  netlist with the RTL
+G2    One more gate level and the gates' load at    serious   Every gate stands beside its controller. The FFT and  make clock-report at both corners
+      the controller leave no room under the                  detector gate stays on the controller's output, the   in every mode (limit 2.7 ns)
+      2.7 ns insertion limit in capture, which                others hang two feed buffers below it, and the
+      had 0.12 ns left.                                       branches are balanced to the latest tap.
+G3    An FFT line that loads only on the butterfly  serious   The line loads on the stage's butterfly cycle, which  bench runs test=spectrum and
+      half of a block misaligns the window.                   is one core cycle in four in both halves of a block:  test=bands, which judge every
+                                                              the input sample in the first half and the            window's band decision
+                                                              difference in the second.
+G4    The power goal rests on no derivation, and    serious   The power of release 1.0 was tabled by bank before    sign-off power check with the goal
+      a trunk per gate across the strip may cost              the change (run record "Power of Release 1.0"). A     of at most 59.0 mW
+      more than it saves.                                     gate's trunk toggles only while the gate is open.
+G5    A gate's clock arrives early at the           minor     No change. Every enable comes from a register of its  make clock-report, which times
+      controller while its enable comes from up to            domain and is timed as a gating check in every mode.  every gate's enable in every mode
+      2 mm away, which takes about 2.6 ns of the
+      period.
+G6    Scan chains and short paths join gated and    minor     Hold is repaired in every mode on the routed layout.  sign-off slack check in shift and
+      ungated registers whose clocks part at the                                                            capture at the fast corner, and
+      controller, so hold sees the whole branch                                                             make scan-shift
+      offset.
+G7    No mode times the fall and rise of scan_en    minor     scan_en is built as a planned tree, and its delay to  make scan-en-delay at the slow and
+      at the gates' test enables and the scan                 every scan and gate test enable is checked against    fast corners
+      enables around a capture.                               the protocol's 10 ns ahead of a scan_clk edge.
+G8    Banks without a reset keep old words over a   minor     No change for the FIR words and FFT lines, which had  make reset-x, and bench runs
+      reset, and a gate's latch is unknown until              no reset in release 1.0 either. The gates of banks    test=rst_core and test=rst_adc
+      its clock runs.                                         with an asynchronous reset also open while the reset
+                                                              is low.
+G9    cfg and adc insertion are not shown.          minor     The clock report lists every domain in every mode.    make clock-report
+G10   An SRAM selected only on an access must hold  minor     No change. The SRAM selects are those of release      bench runs, and equivalence of the
+      its read data while deselected.                         1.0, cycle for cycle.                                 routed netlist with the RTL
+G11   The first window after the FFT gate reopens   minor     No change. The lines hold their words over a hold as  bench runs test=frames and
+      joins samples from before and after a hold.             they did in release 1.0, and the sync control         test=timeout_hit
+                                                              restarts the FFT three windows before it needs it.
+G12   A FIR insert could overwrite a word that the  minor     The insert waits for the multiply to end and for the  bench run test=workload
+      multiply still reads.                                   insert phase, as in release 1.0.                      (baseband_msps) and every bench run
+====  ============================================  ========  ====================================================  ==================================

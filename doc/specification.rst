@@ -408,21 +408,40 @@ of at most 59.0 mW. In release 1.0 every register was clocked on every
 core edge, and most of the power went into the clock pins of registers
 whose data move at 25 MS/s or slower. The power table of release 1.0 is in
 the run record "Power of Release 1.0". The registers that hold samples are
-therefore rebuilt as storage that is written once per sample, and each bank
-of them is clocked through a clock gate of its own, as listed below.
+therefore rebuilt as storage that is written once per sample, and every
+bank whose enable is open on a small share of the edges is clocked through
+a clock gate of its own. The 113 bank gates are listed below by unit, with
+the share of core edges on which they open in the workload run.
 
-=============================  ==============================  ====================================
-Bank                           Storage in release 1.1          Gate enable
-=============================  ==============================  ====================================
-FFT stages 5 to 10, lines      one sample word per stage of    the stage's butterfly cycle, while
-                               the line, shifted as a word     the FFT gate is open
-FIR1 and FIR2, sample rings    twelve and four words, each     the insert of a sample pair, at the
-                               written once at its address     word that the write pointer names
-FIR1 and FIR2, products        as before                       a step of the multiply
-Half-band, sample lines        one sample word per line stage  the take of an even or odd sample
-Detector, band sums            as before                       a bin of a band in the window
-Register file, NCO words       as before                       a write to that register
-=============================  ==============================  ====================================
+==================  =====  ======================================  ==========================================  =========
+Unit                Gates  Banks                                   Gate enable                                 Open
+==================  =====  ======================================  ==========================================  =========
+FFT stages 1 to 10  10     lines of stages 5 to 10 as sample       the stage's butterfly cycle, one core       1/4
+                           words, stage outputs, SRAM write        cycle in four in both halves of a block,
+                           words, the held word of stage 3         while the FFT gate is open
+FFT input           1      input sample                            the take cycle, FFT gate open               1/4
+FFT twiddles        12     first product, real and imaginary       their multiply steps, FFT gate open         1/2, 1/4
+                           parts, three per twiddle
+FIR1, FIR2          16     sample words, twelve and four of 64     the insert of a pair at the word that the   1/384,
+                           bits, each written once in place        write pointer names                         1/256
+FIR1, FIR2          8      pair, product, accumulator and output   input valid, multiply step, product valid,  1/64 to
+                           registers                               output due (or reset low)                   3/4
+Half-band           2      odd and even lines of whole samples     the take of an odd or even sample (or       1/4
+                                                                   reset low)
+Detector            7      tag words, operand, power and noise     the steps that read them, FFT gate open     1/75 to
+                           words, factors, product                                                             1/4
+Band sums           10     one word per band, the held bin and     a bin of that band, a decision, FFT gate    1/100 or
+                           the best key                            open                                        less
+Correlator          11     input, operands, product, write word,   the slot steps that load them               1/64 to
+                           energy, scale, metric, power,                                                       1/6
+                           balance, best window, output
+Register file       18     control registers, each band range      a write to them, a read                     1/4 or
+                           and NCO word, read data                                                             less
+FIFOs               14     each storage word, the read side        a push to that word, a load                 1/32 to
+                                                                                                               1/2
+CIC, retune word    4      each decimation phase, the held word    the phase's sample, the launch              1/8 or
+                                                                                                               less
+==================  =====  ======================================  ==========================================  =========
 
 A ring that turned every core cycle is replaced by words that keep their
 place and a read pointer that turns in its place, so every output leaves the
