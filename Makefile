@@ -26,7 +26,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
 
 .PHONY: all ci synth floorplan scan grid global_place stitch place clock_tree global_route route \
         eco final gds timing images picture equivalence early check-floorplan check-floorplan-bad \
-        check-stages-bad clock-report clock-report-bad reset-report reset-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad occ-gate-classes-bad scan-en-delay scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
+        check-stages-bad clock-report clock-report-bad reset-report reset-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad occ-gate-classes-bad scan-en-delay scan-en-delay-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad \
@@ -535,8 +535,9 @@ reset-report-bad: $(FLOW_DIR)/$(RESET_TREE_STAGE).odb scripts/damage_stage.tcl
 	! grep '^FAIL' $(RESET_TREE_BAD_DIR)/func_slow.reset | grep -v '^FAIL  func u_core_rst: [0-9]* buffers deep '
 	@echo "reset_report rejects the chain: $$(grep -m 1 '^FAIL' $(RESET_TREE_BAD_DIR)/func_slow.reset)"
 
-# The check must reject a layout with a macro turned over and a west pin
-# moved to the east edge, each for its own reason
+# The check must reject a layout with a macro turned over, a west pin moved
+# to the east edge and an inverter ahead of a gate's test enable, each for
+# its own reason
 BAD_DEF = $(FLOW_DIR)/reports/7_place_bad.def
 
 check-floorplan-bad: $(FLOW_DIR)/7_place.odb
@@ -545,6 +546,8 @@ check-floorplan-bad: $(FLOW_DIR)/7_place.odb
 	! DEF=$(BAD_DEF) $(CHECK_FLOORPLAN) > $(BAD_DEF).log 2>&1
 	grep -q '^FAIL  macro .* orientation MX' $(BAD_DEF).log
 	grep -q '^FAIL  every signal port on its edge .*adc_clk (east' $(BAD_DEF).log
+	grep -q '^FAIL  [0-9]* gate test enables: 0 not driven from scan_en, 1 inverted$$' $(BAD_DEF).log
+	grep -q '^PASS  [0-9]* scan enables: 0 not driven from scan_en, 0 inverted$$' $(BAD_DEF).log
 	@echo "check_floorplan rejects the damaged layout"
 
 # The stages must stop on a constraint that matches nothing, an unconstrained
@@ -748,18 +751,6 @@ $(OCC_GATE_DIR)/occ_gate_leaves.svh: $(OCC_GATE_NETLIST) scripts/occ_leaves.py
 occ-gate: $(OCC_GATE_SDF) $(OCC_GATE_NETLIST) $(OCC_GATE_DIR)/occ_gate_leaves.svh
 	$(call occ_gate_runs,,,$(OCC_GATE_PASSED))
 
-# Delay of scan_en to every scan enable at each corner, and its setup at the
-# first shift edge where it changes 10 ns before scan_clk rises, as the bench
-# drives it. A report, since no mode of the constraints times these paths.
-SCAN_EN_REPORTS = $(foreach entry,$(OCC_GATE_CORNERS),$(OCC_GATE_DIR)/$(firstword $(subst :, ,$(entry)))/scan_en.rpt)
-
-scan-en-delay: $(SCAN_EN_REPORTS)
-
-$(OCC_GATE_DIR)/%/scan_en.rpt: $(FLOW_DIR)/12_final.odb scripts/scan_en_timing.tcl $(LAYOUT_COMMON)
-	@mkdir -p $(@D)
-	$(call run_logged,CORNER=$* SPEF=$(call OCC_GATE_SPEF,$*) REPORT=$@ $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/scan_en_timing.tcl),$(@D)/scan_en.log)
-	@grep '^scan_en: ' $(@D)/scan_en.log | sed 's/^/$*  /'
-
 # The bench must fail at each corner with scan_en low for 100 ns, because
 # the cfg capture pulse then reaches the registers before the last adc pulse
 # or less than 10 ns after it
@@ -803,6 +794,51 @@ occ-gate-classes-bad: $(OCC_GATE_DIR)/slow/rxfe.sdf $(OCC_GATE_NETLIST) $(OCC_GA
 	$(call occ_gate_runs,-classes-bad,,$(OCC_GATE_UNLISTED),rxfe_planted.sdf)
 
 # ----------------------------------------------------------------------------
+# scan_en against the shift protocol
+# ----------------------------------------------------------------------------
+
+# Setup at the first shift edge and hold at the last of every scan enable,
+# with scan_en changing 10 ns before scan_clk rises, at the slow and fast
+# corners. No sign-off mode times these paths, since each holds scan_en
+# constant. Sign-off's parasitics are read where SCAN_EN_SIGNOFF holds them,
+# and otherwise the layout's own extraction at each corner's scale.
+SCAN_EN_STAGE   ?= 12_final
+SCAN_EN_SIGNOFF ?= $(SIGNOFF_OUT)/parasitics
+SCAN_EN_DIR      = $(FLOW_DIR)/scan_en
+SCAN_EN_CORNERS := $(filter slow:% fast:%,$(HANDOFF_CORNERS))
+SCAN_EN_RUN      = STAGE=$(SCAN_EN_STAGE) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/scan_en_timing.tcl)
+
+scan-en-delay: $(FLOW_DIR)/$(SCAN_EN_STAGE).odb scripts/scan_en_timing.tcl
+	@mkdir -p $(SCAN_EN_DIR)
+	@failed=0; \
+	for entry in $(SCAN_EN_CORNERS); do \
+	  corner=$${entry%%:*}; spef=$(SCAN_EN_SIGNOFF)/$${entry#*:}.spef; \
+	  if [ -z "$(SCAN_EN_SIGNOFF)" ] || [ ! -f $$spef ]; then spef=""; fi; \
+	  report=$(SCAN_EN_DIR)/$(SCAN_EN_STAGE)_$$corner.rpt; rm -f $$report; \
+	  SPEF=$$spef CORNER=$$corner REPORT=$$report $(SCAN_EN_RUN) > $$report.log 2>&1 || failed=$$((failed + 1)); \
+	  grep -h '^scan_en: ' $$report.log; \
+	  if [ -f $$report ] && grep -q -E '^(PASS|FAIL)  ' $$report; then grep -E '^(PASS|FAIL)  ' $$report; \
+	  else tail -n 5 $$report.log; echo "FAIL  $$corner: no scan_en report, see $$report.log"; failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
+
+# The check must fail on a copy of the layout in which 24 delay cells stand
+# ahead of the deepest scan enable, at the slow corner for that pin's setup
+# alone. The cells are unrouted, so the extraction is told to keep going.
+SCAN_EN_BAD_DIR = $(FLOW_DIR)/bad/scan_en_chain
+
+scan-en-delay-bad: $(FLOW_DIR)/$(SCAN_EN_STAGE).odb scripts/scan_en_timing.tcl scripts/damage_stage.tcl
+	rm -rf $(SCAN_EN_BAD_DIR) && mkdir -p $(SCAN_EN_BAD_DIR)
+	$(call run_logged,FAULT=scan_en_chain STAGE=$(SCAN_EN_STAGE) TARGET=$(SCAN_EN_BAD_DIR)/$(SCAN_EN_STAGE).odb \
+	  $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/damage_stage.tcl),$(SCAN_EN_BAD_DIR)/damage.log)
+	! FLOW_DIR=$(SCAN_EN_BAD_DIR) PLANTED=1 CORNER=slow REPORT=$(SCAN_EN_BAD_DIR)/slow.rpt $(SCAN_EN_RUN) > $(SCAN_EN_BAD_DIR)/slow.log 2>&1
+	pin=$$(sed -n 's/^Delay cells ahead of \([^ ]*\), which .*/\1/p' $(SCAN_EN_BAD_DIR)/damage.log); \
+	  [ -n "$$pin" ] && grep -q -F "FAIL  slow setup: 1 of " $(SCAN_EN_BAD_DIR)/slow.rpt \
+	  && grep '^FAIL  slow setup: ' $(SCAN_EN_BAD_DIR)/slow.rpt | grep -q -F " at $$pin"
+	! grep '^FAIL' $(SCAN_EN_BAD_DIR)/slow.rpt | grep -v '^FAIL  slow setup: 1 of '
+	@echo "scan_en check rejects the chain: $$(grep -m 1 '^FAIL' $(SCAN_EN_BAD_DIR)/slow.rpt)"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -820,10 +856,11 @@ signoff-checks:
 # project's own checks on the final layout, the hand-off views and their
 # checks, then each check on its planted fault, every one on its own so
 # that one failure does not hide the others
-OWN_CHECKS := capture-slack rail-drop hold-compare parasitics-compare check-floorplan clock-report reset-report occ occ-gate equivalence scan-shift reset-x wells pin-table-check
+OWN_CHECKS := capture-slack rail-drop hold-compare parasitics-compare check-floorplan clock-report reset-report occ occ-gate scan-en-delay \
+              equivalence scan-shift reset-x wells pin-table-check
 
 # The runs of the same checks on planted faults, each of which must fail
-FAULT_CHECKS := check-floorplan-bad clock-report-bad reset-report-bad occ-gate-bad occ-gate-classes-bad scan-shift-bad reset-x-bad wells-bad \
+FAULT_CHECKS := check-floorplan-bad clock-report-bad reset-report-bad occ-gate-bad occ-gate-classes-bad scan-en-delay-bad scan-shift-bad reset-x-bad wells-bad \
                 pin-table-check-bad handoff-sdc-bad handoff-check-bad parasitics-compare-bad
 
 signoff: export CHECK_STAGE := 12_final

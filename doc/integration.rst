@@ -318,6 +318,17 @@ with their captured values, so pattern generation must model the capture
 in that order. The derivation is given in the Capture Protocol section of
 the Sheetflood-RXFE Specification.
 
+A scan enable that sees the ``scan_en`` rise after a capture too late takes
+functional data on the first shift pulse. The rise must therefore reach each
+scan enable within the 10 ns lead plus the scan clock's insertion at its
+clock pin, less its setup time. The clock gates take the clock earliest, and
+their budget at the slow corner is 10.70 ns (9.50 ns after the shift mode's
+1.2 ns of setup uncertainty). In the run "Planned scan_en tree" the
+``scan_en`` tree reaches every scan enable within 2.30 ns at the slow
+corner, the least setup slack is 8.01 ns, and the hold margin at the last
+shift edge is over 28 ns at both corners. The derivation is given in the
+Test section of the Sheetflood-RXFE Specification.
+
 Scan Chains
 -----------
 

@@ -370,15 +370,15 @@ the root buffer. The controller's mux drives the root buffer and the gate
 with the most sinks, whose branches are the latest of the domain. The other
 gates hang on sg13g2_buf_4 feed buffers beside it, eight gates to a feed,
 so that the mux stays lightly loaded, and several feeds hang on one more
-feed. Each domain's gates take ``scan_en`` through a small tree of their
-own beside the controller. Each controller is placed at the centroid of the
-clock pins behind it. The core controller stands near x = 2,007 um,
-between the west ``core_clk`` pin and the east ``scan_clk`` pin, so the
-shift clock has a trunk of about the same length. The adc controller
-stands near x = 471 um and the cfg clock mux near x = 3,653 um, beside the
-register file. The adc and register file regions are exclusive, and every
-tree and repair buffer that stands in one joins it, so that no leaf is
-legalized away from its registers.
+feed, through upper feeds of eight where there are more than eight. The
+gates' test enables are loads of the planned ``scan_en`` tree (see Test).
+Each controller is placed at the centroid of the clock pins behind it. The
+core controller stands near x = 2,007 um, between the west ``core_clk`` pin
+and the east ``scan_clk`` pin, so the shift clock has a trunk of about the
+same length. The adc controller stands near x = 471 um and the cfg clock
+mux near x = 3,653 um, beside the register file. The adc and register file
+regions are exclusive, and every tree and repair buffer that stands in one
+joins it, so that no leaf is legalized away from its registers.
 
 The figures measured at the slow corner in the run "Regions, gated root"
 are listed below.
@@ -693,6 +693,22 @@ script on the database, and the chains are stitched by location after the
 first global placement. No chain ends on the first stage of a synchronizer.
 In ``test_mode`` each domain's reset comes from its pin, so shifting a
 pattern through a reset synchronizer never resets the domain.
+
+``scan_en`` drives a planned buffer tree, built as the reset trees are (see
+Reset Trees) from the buffer at its port. Its loads are the scan enables of
+every scan flop and clock gate and the controllers' ``scan_en``
+synchronizers and scan muxes, and the repairs leave it as it is. The tester
+changes ``scan_en`` 10 ns before a ``scan_clk`` rise, so each scan enable
+must see the rise after a capture within that lead plus the scan clock's
+insertion at its own clock pin, less the pin's setup time. The clock gates
+take the clock earliest and set the tightest budget. At the slow corner the
+gate of FFT stage 5 has 0.89 ns of insertion and a setup time of 0.19 ns,
+which leaves 10.70 ns, or 9.50 ns after the shift mode's setup uncertainty
+of 1.2 ns. In the run "Planned scan_en tree" the tree is nine cells deep
+and delays ``scan_en`` by 1.13 to 2.30 ns at the slow corner and by 0.50 to
+1.08 ns at the fast corner, and the least setup slack with the mode's
+uncertainty and derates is 8.01 ns. Hold at the last shift edge asks for no
+delay, because ``scan_en`` changes 30 ns after that edge.
 
 At-speed capture gives one or two functional-rate pulses on ``core_clk``
 (``occ_core_double``) and on ``adc_clk`` (``occ_adc_double``), while the cfg

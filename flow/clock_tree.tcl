@@ -267,87 +267,6 @@ proc move_loads {loads net} {
 }
 
 # ----------------------------------------------------------------------------
-# Gate test enables
-# ----------------------------------------------------------------------------
-
-# Placement repair chains the gates' SCE pins and the controllers' scan_en
-# pins through small buffers, up to six deep, where the gates first stood.
-# That chain is taken apart here. Each domain's gates get a small tree of
-# their own beside the controller, eight pins to a buffer, and every other
-# load goes back on the net behind the scan_en port buffer. The scan flops'
-# own tree from the stitch stays as it is.
-proc enable_source {} {
-  set net [[[ord::get_db_block] findBTerm scan_en] getNet]
-  set loads [loads_of $net]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    return [output_net [[lindex $loads 0] getInst]]
-  }
-  return $net
-}
-
-proc enable_buffer {name point loads} {
-  global block gate_enable_buffer
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $gate_enable_buffer] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  [$inst findITerm X] connect $net
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $inst setLocation {*}$point
-  $inst setPlacementStatus PLACED
-  return [$inst findITerm A]
-}
-
-set source [enable_source]
-set repeaters {}
-set others {}
-set nets [list $source]
-for {set index 0} {$index < [llength $nets]} {incr index} {
-  foreach iterm [loads_of [lindex $nets $index]] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match scan_en_buffer_* [$inst getName]]} {
-      lappend repeaters $inst
-      lappend nets [output_net $inst]
-    } elseif {[lsearch -exact $gates $inst] < 0} {
-      lappend others $iterm
-    }
-  }
-}
-
-set enable_buffers 0
-dict for {domain setting} $controllers {
-  set pins [lmap gate [gates_of $domain] { $gate findITerm SCE }]
-  set inputs {}
-  set count [expr {int(ceil([llength $pins] / double($leaf_cluster_size)))}]
-  for {set index 0} {$index < $count} {incr index} {
-    set group [lrange $pins [expr {$index * $leaf_cluster_size}] [expr {($index + 1) * $leaf_cluster_size - 1}]]
-    lappend inputs [enable_buffer scan_en_gates_${domain}_$index [centroid $group] $group]
-    incr enable_buffers
-  }
-  if {[llength $inputs] > 1} {
-    set inputs [list [enable_buffer scan_en_gates_$domain [centroid $inputs] $inputs]]
-    incr enable_buffers
-  }
-  lappend others {*}$inputs
-}
-foreach iterm $others {
-  if {[$iterm getNet] ne $source} {
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-    $iterm connect $source
-  }
-}
-foreach inst $repeaters {
-  set net [output_net $inst]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-}
-puts "Gate test enables: [llength $gates] pins on $enable_buffers buffers, [llength $repeaters] repair buffers taken out,\
-  [llength [loads_of $source]] loads behind the scan_en port buffer"
-
-# ----------------------------------------------------------------------------
 # Pin trunks
 # ----------------------------------------------------------------------------
 
@@ -408,10 +327,11 @@ proc root_buffer {root name} {
   return $output
 }
 
-# A root drives its root buffer and the gates with the most sinks itself,
-# since the deepest branches set the domain's insertion and every other load
-# slows the root. The other gates hang on feed buffers beside the root, eight
-# to a buffer, and more than one feed hang on a feed of their own.
+# A root drives its root buffer, the named gates and the gates with the most
+# sinks itself, since the deepest branches set the domain's insertion and
+# every other load slows the root. The other gates hang on feed buffers
+# beside the root, eight to a buffer, and more than one feed hang on common
+# feeds of their own.
 proc feed_gates {root domain} {
   global gates leaf_cluster_size gate_feed_buffer gates_on_root root_gates
   set net [output_net $root]
@@ -550,13 +470,13 @@ puts "Gates: [llength $gates] roots of their own, $feeds feed buffers, [llength 
 # the clock branches are, with a root buffer beside its driver, a trunk to
 # the centroid of each band of its loads, and under each tap a tree of at
 # most eight loads a buffer. The repairs leave these trees as they are.
-proc tap_tree {tap iterms name} {
-  global block leaf_cluster_size reset_leaf_buffer reset_tree_buffer
+proc tap_tree {tap iterms name leaf_cell tree_cell} {
+  global block leaf_cluster_size
   set points [lmap iterm $iterms { concat [lrange [$iterm getAvgXY] 1 2] [list $iterm] }]
   set level 0
   set cells {}
   while {[llength $points] > $leaf_cluster_size} {
-    set master [[ord::get_db] findMaster [expr {$level == 0 ? $reset_leaf_buffer : $reset_tree_buffer}]]
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? $leaf_cell : $tree_cell}]]
     set next {}
     set index 0
     foreach group [split_group $points $leaf_cluster_size] {
@@ -587,15 +507,14 @@ proc tap_tree {tap iterms name} {
   return $level
 }
 
-foreach root [reset_roots $reset_synchronizers] {
-  set label [reset_label $root]
-  set net [output_net $root]
+# The buffers behind a net give way to a planned tree of the given kind,
+# which names its cells. Returns the loads, the buffers taken out and the
+# depth at which the deepest load stood.
+proc planned_tree {net point kind label leaf_cell tree_cell} {
+  global trunk_nets trunk_spacing
   lassign [buffer_cone $net] cone repeaters
   set sinks [lmap {iterm depth} $cone { set iterm }]
   set deepest [tcl::mathfunc::max 0 {*}[lmap {iterm depth} $cone { set depth }]]
-  if {[llength $sinks] <= $leaf_cluster_size && [llength $repeaters] == 0} {
-    continue
-  }
   foreach iterm $sinks {
     $iterm disconnect
   }
@@ -605,23 +524,74 @@ foreach root [reset_roots $reset_synchronizers] {
     odb::dbNet_destroy $output
   }
 
-  set point [$root getLocation]
-  set trunk [trunk_chain $net $point $point 1 reset_root_$label]
+  set trunk [trunk_chain $net $point $point 1 ${kind}_root_$label]
   set from [band_point {*}$point]
   set index 0
   foreach band [sink_bands $sinks] {
     set to [band_point {*}[centroid $band]]
     set stages [expr {max(1, int(ceil([dbu [distance $from $to]] / $trunk_spacing)))}]
-    set tap [trunk_chain $trunk $from $to $stages reset_trunk_${label}_$index]
-    set levels [tap_tree $tap $band reset_tree_${label}_$index]
-    puts [format "Reset %-12s %d: %4d loads at (%4.0f, %3.0f), %d trunk buffers, %d levels below" \
-      $label $index [llength $band] [dbu [lindex $to 0]] [dbu [lindex $to 1]] $stages $levels]
+    set tap [trunk_chain $trunk $from $to $stages ${kind}_trunk_${label}_$index]
+    set levels [tap_tree $tap $band ${kind}_tree_${label}_$index $leaf_cell $tree_cell]
+    puts [format "%s %-12s %d: %4d loads at (%4.0f, %3.0f), %d trunk buffers, %d levels below" \
+      [string totitle $kind] $label $index [llength $band] [dbu [lindex $to 0]] [dbu [lindex $to 1]] $stages $levels]
     incr index
   }
   lappend trunk_nets $trunk
   limit_fanout $trunk
-  puts "Reset $label: [llength $sinks] loads, [expr {[llength $repeaters] / 2}] repair buffers taken out, up to $deepest deep"
+  return [list [llength $sinks] [expr {[llength $repeaters] / 2}] $deepest]
 }
+
+foreach root [reset_roots $reset_synchronizers] {
+  set label [reset_label $root]
+  set net [output_net $root]
+  lassign [buffer_cone $net] cone repeaters
+  if {[llength $cone] / 2 <= $leaf_cluster_size && [llength $repeaters] == 0} {
+    continue
+  }
+  lassign [planned_tree $net [$root getLocation] reset $label $reset_leaf_buffer $reset_tree_buffer] loads removed deepest
+  puts "Reset $label: $loads loads, $removed repair buffers taken out, up to $deepest deep"
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# Left to the repairs, scan_en became a chain of 35 cells, which carried its
+# rise after a capture past the first shift edge. Everything behind the port
+# buffer gets a planned tree as the resets do: the scan enables of flops and
+# gates, and the controllers' scan_en synchronizers and scan muxes. The tree
+# would take an inverter in the cone for a load, so one stops the stage.
+proc enable_source {} {
+  set net [[[ord::get_db_block] findBTerm scan_en] getNet]
+  set loads [loads_of $net]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [output_net [[lindex $loads 0] getInst]]
+  }
+  return $net
+}
+
+set source [enable_source]
+set gate_enables 0
+foreach {iterm depth} [lindex [buffer_cone $source] 0] {
+  set inst [$iterm getInst]
+  if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    error "scan_en passes the inverter [$inst getName]"
+  }
+  if {[[$iterm getMTerm] getName] eq "SCE" && [lsearch -exact $gates $inst] >= 0} {
+    incr gate_enables
+  }
+}
+if {$gate_enables != [llength $gates]} {
+  error "scan_en reaches $gate_enables of [llength $gates] gate test enables"
+}
+set driver [driver_of $source]
+set point [expr {$driver eq "" ? [port_point scan_en] : [[$driver getInst] getLocation]}]
+lassign [planned_tree $source $point test scan_en $scan_en_leaf_buffer $scan_en_tree_buffer] loads removed deepest
+if {$driver ne ""} {
+  [$driver getInst] setDoNotTouch 1
+}
+$source setDoNotTouch 1
+puts "Test scan_en: $loads loads with $gate_enables gate test enables, $removed repair buffers taken out, up to $deepest deep"
 
 # ----------------------------------------------------------------------------
 # Legalization and rules

@@ -234,9 +234,9 @@ proc check_constrained {} {
 # ----------------------------------------------------------------------------
 
 # The kit's rules, extracted once into $folder/$name.spef
-proc extract_routed {folder name} {
+proc extract_routed {folder name args} {
   global platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$args
   write_spef $folder/$name.spef
 }
 

@@ -33,6 +33,7 @@ Macros on VDD rails        ECO      +0.516   0.000  +0.077  164 t     0     990,
 Keep-out, LEF vias         ECO      +0.114   0.000  +0.104  106 t     0     n/a        52.8%
 Routed margins             ECO      +0.601   0.000  +0.103  106 t     0     n/a        52.8%
 Planned reset trees        ECO      +0.607   0.000  +0.109  102 t     0     n/a        n/a
+Planned scan_en tree       ECO      +0.143   0.000  +0.081  124 t     0     n/a        53.6%
 =========================  =======  =======  =====  ======  ========  ====  =========  ===========
 
 The record of each run that decided something is listed below.
@@ -67,6 +68,10 @@ reset_trees.rst                planned reset trees along the strip, clock
                                gates found by pattern beside their
                                controllers, the balance 0.1 ns short of the
                                latest tap
+scan_en_tree.rst               planned scan_en tree with the gates' test
+                               enables among its loads, scan_en timed against
+                               the shift protocol in the layout and by
+                               make scan-en-delay
 occ_gate.rst                   the clock controllers of the final netlist pass
                                with sign-off's delays at the slow and fast
                                corners, at every phase of the scan_en fall;

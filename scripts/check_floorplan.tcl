@@ -6,6 +6,7 @@ source flow/settings/floorplan.tcl
 source flow/settings/grid.tcl
 source flow/settings/place.tcl
 source flow/settings/scan.tcl
+source flow/settings/clock_tree.tcl
 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -20,8 +21,9 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set failures 0
 
-# Deepest chain of cells that a clock or scan_en trace follows. Repair grows
-# the scan_en tree to some 35 cells, so the bound only stops a loop.
+# Deepest chain of cells that a clock or scan_en trace follows. A gated clock
+# branch runs over 20 cells deep and the scan_en tree about 10, so the bound
+# only stops a loop.
 set trace_depth 128
 
 proc um {value} {
@@ -641,33 +643,63 @@ foreach name $scan_flops {
 }
 result [expr {$loose == 0}] "$loose synchronizer first stages drive more than their second stage"
 
-# scan_en may reach the scan enables through a buffer tree
-proc from_port {net port} {
+# scan_en reaches the scan enables of flops and clock gates through buffers,
+# delay cells and inverters, an even number of which keeps its sense.
+# Returns the inverters passed, or -1 where the trace meets other logic or
+# no port.
+proc inverters_from_port {net port} {
   global trace_depth
+  set inverters 0
   for {set depth 0} {$depth < $trace_depth && $net ne ""} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
-        return 1
+        return $inverters
       }
     }
     set driver [driver_of $net]
     if {$driver eq ""} {
-      return 0
+      return -1
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inverters
+    } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_dly* $master]} {
+      return -1
     }
     set net [net_of [$driver getInst] A]
   }
-  return 0
+  return -1
 }
 
-set enables 0
-foreach name $scan_flops {
-  set inst [$block findInst $name]
-  set enable [net_of $inst SCE]
-  if {$enable eq "" || ![from_port $enable scan_en]} {
-    incr enables
+proc check_enables {insts title} {
+  set undriven 0
+  set inverted 0
+  foreach inst $insts {
+    set enable [net_of $inst SCE]
+    set inverters [expr {$enable eq "" ? -1 : [inverters_from_port $enable scan_en]}]
+    if {$inverters < 0} {
+      incr undriven
+    } elseif {$inverters % 2 != 0} {
+      incr inverted
+      puts "      inverted enable [$inst getName]/SCE"
+    }
+  }
+  result [expr {[llength $insts] > 0 && $undriven == 0 && $inverted == 0}] \
+    "[llength $insts] $title: $undriven not driven from scan_en, $inverted inverted"
+}
+
+check_enables [lmap name $scan_flops { $block findInst $name }] "scan enables"
+
+set gates {}
+foreach inst $cells {
+  foreach pattern $gated_roots {
+    if {[string match $pattern [$inst getName]]} {
+      lappend gates $inst
+      break
+    }
   }
 }
-result [expr {$enables == 0}] "$enables scan enables not driven from scan_en"
+check_enables $gates "gate test enables"
 
 # ----------------------------------------------------------------------------
 # Verdict

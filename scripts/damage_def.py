@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# damage_def.py : layout copy with a turned macro and a misplaced pin
+# damage_def.py : layout copy with a turned macro, pin and gate enable
 # ============================================================================
 
 import re
@@ -20,8 +20,24 @@ def main():
     pin = re.compile(r"(- adc_clk \+ NET adc_clk .*?\+ (?:FIXED|PLACED) \( )(\d+)( \d+ \))", re.S)
     text, moved = pin.subn(lambda match: f"{match.group(1)}{die_width - int(match.group(2))}{match.group(3)}", text, count=1)
 
-    if turned != 1 or moved != 1:
-        sys.exit(f"{source}: found {turned} macros and {moved} pins to damage")
+    # An inverter ahead of the test enable of the first bank gate
+    gate = re.search(r"^    - (\S+\.u_bank_gate\.u_cell) sg13g2_slgcp_\d+ \+ (?:PLACED|FIXED) (\( \d+ \d+ \))", text, re.M)
+    enable = f"( {gate.group(1)} SCE )" if gate else None
+    if gate and text.count(enable) == 1:
+        inverter = "scan_en_fault_inverter"
+        text = text.replace(enable, f"( {inverter} A )")
+        text = re.sub(r"^COMPONENTS (\d+) ;", lambda match: f"COMPONENTS {int(match.group(1)) + 1} ;", text, count=1, flags=re.M)
+        text = text.replace("END COMPONENTS", f"    - {inverter} sg13g2_inv_1 + PLACED {gate.group(2)} N ;\nEND COMPONENTS", 1)
+        text = re.sub(r"^NETS (\d+) ;", lambda match: f"NETS {int(match.group(1)) + 1} ;", text, count=1, flags=re.M)
+        text = text.replace("END NETS", f"    - {inverter}_net ( {inverter} Y ) {enable} + USE SIGNAL ;\nEND NETS", 1)
+        inverted = 1
+    else:
+        inverted = 0
+
+    if turned != 1 or moved != 1 or inverted != 1:
+        sys.exit(f"{source}: found {turned} macros, {moved} pins and {inverted} gate enables to damage")
+    if gate:
+        print(f"inverter ahead of {gate.group(1)}/SCE")
     with open(target, "w") as handle:
         handle.write(text)
 

@@ -20,6 +20,28 @@ foreach inst [lsort -command compare_names [$block getInsts]] {
   }
 }
 
+# Count cells of the given master in a chain ahead of a load pin, every one
+# at the load's place
+proc chain_ahead {pin count cell name} {
+  global block
+  set master [[ord::get_db] findMaster $cell]
+  set driven [$pin getNet]
+  lassign [[$pin getInst] getLocation] x y
+  [$pin getInst] setDoNotTouch 0
+  $driven setDoNotTouch 0
+  $pin disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [odb::dbInst_create $block $master ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_${index}_net]
+    [$inst findITerm A] connect $driven
+    [$inst findITerm X] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set driven $net
+  }
+  $pin connect $driven
+}
+
 switch $fault {
   macro_overlap {
     # The first macro moved half its width onto the second
@@ -50,23 +72,22 @@ switch $fault {
         set deepest $depth
       }
     }
-    set master [[ord::get_db] findMaster sg13g2_buf_1]
-    set driven [$pin getNet]
-    lassign [[$pin getInst] getLocation] x y
-    [$pin getInst] setDoNotTouch 0
-    $driven setDoNotTouch 0
-    $pin disconnect
-    for {set index 0} {$index < 12} {incr index} {
-      set inst [odb::dbInst_create $block $master reset_fault_$index]
-      set net [odb::dbNet_create $block reset_fault_${index}_net]
-      [$inst findITerm A] connect $driven
-      [$inst findITerm X] connect $net
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      set driven $net
-    }
-    $pin connect $driven
+    chain_ahead $pin 12 sg13g2_buf_1 reset_fault
     puts "Twelve buffers ahead of [[$pin getInst] getName]/RESET_B, which stood $deepest deep"
+  }
+  scan_en_chain {
+    # Delay cells ahead of the deepest scan enable of a flop, together slower
+    # at the slow corner than the whole budget of the shift protocol
+    set pin ""
+    set deepest -1
+    foreach {iterm depth} [lindex [buffer_cone [[$block findBTerm scan_en] getNet]] 0] {
+      if {[[$iterm getMTerm] getName] eq "SCE" && [[$iterm getInst] findITerm SCD] ne "NULL" && $depth > $deepest} {
+        set pin $iterm
+        set deepest $depth
+      }
+    }
+    chain_ahead $pin 24 sg13g2_dlygate4sd3_1 scan_en_fault
+    puts "Delay cells ahead of [[$pin getInst] getName]/SCE, which stood $deepest deep"
   }
   default {
     error "unknown fault $fault"

@@ -36,9 +36,6 @@ set gate_feed_buffer       sg13g2_buf_8
 # the buffer beside it drives the leaf tree
 set gate_tap_reach         200.0
 
-# Test enables of the gates, eight to a buffer beside them
-set gate_enable_buffer     sg13g2_buf_4
-
 # ----------------------------------------------------------------------------
 # Trunks
 # ----------------------------------------------------------------------------
@@ -92,6 +89,15 @@ set reset_synchronizers    {u_*_rst*.u_bypass}
 # reset pins and the larger one in the levels above
 set reset_leaf_buffer      sg13g2_buf_4
 set reset_tree_buffer      sg13g2_buf_8
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# scan_en takes a planned tree as the resets do, with the gates' test
+# enables among its loads and the same buffers under each tap
+set scan_en_leaf_buffer    sg13g2_buf_4
+set scan_en_tree_buffer    sg13g2_buf_8
 
 # ----------------------------------------------------------------------------
 # Scan clock
