@@ -767,11 +767,13 @@ occ-gate-bad: $(OCC_GATE_SDF) $(OCC_GATE_NETLIST) $(OCC_GATE_DIR)/occ_gate_leave
 
 # The timing check classes must not take a violation of their own kind at
 # another register. At the slow corner an SDF copy raises the scan enable
-# setup of one core register outside every class to 9 ns, so that the
+# setup of one core register outside every class to 13 ns, above the
+# protocol's 10 ns lead plus the scan clock's insertion, so that the
 # scan_en rise after each capture reaches it too close to the first shift
 # edge. The bench must still pass, and every violation left unlisted must
 # be that register's.
-OCC_GATE_PLANTED = u_sync_ctrl.retune
+OCC_GATE_PLANTED       = u_sync_ctrl.retune
+OCC_GATE_PLANTED_SETUP = 13.0
 
 OCC_GATE_UNLISTED = \
   ( $(call OCC_GATE_VIOLATIONS,$$run/violations.txt,$$run/occ.log,$$sdf,$$values,$(OCC_GATE_NETLIST)) ) \
@@ -790,7 +792,7 @@ OCC_GATE_UNLISTED = \
 occ-gate-classes-bad: OCC_GATE_CORNERS = slow:max
 occ-gate-classes-bad: $(OCC_GATE_DIR)/slow/rxfe.sdf $(OCC_GATE_NETLIST) $(OCC_GATE_DIR)/occ_gate_leaves.svh scripts/damage_sdf.py
 	python3 scripts/damage_sdf.py $(OCC_GATE_DIR)/slow/rxfe.sdf $(OCC_GATE_DIR)/slow/rxfe_planted.sdf \
-	  --register $(OCC_GATE_PLANTED) --setup 9.0
+	  --register $(OCC_GATE_PLANTED) --setup $(OCC_GATE_PLANTED_SETUP)
 	$(call occ_gate_runs,-classes-bad,,$(OCC_GATE_UNLISTED),rxfe_planted.sdf)
 
 # ----------------------------------------------------------------------------

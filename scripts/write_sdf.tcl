@@ -54,6 +54,31 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 file mkdir [file dirname $sdf]
 write_sdf -divider . -digits 4 -no_timestamp $sdf
 
+# Antenna diodes are physical cells that the simulated netlist does not
+# hold, so the wires to them are left out of the SDF
+set diodes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+    dict set diodes [$inst getName] 1
+  }
+}
+set handle [open $sdf]
+set lines [split [read $handle] "\n"]
+close $handle
+set kept {}
+set dropped 0
+foreach line $lines {
+  if {[regexp {^\s*\(INTERCONNECT \S+ (\S+)\.A } $line -> load] && [dict exists $diodes [string map {\\ ""} $load]]} {
+    incr dropped
+    continue
+  }
+  lappend kept $line
+}
+set handle [open $sdf w]
+puts -nonewline $handle [join $kept "\n"]
+close $handle
+puts "SDF: $dropped wires to [dict size $diodes] antenna diodes left out"
+
 set cells [llength [get_cells *]]
 set nets  [llength [get_nets *]]
 puts "SDF: $corner corner, $cells instances, $nets nets, from [file tail $spef], in $sdf"
