@@ -83,7 +83,9 @@ set_false_path -hold                     -from $tester_sampled -to [get_clocks {
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks {core_clk adc_clk}] -to [get_ports scan_out*]
 set_false_path -hold                     -from [get_clocks {core_clk adc_clk}] -to [get_ports scan_out*]
 
-set register_file [get_cells u_regs.*]
+# The register file's flops, whose synthesized names carry a kind suffix,
+# without its bank gates
+set register_file [get_cells {u_regs.*$*}]
 
 # Register file outputs read by core hold still through the functional pulses
 set_max_delay 40.0 -ignore_clock_latency -from $register_file -to [get_clocks core_clk]
