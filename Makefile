@@ -679,7 +679,8 @@ reset-x: $(RESET_NETLIST)
 	@grep '^RESET PASS' $(RESET_DIR)/reset.log
 
 # The bench must fail on a copy of the netlist in which the flop behind one
-# control output has no reset, for that output alone
+# control output has no reset, at that output first. The unknown band reaches
+# the sync strobe only through a later retune, so other outputs may follow.
 RESET_BAD_PORT ?= demod_band[0]
 RESET_BAD_NAME  = $(firstword $(subst [, ,$(RESET_BAD_PORT)))
 RESET_BAD_DIR   = $(RESET_DIR)_bad
@@ -690,7 +691,8 @@ reset-x-bad: $(RESET_NETLIST) scripts/scan_chains.py scripts/damage_netlist.py
 	! $(call RESET_SIM,$(RESET_BAD_DIR)/netlist.v) > $(RESET_BAD_DIR)/reset.log 2>&1
 	grep -q '^RESET FAIL' $(RESET_BAD_DIR)/reset.log
 	grep -q '^reset: $(RESET_BAD_NAME) unknown in ' $(RESET_BAD_DIR)/reset.log
-	! grep -E '^reset: [a-z_]+ unknown in ' $(RESET_BAD_DIR)/reset.log | grep -v '^reset: $(RESET_BAD_NAME) unknown in '
+	test "$$(sed -n 's/^reset: \([a-z_]*\) unknown in [0-9]* samples, first at \([0-9.]*\) ns$$/\2 \1/p' $(RESET_BAD_DIR)/reset.log \
+	  | sort -g | head -n 1 | cut -d ' ' -f 2)" = $(RESET_BAD_NAME)
 	@echo "reset check rejects a flop without reset: $$(grep -m 1 '^reset: $(RESET_BAD_NAME) unknown in ' $(RESET_BAD_DIR)/reset.log)"
 
 # ----------------------------------------------------------------------------
