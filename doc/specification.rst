@@ -24,17 +24,22 @@ statistic (section 3.2), the normalized preamble metric (section 3.1.2) and
 the search, hold and sync state machine (section 3.3).
 
 The block is hardened flat as one level in IHP SG13G2 and is handed to chip
-integration as a hard macro. It contains about 45,000 standard-cell
+integration as a hard macro. It contains about 43,000 standard-cell
 instances at ``FFT_WIDTH`` = 10 (45,188 after synthesis in the run "FFT_WIDTH
-10, first row"), where the plan estimated about 32,000, and eight single-port
+10, first row" and 43,124 in release 1.1), where the plan estimated about
+32,000, and eight single-port
 SRAM macros. The main clock (``core_clk``) runs at 100 MHz.
 
-This specification describes release 1.0 (commit 650cb36). The
-RTL is frozen. It last changed in commit 884a4c7, which built the
-test-mode bypass of each reset synchronizer from one kit mux cell, on the
-finding that synthesis had mapped it from plain gates. The change before it
-(commit 34bd62d) set ``FFT_WIDTH`` to 10. A later change needs its reason
-from a report, the design review or a failing test, and is made as an ECO.
+This specification describes release 1.1, a power recovery of release 1.0
+(commit 650cb36). Release 1.1 keeps the function, the latencies at every
+port, the register map, the outline, the pins and the macro placement of
+release 1.0, and rebuilds the registers that hold samples as storage
+written once per sample behind clock gates (section Clock Gating). Its RTL
+last changed in commit b179be0. The RTL of release 1.0 was frozen at
+commit 884a4c7; release 1.1 reopened it for the power goal and for the
+findings of the release 1.0 review, and it is frozen again. A later change
+needs its reason from a report, the design review or a failing test, and
+is made as an ECO.
 
 The eight bands are centred at f_c = 2.625 + 1.25 c MHz (c = 0 to 7). The
 spectrum path shifts the input by -12.5 MHz, so band c lies near natural FFT
@@ -366,11 +371,11 @@ shallow tree 0.7 ns ahead of their registers.
 On its way the functional clock crosses one clock gate and one mux in the
 controller and at most one more clock gate. Every such gate stands beside
 its controller and takes its clock from the controller's output, ahead of
-the root buffer. The controller's mux drives the root buffer and the gate
-with the most sinks, whose branches are the latest of the domain. The other
-gates hang on sg13g2_buf_4 feed buffers beside it, eight gates to a feed,
-so that the mux stays lightly loaded, and several feeds hang on one more
-feed, through upper feeds of eight where there are more than eight. The
+the root buffer. The controller's mux drives the root buffer, the FFT and
+detector gate, whose branches span the strip, and the gate with the most
+sinks. The other gates hang two sg13g2_buf_8 feed buffers below it, eight
+gates to a feed and eight feeds to a common feed, so that the mux stays
+lightly loaded and every fed gate sits at the same depth. The
 gates' test enables are loads of the planned ``scan_en`` tree (see Test).
 Each controller is placed at the centroid of the clock pins behind it. The
 core controller stands near x = 2,007 um, between the west ``core_clk`` pin
@@ -380,24 +385,28 @@ mux near x = 3,653 um, beside the register file. The adc and register file
 regions are exclusive, and every tree and repair buffer that stands in one
 joins it, so that no leaf is legalized away from its registers.
 
-The figures measured at the slow corner in the run "Regions, gated root"
-are listed below.
+The figures measured at the slow corner by the clock report are listed
+below, for release 1.0 in the run "Regions, gated root" and for release
+1.1, with 116 gates, in the run "Release 1.1 layout".
 
-==========================  ===========  ==========
-Figure                      Measured     Limit
-==========================  ===========  ==========
-Core insertion, func        2.26 ns      2.7 ns
-Core insertion, shift       2.47 ns      2.7 ns
-Core insertion, capture     2.58 ns      2.7 ns
-adc insertion, shift        2.47 ns      2.7 ns
-Skew, core                  0.26 ns      0.6 ns
-Skew, adc                   0.24 ns      0.6 ns
-Skew, cfg                   0.11 ns      0.6 ns
-==========================  ===========  ==========
+==========================  ===========  ===========  ==========
+Figure                      Release 1.0  Release 1.1  Limit
+==========================  ===========  ===========  ==========
+Core insertion, func        2.26 ns      2.27 ns      2.7 ns
+Core insertion, shift       2.47 ns      2.47 ns      2.7 ns
+Core insertion, capture     2.58 ns      2.63 ns      2.7 ns
+adc insertion, shift        2.47 ns      2.49 ns      2.7 ns
+cfg insertion, shift        n/a          2.41 ns      2.7 ns
+Skew, core                  0.26 ns      0.30 ns      0.6 ns
+Skew, adc                   0.24 ns      0.34 ns      0.6 ns
+Skew, cfg                   0.11 ns      0.22 ns      0.6 ns
+==========================  ===========  ===========  ==========
 
 The functional core insertion is 0.09 ns below the plan's estimate for a
-Metal5 trunk. In capture the controller's gate and scan mux add 0.32 ns,
-which leaves 0.12 ns to the limit. These figures include the 5% late
+Metal5 trunk. In capture the controller's gate and scan mux add 0.36 ns,
+which leaves 0.07 ns to the limit in release 1.1. The fed gates, two feed
+buffers below the controller, hold the latest taps of the core domain, and
+the balance brings the rest up to them. These figures include the 5% late
 derate.
 
 Clock Gating
@@ -682,6 +691,11 @@ buffer and one trunk buffer. The adc and cfg domains run at 20 ns and keep
 over 16 ns of recovery margin in that run. In capture the cfg domain runs
 on ``scan_clk``, and its removal margin there is 0.48 ns, the least of any
 mode.
+
+In the run "Release 1.1 layout" the least recovery margin of the core
+domain is 7.06 ns (the reset that joins core and adc) and its least removal
+margin 0.43 ns, both in functional mode. The least removal margin in any
+mode is 0.31 ns, the cfg domain in capture at the fast corner.
 
 Test
 ====

@@ -14,8 +14,11 @@ Overflow is given as a share of the placer's bins before routing and in
 global routing tracks (t) after. Hold for the first routed layout is
 sign-off's (output hold in shift). From the run "Keep-out, LEF vias" on,
 the flow prices each via at the technology LEF's resistance, so its
-routed slacks lie closer to sign-off's. The runs are listed in the order
-they were made.
+routed slacks lie closer to sign-off's. From the run "Planned scan_en
+tree" on, the ECO reads its extraction at each corner's capacitance scale. The
+run "Release 1.1 layout" is the layout of commit c98b466, with the 116
+clock gates of release 1.1. The runs are listed in the order they were
+made.
 
 =========================  =======  =======  =====  ======  ========  ====  =========  ===========
 Run                        Stage    WNS ns   TNS    Hold    Overflow  DRC   Cells um2  Utilization
@@ -34,6 +37,7 @@ Keep-out, LEF vias         ECO      +0.114   0.000  +0.104  106 t     0     n/a 
 Routed margins             ECO      +0.601   0.000  +0.103  106 t     0     n/a        52.8%
 Planned reset trees        ECO      +0.607   0.000  +0.109  102 t     0     n/a        n/a
 Planned scan_en tree       ECO      +0.143   0.000  +0.081  124 t     0     n/a        53.6%
+Release 1.1 layout         ECO      +0.069   0.000  +0.087  61 t      0     995,857    52.4%
 =========================  =======  =======  =====  ======  ========  ====  =========  ===========
 
 The record of each run that decided something is listed below.
@@ -82,4 +86,8 @@ timing_models.rst              a timing model of every mode at every corner,
                                check over nine slews and loads (shift at the
                                slow corner 1.5 ps over its tolerance,
                                then listed at 25 ps with its reason)
+power_release_1_0.rst          power of release 1.0 by unit, class and bank,
+                               which picked the banks of release 1.1
+power_release_1_1.rst          power of release 1.1 (41.17 mW, goal 59.0)
+                               against release 1.0 (73.74 mW)
 =============================  =================================================
