@@ -138,8 +138,8 @@ G5    A gate's clock arrives early at the           minor     No change. Every e
       2 mm away, which takes about 2.6 ns of the
       period.
 G6    Scan chains and short paths join gated and    minor     Hold is repaired in every mode on the routed layout.  sign-off slack check in shift and
-      ungated registers whose clocks part at the                                                            capture at the fast corner, and
-      controller, so hold sees the whole branch                                                             make scan-shift
+      ungated registers whose clocks part at the                                                                    capture at the fast corner, and
+      controller, so hold sees the whole branch                                                                     make scan-shift
       offset.
 G7    No mode times the fall and rise of scan_en    minor     scan_en is built as a planned tree, and its delay to  make scan-en-delay at the slow and
       at the gates' test enables and the scan                 every scan and gate test enable is checked against    fast corners
