@@ -849,9 +849,20 @@ Sign-off                                bench on RTL and netlists, coverage, mut
                                         power grid and static drop, DRC and LVS
 Floorplan and scan check                utilization, keep-outs, pin sides, macro orientation, chains,
                                         routing layers
-Clock tree check                        skew and insertion delay per domain and mode
+Clock tree check                        skew and insertion delay per domain and mode, and the enable
+                                        of every clock gate timed in every mode
+Reset tree check                        depth of every planned reset tree, with recovery and removal
+                                        per domain, mode and corner
+scan_en check                           setup at the first shift edge and hold at the last of every
+                                        scan and gate test enable, with scan_en changing 10 ns before
+                                        scan_clk rises, at the slow and fast corners
+Parasitics comparison                   the flow's extraction at each corner's scale against
+                                        sign-off's over the worst 1,000 endpoints, within the routed
+                                        repair's margins, and hold of the worst 200 endpoints
 NWell check at the SRAM stacks          the kit's NWell rules on the final GDS with the SRAMs' full
                                         layouts, round every column of stacked SRAMs
+Timing models                           every mode's model at every corner against the block's own
+                                        timing over three input slews by three loads, within 20 ps
 ======================================  ================================================================
 
 The clock controllers with delays keep the kit's timing checks, and a
