@@ -24,10 +24,19 @@ The function, clocking and capture protocol are given in the
 Sheetflood-RXFE Specification, and every port and register in the
 Sheetflood-RXFE Interface document.
 
-These notes describe release 1.0 (commit 650cb36), whose layout
-is that of commit bb844c2, built again unchanged. The figures come from the
-whole sign-off run of commit bb844c2 unless another run is named. That run
-ended SIGNOFF PASS, with 29 checks passed and none failed.
+These notes describe release 1.1 (layout of commit c98b466). It keeps the
+function, the pins, the outline and every latency at the ports of release
+1.0 (commit 650cb36, layout of commit bb844c2). Most register banks are
+clocked through clock gates, and the registers that hold samples are
+written once per sample, which brings the power at the workload from
+73.74 mW down to 41.17 mW.
+
+The figures come from the sign-off runs of the release 1.1 layout unless
+another run is named. These were two runs of sign-off, each limited to a
+part of its checks. Between them they ran every check but DRC, coverage,
+mutants and the release checks of the project (lock, frozen, rebuilt,
+levels and faults), and every check they ran passed. The figures of
+release 1.0 come from the whole sign-off run of commit bb844c2.
 
 Pins
 ====
@@ -37,13 +46,13 @@ interface. The ADC, the functional clocks and the core and adc resets are
 on the west edge, the demodulator port on the south edge below the
 correlator, and the AXI4-Lite slave, the cfg reset and the test pins on the
 east edge. The north edge has no pin. Every port meets a buffer inside the
-block, which the sign-off electrical check confirmed in the whole sign-off
-run of commit bb844c2. The abstract gives the antenna areas of each signal
-pin for the chip's antenna check.
+block, which the sign-off electrical check confirmed in the sign-off runs
+of the release 1.1 layout. The abstract gives the antenna areas of each
+signal pin for the chip's antenna check.
 
 The tables below are written from the routed layout by ``make pin-table``,
 and ``make pin-table-check`` fails when they no longer match the layout. They
-matched it in the whole sign-off run of commit bb844c2.
+match the release 1.1 layout.
 
 .. include:: pins.rst
 
@@ -76,28 +85,42 @@ from the same source as core_clk, so that these paths are timed with both
 real arrivals. Any difference between the two arrivals at the pins comes
 out of the margin of those paths and must be checked in the chip's timing.
 
+Gating
+------
+
+In release 1.1 most register banks are clocked through one of 113 bank
+gates, which join the FFT and detector gate of release 1.0. Every gate
+stands beside the clock controller of its domain and takes the domain's
+root clock behind it, so the chip sees no gate at the block's pins and the
+insertion delays below include the gates. The test enable of every gate is
+scan_en, so every gate is open in shift and the scan chains shift through
+the gated banks. The gates and their enables are given in the Clock Gating
+section of the Sheetflood-RXFE Specification.
+
 Insertion
 ---------
 
 Every port budget but that of the ADC is counted from the mean clock
 arrival at the block's port registers. The mean arrivals from the clock pin
-in the whole sign-off run of commit bb844c2 are listed below.
+in both releases are listed below in ns, for release 1.1 from the sign-off
+runs of the release 1.1 layout.
 
-========  =======  ==========  ========  ==========
-Clock     Mode     Slow (ns)   Typ (ns)  Fast (ns)
-========  =======  ==========  ========  ==========
-core_clk  func     2.12        1.41      0.99
-adc_clk   func     1.20        0.77      0.53
-cfg_clk   func     1.75        1.15      0.81
-scan_clk  shift    2.23        1.45      1.01
-core_clk  capture  2.44        1.60      1.12
-adc_clk   capture  1.52        0.97      0.66
-scan_clk  capture  2.18        1.39      0.97
-========  =======  ==========  ========  ==========
+========  =======  ========  ========  ========  ========  ========  ========
+Clock     Mode     Slow 1.0  Slow 1.1  Typ 1.0   Typ 1.1   Fast 1.0  Fast 1.1
+========  =======  ========  ========  ========  ========  ========  ========
+core_clk  func     2.12      2.04      1.41      1.35      0.99      0.94
+adc_clk   func     1.20      1.38      0.77      0.88      0.53      0.60
+cfg_clk   func     1.75      2.00      1.15      1.32      0.81      0.93
+scan_clk  shift    2.23      2.24      1.45      1.46      1.01      1.01
+core_clk  capture  2.44      2.39      1.60      1.56      1.12      1.08
+adc_clk   capture  1.52      1.69      0.97      1.08      0.66      0.73
+scan_clk  capture  2.18      2.19      1.39      1.40      0.97      0.96
+========  =======  ========  ========  ========  ========  ========  ========
 
-In the same run the port registers of each clock were clocked within
-0.06 ns of their mean in functional mode and within 0.09 ns in shift. The
-worst clock pin slew was 79.6 ps at the typical corner.
+In release 1.1 the port registers of each clock were clocked within
+0.09 ns of their mean in func, 0.12 ns in capture and 0.17 ns in shift
+(release 1.0: 0.06 ns in func and 0.09 ns in shift). The worst clock pin
+slew was 79.3 ps at the typical corner.
 
 Constraints
 ===========
@@ -167,19 +190,19 @@ every other input by sg13g2_buf_4, and every output loaded with 10 fF. A
 weaker driver or a larger load must be covered by the chip's own timing,
 within the slews and loads that the timing models hold for (see Timing
 Models).
-The margins that the block leaves at its outputs in the whole sign-off run
-of commit bb844c2 are listed below.
+The margins that the block leaves at its outputs in the sign-off runs of
+the release 1.1 layout are listed below.
 
-============  =======  ======  ===========  ==============
+============  =======  ======  ===========  ===============
 Check         Mode     Corner  Margin (ns)  Worst port
-============  =======  ======  ===========  ==============
-Output setup  func     slow    +3.464       demod_band[1]
-Output setup  capture  slow    +3.464       demod_band[1]
-Output setup  shift    slow    +20.558      demod_band[1]
-Output hold   func     fast    +0.280       s_axi_rresp[0]
-Output hold   capture  fast    +0.280       s_axi_rresp[0]
-Output hold   shift    fast    +0.230       scan_out[4]
-============  =======  ======  ===========  ==============
+============  =======  ======  ===========  ===============
+Output setup  func     slow    +3.248       demod_band[0]
+Output setup  capture  slow    +3.248       demod_band[0]
+Output setup  shift    slow    +20.348      demod_band[0]
+Output hold   func     fast    +0.393       s_axi_rdata[27]
+Output hold   capture  fast    +0.393       s_axi_rdata[27]
+Output hold   shift    fast    +0.351       s_axi_rdata[27]
+============  =======  ======  ===========  ===============
 
 Power
 =====
@@ -197,22 +220,27 @@ Static Drop
 -----------
 
 The block's share of the chip's IR budget is a static drop of 3% on each
-of VDD and VSS, counted from the block's TopMetal1 pins. The drop measured
-in the whole sign-off run of commit bb844c2 is listed below. It was taken
+of VDD and VSS, counted from the block's TopMetal1 pins. The drop was taken
 at the typical corner over the workload run, with every strap held at an
-ideal supply.
+ideal supply. The worst drop of each release is listed below, for release
+1.1 from the sign-off runs of the release 1.1 layout.
 
-=====  ===========  ===========  ========================================  =====
-Net    Drop         Of the 3%    Worst place (x, y in um)                  Limit
-=====  ===========  ===========  ========================================  =====
-VDD    0.093%       3.1%         64x64 stack channel (1,685.6, 850.2)      3%
-       (1.11 mV)
-VSS    0.069%       2.3%         64x64 stack channel (1,713.3, 854.1)      3%
-       (0.82 mV)
-=====  ===========  ===========  ========================================  =====
+=====  ================  ================  ==========================================  =====
+Net    Drop 1.0          Drop 1.1          Worst place in 1.1 (x, y in um)             Limit
+=====  ================  ================  ==========================================  =====
+VDD    0.093% (1.11 mV)  0.054% (0.65 mV)  64x64 column, channel between the           3%
+                                           correlator and stage 4 SRAMs
+                                           (1,677.4, 744.2)
+VSS    0.069% (0.82 mV)  0.051% (0.61 mV)  logic band under the 64x64 column           3%
+                                           (1,963.6, 377.7)
+=====  ================  ================  ==========================================  =====
 
-Both worst places lie in the rows of the channel between the FFT stage 3
-and stage 4 SRAMs.
+In release 1.1 the worst drop takes 1.8% of the budget on VDD and 1.7% on
+VSS. In release 1.0 both worst places lay in the channel between the FFT
+stage 3 and stage 4 SRAMs. In the two rows of read registers under the pin
+edge of each SRAM, the drop of release 1.1 is at most 0.59 mV on VDD and
+0.42 mV on VSS, both under the correlator SRAM (``make rail-drop`` on the
+same analysis).
 
 The drop of the chip grid up to the straps adds to these figures. The
 figures hold only when every strap is fed, so a strap left unconnected by
@@ -221,22 +249,27 @@ the chip grid makes them optimistic.
 Consumption
 -----------
 
-The power of the block in the workload run at the typical corner, from the
-whole sign-off run of commit bb844c2, is listed below.
+The power of the block in the workload run at the typical corner is listed
+below for both releases, for release 1.1 from the sign-off runs of the
+release 1.1 layout. Release 1.1 meets its goal of at most 59 mW.
 
-=================  ==========
-Part               Power (mW)
-=================  ==========
-Sequential         41.22
-Clock tree         14.20
-SRAMs              9.16
-Combinational      9.17
-Total              73.74
-Of which leakage   0.015
-=================  ==========
+=================  ===============  ===============
+Part               1.0 (mW)         1.1 (mW)
+=================  ===============  ===============
+Sequential         41.22            15.33
+Clock tree         14.20            9.94
+SRAMs              9.16             8.90
+Combinational      9.17             6.99
+Total              73.74            41.17
+Of which leakage   0.015            0.016
+=================  ===============  ===============
 
-The activity comes from a simulation without cell delays, so glitch power
-is left out.
+Summed by unit from the per-instance power of the same runs, the FFT takes
+12.75 mW of release 1.1 and the correlator 7.16 mW, SRAMs included. The
+power of every unit and class is given in the run record Power of Release
+1.1. A gated bank draws clock power only on the edges where its gate opens,
+so the figures hold for the activity of the workload run. The activity
+comes from a simulation without cell delays, so glitch power is left out.
 
 Resets
 ======
@@ -318,40 +351,47 @@ with their captured values, so pattern generation must model the capture
 in that order. The derivation is given in the Capture Protocol section of
 the Sheetflood-RXFE Specification.
 
+In capture every clock gate follows its functional enable, which the shift
+has loaded, so pattern generation must model the gates as well.
+
 A scan enable that sees the ``scan_en`` rise after a capture too late takes
 functional data on the first shift pulse. The rise must therefore reach each
 scan enable within the 10 ns lead plus the scan clock's insertion at its
-clock pin, less its setup time. The clock gates take the clock earliest, and
-their budget at the slow corner is 10.70 ns (9.50 ns after the shift mode's
-1.2 ns of setup uncertainty). In the run "Planned scan_en tree" the
-``scan_en`` tree reaches every scan enable within 2.30 ns at the slow
-corner, the least setup slack is 8.01 ns, and the hold margin at the last
-shift edge is over 28 ns at both corners. The derivation is given in the
-Test section of the Sheetflood-RXFE Specification.
+clock pin, less its setup time. The clock gates take the clock earliest and
+set the tightest budget, 10.70 ns at the slow corner (9.50 ns after the
+shift mode's 1.2 ns of setup uncertainty), as derived in the Test section
+of the Sheetflood-RXFE Specification. ``make scan-en-delay`` times every
+scan enable against this rule with sign-off's parasitics. On the release
+1.1 layout the ``scan_en`` tree is nine cells deep and reaches the 8,187
+scan enables of the flops and gates within 1.19 to 2.23 ns at the slow
+corner and 0.54 to 1.08 ns at the fast corner. The least setup slack is
+8.13 ns at the slow corner and 8.49 ns at the fast corner, both at the test
+enable of the FFT stage 5 gate, and the hold slack at the last shift edge
+is at least 28.90 ns.
 
 Scan Chains
 -----------
 
 Every flop except those of the two clock controllers is on one of eight
 chains, and each chain stays within one clock domain. Chain n runs from
-scan_in[n] to scan_out[n]. The chains of the whole sign-off run of commit
-bb844c2 are listed below, as the scan stitch stage reported them.
+scan_in[n] to scan_out[n]. The chains of the release 1.1 layout are listed
+below, as the scan stitch stage reported them.
 
 =====  ======  =====
 Chain  Domain  Flops
 =====  ======  =====
-0      core    1146
-1      core    1146
-2      core    1146
-3      core    1146
-4      core    1146
-5      core    1147
+0      core    1079
+1      core    1080
+2      core    1080
+3      core    1079
+4      core    1080
+5      core    1080
 6      adc     992
 7      cfg     603
 =====  ======  =====
 
-The 8,472 scan flops therefore need 1,147 shift cycles for a full load,
-45.9 us at 25 MHz. scan_out is tied low in the RTL and driven by the chains
+The 8,073 scan flops therefore need 1,080 shift cycles for a full load,
+43.2 us at 25 MHz. scan_out is tied low in the RTL and driven by the chains
 in the netlist.
 
 Keep-outs
@@ -372,9 +412,8 @@ held in the layout and do not concern the chip.
 
 The abstract obstructs each layer where the block's own shapes lie, rather
 than with one rectangle over the whole block. Its obstructions on each
-layer, in the abstract of the whole sign-off run of commit bb844c2, are
-listed below. The share of the core obstructed on each layer was not
-measured in that run.
+layer, in the abstract of release 1.1, are listed below. The share of the
+core obstructed on each layer was not measured.
 
 ==========  ==============================================
 Layer       Extent
@@ -398,9 +437,8 @@ Hand-off Views
 
 The views are built by ``make handoff`` from the routed layout and
 sign-off's extraction, into build/handoff/. They are listed below. The
-whole sign-off run of commit bb844c2 wrote all of them, but with timing
-models of func alone, named rxfe_<corner>.lib. The models of every mode
-were written on the same layout afterwards (see Timing Models).
+views of release 1.1 were written from the layout of commit c98b466 with
+the parasitics of the sign-off runs of the release 1.1 layout.
 
 =========  ==================================  =============================================  ================================
 View       Files                               Content                                        Corners or modes
@@ -518,36 +556,32 @@ load would pass.
 Results
 -------
 
-The check was run on the release 1.0 layout (commit 650cb36), with the
-views that ``make handoff`` wrote from the parasitics of the whole sign-off
-run of commit bb844c2. Its results are listed below. Each line compares
-every arc at the nine points of the grid, and gives the difference of
-largest size, the model less the block.
+The check was run on the release 1.1 layout, with the views that ``make
+handoff`` wrote from the parasitics of the sign-off runs of the release 1.1
+layout. Its results are listed below. Each line compares every arc at the
+nine points of the grid, and gives the difference of largest size, the
+model less the block.
 
 =======  ======  ====  ==========  ================  ================================================  ======
 Mode     Corner  Arcs  Clock pins  Worst difference  Worst arc, slew and load                          Result
 =======  ======  ====  ==========  ================  ================================================  ======
-func     slow    608   3           +4.4 ps           demod_band[1] clock to output, 0.5 ns, 50 fF      pass
-func     fast    608   3           +2.8 ps           s_axi_awvalid setup, 0.02 ns, 5 fF                pass
-func     typ     608   3           +2.8 ps           s_axi_arvalid setup, 0.02 ns, 5 fF                pass
-shift    slow    692   3           -21.5 ps          occ_core_double setup, 0.5 ns, 5 fF               listed
-shift    fast    692   3           -15.5 ps          occ_core_double setup, 0.5 ns, 5 fF               pass
-shift    typ     692   3           -18.1 ps          occ_core_double setup, 0.5 ns, 5 fF               pass
-capture  slow    620   3           +4.4 ps           demod_band[1] clock to output, 0.5 ns, 50 fF      pass
-capture  fast    620   3           +2.8 ps           s_axi_awvalid setup, 0.15 ns, 5 fF                pass
-capture  typ     620   3           +2.9 ps           s_axi_awvalid setup, 0.15 ns, 5 fF                pass
+func     slow    608   3           +3.7 ps           demod_band[2] clock to output, 0.5 ns, 50 fF      pass
+func     fast    608   3           +1.6 ps           demod_q[4] clock to output, 0.5 ns, 150 fF        pass
+func     typ     608   3           +2.9 ps           demod_band[0] clock to output, 0.5 ns, 150 fF     pass
+shift    slow    692   3           +3.8 ps           demod_band[2] clock to output, 0.02 ns, 50 fF     pass
+shift    fast    692   3           +1.7 ps           demod_i[7] clock to output, 0.5 ns, 150 fF        pass
+shift    typ     692   3           +3.0 ps           demod_band[0] clock to output, 0.02 ns, 150 fF    pass
+capture  slow    620   3           +3.7 ps           demod_band[2] clock to output, 0.5 ns, 50 fF      pass
+capture  fast    620   3           +2.0 ps           demod_band[0] clock to output, 0.5 ns, 150 fF     pass
+capture  typ     620   3           +3.0 ps           demod_band[1] clock to output, 0.5 ns, 150 fF     pass
 =======  ======  ====  ==========  ================  ================================================  ======
 
-The shift models state a setup of occ_core_double to core_clk that grows
-less with the slew at that pin than the block's own setup does. They are
-14 to 16 ps optimistic at 0.15 ns and 16 to 22 ps at 0.5 ns, which misses
-the tolerance at the slow corner. Every other arc of shift agrees within
-5 ps, and every insertion delay of the three modes within 0.3 ps. The
-block meets that setup with 19 ns of slack in shift at the slow corner, so
-the difference does not bear on the chip's timing. That arc is therefore
-compared against a bound of 25 ps in shift, which the check's list of known
-model differences gives with its reason, and every other arc against
-20 ps. The chip should add 25 ps of margin to that pin's setup in shift.
+Every insertion delay of the three modes agrees within 0.3 ps. The check's
+list of known model differences gives the setup of occ_core_double in shift
+a bound of 25 ps with its reason. On the release 1.0 layout the shift
+models were up to 22 ps optimistic on that arc at 0.5 ns of slew. On the
+release 1.1 layout it agrees within 0.1 ps at every point, so no arc needed
+the wider bound, and the chip needs no added margin on that pin.
 
 Checks
 ======
@@ -555,63 +589,77 @@ Checks
 Checked
 -------
 
-The checks of the layout of commit bb844c2 and their results are listed
-below. Each ran in the whole sign-off run of that commit, as sign-off's own
-check or as one of the project's checks that ``make signoff`` runs after
-it.
+The checks of the release 1.1 layout and their results are listed below.
+Each ran in the sign-off runs of the release 1.1 layout or among the
+project's checks on that layout. DRC and LVS of release 1.1 are taken from
+the whole sign-off run of the release commit.
 
 ===============================================  =====================================================
 Check                                            Result
 ===============================================  =====================================================
-Timing, three modes at three corners             met, setup +0.206 ns (func and capture, slow), hold
-                                                 +0.091 ns (fast, data input of the delay-line SRAM)
-Clock tree, skew and insertion per domain        skew 0.24 ns core, 0.19 ns adc, 0.12 ns cfg, and
-                                                 insertion 2.27 to 2.60 ns, against 0.6 and 2.7 ns
+Timing, three modes at three corners             met, setup +0.088 ns (func and capture, slow, FFT
+                                                 stage 3 output), hold +0.089 ns (fast, data input
+                                                 of the delay-line SRAM)
+Clock tree, skew and insertion per domain        skew 0.30 ns core, 0.34 ns adc, 0.22 ns cfg, and
+                                                 insertion 2.27 to 2.63 ns, against 0.6 and 2.7 ns
+Clock gate enables, 114 gates, three modes       setup at least +4.139 ns, hold at least +0.470 ns
 Electrical rules, three corners                  no pin over its slew, load or fanout limit
-Static drop                                      0.093% VDD, 0.069% VSS, against 3%
+Static drop                                      0.054% VDD, 0.051% VSS, against 3%
+Power, workload run at the typical corner        41.17 mW, against a goal of 59 mW
 Routing and antenna                              no violation, no open, no short
-LVS                                              match, 190,780 instances, 57,055 nets, 185 ports
-DRC, kit's deck with its extra rules             no marker
+LVS                                              match, 185,410 instances, 53,915 nets and 185 ports
+DRC, kit's deck, main rules                      0 markers, 590 rules
+DRC, kit's deck with its extra rules             the whole sign-off run of the release commit,
+                                                 run record Release 1.1
 NWell rules at the SRAM stacks, full SRAMs       no marker in either stack
-Floorplan, ports and scan chains                 every rule met
+Floorplan, ports, scan chains and gate test      every rule met
+enables
 Equivalence of the final netlist with the RTL    proved, with scan_en held at 0 and the RTL's
                                                  unknowns free
 Scan shift simulation, final netlist             pass, every chain at its stitched length
 Four-state simulation after reset                no control output unknown
 Clock controller simulation                      pass at every phase
 Clock controller simulation with delays          pass at slow and fast, narrowest capture pulse
-                                                 4.88 ns against 4.75 ns
+                                                 4.90 ns against 4.75 ns
+scan_en against the test protocol                setup +8.128 ns (slow), hold +28.898 ns
 Testbench on the synthesized and final netlists  pass, every run
+Testbench coverage and mutants, RTL              98.8% of lines and 98.4% of branches; 27 of 30
+                                                 mutants and 19 of 20 in control logic caught
 Pin tables against the layout                    match
 Hand-off constraints on the hand-off netlist     every object matched, three modes
-Timing models against the block                  every arc within 20 ps of the block at one
-                                                 slew and load
+Timing models against the block                  every arc within 3.8 ps of the block at nine
+                                                 slews and loads, three modes at three corners
 ===============================================  =====================================================
 
 The equivalence proof is the project's own run. Sign-off's check of the
-same netlist against the RTL proved all but 442 of its 27,267 compare
-points, which rest on 20,000 random cycles.
+same netlist against the RTL proved all but 330 of its 26,070 compare
+points, and 64 random runs of 20,000 cycles found no difference at those
+330.
 
-The clock controller simulation with delays did not compile in that run,
-because its testbench named the controllers' leaf registers as they were
-called in an earlier layout. The testbench now finds them in the netlist
-under test, and the simulation was run again on the same build. The run
-record Release 1.0 gives the details in its section Whole sign-off run.
+The clock controller simulation with delays ran on the release 1.1 layout
+with sign-off's parasitics. It reported 31 timing check violations at the
+slow corner and none at the fast corner. Each of the 31 falls in a class
+of the bench's list of violation classes, which gives the cause of each.
+Two lie before the resets are released, two at FIFO pointer synchronizers
+as scan_en rises in func, and 27 at domain resets as test_mode rises. The
+method and the classes of release 1.0 are described in the run record
+Clock Controllers with Delays.
 
 Not Checked
 -----------
 
-The following were not checked in that run:
+The following were not checked on the release 1.1 layout:
 
 * metal density, and the chip's fill over or around the block
 * the inside of the SRAMs, which DRC and LVS take as the kit's black boxes
 * dynamic drop, and static drop with the chip grid in place
+* power at an activity other than that of the workload run
 * scan_out in the equivalence checks, which compare with scan_en at 0
 * test patterns and their fault coverage, which were not generated
 * Gray coding, pulse widths and held data at the crossings, which the
   crossings check leaves to the testbench
 * the arrival of cfg_clk against core_clk at the pins, which is the chip's
   to time
-* the 3,571 timing-check violations outside the clock controllers at the
-  slow corner of the clock controller simulation with delays, which were
-  reported and not studied
+* the kit's extra DRC rules, the project's checks on their planted faults
+  and the record check, which the whole sign-off run of the release commit
+  makes (run record Release 1.1)
