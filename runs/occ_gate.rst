@@ -220,7 +220,37 @@ the repair was not isolated. A tree 2.5 times slower spreads the func-mode
 rise over more functional edges, moves the power-up settling past the first
 clock edge and carries the rise after a capture past the first shift edge.
 
-4 Unchecked
+4 Release 1.1
+-------------
+
+On the release 1.1 layout (commit c98b466), with the parasitics of its
+sign-off run, the slow corner counts 31 violations and the fast corner
+none. The SDF now leaves out the wires to the three antenna diodes that
+repair placed, which the simulated netlist does not hold, since the
+simulator had reported them as unresolved. The planned ``scan_en`` tree
+reaches every scan enable within 2.3 ns at the slow corner, so the class
+shift_entry matched nothing and was taken out, and a return of that path
+now fails the run. Two classes of mode changes were added, both between the
+func-mode rise of ``scan_en`` and the first capture. Their counts at the
+slow corner are listed below.
+
+==================  =====  =====================================================
+Class               Count  Pins
+==================  =====  =====================================================
+reset_entry         2      D of synchronizer first stages before reset release
+func_scan_fifo      2      D of the FIFO pointer synchronizer first stages, as
+                           the pointers shift scan data at their own clocks
+test_mode_resets    27     RESET_B of core registers as test_mode rises, after
+                           the reset synchronizers shifted scan data
+==================  =====  =====================================================
+
+With the faster tree the planted fault of occ-gate-classes-bad, an SCE
+setup of 9 ns, no longer trips at the first shift edge, so it is now
+13 ns, above the protocol's 10 ns lead plus the scan clock's insertion. The
+check then fails with 320 unlisted violations at that one pin, one per
+capture, as it must.
+
+5 Unchecked
 -----------
 
 The timer writes no delay for the set and reset arcs of the flops (8,480
