@@ -24,7 +24,7 @@ The function, clocking and capture protocol are given in the
 Sheetflood-RXFE Specification, and every port and register in the
 Sheetflood-RXFE Interface document.
 
-These notes describe release 1.1 (layout of commit c98b466). It keeps the
+These notes describe release 1.1 (layout of commit 9aa1433). It keeps the
 function, the pins, the outline and every latency at the ports of release
 1.0 (commit 650cb36, layout of commit bb844c2). Most register banks are
 clocked through clock gates, and the registers that hold samples are
@@ -437,7 +437,7 @@ Hand-off Views
 
 The views are built by ``make handoff`` from the routed layout and
 sign-off's extraction, into build/handoff/. They are listed below. The
-views of release 1.1 were written from the layout of commit c98b466 with
+views of release 1.1 were written from the layout of commit 9aa1433 with
 the parasitics of the sign-off runs of the release 1.1 layout.
 
 =========  ==================================  =============================================  ================================

@@ -223,7 +223,7 @@ clock edge and carries the rise after a capture past the first shift edge.
 4 Release 1.1
 -------------
 
-On the release 1.1 layout (commit c98b466), with the parasitics of its
+On the release 1.1 layout (commit 9aa1433), with the parasitics of its
 sign-off run, the slow corner counts 31 violations and the fast corner
 none. The SDF now leaves out the wires to the three antenna diodes that
 repair placed, which the simulated netlist does not hold, since the

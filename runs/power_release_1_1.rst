@@ -9,7 +9,7 @@ Release 1.1 draws 41.17 mW in sign-off's power check, over the same
 workload run of the locked testbench at the typical corner, against 73.74 mW
 for release 1.0 and a goal of at most 59.0 mW. The figure comes from the
 sign-off run with ``--only`` power (and the other recorded checks) of the
-layout of commit c98b466, which is the layout that the release commit
+layout of commit 9aa1433, which is the layout that the release commit
 builds. The tables were made by ``scripts/power_table.py`` from the
 per-instance tables of that run and of the whole sign-off run of commit
 bb844c2 (release 1.0), in the classes of the run record "Power of Release

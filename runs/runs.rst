@@ -16,7 +16,7 @@ sign-off's (output hold in shift). From the run "Keep-out, LEF vias" on,
 the flow prices each via at the technology LEF's resistance, so its
 routed slacks lie closer to sign-off's. From the run "Planned scan_en
 tree" on, the ECO reads its extraction at each corner's capacitance scale. The
-run "Release 1.1 layout" is the layout of commit c98b466, with the 116
+run "Release 1.1 layout" is the layout of commit 9aa1433, with the 116
 clock gates of release 1.1. The runs are listed in the order they were
 made.
 
