@@ -609,8 +609,8 @@ Power, workload run at the typical corner        41.17 mW, against a goal of 59 
 Routing and antenna                              no violation, no open, no short
 LVS                                              match, 185,410 instances, 53,915 nets and 185 ports
 DRC, kit's deck, main rules                      0 markers, 590 rules
-DRC, kit's deck with its extra rules             the whole sign-off run of the release commit,
-                                                 run record Release 1.1
+DRC, kit's deck with its extra rules             0 markers, 862 rules (whole sign-off run of the
+                                                 release commit a65c684)
 NWell rules at the SRAM stacks, full SRAMs       no marker in either stack
 Floorplan, ports, scan chains and gate test      every rule met
 enables
@@ -660,6 +660,3 @@ The following were not checked on the release 1.1 layout:
   crossings check leaves to the testbench
 * the arrival of cfg_clk against core_clk at the pins, which is the chip's
   to time
-* the kit's extra DRC rules, the project's checks on their planted faults
-  and the record check, which the whole sign-off run of the release commit
-  makes (run record Release 1.1)

@@ -90,4 +90,7 @@ power_release_1_0.rst          power of release 1.0 by unit, class and bank,
                                which picked the banks of release 1.1
 power_release_1_1.rst          power of release 1.1 (41.17 mW, goal 59.0)
                                against release 1.0 (73.74 mW)
+release_1_1.rst                whole sign-off run and release run of the
+                               release 1.1 commit (both SIGNOFF PASS), its
+                               own checks and their planted faults
 =============================  =================================================
