@@ -26,7 +26,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
 
 .PHONY: all ci synth floorplan scan grid global_place stitch place clock_tree global_route route \
         eco final gds timing images picture equivalence early check-floorplan check-floorplan-bad \
-        check-stages-bad clock-report clock-report-bad reset-report reset-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad occ-gate-classes-bad scan-en-delay scan-en-delay-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
+        check-stages-bad clock-report clock-report-bad reset-report reset-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad occ-gate-classes-bad occ-gate-windows-bad scan-en-delay scan-en-delay-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad \
@@ -794,8 +794,52 @@ OCC_GATE_UNLISTED = \
 occ-gate-classes-bad: OCC_GATE_CORNERS = slow:max
 occ-gate-classes-bad: $(OCC_GATE_DIR)/slow/rxfe.sdf $(OCC_GATE_NETLIST) $(OCC_GATE_DIR)/occ_gate_leaves.svh scripts/damage_sdf.py
 	python3 scripts/damage_sdf.py $(OCC_GATE_DIR)/slow/rxfe.sdf $(OCC_GATE_DIR)/slow/rxfe_planted.sdf \
-	  --register $(OCC_GATE_PLANTED) --setup $(OCC_GATE_PLANTED_SETUP)
+	  --register $(OCC_GATE_PLANTED) --check setup --pin SCE --limit $(OCC_GATE_PLANTED_SETUP)
 	$(call occ_gate_runs,-classes-bad,,$(OCC_GATE_UNLISTED),rxfe_planted.sdf)
+
+# A class with a window must not take a violation of its own kind just
+# outside it. At the slow corner one SDF copy raises the removal limit of a
+# core register to a whole core period, so that its release as test_mode
+# rises fails against the last functional edge ahead of test_mode, and
+# another raises the D setup of a FIFO pointer first stage until the
+# pointer changes of func mode fail, the last of them just ahead of the
+# scan_en rise. Each time the bench must still pass, every unlisted
+# violation must be the planted one, and the nearest must lie within two
+# core periods of the class's window.
+OCC_GATE_RESET_PLANTED = u_sync_ctrl.quiet
+OCC_GATE_RESET_REMOVAL = 10.0
+OCC_GATE_FIFO_PLANTED  = u_raw_fifo.g_sync[3].u_wr_gray_sync.meta
+OCC_GATE_FIFO_SETUP    = 1.8
+OCC_GATE_WINDOW_MISS   = 20.0
+
+# $(1) planted register, $(2) its pin and check, $(3) class
+define OCC_GATE_OUTSIDE
+( $(call OCC_GATE_VIOLATIONS,$$run/violations.txt,$$run/occ.log,$$sdf,$$values,$(OCC_GATE_NETLIST)) ) \
+  > $$run/violations.log 2>&1 && reason=$${reason:-"every violation in a listed class"}; \
+nearest=$$(grep '^unlisted: ' $$run/violations.log | grep -F ' $(1)$$' | grep -F ' $(2), ' \
+  | sed -n 's/.*, \([0-9.]*\) ns \([a-z]*\) the window of $(3)$$/\1 \2/p' | sort -g | head -n 1); \
+others=$$(grep '^unlisted at ' $$run/violations.log | grep -v -F 'unlisted at $(1)$$' | head -n 1); \
+others=$${others:-$$(grep '^unlisted at ' $$run/violations.log | grep -v -F ' $(2): ' | head -n 1)}; \
+if [ $$status -ne 0 ] || ! grep -q '^OCC PASS' $$run/occ.log; then \
+  reason=$${reason:-"exit $$status, $$(grep -m 1 -E '^occ: |^OCC FAIL' $$run/occ.log || tail -n 1 $$run/occ.log)"}; \
+elif [ -z "$$nearest" ]; then \
+  reason=$${reason:-"no unlisted $(2) violation at $(1) outside the window of $(3)"}; \
+elif [ -n "$$others" ]; then \
+  reason=$${reason:-"unlisted elsewhere: $$others"}; \
+elif awk -v ns=$${nearest%% *} 'BEGIN { exit !(ns > $(OCC_GATE_WINDOW_MISS)) }'; then \
+  reason=$${reason:-"the nearest $(2) violation at $(1) lies $${nearest%% *} ns $${nearest#* } the window of $(3)"}; \
+fi; \
+summary="fails as it should, $(2) at $(1) $${nearest%% *} ns $${nearest#* } the window of $(3), $$(tail -n 1 $$run/violations.log | sed 's/^timing checks: //')";
+endef
+
+occ-gate-windows-bad: OCC_GATE_CORNERS = slow:max
+occ-gate-windows-bad: $(OCC_GATE_DIR)/slow/rxfe.sdf $(OCC_GATE_NETLIST) $(OCC_GATE_DIR)/occ_gate_leaves.svh scripts/damage_sdf.py
+	python3 scripts/damage_sdf.py $(OCC_GATE_DIR)/slow/rxfe.sdf $(OCC_GATE_DIR)/slow/rxfe_window_resets.sdf \
+	  --register '$(OCC_GATE_RESET_PLANTED)' --check removal --pin RESET_B --limit $(OCC_GATE_RESET_REMOVAL)
+	$(call occ_gate_runs,-windows-bad-resets,,$(call OCC_GATE_OUTSIDE,$(OCC_GATE_RESET_PLANTED),RESET_B removal,test_mode_resets),rxfe_window_resets.sdf)
+	python3 scripts/damage_sdf.py $(OCC_GATE_DIR)/slow/rxfe.sdf $(OCC_GATE_DIR)/slow/rxfe_window_fifo.sdf \
+	  --register '$(OCC_GATE_FIFO_PLANTED)' --check setup --pin D --limit $(OCC_GATE_FIFO_SETUP)
+	$(call occ_gate_runs,-windows-bad-fifo,,$(call OCC_GATE_OUTSIDE,$(OCC_GATE_FIFO_PLANTED),D setup,func_scan_fifo),rxfe_window_fifo.sdf)
 
 # ----------------------------------------------------------------------------
 # scan_en against the shift protocol
@@ -864,7 +908,8 @@ OWN_CHECKS := capture-slack rail-drop hold-compare parasitics-compare check-floo
               equivalence scan-shift reset-x wells pin-table-check
 
 # The runs of the same checks on planted faults, each of which must fail
-FAULT_CHECKS := check-floorplan-bad clock-report-bad reset-report-bad occ-gate-bad occ-gate-classes-bad scan-en-delay-bad scan-shift-bad reset-x-bad wells-bad \
+FAULT_CHECKS := check-floorplan-bad clock-report-bad reset-report-bad occ-gate-bad occ-gate-classes-bad \
+                occ-gate-windows-bad scan-en-delay-bad scan-shift-bad reset-x-bad wells-bad \
                 pin-table-check-bad handoff-sdc-bad handoff-check-bad parasitics-compare-bad
 
 signoff: export CHECK_STAGE := 12_final

@@ -869,11 +869,13 @@ The clock controllers with delays keep the kit's timing checks, and a
 violation passes only if it falls in one of the classes listed beside
 their testbench. Each class gives its cause and written reason, the check
 and pins it covers, the registers by their RTL names, and either a window
-between two of the testbench's pin changes or a ``scan_en`` edge. A class
-with an edge takes a violation only at the time at which that edge reaches
-the pin, which is the time of the pin change plus the delay that the SDF
-gives along the ``scan_en`` tree of the netlist under test, within 5 ps.
-The pin of a violation is the one whose limit in the SDF equals the
+with the reason for its bounds or a ``scan_en`` edge. A window runs from
+one of the testbench's pin changes to another, each moved by a given
+offset, and takes a violation only if both times of the check lie in it.
+A class with an edge takes a violation only at the time at which that edge
+reaches the pin, which is the time of the pin change plus the delay that
+the SDF gives along the ``scan_en`` tree of the netlist under test, within
+5 ps. The pin of a violation is the one whose limit in the SDF equals the
 reported limit. Any violation outside the classes, and any that cannot be
 read, fails the run, and the count of each class is reported.
 

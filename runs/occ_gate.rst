@@ -250,7 +250,73 @@ setup of 9 ns, no longer trips at the first shift edge, so it is now
 check then fails with 320 unlisted violations at that one pin, one per
 capture, as it must.
 
-5 Unchecked
+5 Class Windows
+---------------
+
+The two mode-change classes of release 1.1 took a violation anywhere in
+their window, which for test_mode_resets ran 680 ns from the func-mode
+rise of ``scan_en`` to the first capture, over the whole shift. The
+waveforms of the slow corner show that both act only in the few cycles
+around the test_mode rise at 1,451.0 ns. The reset synchronizers shift scan
+data while ``scan_en`` is high in func mode. The adc link reset falls at
+1,435.97 ns and clears the FIFO write pointers, which reach two core first
+stages 0.28 and 0.33 ns ahead of a core edge. These are the two
+func_scan_fifo violations, and the same two stages fail the same way at
+power-up, where reset_entry takes them. The core reset falls at
+1,427.62 ns and rises again when test_mode reaches its bypass mux at
+1,455.56 ns. Since test_mode reaches the core mode mux only at
+1,456.78 ns, the ``core_clk`` edge of 1,455 ns still passes, cut short,
+and meets the releases at 27 core registers 6.0 to 6.2 ns after
+test_mode.
+
+Each class now has a window that runs from one mark to another, each
+moved by an offset, and takes a violation only if both its event time and
+its reference time lie in it. The windows are listed below, and the reason
+for each bound is written beside the class.
+
+================  =================================  ==================================
+Class             Before                             After
+================  =================================  ==================================
+func_scan_fifo    ``scan_en`` rise in func mode to   ``scan_en`` rise in func mode to
+                  test_mode rise                     10 ns after test_mode rise
+test_mode_resets  ``scan_en`` rise in func mode to   test_mode rise to 10 ns after it
+                  the first capture
+================  =================================  ==================================
+
+The end of func_scan_fifo moved out by one core period, because the mode
+muxes pass functional edges, and so the pointers can still change, for up
+to 5.8 ns after test_mode rises. Both corners pass as before (slow 31
+violations, reset_entry 2, func_scan_fifo 2, test_mode_resets 27, fast
+none)::
+
+  PASS  occ-gate slow in 17 s: 320 captures, scan_en low 160.0 ns, sweep step 0.25 ns, timing checks: 31 violations, none unlisted (power_up 0, reset_entry 2, func_scan_en 0, scan_en_sync 0, func_scan_fifo 2, test_mode_resets 27)
+  PASS  occ-gate fast in 21 s: 320 captures, scan_en low 160.0 ns, sweep step 0.25 ns, timing checks: 0 violations, none unlisted (power_up 0, reset_entry 0, func_scan_en 0, scan_en_sync 0, func_scan_fifo 0, test_mode_resets 0)
+
+``make occ-gate-windows-bad`` plants one violation of each class just
+outside its window, in an SDF copy of the slow corner. The removal limit of
+``u_sync_ctrl.quiet`` is raised to 10 ns, a core period, so that its
+release as test_mode rises fails against the last functional edge ahead of
+test_mode. The D setup of the first stage
+``u_raw_fifo.g_sync[3].u_wr_gray_sync.meta`` is raised to 1.8 ns, so that
+the write pointer changes of func mode fail at it. The bench passes both
+times, and the check fails at the planted pin alone::
+
+  unlisted: 1447.086 ns u_sync_ctrl.quiet$_DFF_PN0_ RESET_B removal, limit 10000 ps, short by 234 ps, 3.914 ns before the window of test_mode_resets
+  PASS  occ-gate-windows-bad-resets slow in 26 s: fails as it should, RESET_B removal at u_sync_ctrl.quiet 3.914 ns before the window of test_mode_resets, 33 violations, 2 unlisted at 1 pin (power_up 0, reset_entry 2, func_scan_en 0, scan_en_sync 0, func_scan_fifo 2, test_mode_resets 27)
+  unlisted: 1395.307 ns u_raw_fifo.g_sync[3].u_wr_gray_sync.meta$_DFF_PN0_ D setup, limit 1800 ps, short by 58 ps, 15.693 ns before the window of func_scan_fifo
+  PASS  occ-gate-windows-bad-fifo slow in 22 s: fails as it should, D setup at u_raw_fifo.g_sync[3].u_wr_gray_sync.meta 15.693 ns before the window of func_scan_fifo, 38 violations, 6 unlisted at 1 pin (power_up 0, reset_entry 3, func_scan_en 0, scan_en_sync 0, func_scan_fifo 2, test_mode_resets 27)
+
+The raised removal limit also fails the release of the same register at
+power-up, and the raised setup fails five earlier pointer changes of func
+mode, all further from the windows. The target requires the nearest within
+20 ns of the window. With the release 1.1 classes the removal violation at
+1,447.086 ns fell inside the window of test_mode_resets and was taken. With
+that window widened again to run from the ``scan_en`` rise over the
+shift, the target itself fails, as it must::
+
+  FAIL  occ-gate-windows-bad-resets slow in 17 s: the nearest RESET_B removal violation at u_sync_ctrl.quiet lies 993.914 ns before the window of test_mode_resets (see build/flow/gatesim/12_final/occ/slow-windows-bad-resets/occ.log)
+
+6 Unchecked
 -----------
 
 The timer writes no delay for the set and reset arcs of the flops (8,480
@@ -269,3 +335,10 @@ were taken at the slow corner only, and the fast corner's violations were
 sorted by the same classes. The layout of ce9751d was compared with the
 layout's own extraction alone, since sign-off's parasitics of it were not
 kept.
+
+The window bounds rest on the delays of the slow corner, and the planted
+faults of the windows run at that corner alone. No fault was planted after
+the end of either window, because no clock edge reaches the registers from
+6.3 ns after test_mode until the first shift pulse, 90 ns after it. Each
+corner's SDF was the one written for the release 1.1 run above, because
+sign-off's parasitics were not at hand to write it again.

@@ -7,6 +7,7 @@ source flow/settings/grid.tcl
 source flow/settings/place.tcl
 source flow/settings/scan.tcl
 source flow/settings/clock_tree.tcl
+source scripts/check_common.tcl
 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -690,16 +691,7 @@ proc check_enables {insts title} {
 
 check_enables [lmap name $scan_flops { $block findInst $name }] "scan enables"
 
-set gates {}
-foreach inst $cells {
-  foreach pattern $gated_roots {
-    if {[string match $pattern [$inst getName]]} {
-      lappend gates $inst
-      break
-    }
-  }
-}
-check_enables $gates "gate test enables"
+check_enables [clock_gates] "gate test enables"
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/settings/scan.tcl
 source flow/settings/clock_tree.tcl
+source scripts/check_common.tcl
 
 set stage  $::env(STAGE)
 set mode   $::env(MODE)
@@ -30,21 +31,7 @@ if {[info exists ::env(INSERTION_LIMIT)]} {
 # Design
 # ----------------------------------------------------------------------------
 
-switch $corner {
-  slow {
-    read_slow_views
-  }
-  fast {
-    read_liberty [kit_view lib sg13g2_stdcell_fast_1p32V_m40C.lib]
-    foreach size $sram_kind {
-      read_liberty [kit_view lib RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib]
-    }
-  }
-  default {
-    error "unknown corner $corner"
-  }
-}
-read_db $flow_dir/$stage.odb
+read_stage_at $stage $corner
 set block [ord::get_db_block]
 
 # Sinks are the clock pins of registers and SRAMs behind each controller,
@@ -52,17 +39,14 @@ set block [ord::get_db_block]
 # scan_en on the functional clock ahead of the controller and talk only to
 # its gate, so they are left out.
 proc gated_net {net} {
-  global gated_roots
   for {set depth 0} {$depth < 64 && $net ne ""} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq ""} {
       return 0
     }
     set source [$driver getInst]
-    foreach pattern $gated_roots {
-      if {[string match $pattern [$source getName]]} {
-        return 1
-      }
+    if {[is_clock_gate $source]} {
+      return 1
     }
     set net [pin_net $source A]
   }
@@ -112,14 +96,7 @@ foreach domain [dict keys $chain_ports] {
   }
 }
 
-# Routed databases are extracted, others estimated from placement
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
+set routed [stage_routed]
 
 # ----------------------------------------------------------------------------
 # Arrivals
@@ -135,15 +112,13 @@ if {!$routed && [info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global
   set parasitics global
 }
 
-set ::clock_tree_built 1
-read_constraints $constraints_dir/rxfe_$mode.sdc
-set_layout_rc
+read_mode $mode
 if {[info exists ::env(UNTIMED_GATE)]} {
   set_false_path -to [get_pins $::env(UNTIMED_GATE)/GATE]
 }
 switch $parasitics {
   extracted {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    read_stage_parasitics 1
   }
   global {
     source flow/settings/place.tcl
@@ -157,7 +132,7 @@ switch $parasitics {
     estimate_parasitics -global_routing
   }
   default {
-    estimate_parasitics -placement
+    read_stage_parasitics 0
   }
 }
 

@@ -80,11 +80,27 @@ def read_classes(path):
             fail(f"class {entry['name']} has no edges, settling or window")
         if {"edges", "settling"} & set(entry) and entry.get("arrival") != "scan_en":
             fail(f"class {entry['name']}: edges and settling need arrival = \"scan_en\"")
+        if "window" in entry:
+            read_window(entry, path)
         entry["patterns"] = [re.compile("^" + ".*".join(map(re.escape, glob.split("*"))) + "$")
                              for glob in entry["instances"]]
         entry["count"] = 0
         entry["seen"] = set()
     return classes
+
+
+def read_window(entry, path):
+    """Checks a class's window: two marks, the offsets from each in ns, and
+    the reason for its bounds."""
+    name = entry["name"]
+    marks = entry["window"]
+    offsets = entry.setdefault("window_ns", [0.0, 0.0])
+    if len(marks) != 2 or not all(isinstance(mark, str) for mark in marks):
+        fail(f"class {name} in {path}: window must name two marks")
+    if len(offsets) != 2 or not all(isinstance(value, (int, float)) for value in offsets):
+        fail(f"class {name} in {path}: window_ns must give two offsets in ns")
+    if "window_reason" not in entry:
+        fail(f"class {name} in {path} has a window but no window_reason")
 
 
 def read_marks(path):
@@ -243,15 +259,33 @@ def candidate_pins(row, checks):
                    if kind == row["check"] and whole_ps(limit) == row["limit"]})
 
 
-def matches(entry, row, pin, marks, delays):
+def window_bounds(entry, marks):
+    """Start and end of a class's window in ps."""
+    return tuple(marks[name][0] + round(offset * 1000) for name, offset in zip(entry["window"], entry["window_ns"]))
+
+
+def outside_window(entry, row, marks):
+    """How far the row's earlier time lies before the window, or its later
+    time after it, in ps; 0 inside. Both the event and its reference time
+    must lie in the window."""
+    start, end = window_bounds(entry, marks)
+    first, last = sorted((row["time"], row["reference"]))
+    if first < start:
+        return first - start
+    return max(0, last - end)
+
+
+def fits_pins(entry, row, pin):
     if row["check"] not in entry["checks"] or pin not in entry["pins"]:
         return False
-    if not any(pattern.match(row["instance"]) for pattern in entry["patterns"]):
+    return any(pattern.match(row["instance"]) for pattern in entry["patterns"])
+
+
+def matches(entry, row, pin, marks, delays):
+    if not fits_pins(entry, row, pin):
         return False
-    if "window" in entry:
-        start, end = (marks[name][0] for name in entry["window"])
-        if not start <= row["time"] <= end:
-            return False
+    if "window" in entry and outside_window(entry, row, marks) != 0:
+        return False
     if "edges" in entry or "settling" in entry:
         delay = delays.get((row["instance"], pin))
         if delay is None:
@@ -268,6 +302,18 @@ def matches(entry, row, pin, marks, delays):
         if not found:
             return False
     return True
+
+
+def window_miss(row, classes, marks):
+    """Where a violation that fits a windowed class but for its time lies
+    against the nearest such window."""
+    misses = [(outside_window(entry, row, marks), entry["name"]) for entry in classes
+              if "window" in entry and any(fits_pins(entry, row, pin) for pin in row["pins"])]
+    if not misses:
+        return ""
+    distance, name = min(misses, key=lambda miss: abs(miss[0]))
+    side = "before" if distance < 0 else "after"
+    return f", {abs(distance) / 1000:.3f} ns {side} the window of {name}"
 
 
 def main():
@@ -289,6 +335,12 @@ def main():
         for name in entry.get("window", []) + entry.get("edges", []) + entry.get("settling", []):
             if name not in marks:
                 fail(f"class {entry['name']}: no mark '{name}' in {args.log}")
+        if "window" in entry:
+            if any(len(marks[name]) != 1 for name in entry["window"]):
+                fail(f"class {entry['name']}: a mark of its window appears more than once in {args.log}")
+            start, end = window_bounds(entry, marks)
+            if start > end:
+                fail(f"class {entry['name']}: its window ends before it starts")
     rows = read_rows(args.rows)
 
     netlist = Netlist(args.netlist)
@@ -326,7 +378,7 @@ def main():
     places = Counter((row["instance"], "/".join(row["pins"]), row["check"]) for row in unlisted)
     for row in unlisted[:UNLISTED_SHOWN]:
         print(f"unlisted: {row['time'] / 1000:.3f} ns {row['instance']} {'/'.join(row['pins'])} "
-              f"{row['check']}, limit {row['limit']} ps, short by {row['short']} ps")
+              f"{row['check']}, limit {row['limit']} ps, short by {row['short']} ps{window_miss(row, classes, marks)}")
     for (instance, pins, check), count in sorted(places.items()):
         print(f"unlisted at {instance} {pins} {check}: {count}")
 

@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/settings/scan.tcl
 source flow/settings/clock_tree.tcl
+source scripts/check_common.tcl
 
 set stage  $::env(STAGE)
 set mode   $::env(MODE)
@@ -23,8 +24,7 @@ set depth_limit 9
 # Design
 # ----------------------------------------------------------------------------
 
-read_corner_views_of $corner
-read_db $flow_dir/$stage.odb
+read_stage_at $stage $corner
 set block [ord::get_db_block]
 
 set roots [reset_roots $reset_synchronizers]
@@ -32,22 +32,9 @@ if {[llength $roots] == 0} {
   error "no reset synchronizer matches $reset_synchronizers"
 }
 
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-
-set ::clock_tree_built 1
-read_constraints $constraints_dir/rxfe_$mode.sdc
-set_layout_rc
-if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
+set routed [stage_routed]
+read_mode $mode
+read_stage_parasitics $routed
 
 # ----------------------------------------------------------------------------
 # Trees

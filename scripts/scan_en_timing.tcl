@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/settings/route.tcl
 source flow/settings/clock_tree.tcl
+source scripts/check_common.tcl
 
 set stage  $::env(STAGE)
 set corner $::env(CORNER)
@@ -28,8 +29,7 @@ set slowest      12
 # Design at one corner
 # ----------------------------------------------------------------------------
 
-read_corner_views_of $corner
-read_db $flow_dir/$stage.odb
+read_stage_at $stage $corner
 set block [ord::get_db_block]
 
 # Sign-off's extraction where it is given, which must name every net and pin
@@ -113,16 +113,7 @@ foreach {iterm level} $cone {
 # Every scan flop and every gate of the clock trees must be among them. The
 # controllers' own gates hold their test enables low.
 proc takes_scan_en {inst} {
-  global gated_roots
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    return 1
-  }
-  foreach pattern $gated_roots {
-    if {[string match $pattern [$inst getName]]} {
-      return 1
-    }
-  }
-  return 0
+  return [expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] || [is_clock_gate $inst]}]
 }
 
 set all_enables 0

@@ -1,0 +1,69 @@
+# ============================================================================
+# check_common.tcl : stage loading and clock gates for the checks
+# ============================================================================
+
+# Sourced after flow/common.tcl and the clock tree settings, whose procs and
+# gate patterns it uses
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+proc is_clock_gate {inst} {
+  foreach pattern $::gated_roots {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_clock_gate $inst]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# ----------------------------------------------------------------------------
+# Stage at one corner
+# ----------------------------------------------------------------------------
+
+proc read_stage_at {stage corner} {
+  global flow_dir
+  read_corner_views_of $corner
+  read_db $flow_dir/$stage.odb
+}
+
+proc stage_routed {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ----------------------------------------------------------------------------
+# Mode and parasitics
+# ----------------------------------------------------------------------------
+
+proc read_mode {mode} {
+  global constraints_dir
+  set ::clock_tree_built 1
+  read_constraints $constraints_dir/rxfe_$mode.sdc
+  set_layout_rc
+}
+
+# Routed stages are extracted, placed ones estimated from placement
+proc read_stage_parasitics {routed} {
+  global platform
+  if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
+}
