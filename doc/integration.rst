@@ -31,6 +31,11 @@ clocked through clock gates, and the registers that hold samples are
 written once per sample, which brings the power at the workload from
 73.74 mW down to 41.17 mW.
 
+Release 1.2, in progress, adds the register BAND_MASK as an ECO on the
+release 1.1 layout. The register is described in the Register Map section
+of the Sheetflood-RXFE Interface document. The figures in these notes are
+those of release 1.1.
+
 The figures come from the sign-off runs of the release 1.1 layout unless
 another run is named. These were two runs of sign-off, each limited to a
 part of its checks. Between them they ran every check but DRC, coverage,
@@ -84,6 +89,9 @@ chip's constraints cfg_clk must be generated at the clock unit's divider
 from the same source as core_clk, so that these paths are timed with both
 real arrivals. Any difference between the two arrivals at the pins comes
 out of the margin of those paths and must be checked in the chip's timing.
+In release 1.2 the paths from BAND_MASK to the band detector and to the
+sync control's band register join them, timed in one core period with no
+exception.
 
 Gating
 ------
@@ -305,7 +313,8 @@ A start from power-up that meets these rules takes the steps below.
    release.
 3. Write the configuration through AXI4-Lite and set CONTROL.RUN to 1.
    After a cfg reset RUN is 0, and the block stays in search with the FFT
-   stopped until RUN is written.
+   stopped until RUN is written. BAND_MASK resets to 0xFF with every band
+   enabled, so it needs no write unless bands are to be left out.
 4. Wait for a quiet slot on demod_quiet. After a core reset no band is
    decided until the detector has a noise table from a quiet slot.
 
@@ -431,6 +440,23 @@ The views were extracted and timed with nothing routed above the block. The
 chip must therefore route over the block on TopMetal2 only, although the
 abstract leaves free tracks on Metal2 to Metal5. The chip's wires reach the
 signal pins from outside the outline, on the pin's own layer.
+
+Spare Cells
+===========
+
+The release 1.1 layout holds no spare cells. Any later change of its logic,
+however small, therefore places new cells among the existing ones and
+reroutes on every layer, and no change can be made in the metal layers
+alone. Release 1.2 is such a change.
+
+A release that lays the block out again should add spare cells, a few in
+each region of the logic band, so that a later change can be made by
+reconnecting them in metal. A typical set for a region holds NAND, NOR,
+inverter and mux cells and scan flops, each with its inputs tied. The
+cells are placed after global placement, and the gates are held by
+dont_touch. The spare flops are not, because a flop held by dont_touch
+stops the clock tree builder. They take their clock from the tree like
+every other flop.
 
 Hand-off Views
 ==============

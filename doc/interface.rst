@@ -104,6 +104,7 @@ Offset               Name             Access  Use
 0x01C                TIMEOUT          RW      search timeout
 0x020                HOLD             RW      peaks confirmed in hold
 0x024                FRAME            RW      frame time after the last peak
+0x028                BAND_MASK        RW      bands enabled for decisions and retunes
 0x040 + 4c, c = 0-7  BAND_RANGE[c]    RW      bin range of band c
 0x060 + 4c, c = 0-7  NCO_WORD[c]      RW      NCO increment of band c
 ===================  ===============  ======  ============================================
@@ -130,6 +131,7 @@ THRESHOLD        15:0     TAU             7819         normalized correlator thr
 TIMEOUT          15:0     N_C             136          search timeout in decimated samples
 HOLD             3:0      PEAKS           2            peaks confirmed in hold before sync
 FRAME            15:0     FRAME           1024         frame time after the last peak, in decimated samples
+BAND_MASK        7:0      ENABLE          0xFF         bit c enables band c for decisions and retunes
 BAND_RANGE[c]    9:0      LO              see below    lowest natural FFT bin of band c
 BAND_RANGE[c]    25:16    HI              see below    highest natural FFT bin of band c
 NCO_WORD[c]      31:0     WORD            see below    NCO increment of band c, f / 50 MHz x 2^32
@@ -153,6 +155,17 @@ Band  Centre (MHz)  LO reset  HI reset  WORD reset
 6     10.125        905       949       0x33D70A3D
 7     11.375        956       1000      0x3A3D70A4
 ====  ============  ========  ========  ==========
+
+BAND_MASK is new in release 1.2. A band whose ENABLE bit is 0 is never
+decided by the detector and never tuned to by a retune. Bits 31:8 read 0
+and ignore writes. At the reset value 0xFF every band is enabled and the
+block behaves exactly as release 1.1.
+
+The STATUS fields relate to BAND_MASK as follows. DECISION is always a band
+that was enabled when its window's mask was taken, and DECISION_SEQ does
+not toggle for a window whose mask enables no band. BAND, which equals
+``demod_band``, moves at a timeout only to a band that is enabled at that
+edge, and it keeps a band that has been disabled since it was tuned.
 
 Register Access
 ===============
@@ -180,7 +193,8 @@ Read data                        On the first edge after the AR handshake, RDATA
 Each byte with a WSTRB bit of 0 keeps its value. A write to an unmapped
 address or to ID or STATUS changes nothing and returns SLVERR. A read of an
 unmapped address returns 0 with SLVERR. The mapped addresses are 0x000 to
-0x024 and 0x040 to 0x07C.
+0x028 and 0x040 to 0x07C. A write to BAND_MASK, as to every other RW
+register, returns OKAY.
 
 Concurrent Requests
 ===================
@@ -229,6 +243,8 @@ TIMEOUT, HOLD, FRAME           sync control (core)   sampled from the first core
                                                      at each tick as Sync Control gives
 NCO_WORD[c]                    retune (core to adc)  only when band c's word is sent, at a retune to band c
                                                      or at the resend after a reset
+BAND_MASK                      band detector (fft),  sampled by the detector once per window and by the sync
+                               sync control (core)   control at each timeout, as Band Mask Writes gives
 ID, STATUS                     none                  read only
 =============================  ====================  =========================================================
 
@@ -246,6 +262,40 @@ launches band c's word is sent with it. A write on the launch edge or later
 is not sent, and the NCO keeps the old word until the next retune to band c
 or the next reset of core or adc. A write to the current band's word alone
 never retunes the NCO.
+
+Band Mask Writes
+----------------
+
+The band detector takes BAND_MASK into a taken mask of its own once per
+window, on the edge T that starts the window's arg max. The decision of the
+window is made four edges later, on the edge D at which DECISION and
+DECISION_SEQ change. T and D are edges of the FFT clock, which runs on
+every core edge in search, so D comes 40 ns after T. The sync control reads
+BAND_MASK on the core edge of each timeout, which is the edge at which
+``demod_band`` may change. The outcome of a BAND_MASK write with write edge
+W is listed below.
+
+===============================================  ==============================================================
+Case                                             Outcome
+===============================================  ==============================================================
+W before T, which is W at D - 50 ns or earlier   The window is decided with the new value.
+W at T or later, which is W at D - 40 ns or      The window is decided with the old value, and the new value
+later                                            applies from the next window.
+Taken mask enables no band                       No decision. STATUS.DECISION and STATUS.DECISION_SEQ keep
+                                                 their values.
+Equal largest sums among the enabled bands       The lower band is decided.
+Timeout, with the band of the latest decision    The band register and ``demod_band`` take that band, and the
+enabled in BAND_MASK at the timeout edge         NCO is retuned to it.
+Timeout, with that band disabled at the          The band is kept, and its own word is sent again. A write on
+timeout edge                                     the timeout edge or later is not seen by that timeout.
+Band disabled while held (HOLD) or               The band stays tuned and the hold or sync goes on until the
+synchronized (SYNC)                              next timeout in search.
+===============================================  ==============================================================
+
+The FFT clock stops while RUN is low, in HOLD and in most of SYNC (see FFT
+Clock Gate in the specification). A window whose mask was taken before the
+clock stopped is decided with that mask on the fourth edge of the clock,
+which then comes only after the clock restarts.
 
 Crossings
 ---------
@@ -355,9 +405,11 @@ After the core domain leaves reset, ``demod_quiet`` is sampled from the
 first core edge. The core resends band 0's NCO word and the DELAY value,
 which reach the adc side on its third adc edge after it leaves reset, the
 fifth adc edge after the pin rises (the seventh at most). ``demod_band``
-is 0 until the first timeout after a band decision, and no band is decided
-until a quiet slot has given a noise table. ``demod_sync`` stays low until a
-preamble is found after that.
+is 0 until the first timeout after a decision on a band that BAND_MASK
+enables, and no band is decided until a quiet slot has given a noise table.
+``demod_sync`` stays low until a preamble is found after that. The core
+reset sets the detector's taken mask to 0xFF and leaves BAND_MASK as
+written, so the first window after it takes the value that software set.
 
 Reset of cfg Alone
 ------------------
@@ -369,6 +421,14 @@ value, which the core logic uses at once. RUN is therefore 0, the sync
 control idles in search with no retunes, and ``demod_band`` holds. A DELAY
 value other than 830 changes to 830, which is sent to the adc side as a
 normal DELAY change. The other ports behave as usual.
+
+BAND_MASK is 0xFF from the edge at which the cfg domain enters reset. The
+detector's taken mask is reset by the core reset only and keeps its value,
+so a decision in flight completes with the mask taken before the cfg
+reset. The next window takes BAND_MASK as it is at its own take edge,
+which is 0xFF unless BAND_MASK has been written since. Because RUN is 0
+the FFT clock stops, so a decision in flight and the next window both come
+only after RUN is written to 1.
 
 After the cfg domain leaves reset, AWREADY, WREADY and ARREADY rise on the
 first cfg edge. A request presented in the first cfg cycle after release is

@@ -41,6 +41,12 @@ findings of the release 1.0 review, and it is frozen again. A later change
 needs its reason from a report, the design review or a failing test, and
 is made as an ECO.
 
+Release 1.2, in progress, adds the register BAND_MASK as a functional ECO
+on the release 1.1 layout. Each of its eight bits enables one band. A
+disabled band is left out of the detector's decision and is not tuned to
+by a retune (see Band Sums and Decision, and Band and Retune). BAND_MASK
+resets to 0xFF, at which the block behaves exactly as release 1.1.
+
 The eight bands are centred at f_c = 2.625 + 1.25 c MHz (c = 0 to 7). The
 spectrum path shifts the input by -12.5 MHz, so band c lies near natural FFT
 bin 619.52 + 51.2 c. The bin range and NCO word of each band are registers,
@@ -54,8 +60,9 @@ The spectrum path decides the band once per window of 2,048 ADC samples
 (1,024 complex points). The receive chain sees the same samples later,
 through the delay buffer, so the decision is in place when its window
 reaches the mixer. The sync control retunes the NCO on a timeout to the
-latest decision, searches for the preamble in the correlator output, and
-stops the FFT and detector clocks while it holds a band.
+latest decision if BAND_MASK enables its band, searches for the preamble in
+the correlator output, and stops the FFT and detector clocks while it holds
+a band.
 
 The units are listed below in data-flow order. Each is one module, and the
 SRAM column names the macros that the unit owns.
@@ -649,7 +656,8 @@ AXI4-Lite                      as usual                            as usual     
 After a core reset the detector has no noise table, so no band is decided
 until a quiet slot has produced one. After a cfg reset RUN is 0, and the
 sync control idles in search with the FFT clock stopped until RUN is
-written to 1.
+written to 1. BAND_MASK is then 0xFF, while the detector's taken mask
+keeps its value, because only the core reset sets it to 0xFF.
 
 Reset Trees
 -----------
@@ -756,6 +764,141 @@ does not change. The half-band output is scaled by 2^(FFT_WIDTH-12) against
 the ADC step (see Half-Band Decimator), so the spectrum path has less
 dynamic range at 10 bits than at 12. The specification's cell ceiling is
 64,000, twice the planned count.
+
+Band Mask ECO
+=============
+
+Release 1.2 adds BAND_MASK to the routed release 1.1 layout as a functional
+ECO. The release 1.1 RTL, constraints, testbench and flow scripts stay as
+released, so that make rebuilds the 1.1 database byte for byte, and make
+checks the rebuilt DEF and netlist against the SHA-256 values of the run
+record Release 1.1 before anything is patched. The RTL and testbench
+change is a patch that make applies to a copy of the sources, and the ECO
+has its own sign-off configuration with the same limits, a frozen table
+and the targets of section Targets below.
+
+Registers
+---------
+
+The registers that the patch adds or whose next state it changes are
+listed below. Synthesis keeps a register that resets to 1 inverted, and the
+patch keeps the new ones of that kind the same way, so the patched
+netlist matches the resynthesized one register by register.
+
+==========================================  =====  ======================  ========================================
+Register                                    Bits   Clock                   Change
+==========================================  =====  ======================  ========================================
+``u_regs.band_mask``                        8      ``cfg_clk``, no gate    new, held inverted, load on a write
+``u_detector.u_bands.mask_taken``           8      ``fft_clk``             new, held inverted, load at the take
+``u_detector.u_bands.best_key[35]``         1      best bank gate          new, enable bit of the best key
+``u_detector.u_bands.best_key[34:0]``       35     best bank gate          next key from the new comparison
+``u_detector.u_bands.decision_band``        3      ``fft_clk``             loaded only when a band is enabled
+``u_detector.u_bands.decision_seq``         1      ``fft_clk``             toggles only when a band is enabled
+``u_sync_ctrl.band``                        3      ``core_clk``            retune only to an enabled band
+``u_regs.s_axi_rdata[7:0]``                 8      read bank gate          BAND_MASK read at word 0x00A
+``u_regs.s_axi_rresp[1]``, ``s_axi_bresp[1]``  2   ``cfg_clk``             OKAY at word 0x00A
+==========================================  =====  ======================  ========================================
+
+The paths from ``u_regs.band_mask`` to ``mask_taken`` and to
+``u_sync_ctrl.band`` are synchronous cfg-to-core paths, timed in one core
+period in func mode with no exception. In capture mode the constraints find
+the register file's flops by their synthesized names, ``u_regs.*$*``, which
+take the new flops in with the others: their outputs hold still through
+the functional pulses and are bounded to one ``scan_clk`` period, as every
+register file output read by core is.
+
+BAND_MASK is clocked by the free-running ``cfg_clk`` tree with a load
+enable. The control bank's gate tree has room for three more flops only,
+the kit's fanout limit of 8 holds on every leaf, and a new gate or leaf
+buffer would change the frozen clock tree.
+
+Patch
+-----
+
+The patched RTL is synthesized with the release 1.1 script and settings,
+and sign-off proves the ECO netlist against that netlist register by
+register. Copying the changed registers' fan-in cones from it into the
+database was measured first. Matching its nets to the start's by
+structure took 927 cells, because synthesis restructures the register
+file's read multiplexer and the arg max. Matching them by function under
+random simulation took 382 cells and missed the register file's changes,
+which a random address reaches too rarely. The patch is therefore written
+by hand on the start's netlist by eco/eco_patch.py, which finds the nets
+that it needs by function in a simulation of 512 random patterns: the old
+select of the best key against the low key, and each bit of the low and
+high keys of the pair at the adders. It keeps that select, adds the enable
+bits in front of it, and builds the comparison of the high key with the
+middle key anew as a prefix tree with the enable bit on top, with new
+multiplexers for the middle and next keys. The register file, the sync
+control and the decision registers get gates in front of their old next
+state. Every changed next state is then simulated against the patched
+RTL's function, over patterns of which half address BAND_MASK, and make
+stops on any difference.
+
+The patch has 292 cells (17 flops and 275 gates), moves 52 pins and sweeps
+235 start cells that no longer reach a load: the old comparison of the
+high key, the next-key and decision logic, and their hold buffers. The
+swept cells are listed in the frozen table of the ECO's sign-off
+configuration, which eco/eco_patch.py writes and make compares with the
+committed copy.
+
+Placement and Trees
+-------------------
+
+Each new cell starts at the mean place of the start cells on its nets. Fill
+cells within 8 um across and 4 um up and down of each start place are
+taken out, every start cell is locked, and detailed placement legalizes the
+new cells alone. The register file's new cells stand in the east region
+beside the register file, and the detector's under the two 1024x32 columns,
+between x = 3,213 and 3,559 um and y = 185 and 544 um.
+
+Each new flop joins the nearest leaf of its own tree that has room for one
+more load: ``band_mask`` the free-running ``cfg_clk`` tree, ``mask_taken``
+the ``fft_clk`` tree and ``best_key[35]`` the best bank gate's tree.
+Clock trees get no new cell. The same is done for the reset and
+``scan_en`` trees, and where every leaf of a reset tree is full, one new
+leaf buffer of the leaves' kind is fed from the nearest net of the tree with
+room. The cfg reset tree needed one.
+
+Each new flop joins a scan chain of its domain at the link that it
+lengthens least, among the chains that stay within two flops of the
+domain's shortest, never behind a synchronizer's first stage. The scan
+ports are unchanged. A delay cell ahead of each new flop's scan input holds
+the link against its neighbour's clock. The cfg chain grows from 603 to 611
+flops, and the six core chains from 1,079 and 1,080 to 1,081 and 1,082.
+
+Routing and Repair
+------------------
+
+The wires of every net whose pins changed are taken out, 583 nets, and
+they are routed again by an incremental global route and the detailed
+router, which leaves other wires in place but may move them aside. Fill
+goes back into the room that the new cells left. The routed repair times
+each mode on the kit's extraction at each corner's capacitance scale, with
+the routed margins of the flow (section Sizes and Margins), and repairs
+only with buffers, with every start cell held.
+
+Targets
+-------
+
+The ECO's own targets are sign-off goals on the frozen check's figures.
+They were set from the patch's size before the first routed ECO run, as
+listed below. The start holds 53,443 placed cells besides fill and
+53,913 nets. Sign-off's cell counts leave fill out, which the first run
+confirmed, where 695 fill cells were taken out and the counts of added and
+removed cells were 340 and 235.
+
+====================  =====  ================================================================
+Figure                Goal   Derivation
+====================  =====  ================================================================
+``cells_moved``       0      no start cell moves
+``cells_added``       400    292 patch cells, 17 scan delay cells, about 60 drive buffers for
+                             the two selects of 37 loads and the long BAND_MASK nets, one
+                             tree leaf, rounded up; 1% of the start's cells is 534
+``cells_removed``     260    235 swept cells and 10%; 1% of the start's cells is 534
+``nets_rerouted``     1,078  2% of the start's nets, because the router may move any
+                             neighbour's wire aside
+====================  =====  ================================================================
 
 Sign-off
 ========

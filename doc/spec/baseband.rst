@@ -421,6 +421,19 @@ registered on the same edge as the band. A timeout retunes even when the
 band does not change. Retunes happen only in SEARCH with RUN high, so the
 band is locked in HOLD and SYNC. The band resets to 0.
 
+The band register takes the accepted decision only if that band's bit of
+BAND_MASK is 1 at the edge of the timeout. Otherwise the band keeps its
+value, as when no decision has been accepted, and the retune pulse is
+still given. The bit is read from the register file at that edge, so a
+BAND_MASK write on the timeout edge or later is not seen by that timeout.
+
+A band that is disabled while it is held (HOLD) or synchronized (SYNC)
+stays tuned, and the hold or sync goes on until the state returns to
+SEARCH and the next timeout comes. The detector decides from the enabled
+bands only, so in SEARCH the accepted decision of a disabled band is
+replaced at the next window that makes a decision. Until then a timeout
+keeps the band, which may itself be disabled.
+
 FFT Clock Gate
 ~~~~~~~~~~~~~~
 
@@ -459,6 +472,7 @@ Port                Dir    Bits   Function
 ``timeout``         in     16     TIMEOUT, N_c in decimated samples
 ``hold_peaks``      in     4      HOLD.PEAKS
 ``frame_time``      in     16     FRAME, in decimated samples
+``band_mask``       in     8      BAND_MASK.ENABLE, bit c enables band c
 ``demod_quiet``     in     1      quiet slot from the demodulator
 ``quiet``           out    1      ``demod_quiet`` registered, to the FFT and detector
 ``decision_band``   in     3      latest band decision of the detector

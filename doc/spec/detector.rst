@@ -10,7 +10,7 @@ statistic of section 3.2 of "Implementation of a Multi-frequency
 Synchronization System Based on Dynamic Band Detection". It measures the
 power of every FFT bin, averages it over windows, divides it by a stored
 noise spectrum and sums the result over the bin range of each band. At the
-end of each window the band with the largest sum is reported as the
+end of each window the enabled band with the largest sum is reported as the
 decision c*.
 
 The detector runs on ``fft_clk``, the core clock behind the FFT and detector
@@ -53,6 +53,7 @@ Port                Dir  Width  Function
 ``noise_eps``       in   16     noise guard eps, in power LSBs
 ``band_lo``         in   80     lower bin lo_c of band c in bits 10c + 9 to 10c
 ``band_hi``         in   80     upper bin hi_c of band c in bits 10c + 9 to 10c
+``band_mask``       in   8      BAND_MASK.ENABLE, bit c enables band c
 ``noise_valid``     out  1      a complete reciprocal set is in the noise table
 ``decision_band``   out  3      the latest reported decision c*, held
 ``decision_seq``    out  1      toggles once for every reported decision
@@ -162,13 +163,24 @@ Band Sums and Decision
 
 T_c is the sum of Z[k] over the bins of the window with lo_c <= k <= hi_c,
 compared as unsigned numbers. A band with lo_c > hi_c is empty and has
-T_c = 0, and ranges may overlap. The decision c* is the lowest c whose T_c
-equals the largest of the eight sums, so a tie goes to the lower band.
+T_c = 0, and ranges may overlap.
+
+Each window is decided with a mask of its own, the taken mask. It is a
+register of eight bits on ``clk``, which is loaded from ``band_mask`` on the
+edge that starts the arg max of the window (see Timing), so a change of
+BAND_MASK never takes effect within a window. A band is enabled in the
+window if its bit of the taken mask is 1. The decision c* is the lowest
+enabled c whose T_c equals the largest sum of the enabled bands, so a tie
+goes to the lower band. A disabled band is never decided, however large
+its sum.
 
 When the last bin of a First or Average window has been taken, the decision
-is reported if ``noise_valid`` is high at that time (see Timing). A report
-loads c* into ``decision_band`` and toggles ``decision_seq``. A window whose
-last bin is not taken reports nothing.
+is reported if ``noise_valid`` is high at that time (see Timing) and the
+taken mask enables at least one band. A report loads c* into
+``decision_band`` and toggles ``decision_seq``. A window whose last bin is
+not taken, or whose taken mask enables no band, reports nothing, and
+``decision_band`` and ``decision_seq`` keep their values, as they do while
+``noise_valid`` is low.
 
 Window Control
 --------------
@@ -257,10 +269,10 @@ Restart and Reset
 
 At every edge with ``restart`` high no bin is taken, and the open window is
 closed without a decision. The same edge sets n, closed, fell and fell
-before to 0 and fresh to 1. The tables, pass count, ``noise_valid``, ``decision_band``
-and ``decision_seq`` keep their values. Bins taken before the restart
-complete their table writes, and a window whose last bin was taken before
-it still reports its decision.
+before to 0 and fresh to 1. The tables, pass count, ``noise_valid``, the
+taken mask, ``decision_band`` and ``decision_seq`` keep their values. Bins
+taken before the restart complete their table writes, and a window whose
+last bin was taken before it still reports its decision.
 
 A restart during a quiet slot drops the sum, and the next quiet window
 starts a new one. A restart during a pass leaves the reciprocals written so
@@ -269,8 +281,9 @@ set, and ``noise_valid`` keeps its value. After a reset it therefore stays
 low until a pass completes.
 
 ``rst_n`` sets every register of the detector to its reset value, so
-``noise_valid``, ``decision_band`` and ``decision_seq`` are 0. The tables
-are not cleared, and no decision is reported until a pass has completed.
+``noise_valid``, ``decision_band`` and ``decision_seq`` are 0 and the taken
+mask is 0xFF. The tables are not cleared, and no decision is reported until
+a pass has completed. The cfg reset does not reach the taken mask.
 
 Timing
 ------
@@ -300,6 +313,7 @@ every ``FFT_WIDTH``.
 ==================================================================  ===============
 Event                                                               Edges after E
 ==================================================================  ===============
+taken mask loaded, E takes a last bin                               9
 ``decision_band`` and ``decision_seq`` change, E takes a last bin    13
 ``noise_valid`` rises, E takes the last bin of the first pass       7
 ==================================================================  ===============
@@ -311,9 +325,17 @@ it no earlier than E + 8, so the window after a pass uses the new set.
 The configuration inputs are read as bins pass the steps. ``noise_log2`` is
 read at the edge that takes a first bin, ``noise_eps`` at edge E + 3,
 ``avg_shift`` at edges E + 3 and E + 4, and ``band_lo`` and ``band_hi`` at
-edge E + 8. A
-change while bins are in flight can therefore mix the old and the new
-setting within one window.
+edge E + 8. A change while bins are in flight can therefore mix the old
+and the new setting within one window. ``band_mask`` is read once per
+window, into the taken mask at edge E + 9 of its last bin, four edges
+before the decision. A BAND_MASK value written on a cfg edge before that
+edge applies to the window, and one written on that edge or later applies
+from the next window.
+
+The path from the BAND_MASK flops (cfg) to the taken mask is a synchronous
+cfg-to-core path. It is timed against one core period of 10 ns with the
+setup uncertainty, and has no path exception. The path from the same
+flops to the sync control's band register is timed in the same way.
 
 Implementation
 --------------
@@ -330,4 +352,11 @@ pass two shared adders in turn, so that every pair passes once in the four
 cycles of a bin. A sum is clocked through its own clock gate, which opens
 only on the edges that clear the sum or add a bin of its band. The arg max
 reads the pair that left the adders on the edge before, two bands an edge,
-and orders the pairs by the key T_c * 8 + (7 - c).
+and orders the pairs by a key that holds, from the top bit down, e_c, T_c
+and 7 - c, where e_c is band c's bit of the taken mask. An enabled band
+therefore ranks above every disabled one, and among the enabled bands the
+lower band wins a tie. The decision is loaded only if the top bit of the
+winning key is 1.
+
+The taken mask is clocked on ``fft_clk`` without a gate of its own and
+keeps its value while the FFT and detector clocks are stopped.

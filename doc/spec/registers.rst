@@ -42,6 +42,7 @@ Offset      Register       Access  Bits   Field         Reset       Meaning
 0x01C       TIMEOUT        RW      15:0   N_C           136         search timeout, in decimated samples
 0x020       HOLD           RW      3:0    PEAKS         2           peaks confirmed in hold before sync
 0x024       FRAME          RW      15:0   FRAME         1024        frame time after the last peak, in decimated samples
+0x028       BAND_MASK      RW      7:0    ENABLE        0xFF        bit c enables band c for the decision and retunes
 0x040 + 4c  BAND_RANGE[c]  RW      9:0    LO            see below   lowest natural FFT bin of band c
 0x040 + 4c  BAND_RANGE[c]  RW      25:16  HI            see below   highest natural FFT bin of band c
 0x060 + 4c  NCO_WORD[c]    RW      31:0   WORD          see below   NCO increment of band c
@@ -67,6 +68,24 @@ Band  Centre (MHz)  k_c   LO reset  HI reset  WORD reset
 6     10.125        927   905       949       0x33D70A3D
 7     11.375        978   956       1000      0x3A3D70A4
 ====  ============  ====  ========  ========  ============
+
+BAND_MASK is new in release 1.2. A band whose ENABLE bit is 0 is left out
+of the detector's decision (see Band Sums and Decision) and is not tuned
+to by a retune (see Band and Retune). At its reset value every band is
+enabled and the block behaves exactly as release 1.1.
+
+CONTROL, DELAY, DETECT, NOISE_EPS, THRESHOLD, TIMEOUT, HOLD and FRAME form
+the control bank, which is clocked through one clock gate that opens on
+the write edge of any of these registers. BAND_MASK is not in the bank. It
+is clocked by the free-running ``cfg_clk`` with a load enable on its own
+write edge, so the bank's gate and enable stay as in release 1.1. Each
+band range and each NCO word has a gate of its own, and the read data
+register a further one.
+
+BAND_MASK drives the detector's taken mask and the sync control's band
+register directly. Both are core registers, and both paths are timed as
+synchronous cfg-to-core paths (see the Timing section of the band
+detector).
 
 Transfers
 ---------
@@ -94,8 +113,13 @@ The edge at which BVALID rises is the write edge, and the edge at which
 RVALID rises is the read edge. BRESP is OKAY (0) for a writable register and
 SLVERR (2) for ID, STATUS or an unmapped address, where the write changes
 nothing. A read of an unmapped address returns 0 with SLVERR. The mapped
-addresses are 0x000 to 0x024 and 0x040 to 0x07C. A byte whose WSTRB bit is
+addresses are 0x000 to 0x028 and 0x040 to 0x07C. A byte whose WSTRB bit is
 0 keeps its value.
+
+The read decode places each field at its bits in the map and fills every
+other bit with 0. A read of BAND_MASK at 0x028 returns ENABLE in bits 7:0
+and 0 in bits 31:8, with OKAY. A write to it answers OKAY, and ENABLE takes
+byte 0 of the data when WSTRB bit 0 is 1.
 
 Ordering Rules
 --------------
@@ -136,6 +160,9 @@ TIMEOUT, FRAME      sync control       at the next tick, on the count in progres
 HOLD.PEAKS          sync control       when the next fine search ends with a peak
 NCO_WORD[c]         NCO, by retune     at the next retune to band c, or at the resend after a
                                        reset, because a write alone never retunes the NCO
+BAND_MASK           band detector      for the first window whose mask is taken after the write
+                                       edge (see Band Sums and Decision)
+BAND_MASK           sync control       at the next timeout, for the band that it tunes to
 ==================  =================  ==========================================================
 
 The detector reads its settings only while its clock runs. A value written
@@ -148,6 +175,8 @@ Reset
 While the cfg reset is asserted AWREADY, WREADY and ARREADY are low, BVALID
 and RVALID are low, and every register holds its reset value, which the core
 logic uses at once. A transfer in progress is dropped without a response.
+The detector's taken mask is a core register and keeps its value, so
+BAND_MASK at 0xFF reaches the detector at the next take of a window.
 The READY outputs rise on the first edge after the reset is released, and a
 request presented in the first cycle after release is taken on the second
 edge.
