@@ -30,6 +30,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad \
+        eco-source eco-synth eco-layout eco-cone-size eco-start-bad eco-patch-bad eco-signoff-checks signoff-1-1 \
         versions clean-flow
 
 all: gds timing images
@@ -645,7 +646,7 @@ RESET_STAGE ?= 12_final
 # log, then a pattern shifted through all eight, each chain's length measured
 SCAN_DIR       = $(GATE_SIM_DIR)/$(SCAN_STAGE)/shift
 SCAN_NETLIST   = $(FLOW_DIR)/$(SCAN_STAGE).v
-SCAN_CHAIN_LOG = $(FLOW_DIR)/6_stitch.log
+SCAN_CHAIN_LOG ?= $(FLOW_DIR)/6_stitch.log
 SCAN_CHAINS    = python3 scripts/scan_chains.py --log $(SCAN_CHAIN_LOG)
 
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAIN_LOG) scripts/scan_chains.py
@@ -887,6 +888,114 @@ scan-en-delay-bad: $(FLOW_DIR)/$(SCAN_EN_STAGE).odb scripts/scan_en_timing.tcl s
 	@echo "scan_en check rejects the chain: $$(grep -m 1 '^FAIL' $(SCAN_EN_BAD_DIR)/slow.rpt)"
 
 # ----------------------------------------------------------------------------
+# Band mask ECO, release 1.2
+# ----------------------------------------------------------------------------
+
+# The release 1.1 RTL, constraints, bench and flow stay as they are; the ECO
+# patches a copy of the sources and works on the rebuilt 1.1 database
+ECO_DIR      := build/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_FLOW     := $(ECO_DIR)/flow
+ECO_PATCH    := eco/band_mask.patch
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_LIBERTY  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_SCRIPTS  := eco/settings.tcl flow/common.tcl $(SDC_FILES)
+ECO_RUN       = FLOW_DIR=$(ECO_FLOW) $(1) $(call LAYOUT_RUN,$(2),$(3))
+ECO_COPIED   := $(RTL_FILES) $(wildcard tb/*) $(wildcard tests/cases/*) $(wildcard model/*.py) design.json
+
+eco-source: $(ECO_SRC)/design.json
+eco-synth:  $(ECO_DIR)/synth/rxfe.v
+eco-layout: $(ECO_FLOW)/12_final.gds
+
+# The start must be the release 1.1 database byte for byte
+$(ECO_DIR)/start.checked: $(FLOW_DIR)/12_final.odb eco/check_start.py runs/release_1_1.rst
+	@mkdir -p $(ECO_DIR)
+	python3 eco/check_start.py --record runs/release_1_1.rst --def $(FLOW_DIR)/12_final.def --netlist $(FLOW_DIR)/12_final.v
+	@touch $@
+
+eco-start-bad: $(FLOW_DIR)/12_final.odb eco/check_start.py runs/release_1_1.rst
+	@mkdir -p $(ECO_DIR)/start_bad
+	{ cat $(FLOW_DIR)/12_final.def; echo "# changed"; } > $(ECO_DIR)/start_bad/12_final.def
+	! python3 eco/check_start.py --record runs/release_1_1.rst --def $(ECO_DIR)/start_bad/12_final.def --netlist $(FLOW_DIR)/12_final.v
+	@echo "start check rejects a changed DEF"
+
+# Patched copy; its design.json names the copy's files from the project root
+$(ECO_SRC)/design.json: $(ECO_PATCH) $(ECO_COPIED) eco/copy_design.py
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 eco/copy_design.py $(ECO_SRC)
+
+$(ECO_RTL): $(ECO_SRC)/design.json
+
+# Synthesis of the patched RTL with the release 1.1 script and settings
+$(ECO_DIR)/synth/rxfe.v: $(ECO_SRC)/design.json $(SDC_FILES) tools/synth.tcl
+	@mkdir -p $(ECO_DIR)/synth
+	$(call run_logged,$(call SYNTH_RUN,$(ECO_DIR)/synth,constraints/rxfe_func.sdc,$(ECO_RTL)),$(ECO_DIR)/synth.log)
+	@grep -E 'Cell count' $(ECO_DIR)/synth.log
+
+# Patch on the start's netlist, checked by simulation against the patched
+# RTL's next-state functions, and the frozen table that sign-off reads
+$(ECO_FLOW)/eco_start.odb: $(ECO_DIR)/start.checked
+	@mkdir -p $(ECO_FLOW)
+	cp $(FLOW_DIR)/12_final.odb $@
+
+$(ECO_DIR)/start.dump: $(ECO_FLOW)/eco_start.odb eco/netlist_dump.tcl
+	$(call run_logged,$(call ECO_RUN,ECO_DB=$< ECO_DUMP=$@,$(LAYOUT_THREADS_LIGHT),eco/netlist_dump.tcl),$(ECO_DIR)/start_dump.log)
+
+$(ECO_DIR)/plan.tcl: $(ECO_DIR)/start.dump eco/eco_patch.py eco/netlist_sim.py
+	$(call run_logged,python3 eco/eco_patch.py --start $< --liberty $(ECO_LIBERTY) --plan $@ --frozen $(ECO_DIR)/frozen.toml,$(ECO_DIR)/plan.log)
+	@tail -n 2 $(ECO_DIR)/plan.log
+	cmp $(ECO_DIR)/frozen.toml signoff/rxfe_eco_frozen.toml
+
+eco-patch-bad: $(ECO_DIR)/start.dump eco/eco_patch.py eco/netlist_sim.py
+	@mkdir -p $(ECO_DIR)/patch_bad
+	! python3 eco/eco_patch.py --start $< --liberty $(ECO_LIBERTY) --plan $(ECO_DIR)/patch_bad/plan.tcl --damage rdata_next_3 \
+	  > $(ECO_DIR)/patch_bad/plan.log 2>&1
+	grep -q '^FAIL  rdata\[3\] next' $(ECO_DIR)/patch_bad/plan.log
+	@echo "patch check rejects the damaged patch: $$(grep -m 1 '^FAIL' $(ECO_DIR)/patch_bad/plan.log)"
+
+# The size that a copy of the changed registers' cones from the patched
+# netlist would have, every net that equals a start net reused
+eco-cone-size: $(ECO_DIR)/start.dump $(ECO_DIR)/synth/rxfe.v eco/eco_cones.py eco/netlist_sim.py
+	$(call run_logged,$(call ECO_RUN,ECO_NETLIST=$(ECO_DIR)/synth/rxfe.v ECO_DUMP=$(ECO_DIR)/synth.dump,$(LAYOUT_THREADS_LIGHT),eco/netlist_dump.tcl),$(ECO_DIR)/synth_dump.log)
+	python3 eco/eco_cones.py --start $(ECO_DIR)/start.dump --new $(ECO_DIR)/synth.dump --liberty $(ECO_LIBERTY) \
+	  --plan $(ECO_DIR)/cones.json > $(ECO_DIR)/cones.log && head -n 3 $(ECO_DIR)/cones.log
+
+# Layout stages, each saved as a checkpoint
+$(ECO_FLOW)/eco_patch.odb: $(ECO_FLOW)/eco_start.odb $(ECO_DIR)/plan.tcl eco/patch.tcl $(ECO_SCRIPTS)
+	$(call run_logged,$(call ECO_RUN,ECO_FROM=eco_start ECO_TO=eco_patch ECO_PLAN=$(ECO_DIR)/plan.tcl,$(LAYOUT_THREADS_PLACE),eco/patch.tcl),$(ECO_FLOW)/eco_patch.log)
+	@grep -E '^ECO (patch|timing)' $(ECO_FLOW)/eco_patch.log
+	grep -E '^Chain ' $(ECO_FLOW)/eco_patch.log > $(ECO_FLOW)/chains.log
+
+$(ECO_FLOW)/eco_route.odb: $(ECO_FLOW)/eco_patch.odb eco/route.tcl $(ECO_SCRIPTS)
+	$(call run_logged,$(call ECO_RUN,ECO_FROM=eco_patch ECO_TO=eco_route,$(LAYOUT_THREADS_PLACE),eco/route.tcl),$(ECO_FLOW)/eco_route.log)
+
+ECO_REPAIR = $(call ECO_RUN,ECO_MODE=$(1) ECO_FROM=$(2) ECO_TO=$(3),$(LAYOUT_THREADS_PLACE),eco/repair.tcl)
+
+$(ECO_FLOW)/eco_repair.odb: $(ECO_FLOW)/eco_route.odb eco/repair.tcl $(ECO_SCRIPTS)
+	$(call run_logged,$(call ECO_REPAIR,func,eco_route,eco_repair_func),$(ECO_FLOW)/eco_repair_func.log)
+	$(call run_logged,$(call ECO_REPAIR,shift,eco_repair_func,eco_repair_shift),$(ECO_FLOW)/eco_repair_shift.log)
+	$(call run_logged,$(call ECO_REPAIR,capture,eco_repair_shift,eco_repair),$(ECO_FLOW)/eco_repair_capture.log)
+	@grep -h -E '^ECO repair' $(ECO_FLOW)/eco_repair_func.log $(ECO_FLOW)/eco_repair_shift.log $(ECO_FLOW)/eco_repair_capture.log
+
+$(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/eco_repair.odb eco/finish.tcl $(ECO_SCRIPTS)
+	$(call run_logged,$(call ECO_RUN,ECO_FROM=eco_repair ECO_TO=12_final,$(LAYOUT_THREADS_LIGHT),eco/finish.tcl),$(ECO_FLOW)/12_final.log)
+
+$(ECO_FLOW)/12_final.gds: $(ECO_FLOW)/12_final.odb scripts/merge_gds.py
+	$(call run_logged,$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_FLOW)/12_final.def --tech $(PLATFORM)/sg13g2.lyt \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) --out $@,$(ECO_FLOW)/12_final_gds.log)
+	@tail -n 1 $(ECO_FLOW)/12_final_gds.log
+
+# The project's checks on the ECO layout: the same targets with the ECO's
+# folder, its chain list and its sign-off output, and its final files taken
+# as built
+ECO_CHECK = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) SCAN_CHAIN_LOG=$(ECO_FLOW)/chains.log \
+            SIGNOFF_CONFIG=signoff/rxfe_eco.toml SIGNOFF_OUT=build/signoff/rxfe_eco \
+            $(foreach file,12_final.odb 12_final.def 12_final.v 12_final.gds,-o $(ECO_FLOW)/$(file))
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -899,34 +1008,52 @@ SIGNOFF_CI_GROUPS := lock,design,bench$(if $(filter 1,$(SIGNOFF_MUTANTS)),$(comm
 signoff-checks:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_CI_GROUPS) --out build/signoff/ci
 
-# Every stage rebuilt from synthesis to the GDS, the whole sign-off, which
-# writes its main figures into runs/signoff.csv to be committed, then the
-# project's own checks on the final layout, the hand-off views and their
-# checks, then each check on its planted fault, every one on its own so
-# that one failure does not hide the others
+# Release 1.2 is the band mask ECO: every stage of release 1.1 rebuilt from
+# synthesis to the GDS and checked against its record, the ECO on it, the
+# ECO's whole sign-off, which writes its main figures into runs/signoff.csv
+# to be committed, then the project's own checks on the ECO layout, the
+# hand-off views and their checks, then each check on its planted fault,
+# every one on its own so that one failure does not hide the others
 OWN_CHECKS := capture-slack rail-drop hold-compare parasitics-compare check-floorplan clock-report reset-report occ occ-gate scan-en-delay \
-              equivalence scan-shift reset-x wells pin-table-check
+              eco-equivalence eco-equivalence-release scan-shift reset-x wells pin-table-check
 
 # The runs of the same checks on planted faults, each of which must fail
-FAULT_CHECKS := check-floorplan-bad clock-report-bad reset-report-bad occ-gate-bad occ-gate-classes-bad \
+FAULT_CHECKS := clock-report-bad reset-report-bad occ-gate-bad occ-gate-classes-bad \
                 occ-gate-windows-bad scan-en-delay-bad scan-shift-bad reset-x-bad wells-bad \
-                pin-table-check-bad handoff-sdc-bad handoff-check-bad parasitics-compare-bad
+                pin-table-check-bad handoff-sdc-bad handoff-check-bad parasitics-compare-bad \
+                eco-equivalence-bad eco-equivalence-release-bad
+
+# Faults that need the release 1.1 stages or the ECO's inputs
+RELEASE_FAULT_CHECKS := check-floorplan-bad eco-start-bad eco-patch-bad
 
 signoff: export CHECK_STAGE := 12_final
-signoff: export EQUIV_STAGE := 12_final
 signoff:
 	rm -f $(FLOW_DIR)/1_synth.v
-	$(MAKE) --no-print-directory gds timing images
+	rm -rf $(ECO_DIR)
+	$(MAKE) --no-print-directory gds eco-layout eco-synth
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) || failed=$$((failed + 1)); \
+	signoff run signoff/rxfe_eco.toml -j $(SIGNOFF_CORES) --record --out build/signoff/rxfe_eco || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS) handoff handoff-sdc handoff-check $(FAULT_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(ECO_CHECK) $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
+	done; \
+	for check in $(RELEASE_FAULT_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
 	done; \
 	test $$failed -eq 0
 
+# Release 1.1's own sign-off on the rebuilt 1.1 layout; its whole run of
+# commit a65c684 stands as that release's record
+signoff-1-1: $(FLOW_DIR)/12_final.gds
+	signoff run signoff/rxfe.toml -j $(SIGNOFF_CORES) --out build/signoff/rxfe
+
+# The patched copy's bench, in CI
+eco-signoff-checks: $(ECO_SRC)/design.json
+	signoff run signoff/rxfe_eco.toml -j $(SIGNOFF_CORES) --only design,bench --out build/signoff/ci_eco
+
 # Each check runs on its own, so that one failure does not hide the others
-CI_CHECKS := signoff-checks check-floorplan check-floorplan-bad check-stages-bad occ \
+CI_CHECKS := signoff-checks eco-signoff-checks check-floorplan check-floorplan-bad check-stages-bad occ \
              scan-shift scan-shift-bad reset-x reset-x-bad equivalence early
 
 # CI builds the layout up to placement, so the netlist benches run there

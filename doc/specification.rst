@@ -818,11 +818,12 @@ Patch
 The patched RTL is synthesized with the release 1.1 script and settings,
 and sign-off proves the ECO netlist against that netlist register by
 register. Copying the changed registers' fan-in cones from it into the
-database was measured first. Matching its nets to the start's by
-structure took 927 cells, because synthesis restructures the register
-file's read multiplexer and the arg max. Matching them by function under
-random simulation took 382 cells and missed the register file's changes,
-which a random address reaches too rarely. The patch is therefore written
+database was measured first (make eco-cone-size). With every net reused
+that equals a start net under random simulation, the cones took 383 cells
+(17 flops), and the comparison still missed the register file's changes,
+which a random address reaches too rarely. Net names are no guide, because
+synthesis numbers its nets anew and restructures the arg max. The patch is
+therefore written
 by hand on the start's netlist by eco/eco_patch.py, which finds the nets
 that it needs by function in a simulation of 512 random patterns: the old
 select of the best key against the low key, and each bit of the low and

@@ -15,6 +15,15 @@ both ran from one clean checkout of a65c684, whose build folder started
 empty, the release run beside the whole run once the flow had built the
 GDS.
 
+The ECO of release 1.2 starts from this database, and make checks the
+rebuilt DEF and netlist against these SHA-256 values before it patches
+anything.
+
+::
+
+  DEF      SHA-256 79860796b2c45e7a0997730a0fc32ad72629fd707a432b611aa0fa79a0932ca4
+  Netlist  SHA-256 bdfa9bf6d539a992af33a6dc0fbcd988e28fdfefc379119529826b0db3614c9c
+
 1 Release Run
 -------------
 
