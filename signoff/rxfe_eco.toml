@@ -16,8 +16,8 @@ flow = "build/flow"
 
 [files]
 synth = "$eco/synth/rxfe.v"
-def = "$eco/flow/4_final.def"
-gds = "$eco/flow/4_final.gds"
+def = "$eco/flow/12_final.def"
+gds = "$eco/flow/12_final.gds"
 
 # ----------------------------------------------------------------------------
 # Goals
