@@ -1,6 +1,6 @@
 diff -ruN a/rtl/rxfe.sv b/rtl/rxfe.sv
---- a/rtl/rxfe.sv	2026-12-21 07:55:28.199680165 +0000
-+++ b/rtl/rxfe.sv	2026-12-21 07:55:28.212581647 +0000
+--- a/rtl/rxfe.sv	2026-12-21 08:07:05.101667043 +0000
++++ b/rtl/rxfe.sv	2026-12-21 08:07:05.130414100 +0000
 @@ -167,6 +167,7 @@
    logic [BANDS*BIN_BITS-1:0] band_lo;
    logic [BANDS*BIN_BITS-1:0] band_hi;
@@ -34,8 +34,8 @@ diff -ruN a/rtl/rxfe.sv b/rtl/rxfe.sv
      .quiet         (quiet),
      .decision_band (decision_band),
 diff -ruN a/rtl/rxfe_detector.sv b/rtl/rxfe_detector.sv
---- a/rtl/rxfe_detector.sv	2026-12-21 07:55:28.202666337 +0000
-+++ b/rtl/rxfe_detector.sv	2026-12-21 07:55:28.213794202 +0000
+--- a/rtl/rxfe_detector.sv	2026-12-21 08:07:05.109263273 +0000
++++ b/rtl/rxfe_detector.sv	2026-12-21 08:07:05.206616120 +0000
 @@ -27,6 +27,7 @@
    input  logic [15:0]                 noise_eps,
    input  logic [BANDS*BIN_BITS-1:0]   band_lo,
@@ -53,8 +53,8 @@ diff -ruN a/rtl/rxfe_detector.sv b/rtl/rxfe_detector.sv
      .decision_band (decision_band),
      .decision_seq  (decision_seq)
 diff -ruN a/rtl/rxfe_detector_bands.sv b/rtl/rxfe_detector_bands.sv
---- a/rtl/rxfe_detector_bands.sv	2026-12-21 07:55:28.202744784 +0000
-+++ b/rtl/rxfe_detector_bands.sv	2026-12-21 07:55:28.214121185 +0000
+--- a/rtl/rxfe_detector_bands.sv	2026-12-21 08:07:05.109317865 +0000
++++ b/rtl/rxfe_detector_bands.sv	2026-12-21 08:07:05.210409293 +0000
 @@ -20,6 +20,7 @@
    input  logic [VALUE_BITS-1:0]     bin_value,
    input  logic [BANDS*BIN_BITS-1:0] band_lo,
@@ -142,8 +142,8 @@ diff -ruN a/rtl/rxfe_detector_bands.sv b/rtl/rxfe_detector_bands.sv
          decision_seq  <= ~decision_seq;
        end
 diff -ruN a/rtl/rxfe_pkg.sv b/rtl/rxfe_pkg.sv
---- a/rtl/rxfe_pkg.sv	2026-12-21 07:55:28.206624682 +0000
-+++ b/rtl/rxfe_pkg.sv	2026-12-21 07:55:28.215147039 +0000
+--- a/rtl/rxfe_pkg.sv	2026-12-21 08:07:05.116807696 +0000
++++ b/rtl/rxfe_pkg.sv	2026-12-21 08:07:05.251737314 +0000
 @@ -23,6 +23,7 @@
    localparam logic [11:0] REG_TIMEOUT    = 12'h01C;
    localparam logic [11:0] REG_HOLD       = 12'h020;
@@ -153,8 +153,8 @@ diff -ruN a/rtl/rxfe_pkg.sv b/rtl/rxfe_pkg.sv
    localparam logic [11:0] REG_NCO_WORD   = 12'h060;
  
 diff -ruN a/rtl/rxfe_regs.sv b/rtl/rxfe_regs.sv
---- a/rtl/rxfe_regs.sv	2026-12-21 07:55:28.206773101 +0000
-+++ b/rtl/rxfe_regs.sv	2026-12-21 07:55:28.216319389 +0000
+--- a/rtl/rxfe_regs.sv	2026-12-21 08:07:05.116890842 +0000
++++ b/rtl/rxfe_regs.sv	2026-12-21 08:07:05.252866683 +0000
 @@ -39,6 +39,7 @@
    output logic [BANDS*BIN_BITS-1:0] band_lo,
    output logic [BANDS*BIN_BITS-1:0] band_hi,
@@ -230,8 +230,8 @@ diff -ruN a/rtl/rxfe_regs.sv b/rtl/rxfe_regs.sv
          if (read_index[9:3] == GROUP_BAND) begin
            read_word[9:0]   = band_lo[read_entry*BIN_BITS +: BIN_BITS];
 diff -ruN a/rtl/rxfe_sync_ctrl.sv b/rtl/rxfe_sync_ctrl.sv
---- a/rtl/rxfe_sync_ctrl.sv	2026-12-21 07:55:28.207175766 +0000
-+++ b/rtl/rxfe_sync_ctrl.sv	2026-12-21 07:55:28.216710001 +0000
+--- a/rtl/rxfe_sync_ctrl.sv	2026-12-21 08:07:05.117075999 +0000
++++ b/rtl/rxfe_sync_ctrl.sv	2026-12-21 08:07:05.254920896 +0000
 @@ -13,6 +13,7 @@
    input  logic [15:0] timeout,
    input  logic [3:0]  hold_peaks,
@@ -240,7 +240,32 @@ diff -ruN a/rtl/rxfe_sync_ctrl.sv b/rtl/rxfe_sync_ctrl.sv
    input  logic        demod_quiet,
    output logic        quiet,
    input  logic [2:0]  decision_band,
-@@ -247,13 +248,14 @@
+@@ -97,10 +98,15 @@
+   logic        last_next;
+   logic        mark_next;
+   logic [5:0]  phase;
++  logic        hit_enabled;
+ 
+   assign since_tick = (since == 16'hFFFF) ? since : since + 1'b1;
+   assign phase      = since_tick[5:0];
+ 
++  // A coarse hit on a disabled band starts no fine search, so the search
++  // times out and retunes to an enabled band
++  assign hit_enabled = corr_hit & band_mask[band];
++
+   always_comb begin
+     state_next     = state;
+     searching_next = searching;
+@@ -127,7 +133,7 @@
+       if (corr_tick) begin
+         case (state)
+           STATE_SEARCH : begin
+-            if (searching || corr_hit) begin
++            if (searching || hit_enabled) begin
+               first_next     = !searching;
+               take_next      = 1'b1;
+               last_next      = (taken == 4'(SPAN));
+@@ -247,13 +253,14 @@
  
    // The band and the retune pulse change on the same edge, so the word that
    // the retune crossing samples on the next edge is already the new band's.

@@ -222,6 +222,16 @@ def key_nets(simulation, netlist, values):
     return low_bits, high_bits
 
 
+def buffers(patch, purpose, source, loads):
+    """A buffer for every eight loads of a select, so that the select
+    reaches its multiplexers through one stage; returns the net of each
+    load in turn"""
+    copies = []
+    for group in range((loads + 7) // 8):
+        copies.append(patch.cell(f"{purpose}_buffer_{group}", "sg13g2_buf_4", "X", A=source))
+    return [copies[index // 8] for index in range(loads)]
+
+
 def greater_than(patch, purpose, above, below):
     """above > below, least significant bit first, as a prefix tree of
     greater and equal terms."""
@@ -245,6 +255,37 @@ def greater_than(patch, purpose, above, below):
         terms = merged
         level += 1
     return terms[0][0]
+
+
+def sync_loads(netlist, net):
+    """Load pins of a net, through buffers, whose fan-out reaches sync
+    control registers only"""
+    found = []
+    nets = [net]
+    while nets:
+        current = nets.pop()
+        for inst, pin in list(netlist.loads[current]):
+            if inst is None or netlist.is_boundary(inst):
+                continue
+            if netlist.master[inst].startswith("sg13g2_buf"):
+                nets.append(netlist.outputs[inst]["X"])
+                continue
+            reached = set()
+            stack = [inst]
+            seen = set()
+            while stack:
+                cell = stack.pop()
+                if cell in seen:
+                    continue
+                seen.add(cell)
+                if netlist.is_boundary(cell):
+                    reached.add(cell)
+                    continue
+                for output in netlist.outputs[cell].values():
+                    stack.extend(load for load, _ in netlist.loads[output] if load is not None)
+            if reached and all(cell.startswith("u_sync_ctrl.") for cell in reached):
+                found.append((inst, pin))
+    return found
 
 
 def build(netlist, functions):
@@ -333,6 +374,24 @@ def build(netlist, functions):
                                A0=netlist.outputs[band_flop]["Q"], A1=netlist.inputs[band_flop]["D"], S=chosen_enabled)
         patch.move(band_flop, "D", band_next)
 
+    # A coarse hit counts only on an enabled band: the loads of the
+    # correlator's hit whose fan-out stays in the sync control move to the
+    # gated hit
+    band_now = [q(netlist, bit(sync + "band", k)) for k in range(3)]
+    band_low = patch.cell("band_enable_low", "sg13g2_mux4_1", "X",
+                          A0=mask[0], A1=mask[1], A2=mask[2], A3=mask[3], S0=band_now[0], S1=band_now[1])
+    band_high = patch.cell("band_enable_high", "sg13g2_mux4_1", "X",
+                           A0=mask[4], A1=mask[5], A2=mask[6], A3=mask[7], S0=band_now[0], S1=band_now[1])
+    band_enabled = patch.cell("band_enable", "sg13g2_mux2_1", "X", A0=band_low, A1=band_high, S=band_now[2])
+    hit = q(netlist, "u_correlator.hit")
+    hit_enabled = patch.cell("hit_enabled", "sg13g2_and2_1", "X", A=hit, B=band_enabled)
+    moved_hits = 0
+    for inst, pin in sync_loads(netlist, hit):
+        patch.move(inst, pin, hit_enabled)
+        moved_hits += 1
+    if moved_hits == 0:
+        raise SystemExit("the correlator's hit reaches no sync control logic")
+
     # Detector: the mask taken at the step start, held inverted with the
     # step registers' reset
     step_flop = flop(netlist, bit(band + "max_step", 0))
@@ -370,7 +429,8 @@ def build(netlist, functions):
     by_key = patch.cell("best_low_by_key", "sg13g2_and2_1", "X", A=same, B=old_take_best)
     only_best = patch.cell("best_only_enabled", "sg13g2_nor2b_1", "Y", A=low_enabled, B_N=best_enabled)
     by_enable = patch.cell("best_low_by_enable", "sg13g2_nor2b_1", "Y", A=step[0], B_N=only_best)
-    take_best_new = patch.cell("take_best", "sg13g2_or2_1", "X", A=by_key, B=by_enable)
+    take_best_new = patch.cell("take_best", "sg13g2_or2_2", "X", A=by_key, B=by_enable)
+    take_best_copies = buffers(patch, "take_best", take_best_new, SUM_BITS + 3)
 
     # Keys of the pair at the adders, found by function: sums above bit 2,
     # band numbers below, with bit 0 set for the low band
@@ -385,22 +445,24 @@ def build(netlist, functions):
     middle_bits = []
     for k in range(SUM_BITS + 3):
         middle_bits.append(patch.cell(f"middle_key_{k}", "sg13g2_mux2_1", "X",
-                                      A0=low_bits[k], A1=best_bits[k], S=take_best_new))
+                                      A0=low_bits[k], A1=best_bits[k], S=take_best_copies[k]))
     middle_enabled = patch.cell("middle_enable", "sg13g2_mux2_1", "X", A0=low_enabled, A1=best_enabled, S=take_best_new)
 
     # High against middle, the enable bit on top, in a prefix tree
     take_high_new = greater_than(patch, "high_middle", high_bits + [high_enabled], middle_bits + [middle_enabled])
 
+    take_high_copies = buffers(patch, "take_high", take_high_new, SUM_BITS + 3)
     for k in range(SUM_BITS + 3):
         next_bit = patch.cell(f"next_key_{k}", "sg13g2_mux2_1", "X",
-                              A0=middle_bits[k], A1=high_bits[k], S=take_high_new)
+                              A0=middle_bits[k], A1=high_bits[k], S=take_high_copies[k])
         patch.move(flop(netlist, bit(band + "best_key", k)), "D", next_bit)
     next_enabled = patch.cell("next_enable", "sg13g2_mux2_1", "X", A0=middle_enabled, A1=high_enabled, S=take_high_new)
     patch.connect_later(best_key_top, "D", next_enabled)
 
     # A decision in the fourth step, only when some band is enabled
     report = q(netlist, "u_detector.noise_valid")
-    fire = patch.cell("decision_fire", "sg13g2_and3_1", "X", A=step[3], B=report, C=next_enabled)
+    last_step = patch.cell("decision_step", "sg13g2_and2_1", "X", A=step[3], B=report)
+    fire = patch.cell("decision_fire", "sg13g2_and2_2", "X", A=last_step, B=next_enabled)
     for k in range(3):
         inst = flop(netlist, bit(band + "decision_band", k))
         decided = patch.cell(f"decision_band_{k}", "sg13g2_inv_1", "Y", A=netlist.inputs[flop(netlist, bit(band + "best_key", k))]["D"])
@@ -483,6 +545,12 @@ def check(netlist, functions, start_values):
         expected = [old["band"][index][p] if mask[chosen[p]][p] else band_q[p] for p in range(width)]
         expect(f"band[{index}] next", d(netlist, bit(sync + "band", index)), expected)
 
+    # The rest of the sync control sees the gated hit
+    for inst, expected in sorted(old["sync"].items()):
+        if inst.split("$")[0].startswith(sync + "band\\["):
+            continue
+        expect(f"{inst} next", netlist.inputs[inst]["D"], expected)
+
     # Detector
     values = words(simulation, netlist)
     start = value(d(netlist, bit(band + "max_step", 0)))
@@ -510,18 +578,33 @@ def check(netlist, functions, start_values):
 
 def start_values(netlist, functions):
     """Old next-state values that the patch keeps under its new conditions,
-    simulated with the check's seed. The decision registers are given the
-    next key that the old netlist would see with the patched selects."""
-    simulation = Simulation(netlist, functions, seed=2, forced=forced_selects(netlist))
+    simulated with the check's seed. The correlator's hit is forced to the
+    gated hit that the patched sync control sees, from the new mask flops'
+    random values, which are named and so the same in both simulations."""
+    forced = forced_selects(netlist)
+    simulation = Simulation(netlist, functions, seed=2, forced=forced)
     simulation.run()
     regs = "u_regs."
-    band = "u_detector.u_bands."
     sync = "u_sync_ctrl."
+    mask = [simulation.named_random(bit(regs + "band_mask", index) + "$_DFFE_PN1P_/Q") ^ simulation.mask
+            for index in range(BANDS)]
+    band = simulation.word([q(netlist, bit(sync + "band", k)) for k in range(3)])
+    enabled = pack([(mask[band[p]] >> p) & 1 for p in range(simulation.WIDTH)])
+    hit_flop = flop(netlist, "u_correlator.hit")
+    hit = simulation.value[netlist.outputs[hit_flop]["Q"]]
+    forced[f"{hit_flop}/Q"] = (simulation.mask, hit & enabled)
+    simulation = Simulation(netlist, functions, seed=2, forced=forced)
+    simulation.run()
+    sync_next = {}
+    for inst in netlist.master:
+        if inst.startswith(sync) and netlist.is_boundary(inst) and "D" in netlist.inputs[inst]:
+            sync_next[inst] = simulation.bits(netlist.inputs[inst]["D"])
     return {
         "bresp": simulation.bits(d(netlist, bit(regs + "s_axi_bresp", 1))),
         "rdata": [simulation.bits(d(netlist, bit(regs + "s_axi_rdata", k))) for k in range(BANDS)],
         "rresp": simulation.bits(d(netlist, bit(regs + "s_axi_rresp", 1))),
         "band": [simulation.bits(d(netlist, bit(sync + "band", k))) for k in range(3)],
+        "sync": sync_next,
         "simulation": simulation,
     }
 

@@ -59,6 +59,33 @@ set violations  [limit_violations]
 # Repair round
 # ----------------------------------------------------------------------------
 
+# Hold repair pads every endpoint that meets hold narrowly, over a hundred
+# on this layout, so each endpoint under the margin gets a delay cell ahead
+# of its pin instead, with its setup slack checked first
+proc hold_cells {} {
+  global routed_hold_margin hold_cell hold_setup_floor
+  set count 0
+  for {set round 0} {$round < 3 && [worst_slack -min] < $routed_hold_margin} {incr round} {
+    foreach path [find_timing_paths -path_delay min -slack_max $routed_hold_margin -group_path_count 20 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+      if {$setup < $hold_setup_floor} {
+        puts "ECO repair: $name misses hold, and its setup slack of [format %.3f $setup] ns leaves no room"
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      lassign [$inst getLocation] x y
+      $inst setDoNotTouch 0
+      insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list [dbu $x] [dbu $y]] \
+        -buffer_name eco12_hold -net_name eco12_hold_net
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "ECO repair: $count delay cells ahead of hold endpoints"
+}
+
 # Start cells keep their size and place; repair may only add buffers, which
 # take the room of the fill cells around them
 proc repair_round {} {
@@ -73,10 +100,19 @@ proc repair_round {} {
     }
   }
 
+  # Each repair runs only on a miss of its own: hold repair also pads
+  # endpoints that meet hold narrowly, and the start's endpoints meet it
+  global setup_slack hold_slack violations
   global_route -start_incremental
-  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-  repair_timing -setup -setup_margin $routed_setup_margin
-  repair_timing -hold -hold_margin $routed_hold_margin
+  if {$violations > 0} {
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  }
+  if {$setup_slack < $routed_setup_margin} {
+    repair_timing -setup -setup_margin $routed_setup_margin
+  }
+  if {$hold_slack < $routed_hold_margin} {
+    hold_cells
+  }
 
   set added {}
   foreach inst [$block getInsts] {

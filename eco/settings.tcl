@@ -17,3 +17,8 @@ set chain_spread     2
 
 # Delay cell ahead of each new flop's scan input
 set scan_hold_cell   sg13g2_dlygate4sd3_1
+
+# Delay cell of the routed hold repair, and the setup slack that an
+# endpoint must keep to take one, in ns
+set hold_cell        sg13g2_dlygate4sd3_1
+set hold_setup_floor 2.0
