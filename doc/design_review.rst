@@ -157,3 +157,52 @@ G11   The first window after the FFT gate reopens   minor     No change. The lin
 G12   A FIR insert could overwrite a word that the  minor     The insert waits for the multiply to end and for the  bench run test=workload
       multiply still reads.                                   insert phase, as in release 1.0.                      (baseband_msps) and every bench run
 ====  ============================================  ========  ====================================================  ==================================
+
+Review of Release 1.2
+=====================
+
+The plan of release 1.2 (specification, section Band Mask ECO, with the
+register in the register map, the detector and the sync control, and the
+interface's Band Mask Writes) was reviewed against the requirements after
+the first ECO run and before the testbench runs for the register were
+written, in ordinary operation, in mode changes and in its budgets. The
+findings are listed below, with the change or reason and the run that
+covers each.
+
+====  ============================================  ========  ====================================================  ==================================
+Case  Failing case                                  Severity  Fix, or reason for none                               Covered by
+====  ============================================  ========  ====================================================  ==================================
+B1    A band disabled during SYNC is never left     serious   In search a coarse hit on a disabled band starts no   bench run test=mask_held, and the
+      while its frames keep coming, because each              fine search, so the search times out and retunes to   patch check of every sync control
+      preamble gives a hit before the timeout.                an enabled band. RTL and patch changed.               register
+B2    With no band enabled, or after a core         serious   With B1 the block searches on such a band without     bench runs test=mask_none and
+      reset onto a disabled band 0, the block can             taking a hit. The interface now states what a         test=mask_held
+      synchronize on a disabled band, against the             timeout does on a disabled band.
+      interface's wording.
+B3    A window whose FFT clock stops between its    serious   One rule: the mask is taken on the ninth running      bench run test=mask_edge, and the
+      last bin and its take edge has two masks in             edge after the last bin, with BAND_MASK as it is on   specification's detector section
+      the documents.                                          that edge, and a restart neither loads nor clears
+                                                              the taken mask.
+B4    No testbench run writes BAND_MASK, and the    serious   New runs from the interface, for each of the six      bench runs test=mask_* on the
+      locked axi run probes 0x028 as unmapped.                cases, and the locked axi run's unmapped probe moves  patched RTL and the ECO netlist
+                                                              to 0x02C to 0x038 in the patch.
+B5    The cfg reset sentence on a decision in       minor     Restated by the take edge of each window.             bench run test=mask_reset
+      flight holds for only part of its edges.
+B6    At 0xFF the block differs from release 1.1    minor     The interface limits the claim to operation without   bench run test=mask_access, and
+      at 0x028, and ID does not tell them apart.              accesses to 0x028 and says how to tell the releases   the proof of the ECO netlist
+                                                              apart. ID is kept.                                    against release 1.1
+B7    The capture constraint could miss the new     minor     The new flops carry synthesis's names, which the      sign-off sdc and exceptions checks
+      flops without an error.                                 pattern matches. Both new paths are timed in          in capture
+                                                              capture.
+B8    The new cfg-to-core paths and the changed     minor     Their slacks from the routed ECO are given in the     sign-off slack check
+      arg max have no budget.                                 specification.
+B9    The detector's new cells seem to stand in     minor     The regions are inclusive, and the east region        make check-floorplan on the ECO
+      the register file's exclusive region.                   starts at x = 3,561 um. The text said exclusive.      layout
+B10   All eight chains cannot be balanced, and the  minor     The rule is per domain (core within two flops). The   make scan-shift, and sign-off
+      links out of the new flops hold nothing.                links out are timed in shift.                         slack in shift at the fast corner
+B11   Room on the joined trees and the level of     minor     Free places per tree and the new reset leaf's level   make clock-report and make
+      the new reset leaf are not shown.                       and depth are listed.                                 reset-report on the ECO layout
+B12   The frozen table lists only the swept cells.  minor     The frozen check keeps placement and clock trees;     sign-off frozen check and goals,
+                                                              pins and wires change by design and are bounded by    and make eco-equivalence
+                                                              the goals and proved by equivalence.
+====  ============================================  ========  ====================================================  ==================================

@@ -157,9 +157,15 @@ Band  Centre (MHz)  LO reset  HI reset  WORD reset
 ====  ============  ========  ========  ==========
 
 BAND_MASK is new in release 1.2. A band whose ENABLE bit is 0 is never
-decided by the detector and never tuned to by a retune. Bits 31:8 read 0
-and ignore writes. At the reset value 0xFF every band is enabled and the
-block behaves exactly as release 1.1.
+decided by the detector, a timeout never moves the block to it, and a
+coarse hit on it starts no fine search, so the block never synchronizes on
+a band that is disabled while it searches. Bits 31:8 read 0 and ignore
+writes. At the reset value 0xFF every band is enabled, and the block
+behaves exactly as release 1.1 as long as no access addresses 0x028. In
+release 1.1 that word was unmapped: a read returned 0 with SLVERR and a
+write changed nothing, so software tells the releases apart by the
+response to a read of 0x028, since ID is unchanged. Software written for
+release 1.1 that writes 0 to 0x028 now disables every band.
 
 The STATUS fields relate to BAND_MASK as follows. DECISION is always a band
 that was enabled when its window's mask was taken, and DECISION_SEQ does
@@ -288,14 +294,21 @@ Timeout, with the band of the latest decision    The band register and ``demod_b
 enabled in BAND_MASK at the timeout edge         NCO is retuned to it.
 Timeout, with that band disabled at the          The band is kept, and its own word is sent again. A write on
 timeout edge                                     the timeout edge or later is not seen by that timeout.
-Band disabled while held (HOLD) or               The band stays tuned and the hold or sync goes on until the
-synchronized (SYNC)                              next timeout in search.
+Band disabled while held (HOLD) or               The band stays tuned until the hold fails or the frame ends.
+synchronized (SYNC)                              Back in search no coarse hit on it starts a fine search, so
+                                                 the search times out TIMEOUT samples later and retunes.
+No band enabled, or a core reset onto a          The block searches on that band without taking a hit, and each
+disabled band                                    timeout sends its word again until a decision names an
+                                                 enabled band.
 ===============================================  ==============================================================
 
 The FFT clock stops while RUN is low, in HOLD and in most of SYNC (see FFT
-Clock Gate in the specification). A window whose mask was taken before the
-clock stopped is decided with that mask on the fourth edge of the clock,
-which then comes only after the clock restarts.
+Clock Gate in the specification). T is the ninth edge of the FFT clock
+after the window's last bin and D the thirteenth, counted on edges at
+which the clock runs. Where the clock stops between the last bin and T,
+the mask is taken on the ninth running edge, with BAND_MASK as it is on
+that edge, and where it stops between T and D the window is decided with
+the mask taken at T once the clock runs again.
 
 Crossings
 ---------
@@ -423,12 +436,13 @@ value other than 830 changes to 830, which is sent to the adc side as a
 normal DELAY change. The other ports behave as usual.
 
 BAND_MASK is 0xFF from the edge at which the cfg domain enters reset. The
-detector's taken mask is reset by the core reset only and keeps its value,
-so a decision in flight completes with the mask taken before the cfg
-reset. The next window takes BAND_MASK as it is at its own take edge,
-which is 0xFF unless BAND_MASK has been written since. Because RUN is 0
-the FFT clock stops, so a decision in flight and the next window both come
-only after RUN is written to 1.
+detector's taken mask is reset by the core reset only, and every window is
+decided with BAND_MASK as it is on that window's own take edge. Because
+RUN is 0 the FFT clock stops on the first core edge after the reset, so a
+window whose take edge came before the reset is decided with the mask
+taken then, a window whose take edge is that last running edge takes
+0xFF, and a window whose take edge comes only after RUN is written to 1
+takes BAND_MASK as it is then.
 
 After the cfg domain leaves reset, AWREADY, WREADY and ARREADY rise on the
 first cfg edge. A request presented in the first cfg cycle after release is

@@ -389,7 +389,7 @@ core controller stands near x = 2,007 um, between the west ``core_clk`` pin
 and the east ``scan_clk`` pin, so the shift clock has a trunk of about the
 same length. The adc controller stands near x = 471 um and the cfg clock
 mux near x = 3,653 um, beside the register file. The adc and register file
-regions are exclusive, and every tree and repair buffer that stands in one
+regions are inclusive, and every tree and repair buffer that stands in one
 joins it, so that no leaf is legalized away from its registers.
 
 The figures measured at the slow corner by the clock report are listed
@@ -519,7 +519,7 @@ west region, from the core's west edge to the second column (x below
 840 um), holds the adc domain, its clock controller and the logic that
 feeds the adc registers. That logic must be inside too, because with the
 registers alone in the region the wires crossing its east edge overflowed
-Metal3. The east region, about 270 um wide beyond the noise table, holds
+Metal3. The east region, from x = 3,561 um to the core's east edge, holds
 the register file and the cfg clock mux next to the AXI4-Lite pins.
 
 The macros stand against the north edge of the core. The 1024-word macros
@@ -709,8 +709,8 @@ Test
 ====
 
 Every flop except those of the two clock controllers is a scan flop. Eight
-chains are balanced by length, and each stays within one clock domain: six
-on core, one on adc and one on cfg. Scan is inserted after the floorplan by a
+chains each stay within one clock domain: six on core, whose lengths differ
+by two flops at most, one on adc and one on cfg. Scan is inserted after the floorplan by a
 script on the database, and the chains are stitched by location after the
 first global placement. No chain ends on the first stage of a synchronizer.
 In ``test_mode`` each domain's reset comes from its pin, so shifting a
@@ -796,16 +796,18 @@ Register                                    Bits   Clock                   Chang
 ``u_detector.u_bands.decision_seq``         1      ``fft_clk``             toggles only when a band is enabled
 ``u_sync_ctrl.band``                        3      ``core_clk``            retune only to an enabled band
 ``u_regs.s_axi_rdata[7:0]``                 8      read bank gate          BAND_MASK read at word 0x00A
-``u_regs.s_axi_rresp[1]``, ``s_axi_bresp[1]``  2   ``cfg_clk``             OKAY at word 0x00A
+``u_regs.s_axi_rresp[1]``, ``bresp[1]``     2      ``cfg_clk``             OKAY at word 0x00A
 ==========================================  =====  ======================  ========================================
 
 The paths from ``u_regs.band_mask`` to ``mask_taken`` and to
 ``u_sync_ctrl.band`` are synchronous cfg-to-core paths, timed in one core
 period in func mode with no exception. In capture mode the constraints find
 the register file's flops by their synthesized names, ``u_regs.*$*``, which
-take the new flops in with the others: their outputs hold still through
-the functional pulses and are bounded to one ``scan_clk`` period, as every
-register file output read by core is.
+take the new flops in with the others, because the patch gives them the
+names that synthesis gives them (``u_regs.band_mask[0]$_DFFE_PN1P_`` and
+so on). Their outputs hold still through the functional pulses and are
+bounded to one ``scan_clk`` period, as every register file output read by
+core is.
 
 BAND_MASK is clocked by the free-running ``cfg_clk`` tree with a load
 enable. The control bank's gate tree has room for three more flops only,
@@ -856,16 +858,34 @@ between x = 3,213 and 3,559 um and y = 185 and 544 um.
 Each new flop joins the nearest leaf of its own tree that has room for one
 more load: ``band_mask`` the free-running ``cfg_clk`` tree, ``mask_taken``
 the ``fft_clk`` tree and ``best_key[35]`` the best bank gate's tree.
-Clock trees get no new cell. The same is done for the reset and
-``scan_en`` trees, and where every leaf of a reset tree is full, one new
-leaf buffer of the leaves' kind is fed from the nearest net of the tree with
-room. The cfg reset tree needed one.
+Clock trees get no new cell. The free places on each tree are listed
+below with the leaves that the new flops took.
+
+=====================  ===========  ======  ==========================================
+Tree                   Free places  Flops   Leaves taken
+=====================  ===========  ======  ==========================================
+``cfg_clk``, no gate   24           8       one leaf of branch cfg_0_1
+``fft_clk``            175          8       leaves of branches u_fft_gate_4 and _5
+best bank gate         5            1       one leaf of split 3
+control bank gate      3            0       none
+=====================  ===========  ======  ==========================================
+
+The same is done for the reset and ``scan_en`` trees, and where every leaf
+of a reset tree is full, one new leaf buffer of the leaves' kind is fed
+from the nearest net of the tree with room. The cfg reset tree needed one,
+which hangs from a net two buffers below the trunk, so its six flops sit
+four buffers from the root against five for the others. The reset report
+of the ECO layout gives the cfg tree 609 pins, 92 buffers and a depth of
+5, against the limit of 9, and its least removal margin, in capture at the
+fast corner, is 0.319 ns (release 1.1: 0.312 ns).
 
 Each new flop joins a scan chain of its domain at the link that it
 lengthens least, among the chains that stay within two flops of the
 domain's shortest, never behind a synchronizer's first stage. The scan
 ports are unchanged. A delay cell ahead of each new flop's scan input holds
-the link against its neighbour's clock. The cfg chain grows from 603 to 611
+the link against its neighbour's clock. The link out of each new flop
+moves a start flop's scan input, and its hold is met by the routed check
+in shift mode and simulated by the scan shift bench. The cfg chain grows from 603 to 611
 flops, and the six core chains from 1,079 and 1,080 to 1,081 and 1,082.
 
 Routing and Repair
@@ -881,6 +901,14 @@ only with buffers, with every start cell held.
 
 Targets
 -------
+
+The frozen check keeps the ports, the pins and their order, the outline,
+the placement of every start cell and the clock trees, except for the
+new flops as sinks and the swept cells, which its table lists. The
+netlist and the wires are not frozen, since the patch changes pins by
+design. They are proved by the equivalence runs and bounded by the goals
+below, and the clock report shows the trees' insertion and skew as in
+release 1.1.
 
 The ECO's own targets are sign-off goals on the frozen check's figures.
 They were set from the patch's size before the first routed ECO run, as

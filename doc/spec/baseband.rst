@@ -427,12 +427,16 @@ value, as when no decision has been accepted, and the retune pulse is
 still given. The bit is read from the register file at that edge, so a
 BAND_MASK write on the timeout edge or later is not seen by that timeout.
 
-A band that is disabled while it is held (HOLD) or synchronized (SYNC)
-stays tuned, and the hold or sync goes on until the state returns to
-SEARCH and the next timeout comes. The detector decides from the enabled
-bands only, so in SEARCH the accepted decision of a disabled band is
-replaced at the next window that makes a decision. Until then a timeout
-keeps the band, which may itself be disabled.
+In SEARCH a coarse hit starts a fine search only if the band's bit of
+BAND_MASK is 1 at that edge, so the block never synchronizes on a band that
+is disabled while it searches. A band that is disabled while it is held
+(HOLD) or synchronized (SYNC) stays tuned until the hold fails or the frame
+ends. Back in SEARCH no hit on it counts, so the search times out TIMEOUT
+samples later and the band register takes the accepted decision, which
+the detector has by then made from the enabled bands only. With no band
+enabled, or after a core reset onto a disabled band 0, the block searches
+on its band without taking a hit, and each timeout keeps the band and
+sends its word again.
 
 FFT Clock Gate
 ~~~~~~~~~~~~~~

@@ -359,4 +359,7 @@ lower band wins a tie. The decision is loaded only if the top bit of the
 winning key is 1.
 
 The taken mask is clocked on ``fft_clk`` without a gate of its own and
-keeps its value while the FFT and detector clocks are stopped.
+keeps its value while the FFT and detector clocks are stopped. A restart
+neither loads nor clears it. It is loaded on the ninth running edge after
+the window's last bin, with ``band_mask`` as it is on that edge, even
+where the clock stopped in between.
