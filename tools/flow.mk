@@ -138,3 +138,19 @@ endef
 # $(1) job file; the tool refuses paths through links and inputs beside the
 # job, so it runs in the real folder with its inputs one folder below
 EQUIV_RUN = eqcheck --config $(1)
+
+# Job of the band mask ECO against release 1.1; $(1) folder, $(2) Liberty
+# files
+EQUIV_RELEASE_PREPARE = sed -e "s|@LIBERTY@|$(call EQUIV_LIBERTY,$(2))|" tools/eco_release_job.yaml > $(1)/job.yaml
+
+# A run on a planted fault, in the job's folder; $(1) job file, $(2) pattern
+# of the first port or register that differs. It passes only where the proof
+# ends in that difference (exit 1), so that a run that is refused or left
+# undecided fails here too.
+define EQUIV_RUN_BAD
+eqcheck --config $(1) > run.log 2>&1; status=$$?; \
+[ $$status -eq 1 ] || { tail -n 20 run.log; echo "exit $$status where a difference was expected"; exit 1; }; \
+grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' run.log || { tail -n 20 run.log; echo "no verdict of a difference"; exit 1; }; \
+grep -m 1 -E 'Found difference for .*$(2)' run.log | sed 's/^.*Found/found/' | grep . \
+  || { tail -n 20 run.log; echo "the first difference is not at $(2)"; exit 1; }
+endef
