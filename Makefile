@@ -30,7 +30,8 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad \
-        eco-source eco-synth eco-layout eco-cone-size eco-start-bad eco-patch-bad eco-signoff-checks signoff-1-1 \
+        eco-source eco-synth eco-layout eco-cone-size eco-equivalence eco-equivalence-bad \
+        eco-equivalence-release eco-equivalence-release-bad eco-start-bad eco-patch-bad eco-signoff-checks signoff-1-1 \
         versions clean-flow
 
 all: gds timing images
@@ -987,6 +988,99 @@ $(ECO_FLOW)/12_final.gds: $(ECO_FLOW)/12_final.odb scripts/merge_gds.py
 	$(call run_logged,$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_FLOW)/12_final.def --tech $(PLATFORM)/sg13g2.lyt \
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) --out $@,$(ECO_FLOW)/12_final_gds.log)
 	@tail -n 1 $(ECO_FLOW)/12_final_gds.log
+
+# ----------------------------------------------------------------------------
+# Equivalence of the band mask ECO
+# ----------------------------------------------------------------------------
+
+# The ECO netlist against the patched RTL, as the placed netlist against the
+# RTL, with the stages of the patched RTL's synthesis; folders by their real
+# paths, below the ECO folder
+ECO_NETLIST       = $(ECO_FLOW)/12_final.v
+ECO_EQUIV_DIR     = $(realpath $(ECO_DIR))/equivalence
+ECO_RELEASE_DIR   = $(realpath $(ECO_DIR))/equivalence_release
+ECO_INVARIANT_DIR = $(realpath $(ECO_DIR))/invariants
+ECO_BAD_DIR       = $(realpath $(ECO_DIR))/bad
+
+# $(1) folder, $(2) netlist
+define ECO_EQUIVALENCE
+rm -rf $(1) && mkdir -p $(1)/in
+python3 scripts/remove_scan_outputs.py $(2) $(1)/in/netlist.v
+$(call EQUIV_PREPARE,$(1),$(ECO_RTL),$(SLOW_LIBERTY),$(ECO_DIR)/synth/stages)
+endef
+
+eco-equivalence: $(ECO_NETLIST) $(ECO_DIR)/synth/rxfe.v tools/equiv_job.yaml
+	$(call ECO_EQUIVALENCE,$(ECO_EQUIV_DIR),$(ECO_NETLIST))
+	cd $(ECO_EQUIV_DIR) && $(call run_logged,$(call EQUIV_RUN,job.yaml),run.log)
+	@tail -n 1 $(ECO_EQUIV_DIR)/run.log
+
+# The check must find the difference where one read data gate of BAND_MASK
+# gives the inverted function
+ECO_BAD_CELL ?= eco12_rdata_next_3
+ECO_BAD_PORT ?= s_axi_rdata\[3\]
+
+eco-equivalence-bad: $(ECO_NETLIST) $(ECO_DIR)/synth/rxfe.v tools/equiv_job.yaml scripts/damage_netlist.py
+	rm -rf $(ECO_BAD_DIR)/rtl && mkdir -p $(ECO_BAD_DIR)/rtl
+	python3 scripts/damage_netlist.py $(ECO_NETLIST) $(ECO_BAD_DIR)/rtl/12_final.v invert-cell $(ECO_BAD_CELL)
+	$(call ECO_EQUIVALENCE,$(ECO_BAD_DIR)/rtl/equivalence,$(ECO_BAD_DIR)/rtl/12_final.v)
+	cd $(ECO_BAD_DIR)/rtl/equivalence && $(call EQUIV_RUN_BAD,job.yaml,$(ECO_BAD_PORT))
+
+# The ECO netlist with BAND_MASK at 0xFF against the release 1.1 netlist, in
+# two steps. The equivalence checker compares a copy of the ECO netlist in
+# which the mask logic holds the values that it keeps at 0xFF, and the
+# invariant proof shows that the ECO netlist keeps them while no AXI address
+# phase names word 0x028. The checker cannot take an assumption on inputs or
+# state, and without the copy its search ends undecided.
+RELEASE_NETLIST := build/flow/12_final.v
+CELL_LIBERTY    := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+INVARIANT_FILES := tests/equivalence/band_mask_invariants.sby tests/equivalence/band_mask_invariants.sv \
+                   tests/equivalence/clock_gate_cell.v
+
+# $(1) folder, $(2) ECO netlist
+define ECO_RELEASE_PREPARE
+rm -rf $(1) && mkdir -p $(1)/in $(1)/scan_free
+python3 scripts/remove_scan_outputs.py $(RELEASE_NETLIST) $(1)/scan_free/release.v
+python3 scripts/remove_scan_outputs.py $(2) $(1)/scan_free/netlist.v
+python3 scripts/release_copy.py reference $(1)/scan_free/release.v $(1)/in/release.v
+python3 scripts/release_copy.py release $(1)/scan_free/netlist.v $(1)/in/netlist.v
+$(call EQUIV_RELEASE_PREPARE,$(1),$(SLOW_LIBERTY))
+endef
+
+# $(1) folder, $(2) ECO netlist
+define ECO_INVARIANT_PREPARE
+rm -rf $(1) && mkdir -p $(1)
+python3 scripts/release_copy.py probes $(2) $(1)/netlist.v
+sed -e "s|@CELLS@|$(CELL_LIBERTY)|" -e "s|@MACROS@|$(filter-out $(CELL_LIBERTY),$(SLOW_LIBERTY))|" \
+    -e "s|@DIR@|$(CURDIR)/tests/equivalence|" -e "s|@NETLIST@|$(1)/netlist.v|" \
+    tests/equivalence/band_mask_invariants.sby > $(1)/invariants.sby
+endef
+
+eco-equivalence-release: $(ECO_NETLIST) $(RELEASE_NETLIST) tools/eco_release_job.yaml scripts/release_copy.py $(INVARIANT_FILES)
+	$(call ECO_RELEASE_PREPARE,$(ECO_RELEASE_DIR),$(ECO_NETLIST))
+	cd $(ECO_RELEASE_DIR) && $(call run_logged,$(call EQUIV_RUN,job.yaml),run.log)
+	@tail -n 1 $(ECO_RELEASE_DIR)/run.log
+	$(call ECO_INVARIANT_PREPARE,$(ECO_INVARIANT_DIR),$(ECO_NETLIST))
+	$(call run_logged,sby -f $(ECO_INVARIANT_DIR)/invariants.sby,$(ECO_INVARIANT_DIR)/run.log)
+	@grep -h -E 'summary: engine_0 .* returned|DONE' $(ECO_INVARIANT_DIR)/run.log
+
+# Each step must fail on its own fault: the comparison where a gate of the
+# new arg max compare gives the inverted function, and the invariant proof
+# where the write select of BAND_MASK does
+RELEASE_BAD_CELL   ?= eco12_high_middle_0_0_greater
+RELEASE_BAD_POINT  ?= u_detector\.u_bands\.best_key\[0\]
+INVARIANT_BAD_CELL ?= eco12_mask_write_select
+
+eco-equivalence-release-bad: $(ECO_NETLIST) $(RELEASE_NETLIST) tools/eco_release_job.yaml scripts/release_copy.py \
+                             scripts/damage_netlist.py $(INVARIANT_FILES)
+	rm -rf $(ECO_BAD_DIR)/release && mkdir -p $(ECO_BAD_DIR)/release
+	python3 scripts/damage_netlist.py $(ECO_NETLIST) $(ECO_BAD_DIR)/release/compare.v invert-cell $(RELEASE_BAD_CELL)
+	$(call ECO_RELEASE_PREPARE,$(ECO_BAD_DIR)/release/equivalence,$(ECO_BAD_DIR)/release/compare.v)
+	cd $(ECO_BAD_DIR)/release/equivalence && $(call EQUIV_RUN_BAD,job.yaml,$(RELEASE_BAD_POINT))
+	python3 scripts/damage_netlist.py $(ECO_NETLIST) $(ECO_BAD_DIR)/release/select.v invert-cell $(INVARIANT_BAD_CELL)
+	$(call ECO_INVARIANT_PREPARE,$(ECO_BAD_DIR)/release/invariants,$(ECO_BAD_DIR)/release/select.v)
+	! sby -f $(ECO_BAD_DIR)/release/invariants/invariants.sby > $(ECO_BAD_DIR)/release/invariants/run.log 2>&1
+	grep -q 'DONE (FAIL, rc=2)' $(ECO_BAD_DIR)/release/invariants/run.log
+	@grep -m 1 'summary: *failed assertion' $(ECO_BAD_DIR)/release/invariants/run.log | sed 's/^.*summary: *//'
 
 # The project's checks on the ECO layout: the same targets with the ECO's
 # folder, its chain list and its sign-off output, and its final files taken

@@ -11,9 +11,13 @@ checks that must reject it:
     remove-reset PORT       the flop that drives output PORT (through buffers
                             and inverters) has its reset pin tied high, so
                             that it keeps the X it starts with
+    invert-cell INSTANCE    gate INSTANCE is replaced by the cell of the
+                            inverted function (a21o by a21oi, and4 by nand4
+                            and so on), on the same nets
 """
 
 import argparse
+import re
 import sys
 
 # The chain tracer lies beside this script; no compiled copy is left there
@@ -63,20 +67,51 @@ def remove_reset(netlist, port):
     return edits
 
 
+# Gates, whose output is X, and the cells of their inverted functions, whose
+# output is Y
+INVERTED = {"a21o": "a21oi", "and2": "nand2", "and3": "nand3", "and4": "nand4", "or2": "nor2", "or3": "nor3",
+            "or4": "nor4", "xor2": "xnor2"}
+
+
+def invert_cell(netlist, instance):
+    if instance not in netlist.cells:
+        raise ValueError(f"no instance {instance}")
+    cell = netlist.cells[instance]
+    match = re.fullmatch(r"sg13g2_([a-z0-9]+)_(\d+)", cell)
+    kinds = {**INVERTED, **{inverted: kind for kind, inverted in INVERTED.items()}}
+    if not match or match.group(1) not in kinds:
+        raise ValueError(f"{instance} is a {cell}, which has no inverted form here")
+    inverted = f"sg13g2_{kinds[match.group(1)]}_{match.group(2)}"
+    old_pin, new_pin = ("X", "Y") if match.group(1) in INVERTED else ("Y", "X")
+
+    declaration = re.compile(r"^([ \t]*)" + re.escape(cell) + r"([ \t]+" + re.escape(instance) + r"[ \t]*\()", re.M)
+    found = list(declaration.finditer(netlist.text))
+    if len(found) != 1:
+        raise ValueError(f"{len(found)} declarations of {instance}")
+    start, _ = netlist.spans[instance][old_pin]
+    pin = netlist.text.rindex("." + old_pin, 0, start)
+    edits = [(found[0].start(), found[0].end(), found[0].group(1) + inverted + found[0].group(2)),
+             (pin, pin + 1 + len(old_pin), "." + new_pin)]
+    print(f"{instance}: {cell} replaced by {inverted}, output {old_pin} renamed {new_pin}")
+    return edits
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("fault", choices=["bypass-scan-flop", "remove-reset"])
-    parser.add_argument("where", help="chain index, or output port such as demod_band[0]")
+    parser.add_argument("fault", choices=["bypass-scan-flop", "remove-reset", "invert-cell"])
+    parser.add_argument("where", help="chain index, output port such as demod_band[0], or instance")
     args = parser.parse_args()
 
     netlist = Netlist(args.source)
     try:
         if args.fault == "bypass-scan-flop":
             edits = bypass_scan_flop(netlist, int(args.where))
-        else:
+        elif args.fault == "remove-reset":
             edits = remove_reset(netlist, args.where)
+        else:
+            edits = invert_cell(netlist, args.where)
     except ValueError as error:
         sys.exit(f"{args.source}: {error}")
 
