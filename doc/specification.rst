@@ -899,6 +899,31 @@ each mode on the kit's extraction at each corner's capacitance scale, with
 the routed margins of the flow (section Sizes and Margins), and repairs
 only with buffers, with every start cell held.
 
+Equivalence
+-----------
+
+The ECO netlist is proved equal to the patched RTL, with the RTL's unknowns
+free and ``scan_en`` held low, as the placed netlist of release 1.1 is
+proved equal to its RTL (make eco-equivalence).
+
+The ECO netlist is also shown to behave as the release 1.1 netlist at every
+port while no AXI address phase names offset 0x028 with its valid asserted,
+with ``scan_en`` held low and from the reset on (make
+eco-equivalence-release). A copy of the ECO netlist is compared with the
+1.1 netlist register by register. In the copy, BAND_MASK and the taken mask
+are held at 0xFF and the BAND_MASK word selects are low, and
+``best_key[35]`` reads as 1 in steps 1 to 3 of the arg max, as a free input
+in step 0 and as 0 outside the steps. The 1.1 netlist is given one unread
+input to match that free input. A separate invariant proof on the ECO
+netlist itself shows, under the same address assumption, that the selects
+stay low, that both masks stay at 0xFF, that ``best_key[35]`` is 1 whenever
+``max_step[3:1]`` is nonzero, and that after a cycle with ``max_step[2:0]``
+zero no best-key flop is loaded and no decision is made while
+``max_step[3]`` is low. The copy is checked for ``best_key[35]`` reaching
+no other flop. Reads and writes of 0x028 are outside this proof, as are
+glitches on clocks and resets, and the invariant proof rests on a model of
+the clock gate cell written from its Liberty table.
+
 Targets
 -------
 
