@@ -17,7 +17,9 @@ the flow prices each via at the technology LEF's resistance, so its
 routed slacks lie closer to sign-off's. From the run "Planned scan_en
 tree" on, the ECO reads its extraction at each corner's capacitance scale. The
 run "Release 1.1 layout" is the layout of commit 9aa1433, with the 116
-clock gates of release 1.1. The runs are listed in the order they were
+clock gates of release 1.1. The two band mask runs are the ECO of release
+1.2 on that layout, which reroutes only the nets whose pins changed, so
+they have no overflow or area of their own. The runs are listed in the order they were
 made.
 
 =========================  =======  =======  =====  ======  ========  ====  =========  ===========
@@ -38,6 +40,8 @@ Routed margins             ECO      +0.601   0.000  +0.103  106 t     0     n/a 
 Planned reset trees        ECO      +0.607   0.000  +0.109  102 t     0     n/a        n/a
 Planned scan_en tree       ECO      +0.143   0.000  +0.081  124 t     0     n/a        53.6%
 Release 1.1 layout         ECO      +0.069   0.000  +0.087  61 t      0     995,857    52.4%
+Band mask ECO, first       ECO      +0.069   0.000  +0.087  n/a       0     n/a        n/a
+Band mask ECO              ECO      +0.064   0.000  +0.086  n/a       0     n/a        n/a
 =========================  =======  =======  =====  ======  ========  ====  =========  ===========
 
 The record of each run that decided something is listed below.
@@ -93,4 +97,8 @@ power_release_1_1.rst          power of release 1.1 (41.17 mW, goal 59.0)
 release_1_1.rst                whole sign-off run and release run of the
                                release 1.1 commit (both SIGNOFF PASS), its
                                own checks and their planted faults
+band_mask_eco.rst              the band mask patch by hand against a cone
+                               copy, the first routed ECO and its three
+                               faults, the review's change and the timing of
+                               the new arg max, the repair by delay cells
 =============================  =================================================
