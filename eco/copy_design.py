@@ -23,6 +23,10 @@ for key in ("files", "inc", "data"):
     design["bench"][key] = moved(design["bench"][key])
 design["model"] = f"{folder}/{design['model']}"
 
+# Runs that read the copy's own cases name their folder in +cases=
+plusargs = design["bench"]["plusargs"]
+design["bench"]["plusargs"] = [entry.replace("+cases=tests/cases/", f"+cases={folder}/tests/cases/") for entry in plusargs]
+
 with open(path, "w") as target:
     json.dump(design, target, indent=2)
     target.write("\n")
