@@ -172,23 +172,24 @@ covers each.
 ====  ============================================  ========  ====================================================  ==================================
 Case  Failing case                                  Severity  Fix, or reason for none                               Covered by
 ====  ============================================  ========  ====================================================  ==================================
-B1    A band disabled during SYNC is never left     serious   In search a coarse hit on a disabled band starts no   bench run test=mask_held, and the
-      while its frames keep coming, because each              fine search, so the search times out and retunes to   patch check of every sync control
-      preamble gives a hit before the timeout.                an enabled band. RTL and patch changed.               register
-B2    With no band enabled, or after a core         serious   With B1 the block searches on such a band without     bench runs test=mask_none and
+B1    A band disabled during SYNC is never left     serious   In search a coarse hit on a disabled band starts no   the patch check of every sync
+      while its frames keep coming, because each              fine search, so the search times out and retunes to   control register, and make
+      preamble gives a hit before the timeout.                an enabled band. RTL and patch changed.               eco-equivalence; no bench run yet
+                                                                                                                    (open)
+B2    With no band enabled, or after a core         serious   With B1 the block searches on such a band without     bench run
       reset onto a disabled band 0, the block can             taking a hit. The interface now states what a         test=mask_held
       synchronize on a disabled band, against the             timeout does on a disabled band.
       interface's wording.
-B3    A window whose FFT clock stops between its    serious   One rule: the mask is taken on the ninth running      bench run test=mask_edge, and the
+B3    A window whose FFT clock stops between its    serious   One rule: the mask is taken on the ninth running      bench run mask_edge, and the
       last bin and its take edge has two masks in             edge after the last bin, with BAND_MASK as it is on   specification's detector section
       the documents.                                          that edge, and a restart neither loads nor clears
                                                               the taken mask.
-B4    No testbench run writes BAND_MASK, and the    serious   New runs from the interface, for each of the six      bench runs test=mask_* on the
+B4    No testbench run writes BAND_MASK, and the    serious   New runs from the interface, for each of the six      bench runs mask_* on the
       locked axi run probes 0x028 as unmapped.                cases, and the locked axi run's unmapped probe moves  patched RTL and the ECO netlist
                                                               to 0x02C to 0x038 in the patch.
-B5    The cfg reset sentence on a decision in       minor     Restated by the take edge of each window.             bench run test=mask_reset
+B5    The cfg reset sentence on a decision in       minor     Restated by the take edge of each window.             bench run mask_cfg_reset
       flight holds for only part of its edges.
-B6    At 0xFF the block differs from release 1.1    minor     The interface limits the claim to operation without   bench run test=mask_access, and
+B6    At 0xFF the block differs from release 1.1    minor     The interface limits the claim to operation without   bench run mask_access, and
       at 0x028, and ID does not tell them apart.              accesses to 0x028 and says how to tell the releases   the proof of the ECO netlist
                                                               apart. ID is kept.                                    against release 1.1
 B7    The capture constraint could miss the new     minor     The new flops carry synthesis's names, which the      sign-off sdc and exceptions checks

@@ -1019,6 +1019,29 @@ spectrum           the decision of every window, none included, over a quiet slo
                    closes on its 65th window and band sums a few LSB apart
 =================  ===========================================================================
 
+The patch of release 1.2 adds the runs below to the patched copy's bench.
+The sign-off takes twelve runs, so each follows one of the runs above in
+the same simulation, and reads its cases from the patched copy. In the
+locked axi run the unmapped words probed move from 0x028 to 0x02C to
+0x038, because 0x028 is now BAND_MASK.
+
+==============  ================  ==========================================================
+Run             After             Checks
+==============  ================  ==========================================================
+mask_decide     bands             the decision under a table of masks, with ties, against
+                                  the model
+mask_none       timeout_hit       no decision and no retune to a new band with no band
+                                  enabled
+mask_edge       frames            a BAND_MASK write one cfg cycle before, on and after the
+                                  take edge of a window
+mask_access     axi               reset value, reads, writes to bits 31:8, byte strobes,
+                                  OKAY responses
+mask_cfg_reset  axi               a cfg reset with a decision in flight, and a write and a
+                                  read of BAND_MASK in the first cfg cycle after it
+fir_timing      after_reset       every FIR2 output cycle against the insert schedule of
+                                  the model
+==============  ================  ==========================================================
+
 The workload run gives the three figures that the specification bounds.
 ``baseband_msps`` must be at least 1.5625, ``fft_msps`` at least 25.0 and
 ``retune_adc_cycles`` at most 12.
