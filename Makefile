@@ -901,7 +901,7 @@ ECO_PATCH    := eco/band_mask.patch
 ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LIBERTY  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_SCRIPTS  := eco/settings.tcl flow/common.tcl $(SDC_FILES)
-ECO_RUN       = FLOW_DIR=$(ECO_FLOW) $(1) $(call LAYOUT_RUN,$(2),$(3))
+ECO_STAGE     = FLOW_DIR=$(ECO_FLOW) $(1) $(call LAYOUT_RUN,$(2),$(3))
 ECO_COPIED   := $(RTL_FILES) $(wildcard tb/*) $(wildcard tests/cases/*) $(wildcard model/*.py) design.json
 
 eco-source: $(ECO_SRC)/design.json
@@ -943,7 +943,7 @@ $(ECO_FLOW)/eco_start.odb: $(ECO_DIR)/start.checked
 	cp $(FLOW_DIR)/12_final.odb $@
 
 $(ECO_DIR)/start.dump: $(ECO_FLOW)/eco_start.odb eco/netlist_dump.tcl
-	$(call run_logged,$(call ECO_RUN,ECO_DB=$< ECO_DUMP=$@,$(LAYOUT_THREADS_LIGHT),eco/netlist_dump.tcl),$(ECO_DIR)/start_dump.log)
+	$(call run_logged,$(call ECO_STAGE,ECO_DB=$< ECO_DUMP=$@,$(LAYOUT_THREADS_LIGHT),eco/netlist_dump.tcl),$(ECO_DIR)/start_dump.log)
 
 $(ECO_DIR)/plan.tcl: $(ECO_DIR)/start.dump eco/eco_patch.py eco/netlist_sim.py
 	$(call run_logged,python3 eco/eco_patch.py --start $< --liberty $(ECO_LIBERTY) --plan $@ --frozen $(ECO_DIR)/frozen.toml,$(ECO_DIR)/plan.log)
@@ -960,20 +960,20 @@ eco-patch-bad: $(ECO_DIR)/start.dump eco/eco_patch.py eco/netlist_sim.py
 # The size that a copy of the changed registers' cones from the patched
 # netlist would have, every net that equals a start net reused
 eco-cone-size: $(ECO_DIR)/start.dump $(ECO_DIR)/synth/rxfe.v eco/eco_cones.py eco/netlist_sim.py
-	$(call run_logged,$(call ECO_RUN,ECO_NETLIST=$(ECO_DIR)/synth/rxfe.v ECO_DUMP=$(ECO_DIR)/synth.dump,$(LAYOUT_THREADS_LIGHT),eco/netlist_dump.tcl),$(ECO_DIR)/synth_dump.log)
+	$(call run_logged,$(call ECO_STAGE,ECO_NETLIST=$(ECO_DIR)/synth/rxfe.v ECO_DUMP=$(ECO_DIR)/synth.dump,$(LAYOUT_THREADS_LIGHT),eco/netlist_dump.tcl),$(ECO_DIR)/synth_dump.log)
 	python3 eco/eco_cones.py --start $(ECO_DIR)/start.dump --new $(ECO_DIR)/synth.dump --liberty $(ECO_LIBERTY) \
 	  --plan $(ECO_DIR)/cones.json > $(ECO_DIR)/cones.log && head -n 3 $(ECO_DIR)/cones.log
 
 # Layout stages, each saved as a checkpoint
 $(ECO_FLOW)/eco_patch.odb: $(ECO_FLOW)/eco_start.odb $(ECO_DIR)/plan.tcl eco/patch.tcl $(ECO_SCRIPTS)
-	$(call run_logged,$(call ECO_RUN,ECO_FROM=eco_start ECO_TO=eco_patch ECO_PLAN=$(ECO_DIR)/plan.tcl,$(LAYOUT_THREADS_PLACE),eco/patch.tcl),$(ECO_FLOW)/eco_patch.log)
+	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_start ECO_TO=eco_patch ECO_PLAN=$(ECO_DIR)/plan.tcl,$(LAYOUT_THREADS_PLACE),eco/patch.tcl),$(ECO_FLOW)/eco_patch.log)
 	@grep -E '^ECO (patch|timing)' $(ECO_FLOW)/eco_patch.log
 	grep -E '^Chain ' $(ECO_FLOW)/eco_patch.log > $(ECO_FLOW)/chains.log
 
 $(ECO_FLOW)/eco_route.odb: $(ECO_FLOW)/eco_patch.odb eco/route.tcl $(ECO_SCRIPTS)
-	$(call run_logged,$(call ECO_RUN,ECO_FROM=eco_patch ECO_TO=eco_route,$(LAYOUT_THREADS_PLACE),eco/route.tcl),$(ECO_FLOW)/eco_route.log)
+	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_patch ECO_TO=eco_route,$(LAYOUT_THREADS_PLACE),eco/route.tcl),$(ECO_FLOW)/eco_route.log)
 
-ECO_REPAIR = $(call ECO_RUN,ECO_MODE=$(1) ECO_FROM=$(2) ECO_TO=$(3),$(LAYOUT_THREADS_PLACE),eco/repair.tcl)
+ECO_REPAIR = $(call ECO_STAGE,ECO_MODE=$(1) ECO_FROM=$(2) ECO_TO=$(3),$(LAYOUT_THREADS_PLACE),eco/repair.tcl)
 
 $(ECO_FLOW)/eco_repair.odb: $(ECO_FLOW)/eco_route.odb eco/repair.tcl $(ECO_SCRIPTS)
 	$(call run_logged,$(call ECO_REPAIR,func,eco_route,eco_repair_func),$(ECO_FLOW)/eco_repair_func.log)
@@ -982,7 +982,7 @@ $(ECO_FLOW)/eco_repair.odb: $(ECO_FLOW)/eco_route.odb eco/repair.tcl $(ECO_SCRIP
 	@grep -h -E '^ECO repair' $(ECO_FLOW)/eco_repair_func.log $(ECO_FLOW)/eco_repair_shift.log $(ECO_FLOW)/eco_repair_capture.log
 
 $(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/eco_repair.odb eco/finish.tcl $(ECO_SCRIPTS)
-	$(call run_logged,$(call ECO_RUN,ECO_FROM=eco_repair ECO_TO=12_final,$(LAYOUT_THREADS_LIGHT),eco/finish.tcl),$(ECO_FLOW)/12_final.log)
+	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_repair ECO_TO=12_final,$(LAYOUT_THREADS_LIGHT),eco/finish.tcl),$(ECO_FLOW)/12_final.log)
 
 $(ECO_FLOW)/12_final.gds: $(ECO_FLOW)/12_final.odb scripts/merge_gds.py
 	$(call run_logged,$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_FLOW)/12_final.def --tech $(PLATFORM)/sg13g2.lyt \
