@@ -172,14 +172,13 @@ covers each.
 ====  ============================================  ========  ====================================================  ==================================
 Case  Failing case                                  Severity  Fix, or reason for none                               Covered by
 ====  ============================================  ========  ====================================================  ==================================
-B1    A band disabled during SYNC is never left     serious   In search a coarse hit on a disabled band starts no   the patch check of every sync
-      while its frames keep coming, because each              fine search, so the search times out and retunes to   control register, and make
-      preamble gives a hit before the timeout.                an enabled band. RTL and patch changed.               eco-equivalence; no bench run yet
-                                                                                                                    (open)
-B2    With no band enabled, or after a core         serious   With B1 the block searches on such a band without     bench run
-      reset onto a disabled band 0, the block can             taking a hit. The interface now states what a         test=mask_held
-      synchronize on a disabled band, against the             timeout does on a disabled band.
-      interface's wording.
+B1    A band disabled during SYNC is never left     serious   In search a coarse hit on a disabled band starts no   bench run mask_held, the patch
+      while its frames keep coming, because each              fine search, so the search times out and retunes to   check of every sync control
+      preamble gives a hit before the timeout.                an enabled band. RTL and patch changed.               register, and make eco-equivalence
+B2    With no band enabled, or after a core         serious   With B1 the block searches on such a band without     bench run mask_held with no band
+      reset onto a disabled band 0, the block can             taking a hit. The interface now states what a         enabled; a core reset onto a
+      synchronize on a disabled band, against the             timeout does on a disabled band.                      disabled band 0 has no bench run
+      interface's wording.                                                                                          (open)
 B3    A window whose FFT clock stops between its    serious   One rule: the mask is taken on the ninth running      bench run mask_edge, and the
       last bin and its take edge has two masks in             edge after the last bin, with BAND_MASK as it is on   specification's detector section
       the documents.                                          that edge, and a restart neither loads nor clears

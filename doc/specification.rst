@@ -1032,6 +1032,10 @@ mask_decide     bands             the decision under a table of masks, with ties
                                   the model
 mask_none       timeout_hit       no decision and no retune to a new band with no band
                                   enabled
+mask_held       quiet             band 2 disabled in HOLD and band 5 in SYNC, each kept with
+                                  its strobes until SYNC ends, then a search that takes no
+                                  hit on the disabled band and retunes to band 6 at the
+                                  timeout, and no hit and no strobe with no band enabled
 mask_edge       frames            a BAND_MASK write one cfg cycle before, on and after the
                                   take edge of a window
 mask_access     axi               reset value, reads, writes to bits 31:8, byte strobes,
