@@ -24,24 +24,27 @@ The function, clocking and capture protocol are given in the
 Sheetflood-RXFE Specification, and every port and register in the
 Sheetflood-RXFE Interface document.
 
-These notes describe release 1.1 (layout of commit 9aa1433). It keeps the
-function, the pins, the outline and every latency at the ports of release
-1.0 (commit 650cb36, layout of commit bb844c2). Most register banks are
-clocked through clock gates, and the registers that hold samples are
-written once per sample, which brings the power at the workload from
-73.74 mW down to 41.17 mW.
+These notes describe release 1.2 beside release 1.1. Release 1.2 (commit
+048e1e0) adds the register BAND_MASK as a functional ECO on the routed
+layout of release 1.1. It keeps the pins, the outline, the placement of
+every release 1.1 cell, the clock trees and every latency at the ports,
+and at BAND_MASK's reset value the block behaves as release 1.1 at every
+port except the read data of offset 0x028. The register is described in
+the Register Map section of the Sheetflood-RXFE Interface document.
+Release 1.1 (layout of commit 9aa1433) keeps the function, the pins, the
+outline and every latency at the ports of release 1.0 (commit 650cb36,
+layout of commit bb844c2). Most register banks are clocked through clock
+gates, and the registers that hold samples are written once per sample,
+which brings the power at the workload from 73.74 mW down to 41.17 mW.
 
-Release 1.2, in progress, adds the register BAND_MASK as an ECO on the
-release 1.1 layout. The register is described in the Register Map section
-of the Sheetflood-RXFE Interface document. The figures in these notes are
-those of release 1.1.
-
-The figures come from the sign-off runs of the release 1.1 layout unless
-another run is named. These were two runs of sign-off, each limited to a
-part of its checks. Between them they ran every check but DRC, coverage,
-mutants and the release checks of the project (lock, frozen, rebuilt,
-levels and faults), and every check they ran passed. The figures of
-release 1.0 come from the whole sign-off run of commit bb844c2.
+The figures of release 1.2 come from the whole sign-off run and the own
+checks of ``make signoff`` on commit 048e1e0, in which every check passed.
+The figures of release 1.1 come from the sign-off runs of the release 1.1
+layout unless another run is named. These were two runs of sign-off, each
+limited to a part of its checks. Between them they ran every check but
+DRC, coverage, mutants and the release checks of the project (lock,
+frozen, rebuilt, levels and faults), and every check they ran passed. The
+figures of release 1.0 come from the whole sign-off run of commit bb844c2.
 
 Pins
 ====
@@ -57,7 +60,8 @@ signal pin for the chip's antenna check.
 
 The tables below are written from the routed layout by ``make pin-table``,
 and ``make pin-table-check`` fails when they no longer match the layout. They
-match the release 1.1 layout.
+match the release 1.1 layout and the release 1.2 layout, which keeps every
+pin.
 
 .. include:: pins.rst
 
@@ -128,7 +132,11 @@ scan_clk  capture  2.18      2.19      1.39      1.40      0.97      0.96
 In release 1.1 the port registers of each clock were clocked within
 0.09 ns of their mean in func, 0.12 ns in capture and 0.17 ns in shift
 (release 1.0: 0.06 ns in func and 0.09 ns in shift). The worst clock pin
-slew was 79.3 ps at the typical corner.
+slew was 79.3 ps at the typical corner. The ECO of release 1.2 moves no
+mean arrival by more than 0.01 ns, the port registers stay within 0.09 ns
+of their mean in func, 0.12 ns in capture and 0.17 ns in shift, and the
+worst clock pin slew is 114.3 ps, at the new flop
+u_detector.u_bands.mask_taken[7].
 
 Constraints
 ===========
@@ -198,19 +206,24 @@ every other input by sg13g2_buf_4, and every output loaded with 10 fF. A
 weaker driver or a larger load must be covered by the chip's own timing,
 within the slews and loads that the timing models hold for (see Timing
 Models).
-The margins that the block leaves at its outputs in the sign-off runs of
-the release 1.1 layout are listed below.
+The margins that the block leaves at its outputs are listed below, for
+release 1.1 from the sign-off runs of the release 1.1 layout and for
+release 1.2 from its whole sign-off run. The worst port is the same in
+both releases.
 
-============  =======  ======  ===========  ===============
-Check         Mode     Corner  Margin (ns)  Worst port
-============  =======  ======  ===========  ===============
-Output setup  func     slow    +3.248       demod_band[0]
-Output setup  capture  slow    +3.248       demod_band[0]
-Output setup  shift    slow    +20.348      demod_band[0]
-Output hold   func     fast    +0.393       s_axi_rdata[27]
-Output hold   capture  fast    +0.393       s_axi_rdata[27]
-Output hold   shift    fast    +0.351       s_axi_rdata[27]
-============  =======  ======  ===========  ===============
+============  =======  ======  =================  =================  ===============
+Check         Mode     Corner  Margin, 1.1 (ns)   Margin, 1.2 (ns)   Worst port
+============  =======  ======  =================  =================  ===============
+Output setup  func     slow    +3.248             +2.759             demod_band[0]
+Output setup  capture  slow    +3.248             +2.759             demod_band[0]
+Output setup  shift    slow    +20.348            +19.858            demod_band[0]
+Output hold   func     fast    +0.393             +0.393             s_axi_rdata[27]
+Output hold   capture  fast    +0.393             +0.393             s_axi_rdata[27]
+Output hold   shift    fast    +0.351             +0.351             s_axi_rdata[27]
+============  =======  ======  =================  =================  ===============
+
+The ECO of release 1.2 adds three loads to the net of the band register
+that drives demod_band, which takes 0.49 ns of its output setup margin.
 
 Power
 =====
@@ -248,7 +261,9 @@ VSS. In release 1.0 both worst places lay in the channel between the FFT
 stage 3 and stage 4 SRAMs. In the two rows of read registers under the pin
 edge of each SRAM, the drop of release 1.1 is at most 0.59 mV on VDD and
 0.42 mV on VSS, both under the correlator SRAM (``make rail-drop`` on the
-same analysis).
+same analysis). Release 1.2 has the same worst places, with 0.0545% (0.65
+mV) on VDD and 0.0507% (0.61 mV) on VSS, and the same drop in the read
+register rows.
 
 The drop of the chip grid up to the straps adds to these figures. The
 figures hold only when every strap is fed, so a strap left unconnected by
@@ -258,19 +273,20 @@ Consumption
 -----------
 
 The power of the block in the workload run at the typical corner is listed
-below for both releases, for release 1.1 from the sign-off runs of the
-release 1.1 layout. Release 1.1 meets its goal of at most 59 mW.
+below for the three releases, for release 1.1 from the sign-off runs of
+the release 1.1 layout. Releases 1.1 and 1.2 meet the goal of at most
+59 mW.
 
-=================  ===============  ===============
-Part               1.0 (mW)         1.1 (mW)
-=================  ===============  ===============
-Sequential         41.22            15.33
-Clock tree         14.20            9.94
-SRAMs              9.16             8.90
-Combinational      9.17             6.99
-Total              73.74            41.17
-Of which leakage   0.015            0.016
-=================  ===============  ===============
+=================  ===============  ===============  ===============
+Part               1.0 (mW)         1.1 (mW)         1.2 (mW)
+=================  ===============  ===============  ===============
+Sequential         41.22            15.33            15.38
+Clock tree         14.20            9.94             10.03
+SRAMs              9.16             8.90             8.90
+Combinational      9.17             6.99             7.02
+Total              73.74            41.17            41.33
+Of which leakage   0.015            0.016            0.016
+=================  ===============  ===============  ===============
 
 Summed by unit from the per-instance power of the same runs, the FFT takes
 12.75 mW of release 1.1 and the correlator 7.16 mW, SRAMs included. The
@@ -383,24 +399,26 @@ Scan Chains
 
 Every flop except those of the two clock controllers is on one of eight
 chains, and each chain stays within one clock domain. Chain n runs from
-scan_in[n] to scan_out[n]. The chains of the release 1.1 layout are listed
-below, as the scan stitch stage reported them.
+scan_in[n] to scan_out[n]. The chains of both layouts are listed below,
+for release 1.1 as the scan stitch stage reported them and for release 1.2
+as the ECO's patch stage joined the 17 new flops to the chains of their
+domains.
 
-=====  ======  =====
-Chain  Domain  Flops
-=====  ======  =====
-0      core    1079
-1      core    1080
-2      core    1080
-3      core    1079
-4      core    1080
-5      core    1080
-6      adc     992
-7      cfg     603
-=====  ======  =====
+=====  ======  ===========  ===========
+Chain  Domain  Flops (1.1)  Flops (1.2)
+=====  ======  ===========  ===========
+0      core    1079         1080
+1      core    1080         1081
+2      core    1080         1081
+3      core    1079         1082
+4      core    1080         1082
+5      core    1080         1081
+6      adc     992          992
+7      cfg     603          611
+=====  ======  ===========  ===========
 
-The 8,073 scan flops therefore need 1,080 shift cycles for a full load,
-43.2 us at 25 MHz. scan_out is tied low in the RTL and driven by the chains
+The 8,073 scan flops of release 1.1 need 1,080 shift cycles for a full
+load, 43.2 us at 25 MHz, and the 8,090 of release 1.2 need 1,082, 43.3 us. scan_out is tied low in the RTL and driven by the chains
 in the netlist.
 
 Keep-outs
@@ -463,8 +481,10 @@ Hand-off Views
 
 The views are built by ``make handoff`` from the routed layout and
 sign-off's extraction, into build/handoff/. They are listed below. The
-views of release 1.1 were written from the layout of commit 9aa1433 with
-the parasitics of the sign-off runs of the release 1.1 layout.
+views of release 1.2 were written from the ECO layout by ``make signoff``
+on commit 048e1e0, with the parasitics of its whole sign-off run. Those of
+release 1.1 were written from the layout of commit 9aa1433 with the
+parasitics of the sign-off runs of the release 1.1 layout.
 
 =========  ==================================  =============================================  ================================
 View       Files                               Content                                        Corners or modes
@@ -582,11 +602,31 @@ load would pass.
 Results
 -------
 
-The check was run on the release 1.1 layout, with the views that ``make
-handoff`` wrote from the parasitics of the sign-off runs of the release 1.1
-layout. Its results are listed below. Each line compares every arc at the
-nine points of the grid, and gives the difference of largest size, the
-model less the block.
+The check was run on the release 1.2 layout by ``make signoff`` on commit
+048e1e0, with the views that ``make handoff`` wrote from the parasitics of
+its whole sign-off run. Its results are listed below. Each line compares
+every arc at the nine points of the grid, and gives the difference of
+largest size, the model less the block.
+
+=======  ======  ====  ==========  ================  ================================================  ======
+Mode     Corner  Arcs  Clock pins  Worst difference  Worst arc, slew and load                          Result
+=======  ======  ====  ==========  ================  ================================================  ======
+func     slow    608   3           +5.0 ps           demod_band[0] clock to output, 0.5 ns, 50 fF      pass
+func     fast    608   3           +2.0 ps           demod_band[0] clock to output, 0.5 ns, 150 fF     pass
+func     typ     608   3           +3.0 ps           demod_band[1] clock to output, 0.5 ns, 150 fF     pass
+shift    slow    692   3           +9.8 ps           demod_band[0] clock to output, 0.02 ns, 50 fF     pass
+shift    fast    692   3           +2.1 ps           demod_band[0] clock to output, 0.5 ns, 150 fF     pass
+shift    typ     692   3           +3.1 ps           demod_band[1] clock to output, 0.02 ns, 150 fF    pass
+capture  slow    620   3           +10.0 ps          demod_band[0] clock to output, 0.5 ns, 50 fF      pass
+capture  fast    620   3           +2.1 ps           demod_band[1] clock to output, 0.5 ns, 150 fF     pass
+capture  typ     620   3           +3.0 ps           demod_band[1] clock to output, 0.5 ns, 150 fF     pass
+=======  ======  ====  ==========  ================  ================================================  ======
+
+The worst arcs of release 1.2 are those of demod_band, whose register net
+the ECO loads with three more pins. The models state them up to 10 ps
+late, so they are pessimistic for setup at the chip. The same check on the
+release 1.1 layout, with the views written from the parasitics of the
+sign-off runs of that layout, gave the results below.
 
 =======  ======  ====  ==========  ================  ================================================  ======
 Mode     Corner  Arcs  Clock pins  Worst difference  Worst arc, slew and load                          Result
@@ -615,55 +655,68 @@ Checks
 Checked
 -------
 
-The checks of the release 1.1 layout and their results are listed below.
-Each ran in the sign-off runs of the release 1.1 layout or among the
-project's checks on that layout. DRC and LVS of release 1.1 are taken from
-the whole sign-off run of the release commit.
+The checks of both layouts and their results are listed below. For
+release 1.2 each ran in the whole sign-off run of commit 048e1e0 or among
+the project's checks that ``make signoff`` ran after it. For release 1.1
+each ran in the sign-off runs of the release 1.1 layout or among the
+project's checks on that layout, and DRC and LVS come from the whole
+sign-off run of the release commit a65c684.
 
-===============================================  =====================================================
-Check                                            Result
-===============================================  =====================================================
-Timing, three modes at three corners             met, setup +0.088 ns (func and capture, slow, FFT
-                                                 stage 3 output), hold +0.089 ns (fast, data input
-                                                 of the delay-line SRAM)
-Clock tree, skew and insertion per domain        skew 0.30 ns core, 0.34 ns adc, 0.22 ns cfg, and
-                                                 insertion 2.27 to 2.63 ns, against 0.6 and 2.7 ns
-Clock gate enables, 114 gates, three modes       setup at least +4.139 ns, hold at least +0.470 ns
-Electrical rules, three corners                  no pin over its slew, load or fanout limit
-Static drop                                      0.054% VDD, 0.051% VSS, against 3%
-Power, workload run at the typical corner        41.17 mW, against a goal of 59 mW
-Routing and antenna                              no violation, no open, no short
-LVS                                              match, 185,410 instances, 53,915 nets and 185 ports
-DRC, kit's deck, main rules                      0 markers, 590 rules
-DRC, kit's deck with its extra rules             0 markers, 862 rules (whole sign-off run of the
-                                                 release commit a65c684)
-NWell rules at the SRAM stacks, full SRAMs       no marker in either stack
-Floorplan, ports, scan chains and gate test      every rule met
-enables
-Equivalence of the final netlist with the RTL    proved, with scan_en held at 0 and the RTL's
-                                                 unknowns free
-Scan shift simulation, final netlist             pass, every chain at its stitched length
-Four-state simulation after reset                no control output unknown
-Clock controller simulation                      pass at every phase
-Clock controller simulation with delays          pass at slow and fast, narrowest capture pulse
-                                                 4.90 ns against 4.75 ns
-scan_en against the test protocol                setup +8.128 ns (slow), hold +28.898 ns
-Testbench on the synthesized and final netlists  pass, every run
-Testbench coverage and mutants, RTL              98.8% of lines and 98.4% of branches; 27 of 30
-                                                 mutants and 19 of 20 in control logic caught
-Pin tables against the layout                    match
-Hand-off constraints on the hand-off netlist     every object matched, three modes
-Timing models against the block                  every arc within 3.8 ps of the block at nine
-                                                 slews and loads, three modes at three corners
-===============================================  =====================================================
+=======================================  ==================================  ==================================
+Check                                    Release 1.1                         Release 1.2
+=======================================  ==================================  ==================================
+Timing, three modes at three corners     met, setup +0.088 ns (slow, FFT     met, setup +0.086 ns (slow, the
+                                         stage 3 output), hold +0.089 ns     same path), hold +0.069 ns (fast,
+                                         (fast, delay-line SRAM data input)  shift, mask_taken[7] data input)
+Clock tree, skew and insertion per       skew 0.30 core, 0.34 adc, 0.22      the same, insertion 2.27 to
+domain                                   cfg, insertion 2.27 to 2.63 ns      2.63 ns
+Clock gate enables, 114 gates, three     setup at least +4.139 ns, hold at   setup at least +4.131 ns, hold at
+modes                                    least +0.470 ns                     least +0.470 ns
+Electrical rules, three corners          no pin over its limits              no pin over its limits
+Static drop                              0.0545% VDD, 0.0506% VSS            0.0545% VDD, 0.0507% VSS
+Power, workload run, typical corner      41.17 mW, goal 59 mW                41.33 mW, goal 59 mW
+Routing and antenna                      no violation, open or short         no violation, open or short
+LVS                                      match, 185,410 instances, 53,915    match, 185,235 instances, 54,048
+                                         nets, 185 ports                     nets, 185 ports
+DRC, kit's deck with its extra rules     0 markers, 862 rules                0 markers, 862 rules
+Frozen layout and ECO goals              n/a                                 ports, pins, outline, placement
+                                                                             and trees kept; 352 cells added,
+                                                                             235 removed, 0 moved, 989 nets
+                                                                             rerouted
+NWell rules at the SRAM stacks           no marker in either stack           no marker in either stack
+Floorplan, ports, scan chains and gate   every rule met                      every rule met
+test enables
+Equivalence of the final netlist         proved against the RTL, scan_en     proved against the patched RTL,
+                                         at 0, the RTL's unknowns free       and against release 1.1 with
+                                                                             BAND_MASK at 0xFF
+Scan shift simulation, final netlist     pass, every chain at its length     pass, every chain at its length
+Four-state simulation after reset        no control output unknown           no control output unknown
+Clock controller simulation              pass at every phase                 pass at every phase
+Clock controller simulation with delays  pass at slow and fast               pass at slow and fast, 22
+                                                                             violations at slow in windowed
+                                                                             classes
+scan_en against the test protocol        setup +8.128 ns (slow), hold        setup +8.128 ns (slow), hold
+                                         +28.898 ns                          +28.912 ns
+Testbench on the synthesized and final   pass, every run                     pass, every run and the seven
+netlists                                                                     band mask and FIR runs
+Testbench coverage, RTL                  98.8% of lines, 98.4% of branches   98.8% of lines, 98.4% of branches
+Mutants, RTL                             27 of 30, 19 of 20 in control       27 of 30, 20 of 20 in control
+Pin tables against the layout            match                               match
+Hand-off constraints                     every object matched, three modes   every object matched, three modes
+Timing models against the block          every arc within 3.8 ps             every arc within 10.0 ps
+=======================================  ==================================  ==================================
 
-The equivalence proof is the project's own run. Sign-off's check of the
-same netlist against the RTL proved all but 330 of its 26,070 compare
-points, and 64 random runs of 20,000 cycles found no difference at those
-330.
+The equivalence proofs are the project's own runs. Sign-off's check of
+the release 1.2 netlist against the patched RTL proved all but 440 of its
+26,121 compare points, and 64 random runs of 20,000 cycles found no
+difference at those 440 (release 1.1: 330 of 26,070).
 
-The clock controller simulation with delays ran on the release 1.1 layout
-with sign-off's parasitics. It reported 31 timing check violations at the
+On the release 1.2 layout the clock controller simulation with delays
+reported 22 timing check violations at the slow corner and none at the
+fast corner, each in a class with a window of its own: two before the
+resets are released, two at FIFO pointer synchronizers as scan_en rises
+in func, and 18 at domain resets as test_mode rises. On the release 1.1
+layout it ran with sign-off's parasitics. It reported 31 timing check violations at the
 slow corner and none at the fast corner. Each of the 31 falls in a class
 of the bench's list of violation classes, which gives the cause of each.
 Two lie before the resets are released, two at FIFO pointer synchronizers
@@ -674,7 +727,7 @@ Clock Controllers with Delays.
 Not Checked
 -----------
 
-The following were not checked on the release 1.1 layout:
+The following were not checked on either layout:
 
 * metal density, and the chip's fill over or around the block
 * the inside of the SRAMs, which DRC and LVS take as the kit's black boxes

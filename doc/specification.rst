@@ -41,11 +41,12 @@ findings of the release 1.0 review, and it is frozen again. A later change
 needs its reason from a report, the design review or a failing test, and
 is made as an ECO.
 
-Release 1.2, in progress, adds the register BAND_MASK as a functional ECO
-on the release 1.1 layout. Each of its eight bits enables one band. A
+Release 1.2 (commit 048e1e0) adds the register BAND_MASK as a functional
+ECO on the release 1.1 layout. Each of its eight bits enables one band. A
 disabled band is left out of the detector's decision and is not tuned to
 by a retune (see Band Sums and Decision, and Band and Retune). BAND_MASK
-resets to 0xFF, at which the block behaves exactly as release 1.1.
+resets to 0xFF, at which the block behaves exactly as release 1.1 except
+that a read of 0x028 returns the register.
 
 The eight bands are centred at f_c = 2.625 + 1.25 c MHz (c = 0 to 7). The
 spectrum path shifts the input by -12.5 MHz, so band c lies near natural FFT
@@ -393,21 +394,22 @@ regions are inclusive, and every tree and repair buffer that stands in one
 joins it, so that no leaf is legalized away from its registers.
 
 The figures measured at the slow corner by the clock report are listed
-below, for release 1.0 in the run "Regions, gated root" and for release
-1.1, with 116 gates, in the run "Release 1.1 layout".
+below, for release 1.0 in the run "Regions, gated root", for release 1.1,
+with 116 gates, in the run "Release 1.1 layout", and for release 1.2 on the
+ECO layout of ``make signoff`` on commit 048e1e0.
 
-==========================  ===========  ===========  ==========
-Figure                      Release 1.0  Release 1.1  Limit
-==========================  ===========  ===========  ==========
-Core insertion, func        2.26 ns      2.27 ns      2.7 ns
-Core insertion, shift       2.47 ns      2.47 ns      2.7 ns
-Core insertion, capture     2.58 ns      2.63 ns      2.7 ns
-adc insertion, shift        2.47 ns      2.49 ns      2.7 ns
-cfg insertion, shift        n/a          2.41 ns      2.7 ns
-Skew, core                  0.26 ns      0.30 ns      0.6 ns
-Skew, adc                   0.24 ns      0.34 ns      0.6 ns
-Skew, cfg                   0.11 ns      0.22 ns      0.6 ns
-==========================  ===========  ===========  ==========
+==========================  ===========  ===========  ===========  ==========
+Figure                      Release 1.0  Release 1.1  Release 1.2  Limit
+==========================  ===========  ===========  ===========  ==========
+Core insertion, func        2.26 ns      2.27 ns      2.27 ns      2.7 ns
+Core insertion, shift       2.47 ns      2.47 ns      2.47 ns      2.7 ns
+Core insertion, capture     2.58 ns      2.63 ns      2.63 ns      2.7 ns
+adc insertion, shift        2.47 ns      2.49 ns      2.49 ns      2.7 ns
+cfg insertion, shift        n/a          2.41 ns      2.42 ns      2.7 ns
+Skew, core                  0.26 ns      0.30 ns      0.30 ns      0.6 ns
+Skew, adc                   0.24 ns      0.34 ns      0.34 ns      0.6 ns
+Skew, cfg                   0.11 ns      0.22 ns      0.22 ns      0.6 ns
+==========================  ===========  ===========  ===========  ==========
 
 The functional core insertion is 0.09 ns below the plan's estimate for a
 Metal5 trunk. In capture the controller's gate and scan mux add 0.36 ns,
@@ -838,7 +840,7 @@ state. Every changed next state is then simulated against the patched
 RTL's function, over patterns of which half address BAND_MASK, and make
 stops on any difference.
 
-The patch has 292 cells (17 flops and 275 gates), moves 52 pins and sweeps
+The patch has 307 cells (17 flops and 290 gates), moves 53 pins and sweeps
 235 start cells that no longer reach a load: the old comparison of the
 high key, the next-key and decision logic, and their hold buffers. The
 swept cells are listed in the frozen table of the ECO's sign-off
@@ -886,12 +888,13 @@ ports are unchanged. A delay cell ahead of each new flop's scan input holds
 the link against its neighbour's clock. The link out of each new flop
 moves a start flop's scan input, and its hold is met by the routed check
 in shift mode and simulated by the scan shift bench. The cfg chain grows from 603 to 611
-flops, and the six core chains from 1,079 and 1,080 to 1,081 and 1,082.
+flops, and the six core chains from 1,079 and 1,080 to 1,080, 1,081 and
+1,082.
 
 Routing and Repair
 ------------------
 
-The wires of every net whose pins changed are taken out, 583 nets, and
+The wires of every net whose pins changed are taken out, 594 nets, and
 they are routed again by an incremental global route and the detailed
 router, which leaves other wires in place but may move them aside. Fill
 goes back into the room that the new cells left. The routed repair times
@@ -953,6 +956,10 @@ Figure                Goal   Derivation
 ``nets_rerouted``     1,078  2% of the start's nets, because the router may move any
                              neighbour's wire aside
 ====================  =====  ================================================================
+
+The first patch had 292 cells and moved 52 pins. The final ECO, with the
+change of design review case B1, gave 352 cells added, 235 removed, none
+moved and 989 nets rerouted in the whole sign-off run of commit 048e1e0.
 
 Sign-off
 ========

@@ -101,4 +101,7 @@ band_mask_eco.rst              the band mask patch by hand against a cone
                                copy, the first routed ECO and its three
                                faults, the review's change and the timing of
                                the new arg max, the repair by delay cells
+release_1_2.rst                whole sign-off run and release run of release
+                               1.2 (commit 048e1e0) on the ECO layout, its
+                               own checks and their planted faults
 =============================  =================================================
