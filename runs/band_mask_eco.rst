@@ -132,3 +132,8 @@ room stands further away than its neighbours'; it stays under the limit of
 capture slack, controller simulation with delays, scan shift, four-state
 simulation, pin table, hold and extraction against sign-off, both
 equivalence runs, hand-off views and their checks) all passed.
+
+The ECO was built again from a clean checkout of commit 048e1e0, with the
+bench runs of the patch complete, and signed off whole. Every figure above
+and the layout picture came out the same. That run
+and its release run are recorded in the run record Release 1.2.
