@@ -202,7 +202,8 @@ and failed the record check, as it must without the rows:
 
 The CI run of ``.ci/run`` from a clean clone of commit 048e1e0 with an
 empty HOME passed 12 checks and failed none in 16 minutes, the patched
-copy's design and bench among them.
+copy's design and bench among them. The same run on commit 8700b36, which
+adds this record, passed 12 and failed none in 14 minutes.
 
 5 Not Checked
 -------------
