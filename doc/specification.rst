@@ -961,6 +961,121 @@ The first patch had 292 cells and moved 52 pins. The final ECO, with the
 change of design review case B1, gave 352 cells added, 235 removed, none
 moved and 989 nets rerouted in the whole sign-off run of commit 048e1e0.
 
+Release 1.3
+===========
+
+Release 1.3 lays the block out again from RTL with the same function as
+release 1.2, the same outline, aspect and pins, and spare cells for later
+metal-only changes. Releases 1.0 to 1.2 stay buildable from their own
+commits.
+
+Folding
+-------
+
+The release 1.2 patch becomes the design's own source. Its RTL, testbench,
+cases and design description are applied once to ``rtl/``, ``tb/``,
+``tests/cases/``, ``model/`` and ``design.json``, and the patch and the ECO
+stages leave the make targets. Before any other change two runs must pass
+on the folded sources: the equivalence run proves the netlist of the folded
+RTL equal to the 1.2 patched RTL, and the bench passes every run of release
+1.1 and of the patch with its checks unchanged. Any later RTL change needs a
+reason from a report, a review row or a failing test, listed in the run
+record Release 1.3.
+
+Spare Cells
+-----------
+
+The 1.2 ECO added 352 cells. Its mix, from the placed ECO database, is
+listed below, with the spare group that each kind leads to. All but five
+of them stood in the detector area under the 1024x32 columns, and those
+five in the east region, so a later change can land in any part of the
+strip and the groups are spread over all of it.
+
+===================================  =====  ======================================================
+ECO cells                            Count  Spare group
+===================================  =====  ======================================================
+``mux2_1``, ``mux4_1``               94     two ``mux2_1``
+``a21o_1``, ``a22oi_1``              51     ``a21o_1``, ``a22oi_1``
+``nor2b_1``, ``nor4_1``, ``or*``     46     ``nor2b_1``
+``and2_*``, ``and3_1``, ``and4_1``   43     ``and2_1``
+``xnor2_1``, ``xor2_1``              39     ``xnor2_1``
+``buf_*``, ``inv_*``, ``nand2_1``    42     ``buf_4``, ``inv_1``, ``nand2_1``
+``dlygate4sd3_1``                    18     ``dlygate4sd3_1``
+``sdfrbp_1``, ``sdfrbpq_1``          17     one ``sdfrbp_1`` for each clock domain whose flops
+                                            stand within reach
+``tiehi``, ``tielo``                 2      the group's own tie cells
+===================================  =====  ======================================================
+
+A group therefore holds eleven logic cells of 136 um^2 and one scan flop
+of 69 um^2 for each domain near it. Groups stand on a grid of 200 um in x
+by 150 um in y over the core, at x = 100 + 200 i and y = 75 + 150 j um
+from the core's lower left corner. The farthest point of a grid cell is
+175 um from its node, which leaves 25 um of the 200 um reach for
+legalization. A node inside a macro or its halo moves to the nearest row
+that can take the group. A node with no placed cell within 200 um is left
+out, and so is one that lands within 75 um of a group already placed.
+
+A group holds a flop of a domain when a flop of that domain stands within
+200 um of its node after global placement. The core domain spans the
+strip, the adc domain the west region and the cfg domain the east region.
+
+Every input of a spare is tied low by tie cells of the group, at most
+eight pins to a tie cell, the kit's fanout limit. This holds the spare
+flops reset with their clock low, so they draw no clock power, take no
+part in skew or hold and leave the clock trees as they are. A later change
+joins a spare flop's clock to the nearest leaf of its domain's tree, with
+a leaf buffer of room or a new one, and its reset to the domain's reset
+tree. Its own timing and the leaf's skew are then part of that change.
+The spare flops are not stitched, so the chain lengths stay as they are.
+Their outputs stay open.
+
+Spares are created after global placement and the scan stitch, before
+detailed placement and the clock tree, named ``spare_<column>_<row>_<kind>``
+(the tie cells ``spare_<column>_<row>_tie_<n>``). They are placed by
+detailed placement next to their node, then fixed and marked don't-touch
+with their tie nets, so that repair neither sizes, buffers nor removes
+them and the tree and router see them as blockages. The flow's checks and
+the own checks that walk flops or scan enables know them by the name
+pattern ``spare_*``.
+
+At about 90 groups the spares are about 1,000 logic cells, 1.9% of the
+53,400 placed cells of release 1.2 (at least 1% is required), and about
+23,000 um^2 of area, 0.6 points of utilization. The generated spare table
+of the final layout lists each spare with its type, place, group and
+region. Its check fails when a group lacks a kind, when a placed standard
+cell has no group holding each logic kind within 200 um (Manhattan), or
+when a domain flop has no spare flop of its domain within 200 um.
+
+Flow Changes
+------------
+
+The stages are those of release 1.1, with a spare stage between the scan
+stitch and detailed placement. The repeated search of the reset and scan
+enable cones in the clock tree stage is done once per tree. make signoff
+and CI leave out the 1.2 ECO stages, the 1.1 hash check and the ECO's
+sign-off configuration.
+
+Margins
+-------
+
+The 1.2 ECO spent margin on paths that a new layout can place again. The
+release aims at the figures below, against 1.2.
+
+===========================  =======  ==========  ====================================================
+Figure                       1.2      1.3 aim     Means
+===========================  =======  ==========  ====================================================
+Setup, slow                  +0.086   +0.10 ns    the mask and decision logic placed with its unit
+Hold, fast                   +0.069   +0.085 ns   the band_mask flops in the east region with the
+                                                  register file, not beside the detector
+Core capture insertion       2.63     2.60 ns     the tree of release 1.1, no added leaf
+Clock pin slew               114.3    100 ps      leaves built with the new flops, not added to a
+                                                  full leaf
+===========================  =======  ==========  ====================================================
+
+Spares cost no clock power or skew, since their clocks are tied. They take
+rows near crowded logic, so they may lengthen some paths. A figure of 1.3
+below its aim is given with its cause in the run record.
+
 Sign-off
 ========
 
