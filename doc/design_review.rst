@@ -206,3 +206,44 @@ B12   The frozen table lists only the swept cells.  minor     The frozen check k
                                                               pins and wires change by design and are bounded by    and make eco-equivalence
                                                               the goals and proved by equivalence.
 ====  ============================================  ========  ====================================================  ==================================
+
+Review of Release 1.3
+=====================
+
+The plan of release 1.3 (specification, section Release 1.3: folding,
+spare cells, flow changes and margins) was reviewed against the
+requirements before any RTL or flow change of the release, in ordinary
+operation, in shift and capture with the spare flops, in the own checks
+that walk flops and enables, and in its budgets. One three-cell timing run
+with the kit's slow Liberty backed case S1. The findings are listed below.
+
+====  ============================================  ========  ====================================================  ==================================
+Case  Failing case                                  Severity  Fix, or reason for none                               Covered by
+====  ============================================  ========  ====================================================  ==================================
+S1    A spare flop with its clock tied low is an    serious   Sign-off's constrained check passes the tied pins     sign-off early run on the placed
+      unclocked register, so the flow's                       (26 of 26 on the first placed layout with spares),    layout, make timing, make
+      constraint check stops make timing, and the             so the clocks stay tied and the trees keep their      clock-report
+      clock report finds a clock pin that traces              insertion. The flow's check takes a pin on a tie
+      to no controller. Sign-off was expected to              cell's net as constant, and the clock report leaves
+      fail in the same way.                                   out unused spares.
+S2    Exempting spares by name would hide a spare   minor     A spare counts as unused only while every input is    make check-floorplan,
+      that a later change has wired in, in the                on a tie cell's net; otherwise every check takes it   clock-report and scan-en-delay
+      chain, scan enable and clock checks, and the            as any other cell. The integration notes ask that a   on the final layout
+      capture pattern would miss a used spare.                spare taken into use is renamed to the register or
+                                                              gate that it becomes.
+S3    The 200 um reach is measured straight         minor     Kept: the reach is Manhattan, as specified. Cells in  spare table check; listed as a
+      across the stacked 64x64 macros, whose                  the stack's channels have groups in the same          weakness in the run record
+      channels need a longer wire, and groups land            channels, and the setup of the stage 3 read path is
+      among the stage 3 SRAM drivers.                         judged at every run.
+S4    Logic near the north edge stands up to 197    minor     The grid is 19 by 7 cells over the core (about 198    spare table check on the final
+      um from its node at 200 by 150 um, and a                by 132 um), so a cell's corner is 165 um from its     layout
+      group laid in one row can stand 30 um off               node and 35 um are left for the snap and the group's
+      it.                                                     length.
+S5    Three of the margin aims name a means that    minor     The aims are restated against the limiting paths:     run record Release 1.3
+      does not act on the limiting path (the stage            stage 3's read path for setup, the mask path in
+      3 read path for setup, the mask path already            shift for hold, and 1.1's tree for insertion.
+      in the east region, 1.1's own 2.63 ns).
+S6    The group count, tie cells and area are       minor     Restated from the spare stage's own report.           spare table check
+      understated (about 99 groups, 4 to 5 tie
+      cells each, about 25,800 um^2).
+====  ============================================  ========  ====================================================  ==================================
