@@ -83,8 +83,10 @@ $(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/5_global_place.odb $(MODE_CHECKS) flow/sca
 	$(call run_logged,$(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),flow/scan_stitch.tcl),$(FLOW_DIR)/6_stitch.log)
 	@grep -E '^Chain' $(FLOW_DIR)/6_stitch.log
 
-$(FLOW_DIR)/7_place.odb: $(FLOW_DIR)/6_stitch.odb flow/detail_place.tcl flow/settings/place.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/7_place.odb: $(FLOW_DIR)/6_stitch.odb flow/detail_place.tcl flow/spare_cells.tcl flow/settings/place.tcl \
+    flow/settings/spares.tcl flow/settings/scan.tcl $(LAYOUT_COMMON)
 	$(call run_logged,$(call LAYOUT_RUN,$(LAYOUT_THREADS_PLACE),flow/detail_place.tcl),$(FLOW_DIR)/7_place.log)
+	@grep -E '^Spares: ' $(FLOW_DIR)/7_place.log
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and ECO

@@ -170,6 +170,25 @@ proc clock_per_port {setup hold} {
   return $clock_of
 }
 
+# A pin on a tie cell's net holds a constant, as every input of an unused
+# spare does, and needs neither clock nor constraint
+proc tied_pin {pattern} {
+  set pins [get_pins -quiet $pattern]
+  if {[llength $pins] != 1} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pins]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Stops on an unconstrained endpoint, a port without a delay, an unclocked
 # register, a loop or a generated clock without a source. An input without
 # a delay and an endpoint reached only from one pass when a set_max_delay
@@ -192,6 +211,9 @@ proc check_constrained {} {
       continue
     }
     set pattern [string map {[ \\[ ] \\]} $name]
+    if {[tied_pin $pattern]} {
+      continue
+    }
     if {[string match "input ports missing*" $kind]} {
       set ports [get_ports -quiet $pattern]
       if {[llength $ports] == 0 || [llength [find_timing_paths -from $ports -path_delay max]] == 0} {

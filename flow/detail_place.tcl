@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_place.tcl : design repair and detailed placement
+# detail_place.tcl : design repair, detailed placement and spares
 # ============================================================================
 
 source flow/common.tcl
@@ -24,6 +24,13 @@ repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 # ----------------------------------------------------------------------------
 
 legalize_cells $max_displacement
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+source flow/spare_cells.tcl
+
 global_connect
 check_placement -verbose
 check_macros

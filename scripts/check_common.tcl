@@ -29,6 +29,39 @@ proc clock_gates {} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+source flow/settings/spares.tcl
+
+# A spare counts as unused while every input sits on a tie cell's net. Once
+# a change wires one in, the checks take it as any other cell.
+proc unused_spare {inst} {
+  if {![string match $::spare_prefix* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $::spare_tie} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# ----------------------------------------------------------------------------
 # Stage at one corner
 # ----------------------------------------------------------------------------
 

@@ -549,9 +549,12 @@ proc reaches_port {net port} {
 
 set scan_flops {}
 set plain_flops {}
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[is_scan_flop $inst]} {
+  if {[unused_spare $inst]} {
+    incr spare_flops [is_scan_flop $inst]
+  } elseif {[is_scan_flop $inst]} {
     lappend scan_flops [$inst getName]
   } elseif {[dict exists $scan_twin $master]} {
     lappend plain_flops $inst
@@ -572,6 +575,7 @@ foreach inst $plain_flops {
   }
 }
 result $unscanned_ok "[llength $plain_flops] plain flops, all in the clock controllers"
+puts "      $spare_flops unused spare flops off the chains, every input tied"
 
 set on_chain {}
 set chain_domains {}

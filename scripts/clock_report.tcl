@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
       set skip 1
     }
   }
-  if {$skip} {
+  if {$skip || [unused_spare $inst]} {
     continue
   }
   foreach pin {CLK A_CLK} {

@@ -113,6 +113,9 @@ foreach {iterm level} $cone {
 # Every scan flop and every gate of the clock trees must be among them. The
 # controllers' own gates hold their test enables low.
 proc takes_scan_en {inst} {
+  if {[unused_spare $inst]} {
+    return 0
+  }
   return [expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] || [is_clock_gate $inst]}]
 }
 
