@@ -507,12 +507,11 @@ proc tap_tree {tap iterms name leaf_cell tree_cell} {
   return $level
 }
 
-# The buffers behind a net give way to a planned tree of the given kind,
+# The buffers of a net's cone give way to a planned tree of the given kind,
 # which names its cells. Returns the loads, the buffers taken out and the
 # depth at which the deepest load stood.
-proc planned_tree {net point kind label leaf_cell tree_cell} {
+proc planned_tree {net cone repeaters point kind label leaf_cell tree_cell} {
   global trunk_nets trunk_spacing
-  lassign [buffer_cone $net] cone repeaters
   set sinks [lmap {iterm depth} $cone { set iterm }]
   set deepest [tcl::mathfunc::max 0 {*}[lmap {iterm depth} $cone { set depth }]]
   foreach iterm $sinks {
@@ -548,7 +547,7 @@ foreach root [reset_roots $reset_synchronizers] {
   if {[llength $cone] / 2 <= $leaf_cluster_size && [llength $repeaters] == 0} {
     continue
   }
-  lassign [planned_tree $net [$root getLocation] reset $label $reset_leaf_buffer $reset_tree_buffer] loads removed deepest
+  lassign [planned_tree $net $cone $repeaters [$root getLocation] reset $label $reset_leaf_buffer $reset_tree_buffer] loads removed deepest
   puts "Reset $label: $loads loads, $removed repair buffers taken out, up to $deepest deep"
 }
 
@@ -571,8 +570,9 @@ proc enable_source {} {
 }
 
 set source [enable_source]
+lassign [buffer_cone $source] cone repeaters
 set gate_enables 0
-foreach {iterm depth} [lindex [buffer_cone $source] 0] {
+foreach {iterm depth} $cone {
   set inst [$iterm getInst]
   if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
     error "scan_en passes the inverter [$inst getName]"
@@ -586,7 +586,7 @@ if {$gate_enables != [llength $gates]} {
 }
 set driver [driver_of $source]
 set point [expr {$driver eq "" ? [port_point scan_en] : [[$driver getInst] getLocation]}]
-lassign [planned_tree $source $point test scan_en $scan_en_leaf_buffer $scan_en_tree_buffer] loads removed deepest
+lassign [planned_tree $source $cone $repeaters $point test scan_en $scan_en_leaf_buffer $scan_en_tree_buffer] loads removed deepest
 if {$driver ne ""} {
   [$driver getInst] setDoNotTouch 1
 }
