@@ -30,8 +30,6 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad \
-        eco-source eco-synth eco-layout eco-cone-size eco-equivalence eco-equivalence-bad \
-        eco-equivalence-release eco-equivalence-release-bad eco-start-bad eco-patch-bad eco-signoff-checks signoff-1-1 \
         versions clean-flow
 
 all: gds timing images
@@ -907,207 +905,6 @@ scan-en-delay-bad: $(FLOW_DIR)/$(SCAN_EN_STAGE).odb scripts/scan_en_timing.tcl s
 	@echo "scan_en check rejects the chain: $$(grep -m 1 '^FAIL' $(SCAN_EN_BAD_DIR)/slow.rpt)"
 
 # ----------------------------------------------------------------------------
-# Band mask ECO, release 1.2
-# ----------------------------------------------------------------------------
-
-# The release 1.1 RTL, constraints, bench and flow stay as they are; the ECO
-# patches a copy of the sources and works on the rebuilt 1.1 database
-ECO_DIR      := build/eco
-ECO_SRC      := $(ECO_DIR)/src
-ECO_FLOW     := $(ECO_DIR)/flow
-ECO_PATCH    := eco/band_mask.patch
-ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_LIBERTY  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_SCRIPTS  := eco/settings.tcl flow/common.tcl $(SDC_FILES)
-ECO_STAGE     = FLOW_DIR=$(ECO_FLOW) $(1) $(call LAYOUT_RUN,$(2),$(3))
-ECO_COPIED   := $(RTL_FILES) $(wildcard tb/*) $(wildcard tests/cases/*) $(wildcard model/*.py) design.json
-
-eco-source: $(ECO_SRC)/design.json
-eco-synth:  $(ECO_DIR)/synth/rxfe.v
-eco-layout: $(ECO_FLOW)/12_final.gds
-
-# The start must be the release 1.1 database byte for byte
-$(ECO_DIR)/start.checked: $(FLOW_DIR)/12_final.odb eco/check_start.py runs/release_1_1.rst
-	@mkdir -p $(ECO_DIR)
-	python3 eco/check_start.py --record runs/release_1_1.rst --def $(FLOW_DIR)/12_final.def --netlist $(FLOW_DIR)/12_final.v
-	@touch $@
-
-eco-start-bad: $(FLOW_DIR)/12_final.odb eco/check_start.py runs/release_1_1.rst
-	@mkdir -p $(ECO_DIR)/start_bad
-	{ cat $(FLOW_DIR)/12_final.def; echo "# changed"; } > $(ECO_DIR)/start_bad/12_final.def
-	! python3 eco/check_start.py --record runs/release_1_1.rst --def $(ECO_DIR)/start_bad/12_final.def --netlist $(FLOW_DIR)/12_final.v
-	@echo "start check rejects a changed DEF"
-
-# Patched copy; its design.json names the copy's files from the project root
-$(ECO_SRC)/design.json: $(ECO_PATCH) $(ECO_COPIED) eco/copy_design.py
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model design.json $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 eco/copy_design.py $(ECO_SRC)
-
-$(ECO_RTL): $(ECO_SRC)/design.json
-
-# Synthesis of the patched RTL with the release 1.1 script and settings
-$(ECO_DIR)/synth/rxfe.v: $(ECO_SRC)/design.json $(SDC_FILES) tools/synth.tcl
-	@mkdir -p $(ECO_DIR)/synth
-	$(call run_logged,$(call SYNTH_RUN,$(ECO_DIR)/synth,constraints/rxfe_func.sdc,$(ECO_RTL)),$(ECO_DIR)/synth.log)
-	@grep -E 'Cell count' $(ECO_DIR)/synth.log
-
-# Patch on the start's netlist, checked by simulation against the patched
-# RTL's next-state functions, and the frozen table that sign-off reads
-$(ECO_FLOW)/eco_start.odb: $(ECO_DIR)/start.checked
-	@mkdir -p $(ECO_FLOW)
-	cp $(FLOW_DIR)/12_final.odb $@
-
-$(ECO_DIR)/start.dump: $(ECO_FLOW)/eco_start.odb eco/netlist_dump.tcl
-	$(call run_logged,$(call ECO_STAGE,ECO_DB=$< ECO_DUMP=$@,$(LAYOUT_THREADS_LIGHT),eco/netlist_dump.tcl),$(ECO_DIR)/start_dump.log)
-
-$(ECO_DIR)/plan.tcl: $(ECO_DIR)/start.dump eco/eco_patch.py eco/netlist_sim.py
-	$(call run_logged,python3 eco/eco_patch.py --start $< --liberty $(ECO_LIBERTY) --plan $@ --frozen $(ECO_DIR)/frozen.toml,$(ECO_DIR)/plan.log)
-	@tail -n 2 $(ECO_DIR)/plan.log
-	cmp $(ECO_DIR)/frozen.toml signoff/rxfe_eco_frozen.toml
-
-eco-patch-bad: $(ECO_DIR)/start.dump eco/eco_patch.py eco/netlist_sim.py
-	@mkdir -p $(ECO_DIR)/patch_bad
-	! python3 eco/eco_patch.py --start $< --liberty $(ECO_LIBERTY) --plan $(ECO_DIR)/patch_bad/plan.tcl --damage rdata_next_3 \
-	  > $(ECO_DIR)/patch_bad/plan.log 2>&1
-	grep -q '^FAIL  rdata\[3\] next' $(ECO_DIR)/patch_bad/plan.log
-	@echo "patch check rejects the damaged patch: $$(grep -m 1 '^FAIL' $(ECO_DIR)/patch_bad/plan.log)"
-
-# The size that a copy of the changed registers' cones from the patched
-# netlist would have, every net that equals a start net reused
-eco-cone-size: $(ECO_DIR)/start.dump $(ECO_DIR)/synth/rxfe.v eco/eco_cones.py eco/netlist_sim.py
-	$(call run_logged,$(call ECO_STAGE,ECO_NETLIST=$(ECO_DIR)/synth/rxfe.v ECO_DUMP=$(ECO_DIR)/synth.dump,$(LAYOUT_THREADS_LIGHT),eco/netlist_dump.tcl),$(ECO_DIR)/synth_dump.log)
-	python3 eco/eco_cones.py --start $(ECO_DIR)/start.dump --new $(ECO_DIR)/synth.dump --liberty $(ECO_LIBERTY) \
-	  --plan $(ECO_DIR)/cones.json > $(ECO_DIR)/cones.log && head -n 3 $(ECO_DIR)/cones.log
-
-# Layout stages, each saved as a checkpoint
-$(ECO_FLOW)/eco_patch.odb: $(ECO_FLOW)/eco_start.odb $(ECO_DIR)/plan.tcl eco/patch.tcl $(ECO_SCRIPTS)
-	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_start ECO_TO=eco_patch ECO_PLAN=$(ECO_DIR)/plan.tcl,$(LAYOUT_THREADS_PLACE),eco/patch.tcl),$(ECO_FLOW)/eco_patch.log)
-	@grep -E '^ECO (patch|timing)' $(ECO_FLOW)/eco_patch.log
-	grep -E '^Chain ' $(ECO_FLOW)/eco_patch.log > $(ECO_FLOW)/chains.log
-
-$(ECO_FLOW)/eco_route.odb: $(ECO_FLOW)/eco_patch.odb eco/route.tcl $(ECO_SCRIPTS)
-	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_patch ECO_TO=eco_route,$(LAYOUT_THREADS_PLACE),eco/route.tcl),$(ECO_FLOW)/eco_route.log)
-
-ECO_REPAIR = $(call ECO_STAGE,ECO_MODE=$(1) ECO_FROM=$(2) ECO_TO=$(3),$(LAYOUT_THREADS_PLACE),eco/repair.tcl)
-
-$(ECO_FLOW)/eco_repair.odb: $(ECO_FLOW)/eco_route.odb eco/repair.tcl $(ECO_SCRIPTS)
-	$(call run_logged,$(call ECO_REPAIR,func,eco_route,eco_repair_func),$(ECO_FLOW)/eco_repair_func.log)
-	$(call run_logged,$(call ECO_REPAIR,shift,eco_repair_func,eco_repair_shift),$(ECO_FLOW)/eco_repair_shift.log)
-	$(call run_logged,$(call ECO_REPAIR,capture,eco_repair_shift,eco_repair),$(ECO_FLOW)/eco_repair_capture.log)
-	@grep -h -E '^ECO repair' $(ECO_FLOW)/eco_repair_func.log $(ECO_FLOW)/eco_repair_shift.log $(ECO_FLOW)/eco_repair_capture.log
-
-$(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/eco_repair.odb eco/finish.tcl $(ECO_SCRIPTS)
-	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_repair ECO_TO=12_final,$(LAYOUT_THREADS_LIGHT),eco/finish.tcl),$(ECO_FLOW)/12_final.log)
-
-$(ECO_FLOW)/12_final.gds: $(ECO_FLOW)/12_final.odb scripts/merge_gds.py
-	$(call run_logged,$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_FLOW)/12_final.def --tech $(PLATFORM)/sg13g2.lyt \
-	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) --out $@,$(ECO_FLOW)/12_final_gds.log)
-	@tail -n 1 $(ECO_FLOW)/12_final_gds.log
-
-# ----------------------------------------------------------------------------
-# Equivalence of the band mask ECO
-# ----------------------------------------------------------------------------
-
-# The ECO netlist against the patched RTL, as the placed netlist against the
-# RTL, with the stages of the patched RTL's synthesis; folders by their real
-# paths, below the ECO folder
-ECO_NETLIST       = $(ECO_FLOW)/12_final.v
-ECO_EQUIV_DIR     = $(realpath $(ECO_DIR))/equivalence
-ECO_RELEASE_DIR   = $(realpath $(ECO_DIR))/equivalence_release
-ECO_INVARIANT_DIR = $(realpath $(ECO_DIR))/invariants
-ECO_BAD_DIR       = $(realpath $(ECO_DIR))/bad
-
-# $(1) folder, $(2) netlist
-define ECO_EQUIVALENCE
-rm -rf $(1) && mkdir -p $(1)/in
-python3 scripts/remove_scan_outputs.py $(2) $(1)/in/netlist.v
-$(call EQUIV_PREPARE,$(1),$(ECO_RTL),$(SLOW_LIBERTY),$(ECO_DIR)/synth/stages)
-endef
-
-eco-equivalence: $(ECO_NETLIST) $(ECO_DIR)/synth/rxfe.v tools/equiv_job.yaml
-	$(call ECO_EQUIVALENCE,$(ECO_EQUIV_DIR),$(ECO_NETLIST))
-	cd $(ECO_EQUIV_DIR) && $(call run_logged,$(call EQUIV_RUN,job.yaml),run.log)
-	@tail -n 1 $(ECO_EQUIV_DIR)/run.log
-
-# The check must find the difference where one read data gate of BAND_MASK
-# gives the inverted function
-ECO_BAD_CELL ?= eco12_rdata_next_3
-ECO_BAD_PORT ?= s_axi_rdata\[3\]
-
-eco-equivalence-bad: $(ECO_NETLIST) $(ECO_DIR)/synth/rxfe.v tools/equiv_job.yaml scripts/damage_netlist.py
-	rm -rf $(ECO_BAD_DIR)/rtl && mkdir -p $(ECO_BAD_DIR)/rtl
-	python3 scripts/damage_netlist.py $(ECO_NETLIST) $(ECO_BAD_DIR)/rtl/12_final.v invert-cell $(ECO_BAD_CELL)
-	$(call ECO_EQUIVALENCE,$(ECO_BAD_DIR)/rtl/equivalence,$(ECO_BAD_DIR)/rtl/12_final.v)
-	cd $(ECO_BAD_DIR)/rtl/equivalence && $(call EQUIV_RUN_BAD,job.yaml,$(ECO_BAD_PORT))
-
-# The ECO netlist with BAND_MASK at 0xFF against the release 1.1 netlist, in
-# two steps. The equivalence checker compares a copy of the ECO netlist in
-# which the mask logic holds the values that it keeps at 0xFF, and the
-# invariant proof shows that the ECO netlist keeps them while no AXI address
-# phase names word 0x028. The checker cannot take an assumption on inputs or
-# state, and without the copy its search ends undecided.
-RELEASE_NETLIST := build/flow/12_final.v
-CELL_LIBERTY    := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-INVARIANT_FILES := tests/equivalence/band_mask_invariants.sby tests/equivalence/band_mask_invariants.sv \
-                   tests/equivalence/clock_gate_cell.v
-
-# $(1) folder, $(2) ECO netlist
-define ECO_RELEASE_PREPARE
-rm -rf $(1) && mkdir -p $(1)/in $(1)/scan_free
-python3 scripts/remove_scan_outputs.py $(RELEASE_NETLIST) $(1)/scan_free/release.v
-python3 scripts/remove_scan_outputs.py $(2) $(1)/scan_free/netlist.v
-python3 scripts/release_copy.py reference $(1)/scan_free/release.v $(1)/in/release.v
-python3 scripts/release_copy.py release $(1)/scan_free/netlist.v $(1)/in/netlist.v
-$(call EQUIV_RELEASE_PREPARE,$(1),$(SLOW_LIBERTY))
-endef
-
-# $(1) folder, $(2) ECO netlist
-define ECO_INVARIANT_PREPARE
-rm -rf $(1) && mkdir -p $(1)
-python3 scripts/release_copy.py probes $(2) $(1)/netlist.v
-sed -e "s|@CELLS@|$(CELL_LIBERTY)|" -e "s|@MACROS@|$(filter-out $(CELL_LIBERTY),$(SLOW_LIBERTY))|" \
-    -e "s|@DIR@|$(CURDIR)/tests/equivalence|" -e "s|@NETLIST@|$(1)/netlist.v|" \
-    tests/equivalence/band_mask_invariants.sby > $(1)/invariants.sby
-endef
-
-eco-equivalence-release: $(ECO_NETLIST) $(RELEASE_NETLIST) tools/eco_release_job.yaml scripts/release_copy.py $(INVARIANT_FILES)
-	$(call ECO_RELEASE_PREPARE,$(ECO_RELEASE_DIR),$(ECO_NETLIST))
-	cd $(ECO_RELEASE_DIR) && $(call run_logged,$(call EQUIV_RUN,job.yaml),run.log)
-	@tail -n 1 $(ECO_RELEASE_DIR)/run.log
-	$(call ECO_INVARIANT_PREPARE,$(ECO_INVARIANT_DIR),$(ECO_NETLIST))
-	$(call run_logged,sby -f $(ECO_INVARIANT_DIR)/invariants.sby,$(ECO_INVARIANT_DIR)/run.log)
-	@grep -h -E 'summary: engine_0 .* returned|DONE' $(ECO_INVARIANT_DIR)/run.log
-
-# Each step must fail on its own fault: the comparison where a gate of the
-# new arg max compare gives the inverted function, and the invariant proof
-# where the write select of BAND_MASK does
-RELEASE_BAD_CELL   ?= eco12_high_middle_0_0_greater
-RELEASE_BAD_POINT  ?= u_detector\.u_bands\.best_key\[0\]
-INVARIANT_BAD_CELL ?= eco12_mask_write_select
-
-eco-equivalence-release-bad: $(ECO_NETLIST) $(RELEASE_NETLIST) tools/eco_release_job.yaml scripts/release_copy.py \
-                             scripts/damage_netlist.py $(INVARIANT_FILES)
-	rm -rf $(ECO_BAD_DIR)/release && mkdir -p $(ECO_BAD_DIR)/release
-	python3 scripts/damage_netlist.py $(ECO_NETLIST) $(ECO_BAD_DIR)/release/compare.v invert-cell $(RELEASE_BAD_CELL)
-	$(call ECO_RELEASE_PREPARE,$(ECO_BAD_DIR)/release/equivalence,$(ECO_BAD_DIR)/release/compare.v)
-	cd $(ECO_BAD_DIR)/release/equivalence && $(call EQUIV_RUN_BAD,job.yaml,$(RELEASE_BAD_POINT))
-	python3 scripts/damage_netlist.py $(ECO_NETLIST) $(ECO_BAD_DIR)/release/select.v invert-cell $(INVARIANT_BAD_CELL)
-	$(call ECO_INVARIANT_PREPARE,$(ECO_BAD_DIR)/release/invariants,$(ECO_BAD_DIR)/release/select.v)
-	! sby -f $(ECO_BAD_DIR)/release/invariants/invariants.sby > $(ECO_BAD_DIR)/release/invariants/run.log 2>&1
-	grep -q 'DONE (FAIL, rc=2)' $(ECO_BAD_DIR)/release/invariants/run.log
-	@grep -m 1 'summary: *failed assertion' $(ECO_BAD_DIR)/release/invariants/run.log | sed 's/^.*summary: *//'
-
-# The project's checks on the ECO layout: the same targets with the ECO's
-# folder, its chain list and its sign-off output, and its final files taken
-# as built
-ECO_CHECK = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) SCAN_CHAIN_LOG=$(ECO_FLOW)/chains.log \
-            SIGNOFF_CONFIG=signoff/rxfe_eco.toml SIGNOFF_OUT=build/signoff/rxfe_eco \
-            $(foreach file,12_final.odb 12_final.def 12_final.v 12_final.gds,-o $(ECO_FLOW)/$(file))
-
-# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -1120,52 +917,34 @@ SIGNOFF_CI_GROUPS := lock,design,bench$(if $(filter 1,$(SIGNOFF_MUTANTS)),$(comm
 signoff-checks:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_CI_GROUPS) --out build/signoff/ci
 
-# Release 1.2 is the band mask ECO: every stage of release 1.1 rebuilt from
-# synthesis to the GDS and checked against its record, the ECO on it, the
-# ECO's whole sign-off, which writes its main figures into runs/signoff.csv
-# to be committed, then the project's own checks on the ECO layout, the
-# hand-off views and their checks, then each check on its planted fault,
-# every one on its own so that one failure does not hide the others
+# Every stage from synthesis to the GDS, the whole sign-off, which writes
+# its main figures into runs/signoff.csv to be committed, then the project's
+# own checks, the hand-off views and their checks, then each check on its
+# planted fault, every one on its own so that one failure does not hide the
+# others
 OWN_CHECKS := capture-slack rail-drop hold-compare parasitics-compare check-floorplan clock-report reset-report occ occ-gate scan-en-delay \
-              eco-equivalence eco-equivalence-release scan-shift reset-x wells pin-table-check
+              equivalence scan-shift reset-x wells pin-table-check
 
 # The runs of the same checks on planted faults, each of which must fail
-FAULT_CHECKS := clock-report-bad reset-report-bad occ-gate-bad occ-gate-classes-bad \
+FAULT_CHECKS := check-floorplan-bad clock-report-bad reset-report-bad occ-gate-bad occ-gate-classes-bad \
                 occ-gate-windows-bad scan-en-delay-bad scan-shift-bad reset-x-bad wells-bad \
-                pin-table-check-bad handoff-sdc-bad handoff-check-bad parasitics-compare-bad \
-                eco-equivalence-bad eco-equivalence-release-bad
-
-# Faults that need the release 1.1 stages or the ECO's inputs
-RELEASE_FAULT_CHECKS := check-floorplan-bad eco-start-bad eco-patch-bad
+                pin-table-check-bad handoff-sdc-bad handoff-check-bad parasitics-compare-bad
 
 signoff: export CHECK_STAGE := 12_final
+signoff: export EQUIV_STAGE := 12_final
 signoff:
 	rm -f $(FLOW_DIR)/1_synth.v
-	rm -rf $(ECO_DIR)
-	$(MAKE) --no-print-directory gds eco-layout eco-synth
+	$(MAKE) --no-print-directory gds timing images
 	@failed=0; \
-	signoff run signoff/rxfe_eco.toml -j $(SIGNOFF_CORES) --record --out build/signoff/rxfe_eco || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS) handoff handoff-sdc handoff-check $(FAULT_CHECKS); do \
-	  echo "=== $$check"; \
-	  $(ECO_CHECK) $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
-	done; \
-	for check in $(RELEASE_FAULT_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
 	done; \
 	test $$failed -eq 0
 
-# Release 1.1's own sign-off on the rebuilt 1.1 layout; its whole run of
-# commit a65c684 stands as that release's record
-signoff-1-1: $(FLOW_DIR)/12_final.gds
-	signoff run signoff/rxfe.toml -j $(SIGNOFF_CORES) --out build/signoff/rxfe
-
-# The patched copy's bench, in CI
-eco-signoff-checks: $(ECO_SRC)/design.json
-	signoff run signoff/rxfe_eco.toml -j $(SIGNOFF_CORES) --only design,bench --out build/signoff/ci_eco
-
 # Each check runs on its own, so that one failure does not hide the others
-CI_CHECKS := signoff-checks eco-signoff-checks check-floorplan check-floorplan-bad check-stages-bad occ \
+CI_CHECKS := signoff-checks check-floorplan check-floorplan-bad check-stages-bad occ \
              scan-shift scan-shift-bad reset-x reset-x-bad equivalence early
 
 # CI builds the layout up to placement, so the netlist benches run there
