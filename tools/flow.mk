@@ -139,9 +139,6 @@ endef
 # job, so it runs in the real folder with its inputs one folder below
 EQUIV_RUN = eqcheck --config $(1)
 
-# Job of the band mask ECO against release 1.1; $(1) folder, $(2) Liberty
-# files
-EQUIV_RELEASE_PREPARE = sed -e "s|@LIBERTY@|$(call EQUIV_LIBERTY,$(2))|" tools/eco_release_job.yaml > $(1)/job.yaml
 
 # A run on a planted fault, in the job's folder; $(1) job file, $(2) pattern
 # of the first port or register that differs. It passes only where the proof
