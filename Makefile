@@ -25,7 +25,7 @@ SRAM_KINDS := 1024x64 1024x32 512x32 256x32 64x64
 run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)"; exit 1; }
 
 .PHONY: all ci synth floorplan scan grid global_place stitch place clock_tree global_route route \
-        eco final gds timing images picture equivalence early check-floorplan check-floorplan-bad \
+        eco final gds timing images picture equivalence fold-equivalence early check-floorplan check-floorplan-bad \
         check-stages-bad clock-report clock-report-bad reset-report reset-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad occ-gate-classes-bad occ-gate-windows-bad scan-en-delay scan-en-delay-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
@@ -467,6 +467,22 @@ equivalence: $(FLOW_DIR)/$(EQUIV_STAGE).odb tools/equiv_job.yaml
 	$(call EQUIV_PREPARE,$(EQUIV_DIR),$(RTL_FILES),$(SLOW_LIBERTY),$(FLOW_DIR)/synth/stages)
 	cd $(EQUIV_DIR) && $(call run_logged,$(call EQUIV_RUN,job.yaml),run.log)
 	@tail -n 1 $(EQUIV_DIR)/run.log
+
+# The folded RTL's netlist against the release 1.2 patched RTL, which the
+# release 1.2 commit's patch gives on that commit's own sources
+FOLD_RELEASE   := f1b99e9
+FOLD_DIR        = $(realpath $(FLOW_DIR))/fold
+FOLD_SOURCES   := rtl tb tests/cases model design.json eco/band_mask.patch
+
+fold-equivalence: $(FLOW_DIR)/1_synth.v tools/equiv_job.yaml
+	rm -rf $(FOLD_DIR) && mkdir -p $(FOLD_DIR)/release_1_2 $(FOLD_DIR)/equivalence/in
+	git archive $(FOLD_RELEASE) $(FOLD_SOURCES) | tar -x -C $(FOLD_DIR)/release_1_2
+	patch -p1 -s --no-backup-if-mismatch -d $(FOLD_DIR)/release_1_2 < $(FOLD_DIR)/release_1_2/eco/band_mask.patch
+	sed '1{/^\/\*.*\*\/$$/d}' $(FLOW_DIR)/1_synth.v > $(FOLD_DIR)/synth.v
+	python3 scripts/remove_scan_outputs.py $(FOLD_DIR)/synth.v $(FOLD_DIR)/equivalence/in/netlist.v
+	$(call EQUIV_PREPARE,$(FOLD_DIR)/equivalence,$(addprefix $(FOLD_DIR)/release_1_2/,$(RTL_FILES)),$(SLOW_LIBERTY),$(FLOW_DIR)/synth/stages)
+	cd $(FOLD_DIR)/equivalence && $(call run_logged,$(call EQUIV_RUN,job.yaml),run.log)
+	@tail -n 1 $(FOLD_DIR)/equivalence/run.log
 
 early: $(FLOW_DIR)/7_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/early --early $(FLOW_DIR)/7_place.def

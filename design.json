@@ -87,16 +87,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=bands",
+      "+test=bands +then=mask_decide +cases=tests/cases/",
       "+test=retune_cfg",
       "+test=rst_adc",
       "+test=rst_core",
       "+test=rst_cfg",
-      "+test=quiet",
-      "+test=frames",
-      "+test=after_reset",
-      "+test=timeout_hit",
-      "+test=axi",
+      "+test=quiet +then=mask_held +cases=tests/cases/",
+      "+test=frames +then=mask_edge +cases=tests/cases/",
+      "+test=after_reset +then=fir_timing +cases=tests/cases/",
+      "+test=timeout_hit +then=mask_none +cases=tests/cases/",
+      "+test=axi +then=mask_access,mask_cfg_reset +cases=tests/cases/",
       "+test=spectrum"
     ]
   },

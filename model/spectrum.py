@@ -256,7 +256,7 @@ class Detector:
                 self.power = self.power + ((power << self.frac) - self.power >> shift)
             sums = self.band_sums(settings)
             if self.noise_valid:
-                decision = int(np.argmax(sums))
+                decision = masked_decision(sums, settings.get("band_mask", 0xFF))
         return kind, decision, sums
 
     def band_sums(self, settings):
@@ -276,10 +276,19 @@ class Detector:
         return np.array(sums, dtype=np.int64)
 
 
+def masked_decision(sums, mask):
+    """Strongest enabled band, the lower one on a tie, or None with no band enabled."""
+    enabled = [(mask >> c) & 1 == 1 for c in range(BANDS)]
+    if not any(enabled):
+        return None
+    return int(np.argmax(np.where(enabled, sums, -1)))
+
+
 def default_settings():
     return {
         "avg_shift": 2,
         "noise_log2": 3,
         "noise_eps": 1,
         "band_range": [(k - 22, k + 22) for k in BIN_CENTRES],
+        "band_mask": 0xFF,
     }

@@ -167,6 +167,7 @@ module rxfe
   logic [BANDS*BIN_BITS-1:0] band_lo;
   logic [BANDS*BIN_BITS-1:0] band_hi;
   logic [BANDS*NCO_BITS-1:0] nco_words;
+  logic [BANDS-1:0]          band_mask;
 
   logic [1:0] sync_state;
   logic [2:0] band;
@@ -206,6 +207,7 @@ module rxfe
     .band_lo       (band_lo),
     .band_hi       (band_hi),
     .nco_words     (nco_words),
+    .band_mask     (band_mask),
     .sync_state    (sync_state),
     .band          (band),
     .noise_valid   (noise_valid),
@@ -437,6 +439,7 @@ module rxfe
     .noise_eps     (noise_eps),
     .band_lo       (band_lo),
     .band_hi       (band_hi),
+    .band_mask     (band_mask),
     .noise_valid   (noise_valid),
     .decision_band (decision_band),
     .decision_seq  (decision_seq)
@@ -522,6 +525,7 @@ module rxfe
     .timeout       (timeout),
     .hold_peaks    (hold_peaks),
     .frame_time    (frame_time),
+    .band_mask     (band_mask),
     .demod_quiet   (demod_quiet),
     .quiet         (quiet),
     .decision_band (decision_band),

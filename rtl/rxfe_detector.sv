@@ -27,6 +27,7 @@ module rxfe_detector
   input  logic [15:0]                 noise_eps,
   input  logic [BANDS*BIN_BITS-1:0]   band_lo,
   input  logic [BANDS*BIN_BITS-1:0]   band_hi,
+  input  logic [BANDS-1:0]            band_mask,
   output logic                        noise_valid,
   output logic [2:0]                  decision_band,
   output logic                        decision_seq
@@ -591,6 +592,7 @@ module rxfe_detector
     .bin_value     (z),
     .band_lo       (band_lo),
     .band_hi       (band_hi),
+    .band_mask     (band_mask),
     .report        (noise_valid),
     .decision_band (decision_band),
     .decision_seq  (decision_seq)

@@ -20,6 +20,7 @@ module rxfe_detector_bands
   input  logic [VALUE_BITS-1:0]     bin_value,
   input  logic [BANDS*BIN_BITS-1:0] band_lo,
   input  logic [BANDS*BIN_BITS-1:0] band_hi,
+  input  logic [BANDS-1:0]          band_mask,
   input  logic                      report,
   output logic [2:0]                decision_band,
   output logic                      decision_seq
@@ -134,26 +135,44 @@ module rxfe_detector_bands
   // Steps start one cycle after the last bin's first add, so each reads the
   // pair that left the adders in the cycle before, just after its final add
   // and before the next window's first bin reaches it. Pairs come in any
-  // order, so a tie is settled by the key {sum, 7 - band}, in which the
-  // lower band is larger.
+  // order, so a tie is settled by the key {enabled, sum, 7 - band}, in which
+  // an enabled band is larger than any disabled one and the lower band is
+  // larger.
   logic [3:0]            max_step;
+  logic                  max_start;
   logic                  max_active;
   logic [1:0]            max_pair;
+  logic [BANDS-1:0]      mask_taken;
+  logic                  low_enabled;
+  logic                  high_enabled;
   logic [SUM_BITS-1:0]   max_low;
   logic [SUM_BITS-1:0]   max_high;
-  logic [SUM_BITS+2:0]   low_key;
-  logic [SUM_BITS+2:0]   high_key;
-  logic [SUM_BITS+2:0]   best_key;
-  logic [SUM_BITS+2:0]   middle_key;
-  logic [SUM_BITS+2:0]   next_key;
+  logic [SUM_BITS+3:0]   low_key;
+  logic [SUM_BITS+3:0]   high_key;
+  logic [SUM_BITS+3:0]   best_key;
+  logic [SUM_BITS+3:0]   middle_key;
+  logic [SUM_BITS+3:0]   next_key;
+
+  assign max_start = add_step[0] & held_last;
+
+  // The band mask of a window is taken on the edge that starts its steps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_taken <= '1;
+    end else if (max_start) begin
+      mask_taken <= band_mask;
+    end
+  end
 
   // Sums reach the comparators only during the steps, for the same reason
-  assign max_active = max_step != '0;
-  assign max_pair   = head - 2'd1;
-  assign max_low    = max_active ? sum[{max_pair, 1'b0}] : '0;
-  assign max_high   = max_active ? sum[{max_pair, 1'b1}] : '0;
-  assign low_key    = {max_low, ~{max_pair, 1'b0}};
-  assign high_key   = {max_high, ~{max_pair, 1'b1}};
+  assign max_active   = max_step != '0;
+  assign max_pair     = head - 2'd1;
+  assign low_enabled  = max_active & mask_taken[{max_pair, 1'b0}];
+  assign high_enabled = max_active & mask_taken[{max_pair, 1'b1}];
+  assign max_low      = max_active ? sum[{max_pair, 1'b0}] : '0;
+  assign max_high     = max_active ? sum[{max_pair, 1'b1}] : '0;
+  assign low_key      = {low_enabled, max_low, ~{max_pair, 1'b0}};
+  assign high_key     = {high_enabled, max_high, ~{max_pair, 1'b1}};
 
   always_comb begin
     middle_key = low_key;
@@ -187,6 +206,7 @@ module rxfe_detector_bands
   // Steps and decision
   // --------------------------------------------------------------------------
 
+  // A window in which no band is enabled makes no decision
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       add_step      <= '0;
@@ -196,9 +216,9 @@ module rxfe_detector_bands
       decision_seq  <= 1'b0;
     end else begin
       add_step <= {add_step[1:0], bin_valid};
-      max_step <= {max_step[2:0], add_step[0] & held_last};
+      max_step <= {max_step[2:0], max_start};
       head     <= head + 2'd1;
-      if (max_step[3] & report) begin
+      if (max_step[3] & report & next_key[SUM_BITS+3]) begin
         decision_band <= ~next_key[2:0];
         decision_seq  <= ~decision_seq;
       end

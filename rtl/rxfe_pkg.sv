@@ -23,6 +23,7 @@ package rxfe_pkg;
   localparam logic [11:0] REG_TIMEOUT    = 12'h01C;
   localparam logic [11:0] REG_HOLD       = 12'h020;
   localparam logic [11:0] REG_FRAME      = 12'h024;
+  localparam logic [11:0] REG_BAND_MASK  = 12'h028;
   localparam logic [11:0] REG_BAND_RANGE = 12'h040;
   localparam logic [11:0] REG_NCO_WORD   = 12'h060;
 

@@ -39,6 +39,7 @@ module rxfe_regs
   output logic [BANDS*BIN_BITS-1:0] band_lo,
   output logic [BANDS*BIN_BITS-1:0] band_hi,
   output logic [BANDS*NCO_BITS-1:0] nco_words,
+  output logic [BANDS-1:0]          band_mask,
 
   input  logic [1:0]                sync_state,
   input  logic [2:0]                band,
@@ -88,6 +89,7 @@ module rxfe_regs
   localparam logic [9:0] INDEX_TIMEOUT   = REG_TIMEOUT[11:2];
   localparam logic [9:0] INDEX_HOLD      = REG_HOLD[11:2];
   localparam logic [9:0] INDEX_FRAME     = REG_FRAME[11:2];
+  localparam logic [9:0] INDEX_BAND_MASK = REG_BAND_MASK[11:2];
   localparam logic [6:0] GROUP_BAND      = REG_BAND_RANGE[11:5];
   localparam logic [6:0] GROUP_NCO       = REG_NCO_WORD[11:5];
 
@@ -157,6 +159,8 @@ module rxfe_regs
   logic [BANDS-1:0] write_band;
   logic [BANDS-1:0] write_nco;
   logic             write_ok;
+  logic             write_bank;
+  logic             write_mask;
   logic             write_control;
 
   always_comb begin
@@ -185,12 +189,14 @@ module rxfe_regs
       INDEX_THRESHOLD,
       INDEX_TIMEOUT,
       INDEX_HOLD,
-      INDEX_FRAME: write_ok = 1'b1;
-      default:     write_ok = write_table;
+      INDEX_FRAME: write_bank = 1'b1;
+      default:     write_bank = 1'b0;
     endcase
   end
 
-  assign write_control = commit & write_ok & ~write_table;
+  assign write_mask    = commit & (write_index == INDEX_BAND_MASK);
+  assign write_ok      = write_bank | write_table | (write_index == INDEX_BAND_MASK);
+  assign write_control = commit & write_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,6 +270,20 @@ module rxfe_regs
           end
         endcase
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Band mask
+  // --------------------------------------------------------------------------
+
+  // On the free-running clock with a load enable, so that the control bank
+  // and its gate stay as they are
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_mask <= '1;
+    end else if (write_mask) begin
+      band_mask <= (band_mask & ~byte_mask[7:0]) | write_merge[7:0];
     end
   end
 
@@ -390,6 +410,9 @@ module rxfe_regs
       end
       INDEX_FRAME: begin
         read_word[15:0] = frame_time;
+      end
+      INDEX_BAND_MASK: begin
+        read_word[7:0] = band_mask;
       end
       default: begin
         if (read_index[9:3] == GROUP_BAND) begin

@@ -13,6 +13,7 @@ module rxfe_sync_ctrl
   input  logic [15:0] timeout,
   input  logic [3:0]  hold_peaks,
   input  logic [15:0] frame_time,
+  input  logic [BANDS-1:0] band_mask,
   input  logic        demod_quiet,
   output logic        quiet,
   input  logic [2:0]  decision_band,
@@ -97,9 +98,14 @@ module rxfe_sync_ctrl
   logic        last_next;
   logic        mark_next;
   logic [5:0]  phase;
+  logic        hit_enabled;
 
   assign since_tick = (since == 16'hFFFF) ? since : since + 1'b1;
   assign phase      = since_tick[5:0];
+
+  // A coarse hit on a disabled band starts no fine search, so the search
+  // times out and retunes to an enabled band
+  assign hit_enabled = corr_hit & band_mask[band];
 
   always_comb begin
     state_next     = state;
@@ -127,7 +133,7 @@ module rxfe_sync_ctrl
       if (corr_tick) begin
         case (state)
           STATE_SEARCH : begin
-            if (searching || corr_hit) begin
+            if (searching || hit_enabled) begin
               first_next     = !searching;
               take_next      = 1'b1;
               last_next      = (taken == 4'(SPAN));
@@ -247,13 +253,14 @@ module rxfe_sync_ctrl
 
   // The band and the retune pulse change on the same edge, so the word that
   // the retune crossing samples on the next edge is already the new band's.
+  // A held decision whose band has since been disabled is not tuned to.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band   <= '0;
       retune <= 1'b0;
     end else begin
       retune <= timed_out;
-      if (timed_out && decided) begin
+      if (timed_out && decided && band_mask[chosen]) begin
         band <= chosen;
       end
     end

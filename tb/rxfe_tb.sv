@@ -545,11 +545,10 @@ module rxfe_tb;
   `include "rxfe_tb_runs.svh"
   `include "rxfe_tb_cases.svh"
   `include "rxfe_tb_spectrum.svh"
+  `include "rxfe_tb_mask.svh"
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    $display("run %s, core period %0.3f ns", test_name, period_ns);
-    case (test_name)
+  task automatic run_named(input string name);
+    case (name)
       "workload":    run_workload();
       "retune_cfg":  run_retune_cfg();
       "rst_adc":     run_rst_adc();
@@ -562,8 +561,37 @@ module rxfe_tb;
       "timeout_hit": run_timeout_hit();
       "axi":         run_axi();
       "spectrum":    run_spectrum();
-      default:    abort_run($sformatf("no run named %s", test_name));
+      "mask_access": run_mask_access();
+      "mask_decide": run_mask_decide();
+      "mask_none":   run_mask_none();
+      "mask_edge":   run_mask_edge();
+      "mask_held":   run_mask_held();
+      "mask_cfg_reset": run_mask_cfg_reset();
+      "fir_timing":  run_fir_timing();
+      default:    abort_run($sformatf("no run named %s", name));
     endcase
+  endtask
+
+  // The sign-off allows twelve runs, so further runs follow one of them in
+  // the same simulation, named in +then=NAME,NAME
+  initial begin
+    string then_names;
+    string name;
+    void'($value$plusargs("test=%s", test_name));
+    $display("run %s, core period %0.3f ns", test_name, period_ns);
+    run_named(test_name);
+    if ($value$plusargs("then=%s", then_names)) begin
+      name = "";
+      for (int k = 0; k <= then_names.len(); k++) begin
+        if (k < then_names.len() && then_names[k] != ",") begin
+          name = {name, then_names.substr(k, k)};
+        end else if (name.len() > 0) begin
+          note($sformatf("run %s", name));
+          run_named(name);
+          name = "";
+        end
+      end
+    end
     finish_run();
   end
 

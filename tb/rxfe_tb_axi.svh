@@ -146,7 +146,7 @@
     reg_read(REG_STATUS, data);
     if ((data & ~rw_mask(REG_STATUS)) != 0) miss("STATUS unused bits set after write");
     for (int k = 0; k < 6; k++) begin
-      addr = (k < 4) ? 12'h028 + 12'(4 * k) : (k == 4 ? 12'h080 : 12'hFFC);
+      addr = (k < 4) ? 12'h02C + 12'(4 * k) : (k == 4 ? 12'h080 : 12'hFFC);
       reg_read(REG_DELAY, pattern);
       axi_write(addr, 32'hFFFF_FFFF, 4'hF, k % 3, resp);
       if (resp != RESP_SLVERR) miss($sformatf("write to unmapped 0x%03h answered %0d", addr, resp));

@@ -37,6 +37,11 @@
   localparam int EXPECT_ANY  = 8;
   localparam int EXPECT_NONE = 9;
 
+  // Case files come from +cases=FOLDER/ where a run needs the patched copy's
+  string case_dir = "tests/cases/";
+
+  initial void'($value$plusargs("cases=%s", case_dir));
+
   task automatic read_case(input string name);
     int    file;
     string line;
@@ -44,7 +49,7 @@
     segment_spec_t segment;
     int    value;
 
-    file = $fopen({"tests/cases/", name, ".txt"}, "r");
+    file = $fopen({case_dir, name, ".txt"}, "r");
     if (file == 0) abort_run($sformatf("case %s missing", name));
     while ($fgets(line, file) > 0) begin
       if ($sscanf(line, "%s", word) != 1 || word.substr(0, 0) == "#") continue;
@@ -76,7 +81,7 @@
     end
     $fclose(file);
 
-    file = $fopen({"tests/cases/", name, "_expected.txt"}, "r");
+    file = $fopen({case_dir, name, "_expected.txt"}, "r");
     if (file == 0) abort_run($sformatf("expected results of case %s missing", name));
     while ($fgets(line, file) > 0) begin
       if (line.substr(0, 1) == "//") continue;

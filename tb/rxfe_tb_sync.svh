@@ -127,11 +127,20 @@
   real expected_tick[$];
   int  sync_expected_total = 0;
   int  hits_seen = 0;
+  real masked_tick[$];
   int  coarse_before_timeout = -1;
 
   function automatic real tick_time(input int first, input int w);
     if (first + w - 16 >= 0 && w >= 16 && first + w - 16 < demod_time.size()) return demod_time[first + w - 16] - 41.0 * period_ns;
     return demod_time[first] - ((16 - w) * 64.0 + 41.0) * period_ns;
+  endfunction
+
+  // Band register as the edge at the given time reads it, 0 after reset
+  function automatic int band_at(input real when);
+    int band;
+    band = 0;
+    foreach (band_change_time[n]) if (band_change_time[n] < when - 1.0) band = band_change_to[n];
+    return band;
   endfunction
 
   // Runs the sync control over the windows of one core reset segment
@@ -148,6 +157,9 @@
     bit  take;
     bit  last;
     bit  opening;
+    bit  enabled;
+    real at_edge;
+    logic [7:0] mask;
     int  s;
 
     state = STATE_SEARCH;
@@ -162,6 +174,12 @@
       take = 1'b0;
       last = 1'b0;
       opening = 1'b0;
+
+      // A coarse hit counts only on a band enabled at the edge of its tick
+      at_edge = tick_time(first, w) + period_ns;
+      mask = mask_at(at_edge);
+      enabled = mask[band_at(at_edge)];
+
       if (!run_at(tick_time(first, w))) begin
         state = STATE_SEARCH;
         waited = 0;
@@ -176,18 +194,21 @@
               take = 1'b1;
               last = (taken == SPAN);
               taken++;
-            end else if (metric_hit[w]) begin
+            end else if (metric_hit[w] && enabled) begin
               searching = 1'b1;
               opening = 1'b1;
               take = 1'b1;
               taken = 1;
               hits_seen++;
               if (coarse_before_timeout < 0) coarse_before_timeout = timeout_shadow - 1 - waited;
-            end else if (waited + 1 >= (timeout_shadow == 0 ? 1 : timeout_shadow)) begin
-              waited = 0;
-              expected_timeout.push_back(first + w);
             end else begin
-              waited++;
+              if (metric_hit[w]) masked_tick.push_back(tick_time(first, w));
+              if (waited + 1 >= (timeout_shadow == 0 ? 1 : timeout_shadow)) begin
+                waited = 0;
+                expected_timeout.push_back(first + w);
+              end else begin
+                waited++;
+              end
             end
           end
           STATE_HOLD: begin
@@ -300,6 +321,7 @@
     expected_fft_on.delete();
     expected_tick.delete();
     expected_timeout.delete();
+    masked_tick.delete();
     if (core_segment_start.size() == 0) core_segment_start.push_back(0);
     foreach (core_segment_start[n]) begin
       first = core_segment_start[n];
