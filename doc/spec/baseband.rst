@@ -262,6 +262,64 @@ M_th E_s / 16, and its reset value is round(0.16 x 781,935 / 16) = 7,819
 (``THRESHOLD_RESET``) for the paper's M_th = 0.16. The largest TAU stands for
 M_th = 1.34.
 
+Neighbouring Band
+~~~~~~~~~~~~~~~~~
+
+A preamble in band k - 1 or k + 1 reaches the correlator of a chain tuned to
+band k only through the transition band of the CIC, FIR1 and FIR2. Its
+nearest subcarriers lie 0.69 MHz (band k - 1) and 0.71 MHz (band k + 1) from
+the tuned centre, beyond the pass edge of 0.5625 MHz, and what passes is
+offset by 1.25 MHz from the reference, so it correlates weakly with it. The
+half-band feeds only the FFT and takes no part here. The figures below were
+measured on the bit-exact model of the NCO, mixer, CIC, FIR1, FIR2 and
+correlator.
+
+=====================================================================  ==================================
+Figure                                                                 Value
+=====================================================================  ==================================
+Rejection of a band k - 1 preamble, output power against band k       14.07 dB
+Rejection of a band k + 1 preamble, output power against band k       15.45 dB
+Largest metric M from a neighbouring-band preamble                     0.053, against M_th = 0.16
+Bursts of a neighbouring-band preamble that give a coarse hit          0 of 14,000, below 2.2 x 10^-4
+                                                                       at 95% confidence
+Bursts that give a hit after a retune away from their band             2,281 of 2,800, the latest 57
+                                                                       samples after the retune
+=====================================================================  ==================================
+
+The rejection is the mean output power of eight preamble copies at band k
+over that of the same copies at the neighbouring band, with the chain tuned
+to k, no noise and the first and last copy left out. It is the same within
+0.01 dB for every k, and band k - 1 leaks more because the preamble has one
+more subcarrier above its centre than below. For the hit rate, each burst
+holds three preamble copies at the levels of the testbench run mask_held
+(preamble gain 1,400, noise gain 128 and a tone of gain 120 at the tuned
+centre). The burst start within a preamble period, the NCO and tone phases
+and the decimation phase are drawn at random for each burst, and 1,000
+bursts are run for each of the 14 pairs of tuned and neighbouring band. A
+burst counts as a hit when any window whose newest sample lies in the burst,
+or up to 80 samples after it, exceeds TAU. The bound is the one-sided
+Clopper-Pearson limit for no hit in 14,000 bursts. The windows of a burst
+overlap, so the rate is given per burst.
+
+Because the metric is normalized by the window energy, a window whose oldest
+10 or so samples still hold a matched preamble and whose newer samples are
+weak exceeds M_th. After a retune away from a band while its preamble
+arrives, windows that end up to about 57 samples after the retune can
+therefore hit on the new band. In the testbench run mask_held the timeout
+to band 6 came during the late band 5 copies, and one window 52 samples
+after the band change hit on band 6. The model, with the retune placed 463
++- 8 adc cycles after the newest sample of the first window of those copies
+that hit on band 5, as in that run, gives one or two hits 64 or 65 windows
+after that window at every decimation phase. With the chain on band 6
+throughout, the same copies give no hit. Such a hit on an enabled band
+starts a search that ends in HOLD, where the next window 64 samples later
+finds no peak and search resumes. With HOLD.PEAKS at 0 it would move to
+SYNC and mark the sample with ``demod_sync``.
+
+The figures come from ``model/neighbour_band.py`` at commit 8e58151, run
+from the repository root as ``python3 -m model.neighbour_band --trials
+1000`` (seed 1, about four minutes).
+
 Fine Search
 ~~~~~~~~~~~
 
