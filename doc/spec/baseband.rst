@@ -277,8 +277,8 @@ correlator.
 =====================================================================  ==================================
 Figure                                                                 Value
 =====================================================================  ==================================
-Rejection of a band k - 1 preamble, output power against band k       14.07 dB
-Rejection of a band k + 1 preamble, output power against band k       15.45 dB
+Rejection of a band k - 1 preamble, output power against band k        14.07 dB
+Rejection of a band k + 1 preamble, output power against band k        15.45 dB
 Largest metric M from a neighbouring-band preamble                     0.053, against M_th = 0.16
 Bursts of a neighbouring-band preamble that give a coarse hit          0 of 14,000, below 2.2 x 10^-4
                                                                        at 95% confidence
