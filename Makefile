@@ -29,7 +29,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
         check-stages-bad clock-report clock-report-bad reset-report reset-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad occ-gate-classes-bad occ-gate-windows-bad scan-en-delay scan-en-delay-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
-        pin-table pin-table-check pin-table-check-bad \
+        pin-table pin-table-check pin-table-check-bad spare-table \
         eco-source eco-synth eco-layout eco-cone-size eco-equivalence eco-equivalence-bad \
         eco-equivalence-release eco-equivalence-release-bad eco-start-bad eco-patch-bad eco-signoff-checks signoff-1-1 \
         versions clean-flow
@@ -448,6 +448,22 @@ pin-table-check-bad: $(FLOW_DIR)/12_final.odb scripts/pin_table.py scripts/damag
 	grep -q '^+adc_clk  *in  *Metal3  *170.10 ' $(PIN_TABLE_BAD)/pins.diff
 	grep -q '^+West   16 ' $(PIN_TABLE_BAD)/pins.diff
 	@echo "pin table check rejects the moved pin: $$(grep -m 1 '^+adc_clk' $(PIN_TABLE_BAD)/pins.diff)"
+
+# ----------------------------------------------------------------------------
+# Spare table
+# ----------------------------------------------------------------------------
+
+# doc/spare_cells.csv lists every spare cell of a layout stage with its
+# group and region, and is committed with the generator
+SPARE_STAGE ?= 12_final
+SPARE_DIR    = $(FLOW_DIR)/spares
+SPARE_FILES := scripts/spare_table.tcl flow/settings/spares.tcl flow/settings/scan.tcl flow/common.tcl
+SPARE_RUN    = STAGE=$(SPARE_STAGE) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),$(1))
+
+spare-table: $(FLOW_DIR)/$(SPARE_STAGE).odb $(SPARE_FILES)
+	@mkdir -p $(SPARE_DIR)
+	$(call run_logged,TABLE=doc/spare_cells.csv $(call SPARE_RUN,scripts/spare_table.tcl),$(SPARE_DIR)/spare_table.log)
+	@tail -n 1 $(SPARE_DIR)/spare_table.log
 
 # ----------------------------------------------------------------------------
 # Checks
