@@ -29,7 +29,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
         check-stages-bad clock-report clock-report-bad reset-report reset-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad occ-gate-classes-bad occ-gate-windows-bad scan-en-delay scan-en-delay-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
-        pin-table pin-table-check pin-table-check-bad spare-table \
+        pin-table pin-table-check pin-table-check-bad spare-table spare-table-check \
         eco-source eco-synth eco-layout eco-cone-size eco-equivalence eco-equivalence-bad \
         eco-equivalence-release eco-equivalence-release-bad eco-start-bad eco-patch-bad eco-signoff-checks signoff-1-1 \
         versions clean-flow
@@ -454,16 +454,28 @@ pin-table-check-bad: $(FLOW_DIR)/12_final.odb scripts/pin_table.py scripts/damag
 # ----------------------------------------------------------------------------
 
 # doc/spare_cells.csv lists every spare cell of a layout stage with its
-# group and region, and is committed with the generator
+# group and region, and is committed with the generator. The check writes
+# the table again and checks the groups, their reach and their ties.
 SPARE_STAGE ?= 12_final
 SPARE_DIR    = $(FLOW_DIR)/spares
 SPARE_FILES := scripts/spare_table.tcl flow/settings/spares.tcl flow/settings/scan.tcl flow/common.tcl
 SPARE_RUN    = STAGE=$(SPARE_STAGE) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),$(1))
 
+# $(1) folder of the stage, $(2) table, $(3) reference, $(4) report
+SPARE_CHECK = FLOW_DIR=$(1) TABLE=$(2) REFERENCE=$(3) REPORT=$(4) $(call SPARE_RUN,scripts/check_spares.tcl)
+
 spare-table: $(FLOW_DIR)/$(SPARE_STAGE).odb $(SPARE_FILES)
 	@mkdir -p $(SPARE_DIR)
 	$(call run_logged,TABLE=doc/spare_cells.csv $(call SPARE_RUN,scripts/spare_table.tcl),$(SPARE_DIR)/spare_table.log)
 	@tail -n 1 $(SPARE_DIR)/spare_table.log
+
+spare-table-check: $(FLOW_DIR)/$(SPARE_STAGE).odb $(SPARE_FILES) scripts/check_spares.tcl
+	@mkdir -p $(SPARE_DIR)
+	@$(call SPARE_CHECK,$(FLOW_DIR),$(SPARE_DIR)/spare_cells.csv,doc/spare_cells.csv,$(SPARE_DIR)/check.rpt) \
+	  > $(SPARE_DIR)/check.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)  ' $(SPARE_DIR)/check.log; \
+	[ $$status -eq 0 ] && grep -q '^check_spares: all passed$$' $(SPARE_DIR)/check.log \
+	  || { grep -v -E '^(PASS|FAIL)  ' $(SPARE_DIR)/check.log | tail -n 2; echo "FAILED: see $(SPARE_DIR)/check.log, make spare-table rewrites doc/spare_cells.csv"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks
