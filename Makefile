@@ -29,7 +29,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
         check-stages-bad clock-report clock-report-bad reset-report reset-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad occ-gate-classes-bad occ-gate-windows-bad scan-en-delay scan-en-delay-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
-        pin-table pin-table-check pin-table-check-bad spare-table spare-table-check \
+        pin-table pin-table-check pin-table-check-bad spare-table spare-table-check spare-table-check-bad \
         eco-source eco-synth eco-layout eco-cone-size eco-equivalence eco-equivalence-bad \
         eco-equivalence-release eco-equivalence-release-bad eco-start-bad eco-patch-bad eco-signoff-checks signoff-1-1 \
         versions clean-flow
@@ -476,6 +476,31 @@ spare-table-check: $(FLOW_DIR)/$(SPARE_STAGE).odb $(SPARE_FILES) scripts/check_s
 	grep -E '^(PASS|FAIL)  ' $(SPARE_DIR)/check.log; \
 	[ $$status -eq 0 ] && grep -q '^check_spares: all passed$$' $(SPARE_DIR)/check.log \
 	  || { grep -v -E '^(PASS|FAIL)  ' $(SPARE_DIR)/check.log | tail -n 2; echo "FAILED: see $(SPARE_DIR)/check.log, make spare-table rewrites doc/spare_cells.csv"; exit 1; }
+
+# The check must fail on a copy of the layout with one group's xnor2 taken
+# out, for that group and kind alone. The copy's table is held against the
+# unchanged layout's, and a failure that the unchanged layout already shows
+# is no failure of the planted fault.
+SPARE_BAD_GROUP ?= 09_2
+SPARE_BAD_KIND  ?= xnor2
+SPARE_BAD_DIR    = $(SPARE_DIR)/bad
+SPARE_BAD_CELL   = spare_$(SPARE_BAD_GROUP)_$(SPARE_BAD_KIND)
+
+spare-table-check-bad: $(FLOW_DIR)/$(SPARE_STAGE).odb $(SPARE_FILES) scripts/check_spares.tcl scripts/damage_stage.tcl
+	rm -rf $(SPARE_BAD_DIR) && mkdir -p $(SPARE_BAD_DIR)/unchanged
+	$(call run_logged,TABLE=$(SPARE_BAD_DIR)/unchanged/spare_cells.csv $(call SPARE_RUN,scripts/spare_table.tcl),$(SPARE_BAD_DIR)/unchanged/spare_table.log)
+	$(call SPARE_CHECK,$(FLOW_DIR),$(SPARE_BAD_DIR)/unchanged/check.csv,$(SPARE_BAD_DIR)/unchanged/spare_cells.csv,$(SPARE_BAD_DIR)/unchanged/check.rpt) \
+	  > $(SPARE_BAD_DIR)/unchanged/check.log 2>&1 || true
+	grep -q '^check_spares: ' $(SPARE_BAD_DIR)/unchanged/check.log
+	$(call run_logged,FAULT=spare_removed SPARE=$(SPARE_BAD_CELL) STAGE=$(SPARE_STAGE) TARGET=$(SPARE_BAD_DIR)/$(SPARE_STAGE).odb \
+	  $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/damage_stage.tcl),$(SPARE_BAD_DIR)/damage.log)
+	! $(call SPARE_CHECK,$(SPARE_BAD_DIR),$(SPARE_BAD_DIR)/spare_cells.csv,$(SPARE_BAD_DIR)/unchanged/spare_cells.csv,$(SPARE_BAD_DIR)/check.rpt) \
+	  > $(SPARE_BAD_DIR)/check.log 2>&1
+	grep -q '^FAIL  group $(SPARE_BAD_GROUP): no $(SPARE_BAD_KIND)$$' $(SPARE_BAD_DIR)/check.rpt
+	grep -q '^FAIL  table: .*, 1 only in the document ($(SPARE_BAD_CELL))$$' $(SPARE_BAD_DIR)/check.rpt
+	! grep '^FAIL' $(SPARE_BAD_DIR)/check.rpt | grep -v -x -F -f <(grep '^FAIL' $(SPARE_BAD_DIR)/unchanged/check.rpt) \
+	  | grep -v -e '^FAIL  group $(SPARE_BAD_GROUP): no $(SPARE_BAD_KIND)$$' -e '^FAIL  table: ' -e '^FAIL  reach of $(SPARE_BAD_KIND): '
+	@echo "spare check rejects the removed spare: $$(grep -m 1 '^FAIL  group' $(SPARE_BAD_DIR)/check.rpt)"
 
 # ----------------------------------------------------------------------------
 # Checks

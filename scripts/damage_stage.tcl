@@ -89,6 +89,24 @@ switch $fault {
     chain_ahead $pin 24 sg13g2_dlygate4sd3_1 scan_en_fault
     puts "Delay cells ahead of [[$pin getInst] getName]/SCE, which stood $deepest deep"
   }
+  spare_removed {
+    # One spare cell taken out of its group, its tie net left as it was
+    set inst [$block findInst $::env(SPARE)]
+    if {$inst eq "NULL"} {
+      error "no spare cell $::env(SPARE)"
+    }
+    set nets [lmap iterm [$inst getITerms] { expr {[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]} }]
+    set held [lmap net $nets { expr {[$net isDoNotTouch] ? $net : [continue]} }]
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    foreach net $held {
+      $net setDoNotTouch 1
+    }
+    puts "Removed $::env(SPARE)"
+  }
   default {
     error "unknown fault $fault"
   }
