@@ -848,6 +848,77 @@ check_placement -verbose
 check_macros
 check_supplies
 
+# ----------------------------------------------------------------------------
+# Sinks behind a macro
+# ----------------------------------------------------------------------------
+
+# The tree builder clusters sinks by distance alone, so a leaf in one channel
+# of the 64x64 stack took a register of the next channel, and its wire ran
+# round the macro between them (0.6 ns late at that register). Such a sink
+# moves to the nearest leaf of its branch on its own side with a pin to spare.
+# Hold repair also moves registers aside where rows are packed, one of them
+# from the upper to the lower channel, so this runs after the last repair.
+set macro_boxes [lmap macro [instances_of RM_IHPSG13_*] { $macro getBBox }]
+
+proc behind_macro {from to} {
+  global macro_boxes
+  lassign $from x0 y0
+  lassign $to x1 y1
+  foreach box $macro_boxes {
+    if {min($x0, $x1) >= [$box xMin] && max($x0, $x1) <= [$box xMax]
+        && min($y0, $y1) <= [$box yMin] && max($y0, $y1) >= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+set moved_sinks 0
+set stranded_sinks 0
+foreach leaf $leaves {
+  set leaf_net [output_net $leaf]
+  foreach iterm [loads_of $leaf_net] {
+    set sink_point [[$iterm getInst] getLocation]
+    if {![behind_macro [$leaf getLocation] $sink_point]} {
+      continue
+    }
+    set nearest ""
+    set nearest_distance 0
+    foreach other $leaves {
+      set other_net [output_net $other]
+      if {$other eq $leaf || [branch_of $other] ne [branch_of $leaf]
+          || [llength [loads_of $other_net]] >= $leaf_cluster_size || [behind_macro [$other getLocation] $sink_point]} {
+        continue
+      }
+      lassign [$other getLocation] x y
+      set other_distance [expr {abs($x - [lindex $sink_point 0]) + abs($y - [lindex $sink_point 1])}]
+      if {$nearest eq "" || $other_distance < $nearest_distance} {
+        set nearest $other_net
+        set nearest_distance $other_distance
+      }
+    }
+    if {$nearest eq ""} {
+      puts "Sink behind a macro: no leaf with room for [[$iterm getInst] getName]"
+      incr stranded_sinks
+      continue
+    }
+    move_loads [list $iterm] $nearest
+    puts [format "Sink behind a macro: %s from %s to %s, %.0f um away" [[$iterm getInst] getName] [$leaf_net getName] \
+      [$nearest getName] [dbu $nearest_distance]]
+    incr moved_sinks
+  }
+}
+foreach leaf $leaves {
+  remove_unloaded [output_net $leaf]
+}
+puts "Sinks behind a macro: $moved_sinks moved to a leaf on their side, $stranded_sinks left"
+
 estimate_parasitics -placement
 report_clock_latency -digits 3
 report_worst_slack -max
