@@ -607,8 +607,8 @@ reset-report-bad: $(FLOW_DIR)/$(RESET_TREE_STAGE).odb scripts/damage_stage.tcl
 	@echo "reset_report rejects the chain: $$(grep -m 1 '^FAIL' $(RESET_TREE_BAD_DIR)/func_slow.reset)"
 
 # The check must reject a layout with a macro turned over, a west pin moved
-# to the east edge and an inverter ahead of a gate's test enable, each for
-# its own reason
+# to the east edge, an inverter ahead of a gate's test enable and a spare
+# flop wired in but left off the chains, each for its own reason
 BAD_DEF = $(FLOW_DIR)/reports/7_place_bad.def
 
 check-floorplan-bad: $(FLOW_DIR)/7_place.odb
@@ -619,6 +619,7 @@ check-floorplan-bad: $(FLOW_DIR)/7_place.odb
 	grep -q '^FAIL  every signal port on its edge .*adc_clk (east' $(BAD_DEF).log
 	grep -q '^FAIL  [0-9]* gate test enables: 0 not driven from scan_en, 1 inverted$$' $(BAD_DEF).log
 	grep -q '^PASS  [0-9]* scan enables: 0 not driven from scan_en, 0 inverted$$' $(BAD_DEF).log
+	grep -q '^FAIL  every scan flop on exactly one chain ([0-9]* flops, 1 missing)$$' $(BAD_DEF).log
 	@echo "check_floorplan rejects the damaged layout"
 
 # The stages must stop on a constraint that matches nothing, an unconstrained
@@ -976,12 +977,12 @@ signoff-checks:
 # planted fault, every one on its own so that one failure does not hide the
 # others
 OWN_CHECKS := capture-slack rail-drop hold-compare parasitics-compare check-floorplan clock-report reset-report occ occ-gate scan-en-delay \
-              equivalence scan-shift reset-x wells pin-table-check
+              equivalence scan-shift reset-x wells pin-table-check spare-table-check
 
 # The runs of the same checks on planted faults, each of which must fail
 FAULT_CHECKS := check-floorplan-bad clock-report-bad reset-report-bad occ-gate-bad occ-gate-classes-bad \
                 occ-gate-windows-bad scan-en-delay-bad scan-shift-bad reset-x-bad wells-bad \
-                pin-table-check-bad handoff-sdc-bad handoff-check-bad parasitics-compare-bad
+                pin-table-check-bad spare-table-check-bad handoff-sdc-bad handoff-check-bad parasitics-compare-bad
 
 signoff: export CHECK_STAGE := 12_final
 signoff: export EQUIV_STAGE := 12_final
@@ -998,11 +999,12 @@ signoff:
 
 # Each check runs on its own, so that one failure does not hide the others
 CI_CHECKS := signoff-checks check-floorplan check-floorplan-bad check-stages-bad occ \
-             scan-shift scan-shift-bad reset-x reset-x-bad equivalence early
+             scan-shift scan-shift-bad reset-x reset-x-bad equivalence early spare-table-check spare-table-check-bad
 
 # CI builds the layout up to placement, so the netlist benches run there
 ci: export SCAN_STAGE  := 7_place
 ci: export RESET_STAGE := 7_place
+ci: export SPARE_STAGE := 7_place
 ci:
 	@passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# damage_def.py : layout copy with a turned macro, pin and gate enable
+# damage_def.py : layout copy with placement and scan faults
 # ============================================================================
 
 import re
@@ -34,8 +34,17 @@ def main():
     else:
         inverted = 0
 
-    if turned != 1 or moved != 1 or inverted != 1:
-        sys.exit(f"{source}: found {turned} macros, {moved} pins and {inverted} gate enables to damage")
+    # A spare flop taken into use, its scan enable on scan_en, and left off
+    # the chains
+    spare = re.search(r"\( (spare_\S+_flop_core) SCE \)", text)
+    used = re.search(r"\( ((?!spare_)\S+) SCE \)", text)
+    if spare and used:
+        text = text.replace(spare.group(0), "", 1)
+        text = text.replace(used.group(0), f"{used.group(0)} {spare.group(0)}", 1)
+        print(f"{spare.group(1)}/SCE on the scan enable of {used.group(1)}")
+
+    if turned != 1 or moved != 1 or inverted != 1 or not (spare and used):
+        sys.exit(f"{source}: found {turned} macros, {moved} pins, {inverted} gate enables and {int(bool(spare and used))} spare flops to damage")
     if gate:
         print(f"inverter ahead of {gate.group(1)}/SCE")
     with open(target, "w") as handle:
