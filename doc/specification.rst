@@ -1006,54 +1006,116 @@ ECO cells                            Count  Spare group
 ``tiehi``, ``tielo``                 2      the group's own tie cells
 ===================================  =====  ======================================================
 
-A group therefore holds eleven logic cells of 136 um^2 and one scan flop
-of 69 um^2 for each domain near it. Groups stand on a grid of 200 um in x
-by 150 um in y over the core, at x = 100 + 200 i and y = 75 + 150 j um
-from the core's lower left corner. The farthest point of a grid cell is
-175 um from its node, which leaves 25 um of the 200 um reach for
-legalization. A node inside a macro or its halo moves to the nearest row
-that can take the group. A node with no placed cell within 200 um is left
-out, and so is one that lands within 75 um of a group already placed.
+A group therefore holds eleven logic cells of 136 um^2, one scan flop of
+69 um^2 for each clock domain with a flop within 200 um of its node, and
+the tie cells for its inputs.
 
-A group holds a flop of a domain when a flop of that domain stands within
-200 um of its node after global placement. The core domain spans the
-strip, the adc domain the west region and the cfg domain the east region.
+The groups stand on a grid of 19 by 7 cells over the core, each about
+197.6 by 132.3 um, with a node at the centre of each cell. The farthest
+point of a cell lies 98.8 + 66.2 = 165.0 um from its node (Manhattan),
+which leaves 35 um of the 200 um reach for the node's move to a free site
+and for the spread of its group. A node takes the nearest free site. It is
+left out when that site lies more than 75 um away, when no placed cell
+stands within 200 um, or when a group already stands within 75 um.
 
-Every input of a spare is tied low by tie cells of the group, at most
-eight pins to a tie cell, the kit's fanout limit. This holds the spare
-flops reset with their clock low, so they draw no clock power, take no
-part in skew or hold and leave the clock trees as they are. A later change
-joins a spare flop's clock to the nearest leaf of its domain's tree, with
-a leaf buffer of room or a new one, and its reset to the domain's reset
-tree. Its own timing and the leaf's skew are then part of that change.
-The spare flops are not stitched, so the chain lengths stay as they are.
-Their outputs stay open.
+The spares are placed in detailed placement. After legalization
+flow/detail_place.tcl sources flow/spare_cells.tcl, and every cell of a
+group takes the free site nearest the group's node, so no other cell
+moves. The spares are then fixed (FIRM in the database, FIXED in the DEF)
+and marked don't-touch, and their tie nets are don't-touch as well, so
+that repair neither sizes, buffers nor removes them.
 
-Spares are created after global placement and the scan stitch, before
-detailed placement and the clock tree, named ``spare_<column>_<row>_<kind>``
-(the tie cells ``spare_<column>_<row>_tie_<n>``). They are placed by
-detailed placement next to their node, then fixed and marked don't-touch
-with their tie nets, so that repair neither sizes, buffers nor removes
-them and the tree and router see them as blockages. The flow's checks and
-the own checks that walk flops or scan enables know them by the name
-pattern ``spare_*``.
+Every input of a spare is tied low by the group's own ``sg13g2_tielo``
+cells, at most eight pins to a tie cell, which is the kit's fanout limit.
+Outputs are left open. The spare flops therefore sit in reset with their
+clock low, so they draw no clock power, take no part in skew or hold and
+leave the clock trees as they are. The flow's constraint check takes a pin
+on a tie cell's net as a constant. Sign-off's constrained check passed the
+tied pins (26 of 26) in an early run on the placed layout.
 
-At about 90 groups the spares are about 1,000 logic cells, 1.9% of the
-53,400 placed cells of release 1.2 (at least 1% is required), and about
-23,000 um^2 of area, 0.6 points of utilization. The generated spare table
-of the final layout lists each spare with its type, place, group and
-region. Its check fails when a group lacks a kind, when a placed standard
-cell has no group holding each logic kind within 200 um (Manhattan), or
-when a domain flop has no spare flop of its domain within 200 um.
+The figures of the run "First routed layout with spares" (commit b6feb8a)
+are listed below. Placed standard cells leave out fill, tap and antenna
+cells. Reach is the worst distance from a placed cell to the nearest spare of a
+logic kind, or from a flop to the nearest spare flop of its domain,
+measured between cell centres.
+
+===========================  ==============================================================
+Figure                       Value
+===========================  ==============================================================
+Groups                       115 of the 133 nodes
+Tie cells                    473, three to five in a group
+Spare logic cells            1,265, 2.29% of the 55,267 placed standard cells (at least 1%)
+Spare flops                  128 (92 core, 25 adc, 11 cfg)
+Spare area                   27,907 um^2
+Utilization                  53.13% with spares, 52.33% without, of the 3,477,543 um^2 core
+Reach, logic kinds           167.3 to 174.9 um, limit 200 um
+Reach, spare flops           core 171.2 um, adc 174.3 um, cfg 167.8 um, limit 200 um
+===========================  ==============================================================
+
+The channels of the 64x64 stack hold the read path logic of FFT stage 3,
+and eight groups stand in them (columns 7 to 10, rows 5 and 6). Two
+placements were tried before this one. With the spares legalized by
+detailed placement around their nodes after global placement, the stage 3
+read path logic was pushed out of the upper channel and round the middle
+macro. The routed repair then ended at -0.468 ns of setup slack with 3
+limit violations, and sign-off found 287 ps of slew at a clock pin. With
+no spares in the stack's channels, timing held (core skew 0.356 ns), but
+768 cells stood beyond the 200 um reach, the worst at 366 um. The channel
+groups therefore stay, in free sites.
+
+A spare is named after its group's column and row on the grid, counted
+from the core's south-west corner: ``spare_<column>_<row>_<kind>`` for a
+logic cell, ``spare_<column>_<row>_flop_<domain>`` for a flop and
+``spare_<column>_<row>_tie_<n>`` for a tie cell. make spare-table writes
+doc/spare_cells.csv from the final layout, with the type, place, group and
+region (west, east or between) of every spare. make spare-table-check fails
+when that table differs from the layout, when a group lacks a kind or has
+an input not tied by its own tie cells or an output on a net, when a spare
+or tie net is not fixed and don't-touch, when a placed standard cell has no
+spare of each logic kind within 200 um, when a domain flop has no spare
+flop of its domain within 200 um, or when the spare logic falls below 1%
+of the placed cells. make spare-table-check-bad takes one group's
+``xnor2`` out and must see the check fail for that group and kind alone.
+
+The checks that walk flops, clocks and scan enables treat a spare as
+unused only while every input sits on a tie cell's net. Once a spare is
+wired in, the floorplan, clock and ``scan_en`` checks take it as any other
+cell. make check-floorplan-bad plants a spare flop whose scan enable is on
+``scan_en``, and the floorplan check must fail it as a scan flop off the
+chains.
+
+The spare flops are not stitched, and the chain lengths stay at 1,081,
+1,081, 1,081, 1,082, 1,082 and 1,081 flops on core, 992 on adc and 611 on
+cfg. The spares are extra cells with open outputs, so they reach no
+register or output that the equivalence run compares. LVS and the power
+analysis count them as placed cells.
+
+The cell count and utilization that are held against the specification's
+estimates (Sizes and Margins, and Sizing) leave the spares out. Against the
+target of 52%, the release is therefore measured at 52.33%.
 
 Flow Changes
 ------------
 
-The stages are those of release 1.1, with a spare stage between the scan
-stitch and detailed placement. The repeated search of the reset and scan
-enable cones in the clock tree stage is done once per tree. make signoff
-and CI leave out the 1.2 ECO stages, the 1.1 hash check and the ECO's
-sign-off configuration.
+The stages are those of release 1.1. Detailed placement places the spares
+after legalization (see Spare Cells). The repeated search of the reset and
+scan enable cones in the clock tree stage is done once per tree.
+
+The clock tree stage ends with a step for sinks behind a macro. The tree
+builder clusters the sinks of a leaf by distance alone, so a leaf in one
+channel of the 64x64 stack took a register of the next channel, and its
+wire ran round the macro between them. Hold repair also moves registers
+aside where rows are packed. After the last repair, every clock sink that
+a macro separates from its leaf buffer is therefore moved to the nearest
+leaf of its branch on its own side with a free pin. In the run "First
+routed layout with spares" this moved 16 sinks and left 3 without a leaf
+with a free pin. The clock report on the routed layout of that run gives
+a core skew of 0.416 ns and a core capture insertion of 2.637 ns at the
+slow corner.
+
+make signoff and CI run the spare table check and its planted fault. They
+leave out the 1.2 ECO stages, the 1.1 hash check and the ECO's sign-off
+configuration.
 
 Margins
 -------
