@@ -1120,23 +1120,24 @@ configuration.
 Margins
 -------
 
-The 1.2 ECO spent margin on paths that a new layout can place again. The
-release aims at the figures below, against 1.2.
+The 1.2 ECO spent margin on paths that a new layout places again. The
+limiting path of each figure and the aim of release 1.3 are listed below.
 
-===========================  =======  ==========  ====================================================
-Figure                       1.2      1.3 aim     Means
-===========================  =======  ==========  ====================================================
-Setup, slow                  +0.086   +0.10 ns    the mask and decision logic placed with its unit
-Hold, fast                   +0.069   +0.085 ns   the band_mask flops in the east region with the
-                                                  register file, not beside the detector
-Core capture insertion       2.63     2.60 ns     the tree of release 1.1, no added leaf
-Clock pin slew               114.3    100 ps      leaves built with the new flops, not added to a
-                                                  full leaf
-===========================  =======  ==========  ====================================================
+======================  ==========  ==========  =================  =================================================
+Figure                  1.1         1.2         1.3 aim            Limiting path
+======================  ==========  ==========  =================  =================================================
+Setup, slow             +0.0877 ns  +0.0861 ns  no worse than 1.2  the read path of FFT stage 3
+Hold, fast              +0.089 ns   +0.069 ns   no worse than 1.2  the band mask path in shift, at the data input of
+                                                                   ``u_detector.u_bands.mask_taken[7]``
+Core capture insertion  2.63 ns     2.63 ns     no worse than 1.2  the clock tree of release 1.1
+Clock pin slew,         79.3 ps     114.3 ps    100 ps             in 1.2, the clock pin of ``mask_taken[7]``, whose
+typical                                                            nearest leaf with room stood farther away
+======================  ==========  ==========  =================  =================================================
 
-Spares cost no clock power or skew, since their clocks are tied. They take
-rows near crowded logic, so they may lengthen some paths. A figure of 1.3
-below its aim is given with its cause in the run record.
+In release 1.1 the least hold margin lay at a data input of the delay-line
+SRAM. The spares have their clocks tied and moved no other cell. The run
+record Release 1.3 gives the release's figures against these aims, and
+the cause of any figure that misses its aim.
 
 Sign-off
 ========
