@@ -462,19 +462,115 @@ signal pins from outside the outline, on the pin's own layer.
 Spare Cells
 ===========
 
-The release 1.1 layout holds no spare cells. Any later change of its logic,
-however small, therefore places new cells among the existing ones and
-reroutes on every layer, and no change can be made in the metal layers
-alone. Release 1.2 is such a change.
+Placement
+---------
 
-A release that lays the block out again should add spare cells, a few in
-each region of the logic band, so that a later change can be made by
-reconnecting them in metal. A typical set for a region holds NAND, NOR,
-inverter and mux cells and scan flops, each with its inputs tied. The
-cells are placed after global placement, and the gates are held by
-dont_touch. The spare flops are not, because a flop held by dont_touch
-stops the clock tree builder. They take their clock from the tree like
-every other flop.
+The layout of release 1.3 holds groups of spare cells, so that a later
+change of the logic can be made in the metal layers alone. Its figures
+come from the run "First routed layout with spares", and it keeps every
+pin of release 1.2 (``make pin-table-check`` passed on it). The groups
+stand on a grid of 19 by 7 cells over the core, and each holds the cells
+listed below.
+
+===============================  ========================  =====================================================
+Kind in the name                 Cell                      Per group
+===============================  ========================  =====================================================
+``mux2_a``, ``mux2_b``           ``sg13g2_mux2_1``         2
+``a21o``                         ``sg13g2_a21o_1``         1
+``a22oi``                        ``sg13g2_a22oi_1``        1
+``nor2b``                        ``sg13g2_nor2b_1``        1
+``and2``                         ``sg13g2_and2_1``         1
+``xnor2``                        ``sg13g2_xnor2_1``        1
+``nand2``                        ``sg13g2_nand2_1``        1
+``inv``                          ``sg13g2_inv_1``          1
+``buf``                          ``sg13g2_buf_4``          1
+``delay``                        ``sg13g2_dlygate4sd3_1``  1
+``flop_core``, ``flop_adc``,     ``sg13g2_sdfrbp_1``       one for each clock domain with a flop within 200 um
+``flop_cfg``
+``tie_0`` to ``tie_4``           ``sg13g2_tielo``          3 to 5, each holding at most eight inputs low
+===============================  ========================  =====================================================
+
+Every input of a spare is tied low by its group's tie cells, and every
+output is open. The spare flops therefore sit in reset with their clock
+low, draw no clock power and are on no scan chain. The groups and their
+cells are counted below by region, from the spare table. The west and east
+regions are those of the Floorplan section of the Sheetflood-RXFE
+Specification, and the other groups stand between them, eight of them in
+the channels of the 64x64 stack.
+
+=======  ======  ===========  =============================  =========
+Region   Groups  Logic cells  Spare flops (core, adc, cfg)   Tie cells
+=======  ======  ===========  =============================  =========
+West     20      220          25 (5, 20, 0)                  85
+Between  88      968          97 (87, 5, 5)                  361
+East     7       77           6 (0, 0, 6)                    27
+Total    115     1,265        128 (92, 25, 11)               473
+=======  ======  ===========  =============================  =========
+
+Every placed standard cell has a spare of each logic kind within 174.9 um,
+and every flop a spare flop of its domain within 174.3 um, measured
+between cell centres (Manhattan). The spares take 27,907 um^2, which
+raises the core's utilization from 52.33% to 53.13%. They are fixed and
+don't-touch, as are their tie nets, so the flow's repair never sizes,
+moves or removes them.
+
+Finding Spares
+--------------
+
+The name of a spare gives its group's column and row on the grid, counted
+from the core's south-west corner, and its kind. Logic cells are named
+``spare_<column>_<row>_<kind>``, flops ``spare_<column>_<row>_flop_<domain>``
+and tie cells ``spare_<column>_<row>_tie_<n>`` (``spare_09_2_xnor2`` is the
+``xnor2`` of the group in column 9, row 2). The table doc/spare_cells.csv
+lists every spare with its kind, type, place in um, group and region.
+``make spare-table`` writes it from the final layout, and ``make
+spare-table-check`` fails when it differs from the layout, when a group is
+incomplete or a spare is not tied, and when a cell or flop has no spare of
+a kind within 200 um.
+
+The project's checks treat a spare as unused while every input sits on a
+tie cell's net. Once a spare is wired in, the floorplan, clock and
+``scan_en`` checks take it as any other cell.
+
+Metal-only Changes
+------------------
+
+A metal-only change keeps the placement of every cell, the base layers and
+the supply grid, with the TopMetal1 straps that are the block's supply
+pins. Only the signal wires and vias from Metal1 to Metal5 change. The
+change takes its cells from the groups nearest the logic that it alters,
+which the spare table gives by place.
+
+Each input of a spare that the change uses is taken off its tie net and
+wired to its driver. The tie cell stays in place, and it keeps holding any other
+pins that remain on its net. The spare's output is then routed to its load.
+
+A spare flop also needs a clock, a reset and a place on a scan chain. Its
+clock pin joins the nearest leaf of its domain's clock tree that has a
+free pin (fewer than eight loads). About half of the leaves have
+one (502 of the 1,042 leaf nets of the routed layout). The flop's skew and
+hold are then judged by sign-off and by ``make clock-report``. Its reset
+pin joins a leaf of its domain's reset tree, and its scan enable a leaf of
+the ``scan_en`` tree. The floorplan check fails a wired-in spare flop that
+is on no chain, so the flop is stitched between two neighbouring flops of
+its domain's chain. That chain then grows by one flop, which pattern
+generation must take in.
+
+A spare taken into use is renamed to the register or gate that it
+becomes. The capture constraints find the register file's flops by their
+synthesized names (``u_regs.*$*``), so a register file flop made from a
+spare is timed in capture only under its new name.
+
+The touched nets are then routed again incrementally by the router, and
+the changed layout must pass sign-off and the equivalence run against the
+changed RTL. ``make spare-table`` writes the table of the changed layout,
+and ``make spare-table-check`` then reports each group that gave a cell
+as lacking that kind.
+
+A metal-only change can move or resize no cell and can use only the
+spares within reach of its logic. A larger change still needs placement.
+The band mask of release 1.2, for example, took 94 multiplexers in the
+detector area, where the 18 groups within 200 um hold 36.
 
 Hand-off Views
 ==============
