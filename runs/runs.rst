@@ -19,30 +19,36 @@ tree" on, the ECO reads its extraction at each corner's capacitance scale. The
 run "Release 1.1 layout" is the layout of commit 9aa1433, with the 116
 clock gates of release 1.1. The two band mask runs are the ECO of release
 1.2 on that layout, which reroutes only the nets whose pins changed, so
-they have no overflow or area of their own. The runs are listed in the order they were
-made.
+they have no overflow or area of their own. The last four runs are the
+relayout of release 1.3 from the folded RTL, whose record is Spare Cells and
+Clock Sinks, and the last of them, "First routed layout with spares", is
+the release 1.3 layout. The runs are listed in the order they were made.
 
-=========================  =======  =======  =====  ======  ========  ====  =========  ===========
-Run                        Stage    WNS ns   TNS    Hold    Overflow  DRC   Cells um2  Utilization
-=========================  =======  =======  =====  ======  ========  ====  =========  ===========
-Width sweep, W = 12/11/10  synth    +0.16    n/a    n/a     n/a       n/a   757,844    n/a
-FFT_WIDTH 10, first row    place    +0.854   0.000  -0.734  0.0998    n/a   925,290    48.5%
-Spread columns, regions    place    +1.088   0.000  -0.735  0.0989    n/a   927,262    48.6%
-First routed layout        ECO      +0.315   0.000  -0.399  2,188 t   0     n/a        n/a
-First full pass            ECO      +0.931   0.000  +0.067  200 t     0     972,999    51.0%
-Fixes, 20% limit margin    ECO      +0.781   0.000  +0.113  241 t     0     968,961    50.9%
-Regions, gated root        ECO      +0.515   0.000  +0.111  383 t     0     990,570    50.4%
-Outline 3,780 by 945 um    grid     n/a      n/a    n/a     n/a       n/a   n/a        n/a
-Outline 3,765 by 941 um    ECO      +0.521   0.000  +0.093  146 t     0     986,299    52.1%
-Macros on VDD rails        ECO      +0.516   0.000  +0.077  164 t     0     990,964    52.2%
-Keep-out, LEF vias         ECO      +0.114   0.000  +0.104  106 t     0     n/a        52.8%
-Routed margins             ECO      +0.601   0.000  +0.103  106 t     0     n/a        52.8%
-Planned reset trees        ECO      +0.607   0.000  +0.109  102 t     0     n/a        n/a
-Planned scan_en tree       ECO      +0.143   0.000  +0.081  124 t     0     n/a        53.6%
-Release 1.1 layout         ECO      +0.069   0.000  +0.087  61 t      0     995,857    52.4%
-Band mask ECO, first       ECO      +0.069   0.000  +0.087  n/a       0     n/a        n/a
-Band mask ECO              ECO      +0.064   0.000  +0.086  n/a       0     n/a        n/a
-=========================  =======  =======  =====  ======  ========  ====  =========  ===========
+===============================  =======  =======  =====  ======  ========  ====  =========  ===========
+Run                              Stage    WNS ns   TNS    Hold    Overflow  DRC   Cells um2  Utilization
+===============================  =======  =======  =====  ======  ========  ====  =========  ===========
+Width sweep, W = 12/11/10        synth    +0.16    n/a    n/a     n/a       n/a   757,844    n/a
+FFT_WIDTH 10, first row          place    +0.854   0.000  -0.734  0.0998    n/a   925,290    48.5%
+Spread columns, regions          place    +1.088   0.000  -0.735  0.0989    n/a   927,262    48.6%
+First routed layout              ECO      +0.315   0.000  -0.399  2,188 t   0     n/a        n/a
+First full pass                  ECO      +0.931   0.000  +0.067  200 t     0     972,999    51.0%
+Fixes, 20% limit margin          ECO      +0.781   0.000  +0.113  241 t     0     968,961    50.9%
+Regions, gated root              ECO      +0.515   0.000  +0.111  383 t     0     990,570    50.4%
+Outline 3,780 by 945 um          grid     n/a      n/a    n/a     n/a       n/a   n/a        n/a
+Outline 3,765 by 941 um          ECO      +0.521   0.000  +0.093  146 t     0     986,299    52.1%
+Macros on VDD rails              ECO      +0.516   0.000  +0.077  164 t     0     990,964    52.2%
+Keep-out, LEF vias               ECO      +0.114   0.000  +0.104  106 t     0     n/a        52.8%
+Routed margins                   ECO      +0.601   0.000  +0.103  106 t     0     n/a        52.8%
+Planned reset trees              ECO      +0.607   0.000  +0.109  102 t     0     n/a        n/a
+Planned scan_en tree             ECO      +0.143   0.000  +0.081  124 t     0     n/a        53.6%
+Release 1.1 layout               ECO      +0.069   0.000  +0.087  61 t      0     995,857    52.4%
+Band mask ECO, first             ECO      +0.069   0.000  +0.087  n/a       0     n/a        n/a
+Band mask ECO                    ECO      +0.064   0.000  +0.086  n/a       0     n/a        n/a
+Spares legalized                 ECO      -0.468   n/a    +0.087  n/a       n/a   n/a        n/a
+Spares in free sites             ECO      +0.441   0.000  +0.079  n/a       0     n/a        n/a
+No spares in the stack channels  ECO      +0.437   0.000  +0.076  56 t      0     n/a        n/a
+First routed layout with spares  ECO      +0.571   0.000  +0.078  687 t     0     n/a        53.1%
+===============================  =======  =======  =====  ======  ========  ====  =========  ===========
 
 The record of each run that decided something is listed below.
 
@@ -104,4 +110,8 @@ band_mask_eco.rst              the band mask patch by hand against a cone
 release_1_2.rst                whole sign-off run and release run of release
                                1.2 (commit 048e1e0) on the ECO layout, its
                                own checks and their planted faults
+spare_cells.rst                spare groups in free sites at the end of
+                               detailed placement, the stack channels kept,
+                               clock sinks behind a macro moved to a leaf on
+                               their side
 =============================  =================================================
