@@ -139,7 +139,6 @@ endef
 # job, so it runs in the real folder with its inputs one folder below
 EQUIV_RUN = eqcheck --config $(1)
 
-
 # A run on a planted fault, in the job's folder; $(1) job file, $(2) pattern
 # of the first port or register that differs. It passes only where the proof
 # ends in that difference (exit 1), so that a run that is refused or left
