@@ -25,7 +25,7 @@ SRAM_KINDS := 1024x64 1024x32 512x32 256x32 64x64
 run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)"; exit 1; }
 
 .PHONY: all ci synth floorplan scan grid global_place stitch place clock_tree global_route route \
-        eco final gds timing images picture equivalence fold-equivalence early check-floorplan check-floorplan-bad \
+        eco final gds timing images picture spare-picture equivalence fold-equivalence early check-floorplan check-floorplan-bad \
         check-stages-bad clock-report clock-report-bad reset-report reset-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad occ-gate-classes-bad occ-gate-windows-bad scan-en-delay scan-en-delay-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
@@ -159,6 +159,17 @@ picture: doc/layout.png
 doc/layout.png: $(FLOW_DIR)/12_final.odb scripts/save_image.tcl
 	@mkdir -p $(FLOW_DIR)/images
 	$(call run_logged,DEF=$(FLOW_DIR)/12_final.def IMAGE=$@ WIDTH=1100 QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/save_image.tcl,$(FLOW_DIR)/images/layout.log)
+
+# The spare groups marked on the placed layout, which is where the grid is
+# judged; the spares stay fixed from there on
+spare-picture: doc/spare_groups.png
+
+doc/spare_groups.png: $(FLOW_DIR)/7_place.odb scripts/save_image.tcl
+	@mkdir -p $(FLOW_DIR)/images
+	$(call run_logged,DEF=$(FLOW_DIR)/7_place.def IMAGE=$@ WIDTH=1600 HIGHLIGHT='$(SPARE_PATTERN)' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit scripts/save_image.tcl,$(FLOW_DIR)/images/spare_groups.log)
+
+SPARE_PATTERN := spare_*
 
 versions:
 	@$(TOOL_VERSIONS)

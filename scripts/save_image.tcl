@@ -29,6 +29,13 @@ if {![string match *grid* $::env(DEF)]} {
   gui::set_display_controls "Nets/Ground" visible false
 }
 
+# Spare groups in the highlight colour over the cells, wires left out
+if {[info exists ::env(HIGHLIGHT)]} {
+  gui::set_display_controls "Nets/*" visible false
+  select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+  gui::clear_selections
+}
+
 # The pin markers stand outside the die, so a margin of 2% is kept round it
 set die [[ord::get_db_block] getDieArea]
 set margin [expr {0.02 * [ord::dbu_to_microns [$die dx]]}]
