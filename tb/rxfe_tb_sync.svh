@@ -130,6 +130,12 @@
   real masked_tick[$];
   int  coarse_before_timeout = -1;
 
+  // +mask_read_shift=N moves the model's BAND_MASK read by N core edges, so
+  // that a run can be shown to fail when the model reads on the wrong edge
+  int mask_read_shift = 0;
+
+  initial void'($value$plusargs("mask_read_shift=%d", mask_read_shift));
+
   function automatic real tick_time(input int first, input int w);
     if (first + w - 16 >= 0 && w >= 16 && first + w - 16 < demod_time.size()) return demod_time[first + w - 16] - 41.0 * period_ns;
     return demod_time[first] - ((16 - w) * 64.0 + 41.0) * period_ns;
@@ -176,7 +182,7 @@
       opening = 1'b0;
 
       // A coarse hit counts only on a band enabled at the edge of its tick
-      at_edge = tick_time(first, w) + period_ns;
+      at_edge = tick_time(first, w) + mask_read_shift * period_ns;
       mask = mask_at(at_edge);
       enabled = mask[band_at(at_edge)];
 
