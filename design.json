@@ -90,7 +90,7 @@
       "+test=bands +then=mask_decide +cases=tests/cases/",
       "+test=retune_cfg",
       "+test=rst_adc",
-      "+test=rst_core",
+      "+test=rst_core +then=mask_core_reset",
       "+test=rst_cfg",
       "+test=quiet +then=mask_held +cases=tests/cases/",
       "+test=frames +then=mask_edge +cases=tests/cases/",

@@ -567,6 +567,7 @@ module rxfe_tb;
       "mask_edge":   run_mask_edge();
       "mask_held":   run_mask_held();
       "mask_cfg_reset": run_mask_cfg_reset();
+      "mask_core_reset": run_mask_core_reset();
       "fir_timing":  run_fir_timing();
       default:    abort_run($sformatf("no run named %s", name));
     endcase

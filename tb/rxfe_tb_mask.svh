@@ -900,6 +900,53 @@
                    band, state, written, resumed, demod_band, left, strobes_after(band, written)));
   endtask
 
+  // Each decision against the model's decision for its segment, judged
+  // under the mask in force a microsecond before the poller saw it. Where
+  // that mask disables the model's band, the decision must only be an
+  // enabled band, and under 0x00 there must be none.
+  task automatic check_masked_decisions(input string what);
+    int         first;
+    int         segment;
+    int         expected;
+    int         compared;
+    int         masked;
+    logic [7:0] mask;
+
+    compared = 0;
+    masked = 0;
+    foreach (decision_time[d]) begin
+      mask = mask_at(decision_time[d] - 1000.0);
+      if (mask == 8'h00) begin
+        miss($sformatf("%s: decision %0d at %0.0f ns under BAND_MASK 0x00", what, decision_band[d], decision_time[d]));
+        continue;
+      end
+      if (!mask[decision_band[d]]) begin
+        miss($sformatf("%s: decision %0d at %0.0f ns, disabled in BAND_MASK 0x%02h", what, decision_band[d],
+                       decision_time[d], mask));
+      end
+      first = window_first_sample(decision_time[d]);
+      segment = segment_holding(first - WINDOW_GUARD, first + 2046 + WINDOW_GUARD);
+      if (segment < 0) continue;
+      expected = case_expected[segment];
+      if (expected == EXPECT_NONE) begin
+        miss($sformatf("%s: decision %0d for a window of segment %0d, where none is reported", what,
+                       decision_band[d], segment));
+      end else if (expected >= 0 && expected < BANDS && !mask[expected]) begin
+        masked++;
+      end else if (expected >= 0 && expected < BANDS) begin
+        compared++;
+        if (decision_band[d] != expected) begin
+          miss($sformatf("%s: decision %0d in segment %0d under BAND_MASK 0x%02h, model %0d", what,
+                         decision_band[d], segment, mask, expected));
+        end
+      end
+    end
+    check_write_clearance(what);
+    if (compared == 0) miss($sformatf("%s: no decision compared with the model", what));
+    note($sformatf("%s: %0d decisions compared with the model, %0d on segments whose band was disabled",
+                   what, compared, masked));
+  endtask
+
   // Band 2 is disabled in hold and band 5 in sync. Each stays tuned through
   // sync, and the next retune goes to band 6. Band 5 sends three more copies
   // just after its sync has ended, which search must not take. Then no band
@@ -948,6 +995,7 @@
     check_band_changes(mask_time[0], "mask_held");
 
     if (strobes_after(-1, written) != 0) miss("mask_held: demod_sync with no band enabled");
+    check_masked_decisions("mask_held");
 
     // The case must give the hits that search is to ignore. The late copies
     // at band 5 also give a hit through band 6's word, so the copies at band
@@ -959,4 +1007,92 @@
     if (none_hits == 0) miss("mask_held: no hit at band 6 with no band enabled");
     note($sformatf("mask_held: %0d hits on disabled band 5 in search, %0d at band 6 with no band enabled",
                    late_hits, none_hits));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset onto a disabled band 0
+  // --------------------------------------------------------------------------
+
+  // First modelled timeout of the reset segment after a time, or -1
+  function automatic int timeout_after(input real when);
+    foreach (expected_timeout[m]) if (tick_time(0, expected_timeout[m]) > when) return expected_timeout[m];
+    return -1;
+  endfunction
+
+  // Bands 0 and 3 share the DC range, so band 0 would win every decision on
+  // the tie. Band 0 is disabled and a core reset puts the block on it. At
+  // THRESHOLD 0 every tick is a hit, and none may start a search on band 0.
+  // Each timeout keeps band 0 and resends its word, which is changed once so
+  // that the resend shows in the baseband. After a quiet slot the detector
+  // decides band 3 and the next timeout tunes it, and only then does the
+  // block synchronize.
+  task automatic run_mask_core_reset();
+    int  changes_at_reset;
+    int  decisions_at_reset;
+    int  resend;
+    int  masked_hits;
+    real word_written;
+    real tuned;
+
+    fresh_start(900.0);
+    flip_setup(watchdog_us);
+    set_threshold(16'hFFFF);
+    steer_band(3, -1);
+    wait_band(3, 3.0 * WINDOW_US);
+    set_mask(8'hFE);
+    set_band_range(0, DC_BIN - 12, DC_BIN + 12);
+    wait_decisions(1, 1.5 * WINDOW_US);
+    if (decision_band[decision_band.size() - 1] != 3) begin
+      miss($sformatf("mask_core_reset: decision %0d on the tie with band 0 disabled", decision_band[decision_band.size() - 1]));
+    end
+
+    // Core reset in traffic, then every tick a hit
+    changes_at_reset = band_change_time.size();
+    decisions_at_reset = decision_time.size();
+    pulse_core_reset(40, 3.7);
+    if (demod_band !== 3'd0) miss("mask_core_reset: demod_band not 0 after core reset");
+    set_threshold(0);
+    wait_us(20.0);
+    set_word(0, 32'h4000_0000);
+    word_written = $realtime;
+    wait_us(80.0);
+    if (int'(last_status[1:0]) != STATE_SEARCH) miss("mask_core_reset: state left search on disabled band 0");
+    if (demod_band !== 3'd0) miss("mask_core_reset: band moved after core reset without a noise table");
+    if (decision_time.size() != decisions_at_reset) miss("mask_core_reset: decision reported without a noise table");
+
+    // Noise table, then band 3 decided and tuned
+    stim_noise(0, 256);
+    start_detection(2.4 * WINDOW_US);
+    stim_noise(300, 32);
+    wait_band(3, 4.0 * WINDOW_US);
+    tuned = $realtime;
+    wait_us(60.0);
+    stop_polling();
+    segment_close();
+
+    analyse_sync();
+    resend = timeout_after(word_written + 10.0 * period_ns);
+    if (resend < 0 || tick_time(0, resend) > tuned - 100.0 * period_ns) begin
+      miss("mask_core_reset: no timeout on band 0 after its word was written");
+    end else begin
+      add_item(ITEM_LOAD, adc_edge_at(tick_time(0, resend)) + 1, adc_edge_at(tick_time(0, resend)) + 20,
+               32'h4000_0000, tick_time(0, resend), "band 0 word resent at a timeout on disabled band 0");
+    end
+    collect_retunes(0);
+    analyse_chain();
+    check_timeouts(changes_at_reset + 1);
+    check_band_changes(core_release_time, "mask_core_reset");
+
+    for (int d = decisions_at_reset; d < decision_time.size(); d++) begin
+      if (decision_band[d] != 3) miss($sformatf("mask_core_reset: decision %0d after core reset with band 0 disabled", decision_band[d]));
+    end
+    for (int n = changes_at_reset + 1; n < band_change_time.size(); n++) begin
+      if (band_change_to[n] != 3) miss($sformatf("mask_core_reset: band changed to %0d after core reset", band_change_to[n]));
+    end
+    masked_hits = masked_between(core_release_time, tuned);
+    if (masked_hits == 0) miss("mask_core_reset: no hit on disabled band 0, so nothing is tested");
+    if (strobes_after(0, core_release_time) != 0) miss("mask_core_reset: demod_sync on disabled band 0");
+    if (hits_seen == 0) miss("mask_core_reset: no search started once band 3 was tuned");
+    note($sformatf("mask_core_reset: %0d hits on disabled band 0, band 3 tuned %0.0f ns after release, %0d searches on band 3",
+                   masked_hits, tuned - core_release_time, hits_seen));
   endtask
