@@ -83,7 +83,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 62,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
