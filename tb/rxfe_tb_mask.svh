@@ -1052,10 +1052,14 @@
     pulse_core_reset(40, 3.7);
     if (demod_band !== 3'd0) miss("mask_core_reset: demod_band not 0 after core reset");
     set_threshold(0);
-    wait_us(20.0);
+
+    // The new word must reach the mixer after the outputs that place the
+    // segment's decimation phase, which end about 25 us after release,
+    // because that placement varies no word load inside its outputs
+    wait_us(40.0);
     set_word(0, 32'h4000_0000);
     word_written = $realtime;
-    wait_us(80.0);
+    wait_us(60.0);
     if (int'(last_status[1:0]) != STATE_SEARCH) miss("mask_core_reset: state left search on disabled band 0");
     if (demod_band !== 3'd0) miss("mask_core_reset: band moved after core reset without a noise table");
     if (decision_time.size() != decisions_at_reset) miss("mask_core_reset: decision reported without a noise table");
