@@ -997,9 +997,11 @@
     if (strobes_after(-1, written) != 0) miss("mask_held: demod_sync with no band enabled");
     check_masked_decisions("mask_held");
 
-    // The case must give the hits that search is to ignore. The late copies
-    // at band 5 also give a hit through band 6's word, so the copies at band
-    // 6 are counted only from the buffer's delay after their segment starts.
+    // The case must give the hits that search is to ignore. The retune to
+    // band 6 comes while band 5 copies still arrive, and the correlator
+    // window then still holds band 5 samples from before the retune, which
+    // give a hit on band 6. The copies at band 6 are therefore counted only
+    // from the buffer's delay after their segment starts.
     late_hits = masked_between(resumed[1] - 64.0 * period_ns, left[1]);
     copies_in = adc_time[play_start_edge + segment_first_sample[8] + delay_samples(delay_shadow)];
     none_hits = masked_between(copies_in, $realtime);
