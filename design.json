@@ -83,7 +83,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 62,
+    "seconds": 67,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
