@@ -83,14 +83,14 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 67,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=bands +then=mask_decide +cases=tests/cases/",
       "+test=retune_cfg",
       "+test=rst_adc",
-      "+test=rst_core",
+      "+test=rst_core +then=mask_core_reset",
       "+test=rst_cfg",
       "+test=quiet +then=mask_held +cases=tests/cases/",
       "+test=frames +then=mask_edge +cases=tests/cases/",
