@@ -1204,32 +1204,39 @@ spectrum           the decision of every window, none included, over a quiet slo
                    closes on its 65th window and band sums a few LSB apart
 =================  ===========================================================================
 
-The patch of release 1.2 adds the runs below to the patched copy's bench.
-The sign-off takes twelve runs, so each follows one of the runs above in
-the same simulation, and reads its cases from the patched copy. In the
-locked axi run the unmapped words probed move from 0x028 to 0x02C to
-0x038, because 0x028 is now BAND_MASK.
+The band mask runs below came with release 1.2 and are part of the bench
+since release 1.3, which adds mask_core_reset. The sign-off takes twelve
+runs, so each follows one of the runs above in the same simulation. In the
+axi run the unmapped words probed are 0x02C to 0x038, because 0x028 is
+BAND_MASK. The twelve runs take 67 s in all (whole sign-off of release
+1.3).
 
-==============  ================  ==========================================================
-Run             After             Checks
-==============  ================  ==========================================================
-mask_decide     bands             the decision under a table of masks, with ties, against
-                                  the model
-mask_none       timeout_hit       no decision and no retune to a new band with no band
-                                  enabled
-mask_held       quiet             band 2 disabled in HOLD and band 5 in SYNC, each kept with
-                                  its strobes until SYNC ends, then a search that takes no
-                                  hit on the disabled band and retunes to band 6 at the
-                                  timeout, and no hit and no strobe with no band enabled
-mask_edge       frames            a BAND_MASK write one cfg cycle before, on and after the
-                                  take edge of a window
-mask_access     axi               reset value, reads, writes to bits 31:8, byte strobes,
-                                  OKAY responses
-mask_cfg_reset  axi               a cfg reset with a decision in flight, and a write and a
-                                  read of BAND_MASK in the first cfg cycle after it
-fir_timing      after_reset       every FIR2 output cycle against the insert schedule of
-                                  the model
-==============  ================  ==========================================================
+================  ================  ==========================================================
+Run               After             Checks
+================  ================  ==========================================================
+mask_decide       bands             the decision under a table of masks, with ties, against
+                                    the model
+mask_none         timeout_hit       no decision and no retune to a new band with no band
+                                    enabled
+mask_held         quiet             band 2 disabled in HOLD and band 5 in SYNC, each kept with
+                                    its strobes until SYNC ends, then a search that takes no
+                                    hit on the disabled band and retunes to band 6 at the
+                                    timeout, and no hit and no strobe with no band enabled;
+                                    the sync model reads BAND_MASK on the edge of each tick,
+                                    and every decision is held against the expected file
+mask_core_reset   rst_core          a core reset in mid-traffic with BAND_MASK 0xFE: no
+                                    decision, search or strobe on band 0, its word resent at
+                                    the mixer 7 adc cycles after a timeout, the retune to
+                                    band 3, and the baseband against the chain model
+mask_edge         frames            a BAND_MASK write one cfg cycle before, on and after the
+                                    take edge of a window
+mask_access       axi               reset value, reads, writes to bits 31:8, byte strobes,
+                                    OKAY responses
+mask_cfg_reset    axi               a cfg reset with a decision in flight, and a write and a
+                                    read of BAND_MASK in the first cfg cycle after it
+fir_timing        after_reset       every FIR2 output cycle against the insert schedule of
+                                    the model
+================  ================  ==========================================================
 
 The workload run gives the three figures that the specification bounds.
 ``baseband_msps`` must be at least 1.5625, ``fft_msps`` at least 25.0 and
