@@ -24,27 +24,31 @@ The function, clocking and capture protocol are given in the
 Sheetflood-RXFE Specification, and every port and register in the
 Sheetflood-RXFE Interface document.
 
-These notes describe release 1.2 beside release 1.1. Release 1.2 (commit
-048e1e0) adds the register BAND_MASK as a functional ECO on the routed
-layout of release 1.1. It keeps the pins, the outline, the placement of
-every release 1.1 cell, the clock trees and every latency at the ports,
-and at BAND_MASK's reset value the block behaves as release 1.1 at every
-port except the read data of offset 0x028. The register is described in
-the Register Map section of the Sheetflood-RXFE Interface document.
-Release 1.1 (layout of commit 9aa1433) keeps the function, the pins, the
-outline and every latency at the ports of release 1.0 (commit 650cb36,
-layout of commit bb844c2). Most register banks are clocked through clock
-gates, and the registers that hold samples are written once per sample,
-which brings the power at the workload from 73.74 mW down to 41.17 mW.
+These notes describe release 1.3 beside release 1.2. Release 1.3 (commit
+0dcc1dd) is laid out again from the RTL, into which the band mask of release
+1.2 has been folded, and it holds spare cells for later metal-only changes
+(see Spare Cells). It keeps the outline, the pins, the function and the
+register map of release 1.2. Its clock insertion delays and port margins
+come from the new layout, and they are given below beside those of release
+1.2.
 
-The figures of release 1.2 come from the whole sign-off run and the own
-checks of ``make signoff`` on commit 048e1e0, in which every check passed.
-The figures of release 1.1 come from the sign-off runs of the release 1.1
-layout unless another run is named. These were two runs of sign-off, each
-limited to a part of its checks. Between them they ran every check but
-DRC, coverage, mutants and the release checks of the project (lock,
-frozen, rebuilt, levels and faults), and every check they ran passed. The
-figures of release 1.0 come from the whole sign-off run of commit bb844c2.
+Release 1.2 (commit 048e1e0) adds the register BAND_MASK as a functional ECO
+on the routed layout of release 1.1. It keeps the pins, the outline, the
+placement of every release 1.1 cell, the clock trees and every latency at
+the ports, and at BAND_MASK's reset value the block behaves as release 1.1
+at every port except the read data of offset 0x028. The register is
+described in the Register Map section of the Sheetflood-RXFE Interface
+document. Release 1.1 (layout of commit 9aa1433) clocks most register banks
+through clock gates and writes the registers that hold samples once per
+sample, which brought the power at the workload from the 73.74 mW of
+release 1.0 down to 41.17 mW.
+
+The figures of release 1.3 come from the whole sign-off run of release 1.3
+and from the project's own checks on its layout, each named by its make
+target. The figures of release 1.2 come from the whole sign-off run and the
+own checks of ``make signoff`` on commit 048e1e0, in which every check
+passed. Where release 1.1 is named, its figures come from the sign-off runs
+of the release 1.1 layout unless another run is named.
 
 Pins
 ====
@@ -54,14 +58,14 @@ interface. The ADC, the functional clocks and the core and adc resets are
 on the west edge, the demodulator port on the south edge below the
 correlator, and the AXI4-Lite slave, the cfg reset and the test pins on the
 east edge. The north edge has no pin. Every port meets a buffer inside the
-block, which the sign-off electrical check confirmed in the sign-off runs
-of the release 1.1 layout. The abstract gives the antenna areas of each
+block, which the electrical check of the whole sign-off run of release 1.3
+confirmed. The abstract gives the antenna areas of each
 signal pin for the chip's antenna check.
 
 The tables below are written from the routed layout by ``make pin-table``,
 and ``make pin-table-check`` fails when they no longer match the layout. They
-match the release 1.1 layout and the release 1.2 layout, which keeps every
-pin.
+match the release 1.2 layout and the release 1.3 layout, both of which keep
+every pin of release 1.1.
 
 .. include:: pins.rst
 
@@ -93,14 +97,14 @@ chip's constraints cfg_clk must be generated at the clock unit's divider
 from the same source as core_clk, so that these paths are timed with both
 real arrivals. Any difference between the two arrivals at the pins comes
 out of the margin of those paths and must be checked in the chip's timing.
-In release 1.2 the paths from BAND_MASK to the band detector and to the
+Since release 1.2 the paths from BAND_MASK to the band detector and to the
 sync control's band register join them, timed in one core period with no
 exception.
 
 Gating
 ------
 
-In release 1.1 most register banks are clocked through one of 113 bank
+Since release 1.1 most register banks are clocked through one of 113 bank
 gates, which join the FFT and detector gate of release 1.0. Every gate
 stands beside the clock controller of its domain and takes the domain's
 root clock behind it, so the chip sees no gate at the block's pins and the
@@ -113,30 +117,38 @@ Insertion
 ---------
 
 Every port budget but that of the ADC is counted from the mean clock
-arrival at the block's port registers. The mean arrivals from the clock pin
-in both releases are listed below in ns, for release 1.1 from the sign-off
-runs of the release 1.1 layout.
+arrival at the block's port registers. The ECO of release 1.2 moved no mean
+arrival of release 1.1 by more than 0.01 ns. The mean arrivals from the
+clock pin of releases 1.1 and 1.3 are listed below in ns, for release 1.3
+from the clock check of its whole sign-off run.
 
 ========  =======  ========  ========  ========  ========  ========  ========
-Clock     Mode     Slow 1.0  Slow 1.1  Typ 1.0   Typ 1.1   Fast 1.0  Fast 1.1
+Clock     Mode     Slow 1.1  Slow 1.3  Typ 1.1   Typ 1.3   Fast 1.1  Fast 1.3
 ========  =======  ========  ========  ========  ========  ========  ========
-core_clk  func     2.12      2.04      1.41      1.35      0.99      0.94
-adc_clk   func     1.20      1.38      0.77      0.88      0.53      0.60
-cfg_clk   func     1.75      2.00      1.15      1.32      0.81      0.93
-scan_clk  shift    2.23      2.24      1.45      1.46      1.01      1.01
-core_clk  capture  2.44      2.39      1.60      1.56      1.12      1.08
-adc_clk   capture  1.52      1.69      0.97      1.08      0.66      0.73
-scan_clk  capture  2.18      2.19      1.39      1.40      0.97      0.96
+core_clk  func     2.04      2.00      1.35      1.32      0.94      0.91
+adc_clk   func     1.38      1.39      0.88      0.90      0.60      0.61
+cfg_clk   func     2.00      2.00      1.32      1.32      0.93      0.92
+scan_clk  shift    2.24      2.16      1.46      1.41      1.01      0.98
+core_clk  capture  2.39      2.34      1.56      1.52      1.08      1.05
+adc_clk   capture  1.69      1.70      1.08      1.09      0.73      0.74
+scan_clk  capture  2.19      2.10      1.40      1.34      0.96      0.92
 ========  =======  ========  ========  ========  ========  ========  ========
 
-In release 1.1 the port registers of each clock were clocked within
-0.09 ns of their mean in func, 0.12 ns in capture and 0.17 ns in shift
-(release 1.0: 0.06 ns in func and 0.09 ns in shift). The worst clock pin
-slew was 79.3 ps at the typical corner. The ECO of release 1.2 moves no
-mean arrival by more than 0.01 ns, the port registers stay within 0.09 ns
-of their mean in func, 0.12 ns in capture and 0.17 ns in shift, and the
-worst clock pin slew is 114.3 ps, at the new flop
-u_detector.u_bands.mask_taken[7].
+The spread of the port registers about their mean and the worst clock pin
+slew are listed below. The spread is the largest over the clocks and
+corners of the mode, and the slew is taken at the typical corner.
+
+=====================  =======================  ==============================
+Figure                 Release 1.2              Release 1.3
+=====================  =======================  ==============================
+Port registers, func   within 0.09 ns           within 0.09 ns
+Port registers,        within 0.12 ns           within 0.11 ns
+capture
+Port registers, shift  within 0.17 ns           within 0.15 ns
+Clock pin slew         114.3 ps, at the flop    97.8 ps, at the flop
+                       u_detector.u_bands.      u_fft.u_stage_3.out_i[6]
+                       mask_taken[7]
+=====================  =======================  ==============================
 
 Constraints
 ===========
