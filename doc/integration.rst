@@ -219,23 +219,26 @@ weaker driver or a larger load must be covered by the chip's own timing,
 within the slews and loads that the timing models hold for (see Timing
 Models).
 The margins that the block leaves at its outputs are listed below, for
-release 1.1 from the sign-off runs of the release 1.1 layout and for
-release 1.2 from its whole sign-off run. The worst port is the same in
-both releases.
+each release from its whole sign-off run.
 
-============  =======  ======  =================  =================  ===============
-Check         Mode     Corner  Margin, 1.1 (ns)   Margin, 1.2 (ns)   Worst port
-============  =======  ======  =================  =================  ===============
-Output setup  func     slow    +3.248             +2.759             demod_band[0]
-Output setup  capture  slow    +3.248             +2.759             demod_band[0]
-Output setup  shift    slow    +20.348            +19.858            demod_band[0]
-Output hold   func     fast    +0.393             +0.393             s_axi_rdata[27]
-Output hold   capture  fast    +0.393             +0.393             s_axi_rdata[27]
-Output hold   shift    fast    +0.351             +0.351             s_axi_rdata[27]
-============  =======  ======  =================  =================  ===============
+============  =======  ======  ========  ===============  ========  ===============
+Check         Mode     Corner  1.2 (ns)  Worst port, 1.2  1.3 (ns)  Worst port, 1.3
+============  =======  ======  ========  ===============  ========  ===============
+Output setup  func     slow    +2.759    demod_band[0]    +3.305    demod_band[0]
+Output setup  capture  slow    +2.759    demod_band[0]    +3.305    demod_band[0]
+Output setup  shift    slow    +19.858   demod_band[0]    +20.400   demod_band[0]
+Output hold   func     fast    +0.393    s_axi_rdata[27]  +0.175    s_axi_rdata[6]
+Output hold   capture  fast    +0.393    s_axi_rdata[27]  +0.175    s_axi_rdata[6]
+Output hold   shift    fast    +0.351    s_axi_rdata[27]  +0.123    s_axi_rdata[6]
+============  =======  ======  ========  ===============  ========  ===============
 
-The ECO of release 1.2 adds three loads to the net of the band register
-that drives demod_band, which takes 0.49 ns of its output setup margin.
+The ECO of release 1.2 added three loads to the net of the band register
+that drives demod_band, which took 0.49 ns of its output setup margin. In
+release 1.3 the band register drives two pins, a gate and a buffer that
+carries its other loads, so the margin is 0.55 ns above that of release
+1.2. The output hold margins of release 1.3 are 0.22 ns (func and capture)
+and 0.23 ns (shift) below those of release 1.2, and every output keeps a
+positive hold margin at every corner.
 
 Power
 =====
