@@ -258,27 +258,28 @@ Static Drop
 The block's share of the chip's IR budget is a static drop of 3% on each
 of VDD and VSS, counted from the block's TopMetal1 pins. The drop was taken
 at the typical corner over the workload run, with every strap held at an
-ideal supply. The worst drop of each release is listed below, for release
-1.1 from the sign-off runs of the release 1.1 layout.
+ideal supply. The worst drop of each release is listed below, from its
+whole sign-off run.
 
-=====  ================  ================  ==========================================  =====
-Net    Drop 1.0          Drop 1.1          Worst place in 1.1 (x, y in um)             Limit
-=====  ================  ================  ==========================================  =====
-VDD    0.093% (1.11 mV)  0.054% (0.65 mV)  64x64 column, channel between the           3%
-                                           correlator and stage 4 SRAMs
-                                           (1,677.4, 744.2)
-VSS    0.069% (0.82 mV)  0.051% (0.61 mV)  logic band under the 64x64 column           3%
-                                           (1,963.6, 377.7)
-=====  ================  ================  ==========================================  =====
+=====  =======  ==================  ==========================================
+Net    Release  Drop                Worst place (x, y in um)
+=====  =======  ==================  ==========================================
+VDD    1.2      0.0545% (0.65 mV)   64x64 column, channel between the
+                                    correlator and stage 4 SRAMs
+                                    (1,677.4, 744.2)
+VDD    1.3      0.0618% (0.74 mV)   logic band under the 64x64 column
+                                    (1,914.1, 563.1)
+VSS    1.2      0.0507% (0.61 mV)   logic band under the 64x64 column
+                                    (1,963.6, 377.7)
+VSS    1.3      0.0742% (0.89 mV)   logic band under the 64x64 column
+                                    (2,014.0, 378.3)
+=====  =======  ==================  ==========================================
 
-In release 1.1 the worst drop takes 1.8% of the budget on VDD and 1.7% on
-VSS. In release 1.0 both worst places lay in the channel between the FFT
-stage 3 and stage 4 SRAMs. In the two rows of read registers under the pin
-edge of each SRAM, the drop of release 1.1 is at most 0.59 mV on VDD and
-0.42 mV on VSS, both under the correlator SRAM (``make rail-drop`` on the
-same analysis). Release 1.2 has the same worst places, with 0.0545% (0.65
-mV) on VDD and 0.0507% (0.61 mV) on VSS, and the same drop in the read
-register rows.
+In release 1.3 the worst drop takes 2.1% of the budget on VDD and 2.5% on
+VSS (release 1.2: 1.8% and 1.7%). In the two rows of read registers under
+the pin edge of each SRAM, ``make rail-drop`` on the same analysis gives at
+most 0.53 mV on VDD and 0.40 mV on VSS in release 1.3, and 0.59 mV and
+0.42 mV in release 1.2, in both releases under the correlator SRAM.
 
 The drop of the chip grid up to the straps adds to these figures. The
 figures hold only when every strap is fed, so a strap left unconnected by
@@ -288,27 +289,29 @@ Consumption
 -----------
 
 The power of the block in the workload run at the typical corner is listed
-below for the three releases, for release 1.1 from the sign-off runs of
-the release 1.1 layout. Releases 1.1 and 1.2 meet the goal of at most
-59 mW.
+below for three releases, each from its whole sign-off run or, for release
+1.1, from the sign-off runs of its layout. Every release listed meets the
+goal of at most 59 mW.
 
 =================  ===============  ===============  ===============
-Part               1.0 (mW)         1.1 (mW)         1.2 (mW)
+Part               1.1 (mW)         1.2 (mW)         1.3 (mW)
 =================  ===============  ===============  ===============
-Sequential         41.22            15.33            15.38
-Clock tree         14.20            9.94             10.03
-SRAMs              9.16             8.90             8.90
-Combinational      9.17             6.99             7.02
-Total              73.74            41.17            41.33
-Of which leakage   0.015            0.016            0.016
+Sequential         15.33            15.38            15.35
+Clock tree         9.94             10.03            9.70
+SRAMs              8.90             8.90             8.90
+Combinational      6.99             7.02             7.19
+Total              41.17            41.33            41.15
+Of which leakage   0.016            0.016            0.016
 =================  ===============  ===============  ===============
 
-Summed by unit from the per-instance power of the same runs, the FFT takes
-12.75 mW of release 1.1 and the correlator 7.16 mW, SRAMs included. The
-power of every unit and class is given in the run record Power of Release
-1.1. A gated bank draws clock power only on the edges where its gate opens,
-so the figures hold for the activity of the workload run. The activity
-comes from a simulation without cell delays, so glitch power is left out.
+Summed by unit from the per-instance power of the same runs by
+``scripts/power_table.py``, SRAMs included, the FFT takes 12.75 mW of
+release 1.1 and 12.88 mW of release 1.3, and the correlator 7.16 mW and
+7.17 mW. The power of every unit and class of release 1.1 is given in the
+run record Power of Release 1.1. A gated bank draws clock power only on
+the edges where its gate opens, so the figures hold for the activity of the
+workload run. The activity comes from a simulation without cell delays, so
+glitch power is left out.
 
 Resets
 ======
