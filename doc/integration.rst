@@ -405,12 +405,14 @@ set the tightest budget, 10.70 ns at the slow corner (9.50 ns after the
 shift mode's 1.2 ns of setup uncertainty), as derived in the Test section
 of the Sheetflood-RXFE Specification. ``make scan-en-delay`` times every
 scan enable against this rule with sign-off's parasitics. On the release
-1.1 layout the ``scan_en`` tree is nine cells deep and reaches the 8,187
-scan enables of the flops and gates within 1.19 to 2.23 ns at the slow
-corner and 0.54 to 1.08 ns at the fast corner. The least setup slack is
-8.13 ns at the slow corner and 8.49 ns at the fast corner, both at the test
-enable of the FFT stage 5 gate, and the hold slack at the last shift edge
-is at least 28.90 ns.
+1.3 layout the ``scan_en`` tree is nine cells deep with 1,207 buffers and
+reaches the 8,204 scan enables of the flops and gates within 1.02 to
+2.61 ns at the slow corner and 0.47 to 1.28 ns at the fast corner. The
+least setup slack is 7.72 ns at the slow corner, at a read data flop of the
+correlator history, and 8.24 ns at the fast corner, at a write flop of FFT
+stage 4. The hold slack at the last shift edge is at least 28.79 ns. On the
+release 1.2 layout the same check gave a setup slack of 8.13 ns at the slow
+corner and a hold slack of at least 28.91 ns.
 
 Scan Chains
 -----------
@@ -418,25 +420,26 @@ Scan Chains
 Every flop except those of the two clock controllers is on one of eight
 chains, and each chain stays within one clock domain. Chain n runs from
 scan_in[n] to scan_out[n]. The chains of both layouts are listed below,
-for release 1.1 as the scan stitch stage reported them and for release 1.2
-as the ECO's patch stage joined the 17 new flops to the chains of their
-domains.
+for release 1.2 as the ECO's patch stage joined its 17 new flops to the
+chains of their domains, and for release 1.3 from ``make check-floorplan``
+on its layout.
 
 =====  ======  ===========  ===========
-Chain  Domain  Flops (1.1)  Flops (1.2)
+Chain  Domain  Flops (1.2)  Flops (1.3)
 =====  ======  ===========  ===========
-0      core    1079         1080
-1      core    1080         1081
-2      core    1080         1081
-3      core    1079         1082
-4      core    1080         1082
-5      core    1080         1081
+0      core    1080         1081
+1      core    1081         1081
+2      core    1081         1081
+3      core    1082         1081
+4      core    1082         1081
+5      core    1081         1082
 6      adc     992          992
-7      cfg     603          611
+7      cfg     611          611
 =====  ======  ===========  ===========
 
-The 8,073 scan flops of release 1.1 need 1,080 shift cycles for a full
-load, 43.2 us at 25 MHz, and the 8,090 of release 1.2 need 1,082, 43.3 us. scan_out is tied low in the RTL and driven by the chains
+Both releases hold 8,090 scan flops and need 1,082 shift cycles for a full
+load, 43.3 us at 25 MHz. The spare flops of release 1.3 are on no chain
+(see Spare Cells). scan_out is tied low in the RTL and driven by the chains
 in the netlist.
 
 Keep-outs
