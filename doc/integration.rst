@@ -774,72 +774,89 @@ Checked
 
 The checks of both layouts and their results are listed below. For
 release 1.2 each ran in the whole sign-off run of commit 048e1e0 or among
-the project's checks that ``make signoff`` ran after it. For release 1.1
-each ran in the sign-off runs of the release 1.1 layout or among the
-project's checks on that layout, and DRC and LVS come from the whole
-sign-off run of the release commit a65c684.
+the project's checks that ``make signoff`` ran after it. For release 1.3
+each ran in the whole sign-off run of release 1.3 or is the project's own
+check of that name on its layout (``make clock-report``, ``make occ``,
+``make occ-gate``, ``make scan-en-delay`` and the others named in these
+notes).
 
 =======================================  ==================================  ==================================
-Check                                    Release 1.1                         Release 1.2
+Check                                    Release 1.2                         Release 1.3
 =======================================  ==================================  ==================================
-Timing, three modes at three corners     met, setup +0.088 ns (slow, FFT     met, setup +0.086 ns (slow, the
-                                         stage 3 output), hold +0.089 ns     same path), hold +0.069 ns (fast,
-                                         (fast, delay-line SRAM data input)  shift, mask_taken[7] data input)
-Clock tree, skew and insertion per       skew 0.30 core, 0.34 adc, 0.22      the same, insertion 2.27 to
-domain                                   cfg, insertion 2.27 to 2.63 ns      2.63 ns
-Clock gate enables, 114 gates, three     setup at least +4.139 ns, hold at   setup at least +4.131 ns, hold at
-modes                                    least +0.470 ns                     least +0.470 ns
+Timing, three modes at three corners     met, setup +0.086 ns (slow, FFT     met, setup +0.619 ns (slow, FFT
+                                         stage 3 output), hold +0.069 ns     stage 3 held data), hold +0.094 ns
+                                         (fast, shift, mask_taken[7] data    (fast, capture, s_axi_araddr[5] to
+                                         input)                              the read index register)
+Clock tree, skew and insertion per       skew 0.30 core, 0.34 adc, 0.22      skew 0.42 core, 0.35 adc, 0.20
+domain, slow corner                      cfg, insertion 2.27 to 2.63 ns      cfg, insertion 2.29 to 2.64 ns
+Clock gate enables, 114 gates, three     setup at least +4.131 ns, hold at   setup at least +3.392 ns, hold at
+modes                                    least +0.470 ns                     least +0.485 ns
 Electrical rules, three corners          no pin over its limits              no pin over its limits
-Static drop                              0.0545% VDD, 0.0506% VSS            0.0545% VDD, 0.0507% VSS
-Power, workload run, typical corner      41.17 mW, goal 59 mW                41.33 mW, goal 59 mW
+Static drop                              0.0545% VDD, 0.0507% VSS            0.0618% VDD, 0.0742% VSS
+Power, workload run, typical corner      41.33 mW, goal 59 mW                41.15 mW, goal 59 mW
 Routing and antenna                      no violation, open or short         no violation, open or short
-LVS                                      match, 185,410 instances, 53,915    match, 185,235 instances, 54,048
+LVS                                      match, 185,235 instances, 54,048    match, 185,435 instances, 55,878
                                          nets, 185 ports                     nets, 185 ports
-DRC, kit's deck with its extra rules     0 markers, 862 rules                0 markers, 862 rules
-Frozen layout and ECO goals              n/a                                 ports, pins, outline, placement
-                                                                             and trees kept; 352 cells added,
-                                                                             235 removed, 0 moved, 989 nets
-                                                                             rerouted
+Frozen layout and ECO goals              ports, pins, outline, placement     n/a, laid out again from the RTL
+                                         and trees kept, 352 cells added,
+                                         235 removed, 0 moved, 989 nets
+                                         rerouted
 NWell rules at the SRAM stacks           no marker in either stack           no marker in either stack
 Floorplan, ports, scan chains and gate   every rule met                      every rule met
 test enables
-Equivalence of the final netlist         proved against the RTL, scan_en     proved against the patched RTL,
-                                         at 0, the RTL's unknowns free       and against release 1.1 with
-                                                                             BAND_MASK at 0xFF
+Equivalence of the final netlist         proved against the patched RTL,     proved against the RTL, scan_en
+                                         and against release 1.1 with        at 0
+                                         BAND_MASK at 0xFF
 Scan shift simulation, final netlist     pass, every chain at its length     pass, every chain at its length
 Four-state simulation after reset        no control output unknown           no control output unknown
 Clock controller simulation              pass at every phase                 pass at every phase
-Clock controller simulation with delays  pass at slow and fast               pass at slow and fast, 22
-                                                                             violations at slow in windowed
-                                                                             classes
-scan_en against the test protocol        setup +8.128 ns (slow), hold        setup +8.128 ns (slow), hold
-                                         +28.898 ns                          +28.912 ns
-Testbench on the synthesized and final   pass, every run                     pass, every run and the seven
-netlists                                                                     band mask and FIR runs
-Testbench coverage, RTL                  98.8% of lines, 98.4% of branches   98.8% of lines, 98.4% of branches
-Mutants, RTL                             27 of 30, 19 of 20 in control       27 of 30, 20 of 20 in control
+Clock controller simulation with delays  pass at slow and fast, 22           pass at fast, fail at slow with 3
+                                         violations at slow in windowed      of 32 violations outside the
+                                         classes                             windowed classes
+scan_en against the test protocol        setup +8.128 ns (slow), hold        setup +7.717 ns (slow), hold
+                                         +28.912 ns                          +28.793 ns
 Pin tables against the layout            match                               match
-Hand-off constraints                     every object matched, three modes   every object matched, three modes
-Timing models against the block          every arc within 3.8 ps             every arc within 10.0 ps
 =======================================  ==================================  ==================================
+
+The checks below have results for release 1.2 only.
+
+=======================================  ==================================
+Check                                    Release 1.2
+=======================================  ==================================
+DRC, kit's deck with its extra rules     0 markers, 862 rules
+Testbench on the synthesized and final   pass, every run and the seven
+netlists                                 band mask and FIR runs
+Testbench coverage, RTL                  98.8% of lines, 98.4% of branches
+Mutants, RTL                             27 of 30, 20 of 20 in control
+Hand-off constraints                     every object matched, three modes
+Timing models against the block          every arc within 10.0 ps
+=======================================  ==================================
 
 The equivalence proofs are the project's own runs. Sign-off's check of
 the release 1.2 netlist against the patched RTL proved all but 440 of its
 26,121 compare points, and 64 random runs of 20,000 cycles found no
-difference at those 440 (release 1.1: 330 of 26,070).
+difference at those 440. Sign-off's check of the release 1.3 netlist
+against its synthesized netlist proved every one of its 26,121 compare
+points.
 
-On the release 1.2 layout the clock controller simulation with delays
-reported 22 timing check violations at the slow corner and none at the
-fast corner, each in a class with a window of its own: two before the
-resets are released, two at FIFO pointer synchronizers as scan_en rises
-in func, and 18 at domain resets as test_mode rises. On the release 1.1
-layout it ran with sign-off's parasitics. It reported 31 timing check violations at the
-slow corner and none at the fast corner. Each of the 31 falls in a class
-of the bench's list of violation classes, which gives the cause of each.
-Two lie before the resets are released, two at FIFO pointer synchronizers
-as scan_en rises in func, and 27 at domain resets as test_mode rises. The
-method and the classes of release 1.0 are described in the run record
-Clock Controllers with Delays.
+The clock controller simulation with delays sorts each timing check
+violation into a class of the bench's list of violation classes, which
+gives the cause of each and the window in which it may occur. The method
+and the classes of release 1.0 are described in the run record Clock
+Controllers with Delays. On the release 1.2 layout the simulation reported
+22 violations at the slow corner and none at the fast corner, each in its
+class: two before the resets are released, two at FIFO pointer
+synchronizers as scan_en rises in func, and 18 at domain resets as
+test_mode rises.
+
+On the release 1.3 layout the clock pulses were exact at both corners, and
+the fast corner reported no violation. The slow corner reported 32
+violations. Of these, 29 fall in their classes: seven before the resets
+are released, 20 at the scan_en synchronizers of the clock controllers and
+two at FIFO pointer synchronizers. The other three are setup checks at two
+read data flops of the raw sample FIFO (``u_raw_fifo.rd_data[5]`` and
+``u_raw_fifo.rd_data[7]``), missed by 3 to 4 ps, which no class covers, so
+``make occ-gate`` fails on this layout.
 
 Not Checked
 -----------
