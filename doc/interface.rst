@@ -165,7 +165,9 @@ behaves exactly as release 1.1 as long as no access addresses 0x028. In
 release 1.1 that word was unmapped: a read returned 0 with SLVERR and a
 write changed nothing, so software tells the releases apart by the
 response to a read of 0x028, since ID is unchanged. Software written for
-release 1.1 that writes 0 to 0x028 now disables every band.
+release 1.1 that writes 0 to 0x028 now disables every band. Release 1.3
+has the register map, the ports and the behaviour of release 1.2, BAND_MASK
+included, and the same ID, so software treats the two releases alike.
 
 The STATUS fields relate to BAND_MASK as follows. DECISION is always a band
 that was enabled when its window's mask was taken, and DECISION_SEQ does
