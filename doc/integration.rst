@@ -598,10 +598,10 @@ Hand-off Views
 
 The views are built by ``make handoff`` from the routed layout and
 sign-off's extraction, into build/handoff/. They are listed below. The
-views of release 1.2 were written from the ECO layout by ``make signoff``
-on commit 048e1e0, with the parasitics of its whole sign-off run. Those of
-release 1.1 were written from the layout of commit 9aa1433 with the
-parasitics of the sign-off runs of the release 1.1 layout.
+views of release 1.3 were written from its layout by ``make handoff``, with
+the parasitics of the whole sign-off run of release 1.3. Those of release
+1.2 were written from the ECO layout by ``make signoff`` on commit 048e1e0,
+with the parasitics of its whole sign-off run.
 
 =========  ==================================  =============================================  ================================
 View       Files                               Content                                        Corners or modes
@@ -719,11 +719,38 @@ load would pass.
 Results
 -------
 
-The check was run on the release 1.2 layout by ``make signoff`` on commit
+The check was run on the release 1.3 layout by ``make handoff-check``,
+with the views that ``make handoff`` wrote from the parasitics of the whole
+sign-off run of release 1.3. Its results are listed below. Each line
+compares every arc at the nine points of the grid, and gives the difference
+of largest size, the model less the block.
+
+=======  ======  ====  ==========  ================  ================================================  ======
+Mode     Corner  Arcs  Clock pins  Worst difference  Worst arc, slew and load                          Result
+=======  ======  ====  ==========  ================  ================================================  ======
+func     slow    608   3           +2.5 ps           s_axi_rdata[6] clock to output, 0.02 ns, 150 fF   pass
+func     fast    608   3           +1.4 ps           s_axi_wvalid setup, 0.02 ns, 5 fF                 pass
+func     typ     608   3           +2.8 ps           demod_band[0] clock to output, 0.5 ns, 150 fF     pass
+shift    slow    692   3           -25.7 ps          core_rst_n setup, 0.5 ns, 5 fF                    fail
+shift    fast    692   3           -19.5 ps          core_rst_n setup, 0.5 ns, 5 fF                    pass
+shift    typ     692   3           -22.6 ps          core_rst_n setup, 0.5 ns, 5 fF                    fail
+capture  slow    620   3           +3.0 ps           demod_i[2] clock to output, 0.5 ns, 50 fF         pass
+capture  fast    620   3           +1.9 ps           demod_band[2] clock to output, 0.5 ns, 150 fF     pass
+capture  typ     620   3           +2.8 ps           demod_band[0] clock to output, 0.5 ns, 150 fF     pass
+=======  ======  ====  ==========  ================  ================================================  ======
+
+In shift the models of release 1.3 give core_rst_n and adc_rst_n a setup
+to scan_clk that is shorter than the block's. The difference reaches
+17.0 ps at an input slew of 0.15 ns and 25.7 ps at 0.5 ns, and at 0.5 ns it
+exceeds the 20 ps bound at the slow corner (12 comparisons) and the typical
+corner (12 comparisons), so ``make handoff-check`` fails on this layout.
+The models are optimistic on these arcs, so the chip must add 26 ps to
+the setup of both pins in shift, or time them with the netlist and the
+extraction. Every other arc of release 1.3 agrees within 4.0 ps.
+
+The same check on the release 1.2 layout ran in ``make signoff`` on commit
 048e1e0, with the views that ``make handoff`` wrote from the parasitics of
-its whole sign-off run. Its results are listed below. Each line compares
-every arc at the nine points of the grid, and gives the difference of
-largest size, the model less the block.
+its whole sign-off run, and gave the results below.
 
 =======  ======  ====  ==========  ================  ================================================  ======
 Mode     Corner  Arcs  Clock pins  Worst difference  Worst arc, slew and load                          Result
@@ -741,30 +768,14 @@ capture  typ     620   3           +3.0 ps           demod_band[1] clock to outp
 
 The worst arcs of release 1.2 are those of demod_band, whose register net
 the ECO loads with three more pins. The models state them up to 10 ps
-late, so they are pessimistic for setup at the chip. The same check on the
-release 1.1 layout, with the views written from the parasitics of the
-sign-off runs of that layout, gave the results below.
+late, so they are pessimistic for setup at the chip.
 
-=======  ======  ====  ==========  ================  ================================================  ======
-Mode     Corner  Arcs  Clock pins  Worst difference  Worst arc, slew and load                          Result
-=======  ======  ====  ==========  ================  ================================================  ======
-func     slow    608   3           +3.7 ps           demod_band[2] clock to output, 0.5 ns, 50 fF      pass
-func     fast    608   3           +1.6 ps           demod_q[4] clock to output, 0.5 ns, 150 fF        pass
-func     typ     608   3           +2.9 ps           demod_band[0] clock to output, 0.5 ns, 150 fF     pass
-shift    slow    692   3           +3.8 ps           demod_band[2] clock to output, 0.02 ns, 50 fF     pass
-shift    fast    692   3           +1.7 ps           demod_i[7] clock to output, 0.5 ns, 150 fF        pass
-shift    typ     692   3           +3.0 ps           demod_band[0] clock to output, 0.02 ns, 150 fF    pass
-capture  slow    620   3           +3.7 ps           demod_band[2] clock to output, 0.5 ns, 50 fF      pass
-capture  fast    620   3           +2.0 ps           demod_band[0] clock to output, 0.5 ns, 150 fF     pass
-capture  typ     620   3           +3.0 ps           demod_band[1] clock to output, 0.5 ns, 150 fF     pass
-=======  ======  ====  ==========  ================  ================================================  ======
-
-Every insertion delay of the three modes agrees within 0.3 ps. The check's
-list of known model differences gives the setup of occ_core_double in shift
-a bound of 25 ps with its reason. On the release 1.0 layout the shift
-models were up to 22 ps optimistic on that arc at 0.5 ns of slew. On the
-release 1.1 layout it agrees within 0.1 ps at every point, so no arc needed
-the wider bound, and the chip needs no added margin on that pin.
+On the release 1.3 layout every insertion delay of the three modes agrees
+within 0.3 ps. The check's list of known model differences gives the setup of
+occ_core_double in shift a bound of 25 ps with its reason. On the release
+1.0 layout the shift models were up to 22 ps optimistic on that arc at
+0.5 ns of slew. On the release 1.3 layout it agrees within 0.1 ps at every
+point, so the chip needs no added margin on that pin.
 
 Checks
 ======
@@ -816,6 +827,11 @@ Clock controller simulation with delays  pass at slow and fast, 22           pas
 scan_en against the test protocol        setup +8.128 ns (slow), hold        setup +7.717 ns (slow), hold
                                          +28.912 ns                          +28.793 ns
 Pin tables against the layout            match                               match
+Hand-off constraints                     every object matched, three modes   every object matched, three modes
+Timing models against the block          every arc within 10.0 ps            fail in shift at slow and typical,
+                                                                             reset setup arcs up to 25.7 ps
+                                                                             optimistic, every other arc within
+                                                                             4.0 ps
 =======================================  ==================================  ==================================
 
 The checks below have results for release 1.2 only.
@@ -828,8 +844,6 @@ Testbench on the synthesized and final   pass, every run and the seven
 netlists                                 band mask and FIR runs
 Testbench coverage, RTL                  98.8% of lines, 98.4% of branches
 Mutants, RTL                             27 of 30, 20 of 20 in control
-Hand-off constraints                     every object matched, three modes
-Timing models against the block          every arc within 10.0 ps
 =======================================  ==================================
 
 The equivalence proofs are the project's own runs. Sign-off's check of
