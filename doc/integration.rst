@@ -30,7 +30,9 @@ These notes describe release 1.3 beside release 1.2. Release 1.3 (commit
 (see Spare Cells). It keeps the outline, the pins, the function and the
 register map of release 1.2. Its clock insertion delays and port margins
 come from the new layout, and they are given below beside those of release
-1.2.
+1.2. Two of the project's checks fail on the release 1.3 layout: the clock
+controller simulation with delays at the slow corner, and the timing model
+check in shift (see Checks and Timing Models).
 
 Release 1.2 (commit 048e1e0) adds the register BAND_MASK as a functional ECO
 on the routed layout of release 1.1. It keeps the pins, the outline, the
@@ -786,10 +788,9 @@ Checked
 The checks of both layouts and their results are listed below. For
 release 1.2 each ran in the whole sign-off run of commit 048e1e0 or among
 the project's checks that ``make signoff`` ran after it. For release 1.3
-each ran in the whole sign-off run of release 1.3 or is the project's own
-check of that name on its layout (``make clock-report``, ``make occ``,
-``make occ-gate``, ``make scan-en-delay`` and the others named in these
-notes).
+each ran in the whole sign-off run of release 1.3 or as one of the
+project's own checks on its layout, such as ``make clock-report``, ``make
+occ-gate`` and ``make scan-en-delay``.
 
 =======================================  ==================================  ==================================
 Check                                    Release 1.2                         Release 1.3
