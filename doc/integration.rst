@@ -24,27 +24,33 @@ The function, clocking and capture protocol are given in the
 Sheetflood-RXFE Specification, and every port and register in the
 Sheetflood-RXFE Interface document.
 
-These notes describe release 1.2 beside release 1.1. Release 1.2 (commit
-048e1e0) adds the register BAND_MASK as a functional ECO on the routed
-layout of release 1.1. It keeps the pins, the outline, the placement of
-every release 1.1 cell, the clock trees and every latency at the ports,
-and at BAND_MASK's reset value the block behaves as release 1.1 at every
-port except the read data of offset 0x028. The register is described in
-the Register Map section of the Sheetflood-RXFE Interface document.
-Release 1.1 (layout of commit 9aa1433) keeps the function, the pins, the
-outline and every latency at the ports of release 1.0 (commit 650cb36,
-layout of commit bb844c2). Most register banks are clocked through clock
-gates, and the registers that hold samples are written once per sample,
-which brings the power at the workload from 73.74 mW down to 41.17 mW.
+These notes describe release 1.3 beside release 1.2. Release 1.3 (commit
+0dcc1dd) is laid out again from the RTL, into which the band mask of release
+1.2 has been folded, and it holds spare cells for later metal-only changes
+(see Spare Cells). It keeps the outline, the pins, the function and the
+register map of release 1.2. Its clock insertion delays and port margins
+come from the new layout, and they are given below beside those of release
+1.2. Two of the project's checks fail on the release 1.3 layout: the clock
+controller simulation with delays at the slow corner, and the timing model
+check in shift (see Checks and Timing Models).
 
-The figures of release 1.2 come from the whole sign-off run and the own
-checks of ``make signoff`` on commit 048e1e0, in which every check passed.
-The figures of release 1.1 come from the sign-off runs of the release 1.1
-layout unless another run is named. These were two runs of sign-off, each
-limited to a part of its checks. Between them they ran every check but
-DRC, coverage, mutants and the release checks of the project (lock,
-frozen, rebuilt, levels and faults), and every check they ran passed. The
-figures of release 1.0 come from the whole sign-off run of commit bb844c2.
+Release 1.2 (commit 048e1e0) adds the register BAND_MASK as a functional ECO
+on the routed layout of release 1.1. It keeps the pins, the outline, the
+placement of every release 1.1 cell, the clock trees and every latency at
+the ports, and at BAND_MASK's reset value the block behaves as release 1.1
+at every port except the read data of offset 0x028. The register is
+described in the Register Map section of the Sheetflood-RXFE Interface
+document. Release 1.1 (layout of commit 9aa1433) clocks most register banks
+through clock gates and writes the registers that hold samples once per
+sample, which brought the power at the workload from the 73.74 mW of
+release 1.0 down to 41.17 mW.
+
+The figures of release 1.3 come from the whole sign-off run of release 1.3
+and from the project's own checks on its layout, each named by its make
+target. The figures of release 1.2 come from the whole sign-off run and the
+own checks of ``make signoff`` on commit 048e1e0, in which every check
+passed. Where release 1.1 is named, its figures come from the sign-off runs
+of the release 1.1 layout unless another run is named.
 
 Pins
 ====
@@ -54,14 +60,14 @@ interface. The ADC, the functional clocks and the core and adc resets are
 on the west edge, the demodulator port on the south edge below the
 correlator, and the AXI4-Lite slave, the cfg reset and the test pins on the
 east edge. The north edge has no pin. Every port meets a buffer inside the
-block, which the sign-off electrical check confirmed in the sign-off runs
-of the release 1.1 layout. The abstract gives the antenna areas of each
+block, which the electrical check of the whole sign-off run of release 1.3
+confirmed. The abstract gives the antenna areas of each
 signal pin for the chip's antenna check.
 
 The tables below are written from the routed layout by ``make pin-table``,
 and ``make pin-table-check`` fails when they no longer match the layout. They
-match the release 1.1 layout and the release 1.2 layout, which keeps every
-pin.
+match the release 1.2 layout and the release 1.3 layout, both of which keep
+every pin of release 1.1.
 
 .. include:: pins.rst
 
@@ -93,14 +99,14 @@ chip's constraints cfg_clk must be generated at the clock unit's divider
 from the same source as core_clk, so that these paths are timed with both
 real arrivals. Any difference between the two arrivals at the pins comes
 out of the margin of those paths and must be checked in the chip's timing.
-In release 1.2 the paths from BAND_MASK to the band detector and to the
+Since release 1.2 the paths from BAND_MASK to the band detector and to the
 sync control's band register join them, timed in one core period with no
 exception.
 
 Gating
 ------
 
-In release 1.1 most register banks are clocked through one of 113 bank
+Since release 1.1 most register banks are clocked through one of 113 bank
 gates, which join the FFT and detector gate of release 1.0. Every gate
 stands beside the clock controller of its domain and takes the domain's
 root clock behind it, so the chip sees no gate at the block's pins and the
@@ -113,30 +119,38 @@ Insertion
 ---------
 
 Every port budget but that of the ADC is counted from the mean clock
-arrival at the block's port registers. The mean arrivals from the clock pin
-in both releases are listed below in ns, for release 1.1 from the sign-off
-runs of the release 1.1 layout.
+arrival at the block's port registers. The ECO of release 1.2 moved no mean
+arrival of release 1.1 by more than 0.01 ns. The mean arrivals from the
+clock pin of releases 1.1 and 1.3 are listed below in ns, for release 1.3
+from the clock check of its whole sign-off run.
 
 ========  =======  ========  ========  ========  ========  ========  ========
-Clock     Mode     Slow 1.0  Slow 1.1  Typ 1.0   Typ 1.1   Fast 1.0  Fast 1.1
+Clock     Mode     Slow 1.1  Slow 1.3  Typ 1.1   Typ 1.3   Fast 1.1  Fast 1.3
 ========  =======  ========  ========  ========  ========  ========  ========
-core_clk  func     2.12      2.04      1.41      1.35      0.99      0.94
-adc_clk   func     1.20      1.38      0.77      0.88      0.53      0.60
-cfg_clk   func     1.75      2.00      1.15      1.32      0.81      0.93
-scan_clk  shift    2.23      2.24      1.45      1.46      1.01      1.01
-core_clk  capture  2.44      2.39      1.60      1.56      1.12      1.08
-adc_clk   capture  1.52      1.69      0.97      1.08      0.66      0.73
-scan_clk  capture  2.18      2.19      1.39      1.40      0.97      0.96
+core_clk  func     2.04      2.00      1.35      1.32      0.94      0.91
+adc_clk   func     1.38      1.39      0.88      0.90      0.60      0.61
+cfg_clk   func     2.00      2.00      1.32      1.32      0.93      0.92
+scan_clk  shift    2.24      2.16      1.46      1.41      1.01      0.98
+core_clk  capture  2.39      2.34      1.56      1.52      1.08      1.05
+adc_clk   capture  1.69      1.70      1.08      1.09      0.73      0.74
+scan_clk  capture  2.19      2.10      1.40      1.34      0.96      0.92
 ========  =======  ========  ========  ========  ========  ========  ========
 
-In release 1.1 the port registers of each clock were clocked within
-0.09 ns of their mean in func, 0.12 ns in capture and 0.17 ns in shift
-(release 1.0: 0.06 ns in func and 0.09 ns in shift). The worst clock pin
-slew was 79.3 ps at the typical corner. The ECO of release 1.2 moves no
-mean arrival by more than 0.01 ns, the port registers stay within 0.09 ns
-of their mean in func, 0.12 ns in capture and 0.17 ns in shift, and the
-worst clock pin slew is 114.3 ps, at the new flop
-u_detector.u_bands.mask_taken[7].
+The spread of the port registers about their mean and the worst clock pin
+slew are listed below. The spread is the largest over the clocks and
+corners of the mode, and the slew is taken at the typical corner.
+
+=====================  =======================  ==============================
+Figure                 Release 1.2              Release 1.3
+=====================  =======================  ==============================
+Port registers, func   within 0.09 ns           within 0.09 ns
+Port registers,        within 0.12 ns           within 0.11 ns
+capture
+Port registers, shift  within 0.17 ns           within 0.15 ns
+Clock pin slew         114.3 ps, at the flop    97.8 ps, at the flop
+                       u_detector.u_bands.      u_fft.u_stage_3.out_i[6]
+                       mask_taken[7]
+=====================  =======================  ==============================
 
 Constraints
 ===========
@@ -207,23 +221,26 @@ weaker driver or a larger load must be covered by the chip's own timing,
 within the slews and loads that the timing models hold for (see Timing
 Models).
 The margins that the block leaves at its outputs are listed below, for
-release 1.1 from the sign-off runs of the release 1.1 layout and for
-release 1.2 from its whole sign-off run. The worst port is the same in
-both releases.
+each release from its whole sign-off run.
 
-============  =======  ======  =================  =================  ===============
-Check         Mode     Corner  Margin, 1.1 (ns)   Margin, 1.2 (ns)   Worst port
-============  =======  ======  =================  =================  ===============
-Output setup  func     slow    +3.248             +2.759             demod_band[0]
-Output setup  capture  slow    +3.248             +2.759             demod_band[0]
-Output setup  shift    slow    +20.348            +19.858            demod_band[0]
-Output hold   func     fast    +0.393             +0.393             s_axi_rdata[27]
-Output hold   capture  fast    +0.393             +0.393             s_axi_rdata[27]
-Output hold   shift    fast    +0.351             +0.351             s_axi_rdata[27]
-============  =======  ======  =================  =================  ===============
+============  =======  ======  ========  ===============  ========  ===============
+Check         Mode     Corner  1.2 (ns)  Worst port, 1.2  1.3 (ns)  Worst port, 1.3
+============  =======  ======  ========  ===============  ========  ===============
+Output setup  func     slow    +2.759    demod_band[0]    +3.305    demod_band[0]
+Output setup  capture  slow    +2.759    demod_band[0]    +3.305    demod_band[0]
+Output setup  shift    slow    +19.858   demod_band[0]    +20.400   demod_band[0]
+Output hold   func     fast    +0.393    s_axi_rdata[27]  +0.175    s_axi_rdata[6]
+Output hold   capture  fast    +0.393    s_axi_rdata[27]  +0.175    s_axi_rdata[6]
+Output hold   shift    fast    +0.351    s_axi_rdata[27]  +0.123    s_axi_rdata[6]
+============  =======  ======  ========  ===============  ========  ===============
 
-The ECO of release 1.2 adds three loads to the net of the band register
-that drives demod_band, which takes 0.49 ns of its output setup margin.
+The ECO of release 1.2 added three loads to the net of the band register
+that drives demod_band, which took 0.49 ns of its output setup margin. In
+release 1.3 the band register drives two pins, a gate and a buffer that
+carries its other loads, so the margin is 0.55 ns above that of release
+1.2. The output hold margins of release 1.3 are 0.22 ns (func and capture)
+and 0.23 ns (shift) below those of release 1.2, and every output keeps a
+positive hold margin at every corner.
 
 Power
 =====
@@ -243,27 +260,28 @@ Static Drop
 The block's share of the chip's IR budget is a static drop of 3% on each
 of VDD and VSS, counted from the block's TopMetal1 pins. The drop was taken
 at the typical corner over the workload run, with every strap held at an
-ideal supply. The worst drop of each release is listed below, for release
-1.1 from the sign-off runs of the release 1.1 layout.
+ideal supply. The worst drop of each release is listed below, from its
+whole sign-off run.
 
-=====  ================  ================  ==========================================  =====
-Net    Drop 1.0          Drop 1.1          Worst place in 1.1 (x, y in um)             Limit
-=====  ================  ================  ==========================================  =====
-VDD    0.093% (1.11 mV)  0.054% (0.65 mV)  64x64 column, channel between the           3%
-                                           correlator and stage 4 SRAMs
-                                           (1,677.4, 744.2)
-VSS    0.069% (0.82 mV)  0.051% (0.61 mV)  logic band under the 64x64 column           3%
-                                           (1,963.6, 377.7)
-=====  ================  ================  ==========================================  =====
+=====  =======  ==================  ==========================================
+Net    Release  Drop                Worst place (x, y in um)
+=====  =======  ==================  ==========================================
+VDD    1.2      0.0545% (0.65 mV)   64x64 column, channel between the
+                                    correlator and stage 4 SRAMs
+                                    (1,677.4, 744.2)
+VDD    1.3      0.0618% (0.74 mV)   logic band under the 64x64 column
+                                    (1,914.1, 563.1)
+VSS    1.2      0.0507% (0.61 mV)   logic band under the 64x64 column
+                                    (1,963.6, 377.7)
+VSS    1.3      0.0742% (0.89 mV)   logic band under the 64x64 column
+                                    (2,014.0, 378.3)
+=====  =======  ==================  ==========================================
 
-In release 1.1 the worst drop takes 1.8% of the budget on VDD and 1.7% on
-VSS. In release 1.0 both worst places lay in the channel between the FFT
-stage 3 and stage 4 SRAMs. In the two rows of read registers under the pin
-edge of each SRAM, the drop of release 1.1 is at most 0.59 mV on VDD and
-0.42 mV on VSS, both under the correlator SRAM (``make rail-drop`` on the
-same analysis). Release 1.2 has the same worst places, with 0.0545% (0.65
-mV) on VDD and 0.0507% (0.61 mV) on VSS, and the same drop in the read
-register rows.
+In release 1.3 the worst drop takes 2.1% of the budget on VDD and 2.5% on
+VSS (release 1.2: 1.8% and 1.7%). In the two rows of read registers under
+the pin edge of each SRAM, ``make rail-drop`` on the same analysis gives at
+most 0.53 mV on VDD and 0.40 mV on VSS in release 1.3, and 0.59 mV and
+0.42 mV in release 1.2, in both releases under the correlator SRAM.
 
 The drop of the chip grid up to the straps adds to these figures. The
 figures hold only when every strap is fed, so a strap left unconnected by
@@ -273,27 +291,29 @@ Consumption
 -----------
 
 The power of the block in the workload run at the typical corner is listed
-below for the three releases, for release 1.1 from the sign-off runs of
-the release 1.1 layout. Releases 1.1 and 1.2 meet the goal of at most
-59 mW.
+below for three releases, each from its whole sign-off run or, for release
+1.1, from the sign-off runs of its layout. Every release listed meets the
+goal of at most 59 mW.
 
 =================  ===============  ===============  ===============
-Part               1.0 (mW)         1.1 (mW)         1.2 (mW)
+Part               1.1 (mW)         1.2 (mW)         1.3 (mW)
 =================  ===============  ===============  ===============
-Sequential         41.22            15.33            15.38
-Clock tree         14.20            9.94             10.03
-SRAMs              9.16             8.90             8.90
-Combinational      9.17             6.99             7.02
-Total              73.74            41.17            41.33
-Of which leakage   0.015            0.016            0.016
+Sequential         15.33            15.38            15.35
+Clock tree         9.94             10.03            9.70
+SRAMs              8.90             8.90             8.90
+Combinational      6.99             7.02             7.19
+Total              41.17            41.33            41.15
+Of which leakage   0.016            0.016            0.016
 =================  ===============  ===============  ===============
 
-Summed by unit from the per-instance power of the same runs, the FFT takes
-12.75 mW of release 1.1 and the correlator 7.16 mW, SRAMs included. The
-power of every unit and class is given in the run record Power of Release
-1.1. A gated bank draws clock power only on the edges where its gate opens,
-so the figures hold for the activity of the workload run. The activity
-comes from a simulation without cell delays, so glitch power is left out.
+Summed by unit from the per-instance power of the same runs by
+``scripts/power_table.py``, SRAMs included, the FFT takes 12.75 mW of
+release 1.1 and 12.88 mW of release 1.3, and the correlator 7.16 mW and
+7.17 mW. The power of every unit and class of release 1.1 is given in the
+run record Power of Release 1.1. A gated bank draws clock power only on
+the edges where its gate opens, so the figures hold for the activity of the
+workload run. The activity comes from a simulation without cell delays, so
+glitch power is left out.
 
 Resets
 ======
@@ -387,12 +407,14 @@ set the tightest budget, 10.70 ns at the slow corner (9.50 ns after the
 shift mode's 1.2 ns of setup uncertainty), as derived in the Test section
 of the Sheetflood-RXFE Specification. ``make scan-en-delay`` times every
 scan enable against this rule with sign-off's parasitics. On the release
-1.1 layout the ``scan_en`` tree is nine cells deep and reaches the 8,187
-scan enables of the flops and gates within 1.19 to 2.23 ns at the slow
-corner and 0.54 to 1.08 ns at the fast corner. The least setup slack is
-8.13 ns at the slow corner and 8.49 ns at the fast corner, both at the test
-enable of the FFT stage 5 gate, and the hold slack at the last shift edge
-is at least 28.90 ns.
+1.3 layout the ``scan_en`` tree is nine cells deep with 1,207 buffers and
+reaches the 8,204 scan enables of the flops and gates within 1.02 to
+2.61 ns at the slow corner and 0.47 to 1.28 ns at the fast corner. The
+least setup slack is 7.72 ns at the slow corner, at a read data flop of the
+correlator history, and 8.24 ns at the fast corner, at a write flop of FFT
+stage 4. The hold slack at the last shift edge is at least 28.79 ns. On the
+release 1.2 layout the same check gave a setup slack of 8.13 ns at the slow
+corner and a hold slack of at least 28.91 ns.
 
 Scan Chains
 -----------
@@ -400,25 +422,26 @@ Scan Chains
 Every flop except those of the two clock controllers is on one of eight
 chains, and each chain stays within one clock domain. Chain n runs from
 scan_in[n] to scan_out[n]. The chains of both layouts are listed below,
-for release 1.1 as the scan stitch stage reported them and for release 1.2
-as the ECO's patch stage joined the 17 new flops to the chains of their
-domains.
+for release 1.2 as the ECO's patch stage joined its 17 new flops to the
+chains of their domains, and for release 1.3 from ``make check-floorplan``
+on its layout.
 
 =====  ======  ===========  ===========
-Chain  Domain  Flops (1.1)  Flops (1.2)
+Chain  Domain  Flops (1.2)  Flops (1.3)
 =====  ======  ===========  ===========
-0      core    1079         1080
-1      core    1080         1081
-2      core    1080         1081
-3      core    1079         1082
-4      core    1080         1082
-5      core    1080         1081
+0      core    1080         1081
+1      core    1081         1081
+2      core    1081         1081
+3      core    1082         1081
+4      core    1082         1081
+5      core    1081         1082
 6      adc     992          992
-7      cfg     603          611
+7      cfg     611          611
 =====  ======  ===========  ===========
 
-The 8,073 scan flops of release 1.1 need 1,080 shift cycles for a full
-load, 43.2 us at 25 MHz, and the 8,090 of release 1.2 need 1,082, 43.3 us. scan_out is tied low in the RTL and driven by the chains
+Both releases hold 8,090 scan flops and need 1,082 shift cycles for a full
+load, 43.3 us at 25 MHz. The spare flops of release 1.3 are on no chain
+(see Spare Cells). scan_out is tied low in the RTL and driven by the chains
 in the netlist.
 
 Keep-outs
@@ -577,10 +600,10 @@ Hand-off Views
 
 The views are built by ``make handoff`` from the routed layout and
 sign-off's extraction, into build/handoff/. They are listed below. The
-views of release 1.2 were written from the ECO layout by ``make signoff``
-on commit 048e1e0, with the parasitics of its whole sign-off run. Those of
-release 1.1 were written from the layout of commit 9aa1433 with the
-parasitics of the sign-off runs of the release 1.1 layout.
+views of release 1.3 were written from its layout by ``make handoff``, with
+the parasitics of the whole sign-off run of release 1.3. Those of release
+1.2 were written from the ECO layout by ``make signoff`` on commit 048e1e0,
+with the parasitics of its whole sign-off run.
 
 =========  ==================================  =============================================  ================================
 View       Files                               Content                                        Corners or modes
@@ -698,11 +721,38 @@ load would pass.
 Results
 -------
 
-The check was run on the release 1.2 layout by ``make signoff`` on commit
+The check was run on the release 1.3 layout by ``make handoff-check``,
+with the views that ``make handoff`` wrote from the parasitics of the whole
+sign-off run of release 1.3. Its results are listed below. Each line
+compares every arc at the nine points of the grid, and gives the difference
+of largest size, the model less the block.
+
+=======  ======  ====  ==========  ================  ================================================  ======
+Mode     Corner  Arcs  Clock pins  Worst difference  Worst arc, slew and load                          Result
+=======  ======  ====  ==========  ================  ================================================  ======
+func     slow    608   3           +2.5 ps           s_axi_rdata[6] clock to output, 0.02 ns, 150 fF   pass
+func     fast    608   3           +1.4 ps           s_axi_wvalid setup, 0.02 ns, 5 fF                 pass
+func     typ     608   3           +2.8 ps           demod_band[0] clock to output, 0.5 ns, 150 fF     pass
+shift    slow    692   3           -25.7 ps          core_rst_n setup, 0.5 ns, 5 fF                    fail
+shift    fast    692   3           -19.5 ps          core_rst_n setup, 0.5 ns, 5 fF                    pass
+shift    typ     692   3           -22.6 ps          core_rst_n setup, 0.5 ns, 5 fF                    fail
+capture  slow    620   3           +3.0 ps           demod_i[2] clock to output, 0.5 ns, 50 fF         pass
+capture  fast    620   3           +1.9 ps           demod_band[2] clock to output, 0.5 ns, 150 fF     pass
+capture  typ     620   3           +2.8 ps           demod_band[0] clock to output, 0.5 ns, 150 fF     pass
+=======  ======  ====  ==========  ================  ================================================  ======
+
+In shift the models of release 1.3 give core_rst_n and adc_rst_n a setup
+to scan_clk that is shorter than the block's. The difference reaches
+17.0 ps at an input slew of 0.15 ns and 25.7 ps at 0.5 ns, and at 0.5 ns it
+exceeds the 20 ps bound at the slow corner (12 comparisons) and the typical
+corner (12 comparisons), so ``make handoff-check`` fails on this layout.
+The models are optimistic on these arcs, so the chip must add 26 ps to
+the setup of both pins in shift, or time them with the netlist and the
+extraction. Every other arc of release 1.3 agrees within 4.0 ps.
+
+The same check on the release 1.2 layout ran in ``make signoff`` on commit
 048e1e0, with the views that ``make handoff`` wrote from the parasitics of
-its whole sign-off run. Its results are listed below. Each line compares
-every arc at the nine points of the grid, and gives the difference of
-largest size, the model less the block.
+its whole sign-off run, and gave the results below.
 
 =======  ======  ====  ==========  ================  ================================================  ======
 Mode     Corner  Arcs  Clock pins  Worst difference  Worst arc, slew and load                          Result
@@ -720,30 +770,14 @@ capture  typ     620   3           +3.0 ps           demod_band[1] clock to outp
 
 The worst arcs of release 1.2 are those of demod_band, whose register net
 the ECO loads with three more pins. The models state them up to 10 ps
-late, so they are pessimistic for setup at the chip. The same check on the
-release 1.1 layout, with the views written from the parasitics of the
-sign-off runs of that layout, gave the results below.
+late, so they are pessimistic for setup at the chip.
 
-=======  ======  ====  ==========  ================  ================================================  ======
-Mode     Corner  Arcs  Clock pins  Worst difference  Worst arc, slew and load                          Result
-=======  ======  ====  ==========  ================  ================================================  ======
-func     slow    608   3           +3.7 ps           demod_band[2] clock to output, 0.5 ns, 50 fF      pass
-func     fast    608   3           +1.6 ps           demod_q[4] clock to output, 0.5 ns, 150 fF        pass
-func     typ     608   3           +2.9 ps           demod_band[0] clock to output, 0.5 ns, 150 fF     pass
-shift    slow    692   3           +3.8 ps           demod_band[2] clock to output, 0.02 ns, 50 fF     pass
-shift    fast    692   3           +1.7 ps           demod_i[7] clock to output, 0.5 ns, 150 fF        pass
-shift    typ     692   3           +3.0 ps           demod_band[0] clock to output, 0.02 ns, 150 fF    pass
-capture  slow    620   3           +3.7 ps           demod_band[2] clock to output, 0.5 ns, 50 fF      pass
-capture  fast    620   3           +2.0 ps           demod_band[0] clock to output, 0.5 ns, 150 fF     pass
-capture  typ     620   3           +3.0 ps           demod_band[1] clock to output, 0.5 ns, 150 fF     pass
-=======  ======  ====  ==========  ================  ================================================  ======
-
-Every insertion delay of the three modes agrees within 0.3 ps. The check's
-list of known model differences gives the setup of occ_core_double in shift
-a bound of 25 ps with its reason. On the release 1.0 layout the shift
-models were up to 22 ps optimistic on that arc at 0.5 ns of slew. On the
-release 1.1 layout it agrees within 0.1 ps at every point, so no arc needed
-the wider bound, and the chip needs no added margin on that pin.
+On the release 1.3 layout every insertion delay of the three modes agrees
+within 0.3 ps. The check's list of known model differences gives the setup of
+occ_core_double in shift a bound of 25 ps with its reason. On the release
+1.0 layout the shift models were up to 22 ps optimistic on that arc at
+0.5 ns of slew. On the release 1.3 layout it agrees within 0.1 ps at every
+point, so the chip needs no added margin on that pin.
 
 Checks
 ======
@@ -753,72 +787,91 @@ Checked
 
 The checks of both layouts and their results are listed below. For
 release 1.2 each ran in the whole sign-off run of commit 048e1e0 or among
-the project's checks that ``make signoff`` ran after it. For release 1.1
-each ran in the sign-off runs of the release 1.1 layout or among the
-project's checks on that layout, and DRC and LVS come from the whole
-sign-off run of the release commit a65c684.
+the project's checks that ``make signoff`` ran after it. For release 1.3
+each ran in the whole sign-off run of release 1.3 or as one of the
+project's own checks on its layout, such as ``make clock-report``, ``make
+occ-gate`` and ``make scan-en-delay``.
 
 =======================================  ==================================  ==================================
-Check                                    Release 1.1                         Release 1.2
+Check                                    Release 1.2                         Release 1.3
 =======================================  ==================================  ==================================
-Timing, three modes at three corners     met, setup +0.088 ns (slow, FFT     met, setup +0.086 ns (slow, the
-                                         stage 3 output), hold +0.089 ns     same path), hold +0.069 ns (fast,
-                                         (fast, delay-line SRAM data input)  shift, mask_taken[7] data input)
-Clock tree, skew and insertion per       skew 0.30 core, 0.34 adc, 0.22      the same, insertion 2.27 to
-domain                                   cfg, insertion 2.27 to 2.63 ns      2.63 ns
-Clock gate enables, 114 gates, three     setup at least +4.139 ns, hold at   setup at least +4.131 ns, hold at
-modes                                    least +0.470 ns                     least +0.470 ns
+Timing, three modes at three corners     met, setup +0.086 ns (slow, FFT     met, setup +0.619 ns (slow, FFT
+                                         stage 3 output), hold +0.069 ns     stage 3 held data), hold +0.094 ns
+                                         (fast, shift, mask_taken[7] data    (fast, capture, s_axi_araddr[5] to
+                                         input)                              the read index register)
+Clock tree, skew and insertion per       skew 0.30 core, 0.34 adc, 0.22      skew 0.42 core, 0.35 adc, 0.20
+domain, slow corner                      cfg, insertion 2.27 to 2.63 ns      cfg, insertion 2.29 to 2.64 ns
+Clock gate enables, 114 gates, three     setup at least +4.131 ns, hold at   setup at least +3.392 ns, hold at
+modes                                    least +0.470 ns                     least +0.485 ns
 Electrical rules, three corners          no pin over its limits              no pin over its limits
-Static drop                              0.0545% VDD, 0.0506% VSS            0.0545% VDD, 0.0507% VSS
-Power, workload run, typical corner      41.17 mW, goal 59 mW                41.33 mW, goal 59 mW
+Static drop                              0.0545% VDD, 0.0507% VSS            0.0618% VDD, 0.0742% VSS
+Power, workload run, typical corner      41.33 mW, goal 59 mW                41.15 mW, goal 59 mW
 Routing and antenna                      no violation, open or short         no violation, open or short
-LVS                                      match, 185,410 instances, 53,915    match, 185,235 instances, 54,048
+LVS                                      match, 185,235 instances, 54,048    match, 185,435 instances, 55,878
                                          nets, 185 ports                     nets, 185 ports
-DRC, kit's deck with its extra rules     0 markers, 862 rules                0 markers, 862 rules
-Frozen layout and ECO goals              n/a                                 ports, pins, outline, placement
-                                                                             and trees kept; 352 cells added,
-                                                                             235 removed, 0 moved, 989 nets
-                                                                             rerouted
+Frozen layout and ECO goals              ports, pins, outline, placement     n/a, laid out again from the RTL
+                                         and trees kept, 352 cells added,
+                                         235 removed, 0 moved, 989 nets
+                                         rerouted
 NWell rules at the SRAM stacks           no marker in either stack           no marker in either stack
 Floorplan, ports, scan chains and gate   every rule met                      every rule met
 test enables
-Equivalence of the final netlist         proved against the RTL, scan_en     proved against the patched RTL,
-                                         at 0, the RTL's unknowns free       and against release 1.1 with
-                                                                             BAND_MASK at 0xFF
+Equivalence of the final netlist         proved against the patched RTL,     proved against the RTL, scan_en
+                                         and against release 1.1 with        at 0
+                                         BAND_MASK at 0xFF
 Scan shift simulation, final netlist     pass, every chain at its length     pass, every chain at its length
 Four-state simulation after reset        no control output unknown           no control output unknown
 Clock controller simulation              pass at every phase                 pass at every phase
-Clock controller simulation with delays  pass at slow and fast               pass at slow and fast, 22
-                                                                             violations at slow in windowed
-                                                                             classes
-scan_en against the test protocol        setup +8.128 ns (slow), hold        setup +8.128 ns (slow), hold
-                                         +28.898 ns                          +28.912 ns
-Testbench on the synthesized and final   pass, every run                     pass, every run and the seven
-netlists                                                                     band mask and FIR runs
-Testbench coverage, RTL                  98.8% of lines, 98.4% of branches   98.8% of lines, 98.4% of branches
-Mutants, RTL                             27 of 30, 19 of 20 in control       27 of 30, 20 of 20 in control
+Clock controller simulation with delays  pass at slow and fast, 22           pass at fast, fail at slow with 3
+                                         violations at slow in windowed      of 32 violations outside the
+                                         classes                             windowed classes
+scan_en against the test protocol        setup +8.128 ns (slow), hold        setup +7.717 ns (slow), hold
+                                         +28.912 ns                          +28.793 ns
 Pin tables against the layout            match                               match
 Hand-off constraints                     every object matched, three modes   every object matched, three modes
-Timing models against the block          every arc within 3.8 ps             every arc within 10.0 ps
+Timing models against the block          every arc within 10.0 ps            fail in shift at slow and typical,
+                                                                             reset setup arcs up to 25.7 ps
+                                                                             optimistic, every other arc within
+                                                                             4.0 ps
 =======================================  ==================================  ==================================
+
+The checks below have results for release 1.2 only.
+
+=======================================  ==================================
+Check                                    Release 1.2
+=======================================  ==================================
+DRC, kit's deck with its extra rules     0 markers, 862 rules
+Testbench on the synthesized and final   pass, every run and the seven
+netlists                                 band mask and FIR runs
+Testbench coverage, RTL                  98.8% of lines, 98.4% of branches
+Mutants, RTL                             27 of 30, 20 of 20 in control
+=======================================  ==================================
 
 The equivalence proofs are the project's own runs. Sign-off's check of
 the release 1.2 netlist against the patched RTL proved all but 440 of its
 26,121 compare points, and 64 random runs of 20,000 cycles found no
-difference at those 440 (release 1.1: 330 of 26,070).
+difference at those 440. Sign-off's check of the release 1.3 netlist
+against its synthesized netlist proved every one of its 26,121 compare
+points.
 
-On the release 1.2 layout the clock controller simulation with delays
-reported 22 timing check violations at the slow corner and none at the
-fast corner, each in a class with a window of its own: two before the
-resets are released, two at FIFO pointer synchronizers as scan_en rises
-in func, and 18 at domain resets as test_mode rises. On the release 1.1
-layout it ran with sign-off's parasitics. It reported 31 timing check violations at the
-slow corner and none at the fast corner. Each of the 31 falls in a class
-of the bench's list of violation classes, which gives the cause of each.
-Two lie before the resets are released, two at FIFO pointer synchronizers
-as scan_en rises in func, and 27 at domain resets as test_mode rises. The
-method and the classes of release 1.0 are described in the run record
-Clock Controllers with Delays.
+The clock controller simulation with delays sorts each timing check
+violation into a class of the bench's list of violation classes, which
+gives the cause of each and the window in which it may occur. The method
+and the classes of release 1.0 are described in the run record Clock
+Controllers with Delays. On the release 1.2 layout the simulation reported
+22 violations at the slow corner and none at the fast corner, each in its
+class: two before the resets are released, two at FIFO pointer
+synchronizers as scan_en rises in func, and 18 at domain resets as
+test_mode rises.
+
+On the release 1.3 layout the clock pulses were exact at both corners, and
+the fast corner reported no violation. The slow corner reported 32
+violations. Of these, 29 fall in their classes: seven before the resets
+are released, 20 at the scan_en synchronizers of the clock controllers and
+two at FIFO pointer synchronizers. The other three are setup checks at two
+read data flops of the raw sample FIFO (``u_raw_fifo.rd_data[5]`` and
+``u_raw_fifo.rd_data[7]``), missed by 3 to 4 ps, which no class covers, so
+``make occ-gate`` fails on this layout.
 
 Not Checked
 -----------
