@@ -226,11 +226,11 @@ S1    A spare flop with its clock tied low is an    serious   Sign-off's constra
       clock report finds a clock pin that traces              insertion. The flow's check takes a pin on a tie
       to no controller. Sign-off was expected to              cell's net as constant, and the clock report leaves
       fail in the same way.                                   out unused spares.
-S2    Exempting spares by name would hide a spare   minor     A spare counts as unused only while every input is    make check-floorplan,
-      that a later change has wired in, in the                on a tie cell's net; otherwise every check takes it   clock-report and scan-en-delay
-      chain, scan enable and clock checks, and the            as any other cell. The integration notes ask that a   on the final layout
-      capture pattern would miss a used spare.                spare taken into use is renamed to the register or
-                                                              gate that it becomes.
+S2    Exempting spares by name would hide a spare   minor     A spare counts as unused only while every input is    make check-floorplan-bad, which
+      that a later change has wired in, in the                on a tie cell's net; otherwise every check takes it   plants a spare flop wired to
+      chain, scan enable and clock checks, and the            as any other cell. The integration notes ask that a   scan_en, and the clock and
+      capture pattern would miss a used spare.                spare taken into use is renamed to the register or    scan_en checks on the final
+                                                              gate that it becomes.                                 layout
 S3    The 200 um reach is measured straight         minor     Kept: the reach is Manhattan, as specified. Cells in  spare table check; listed as a
       across the stacked 64x64 macros, whose                  the stack's channels have groups in the same          weakness in the run record
       channels need a longer wire, and groups land            channels, and the setup of the stage 3 read path is
