@@ -835,19 +835,12 @@ Timing models against the block          every arc within 10.0 ps            pas
                                                                              to 25.7 ps optimistic against a
                                                                              listed 30 ps, every other arc
                                                                              within 4.0 ps
+DRC, kit's deck with its extra rules     0 markers, 862 rules                0 markers, 862 rules
+Testbench on the synthesized and final   pass, every run and the seven       pass, every run and the eight
+netlists                                 band mask and FIR runs              band mask and FIR runs
+Testbench coverage, RTL                  98.8% of lines, 98.4% of branches   98.8% of lines, 98.4% of branches
+Mutants, RTL                             27 of 30, 20 of 20 in control       27 of 30, 20 of 20 in control
 =======================================  ==================================  ==================================
-
-The checks below have results for release 1.2 only.
-
-=======================================  ==================================
-Check                                    Release 1.2
-=======================================  ==================================
-DRC, kit's deck with its extra rules     0 markers, 862 rules
-Testbench on the synthesized and final   pass, every run and the seven
-netlists                                 band mask and FIR runs
-Testbench coverage, RTL                  98.8% of lines, 98.4% of branches
-Mutants, RTL                             27 of 30, 20 of 20 in control
-=======================================  ==================================
 
 The equivalence proofs are the project's own runs. Sign-off's check of
 the release 1.2 netlist against the patched RTL proved all but 440 of its
