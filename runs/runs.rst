@@ -114,4 +114,8 @@ spare_cells.rst                spare groups in free sites at the end of
                                detailed placement, the stack channels kept,
                                clock sinks behind a macro moved to a leaf on
                                their side
+release_1_3.rst                whole sign-off run and release run of release
+                               1.3 (commit 6c9d504), the fold proof, its own
+                               checks and their planted faults, and the two
+                               own-check faults mended before the run
 =============================  =================================================
