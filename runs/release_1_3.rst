@@ -188,12 +188,24 @@ and 1154c5b9).
 -------------
 
 ``signoff run signoff/rxfe.toml --release -j 8 --out
-build/signoff/release`` was started on the same checkout at commit
-113471e, with the record rows committed, while the own checks of ``make
-signoff`` still ran. It had passed lock, design, size,
-structure, placement, equivalence, antenna, crossings, grid, bench,
-parasitics, electrical, slack and corners after 28 minutes, and had not
-ended when this record was written.
+build/signoff/release`` ran on the same checkout at commit 113471e, with
+the record rows committed, and ended SIGNOFF PASS in 53 minutes. It started
+while the own checks of ``make signoff`` still ran. Its last lines are
+listed below.
+
+::
+
+  PASS  drc          3 of 3 items passed, 3088 s
+  PASS  mutants      2 of 2 items passed, 3185 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS rxfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its lock check compared the locked limits, which were unchanged. Its
+figures equal the recorded ones, and its goals, coverage and mutants gave
+the same results as the whole run.
 
 6 CI
 ----
