@@ -118,8 +118,12 @@ run of 6c9d504:
   while every reset is held and at 1,436.6 ns when the adc link reset
   clears the raw FIFO's pointers in the scan_en window. Both have the
   causes of the classes reset_entry and func_scan_fifo, which now take the
-  FIFO read registers too. make occ-gate-classes-bad still fails on its
-  planted register alone.
+  raw FIFO's read register too. make occ-gate-classes-bad still fails on
+  its planted register alone. The baseband FIFO's read register, first
+  entered beside it, was taken out after the release run, because no run
+  showed a violation there. make occ-gate, occ-gate-classes-bad and
+  occ-gate-windows-bad then ran again on the release layout with the same
+  results.
 * make handoff-check failed in shift at slow and typical: the models give
   core_rst_n and adc_rst_n a setup to scan_clk up to 25.7 ps shorter than
   the block's at 0.5 ns of input slew, the model writer's slope that
