@@ -216,7 +216,8 @@ the same results as the whole run.
 
 ``.ci/run`` from a clean clone with an empty HOME ran ``make ci`` on
 commit f9532aa (13 passed, none failed, 1,043 s) and on the record commit
-113471e (13 passed, none failed, 864 s). Its checks are sign-off's lock,
+113471e (13 passed, none failed, 864 s), and after the review of the
+final change on commit d24c68a (13 passed, none failed, 891 s). Its checks are sign-off's lock,
 design, bench, coverage and mutants, the flow through placement with the
 floorplan, stage, scan shift, four-state, equivalence and spare table
 checks and their planted faults, the controller simulation and the early
