@@ -1139,6 +1139,239 @@ SRAM. The spares have their clocks tied and moved no other cell. The run
 record Release 1.3 gives the release's figures against these aims, and
 the cause of any figure that misses its aim.
 
+Release 1.4
+===========
+
+Release 1.4 changes the sync control so that no coarse hit is taken from
+samples mixed before a band change. It is made as a metal-only ECO on the
+routed release 1.3 layout. The cells, their places, the fill and every base
+layer of 1.3 stay as built, and the new logic is made from the 1.3 spare
+cells, wired on Metal1 to Metal4. The frozen design is release 1.3 as
+released, and make rebuilds its routed database from the 1.3 scripts and
+checks it against the SHA-256 of its DEF and netlist in the run record
+Release 1.3. The RTL, model, testbench, cases and design description of 1.4
+are one patch in ``eco/``, applied to a copy. Releases 1.0 to 1.3 stay
+buildable from their commits.
+
+Blanking Rule
+-------------
+
+A band change is a timeout at which the band register takes a value that
+differs from its current one. After a band change, the sync control takes
+no coarse hit and makes no timeout for the next 80 ticks. If the timeout
+was made on the ``tick`` in the slot of sample j0, the ``tick`` of that slot
+reports the window ending at r(j0 - 1), and the ticks of the slots j0 + 1 to
+j0 + 80 are blanked. The window ending at r(j0 + 80) is the first that can
+start a search.
+
+The count follows from the latencies of the receive chain. A decimated
+sample is mixed with the previous word when any mixer product in its span
+was made before the NCO took the new word. The span of r(p) is 38 CIC
+outputs (24 taps of FIR1 and 8 of FIR2, each FIR2 input two FIR1 inputs
+apart), so 37 x 8 + 22 = 318 mixer products for the third-order CIC of rate
+8. The times below are counted from the timeout edge T, in adc cycles of
+20 ns.
+
+==========================================================  =====================
+Step                                                        Bound (adc cycles)
+==========================================================  =====================
+First mixer product on the new word (retune limit)          12 after T
+First sample whose oldest product is new, newest product    12 + 31 + 317 = 360
+                                                            after T at most
+Newest product of r(j0), from its arrival at the            no more than 48 before T
+correlator (550 to 700 ns after that product) and its
+slot (tick at step 8, lag within the 150 ns jitter)
+Products between the newest of r(j0) and the newest of      408 at most
+the first clean sample
+==========================================================  =====================
+
+The newest products of successive samples are 32 adc cycles apart, so the
+first clean sample is at most r(j0 + 12) (K = 12, since 12 x 32 = 384 and
+13 x 32 = 416 exceeds 408). The first clean window is then the one ending
+at r(j0 + 75), reported in slot j0 + 76, so 75 ticks must be blanked.
+Blanking 80 ticks leaves five windows of margin for the latencies, and
+costs at most five windows (3.2 us) of search after a band change. The count is taken from the ``waited`` counter, which is
+cleared at the timeout and counts every tick in SEARCH while no search
+runs. It first has bits 6 and 4 both set at 80, so one gate ends the
+blanking.
+
+Blanking is held in one flop, ``blank_done``, which is cleared on the edge
+of a band change and set on the first edge at which ``waited`` holds 80. A
+coarse hit counts only while ``blank_done`` is set, and the timeout compare
+is taken only while it is set, so ``waited`` counts on through the blanking
+and a TIMEOUT below 81 gives its timeout on the first tick after it. The
+core reset clears ``blank_done``.
+
+Cases
+~~~~~
+
+The outcome of each case is listed below. A test of the testbench covers
+each (see the Verification Plan).
+
+====================================  ======================================================================
+Case                                  Outcome
+====================================  ======================================================================
+Timeout that changes the band         80 ticks blanked, as above. The timeout compare waits, so the band is
+                                      held for at least 81 ticks.
+Timeout that keeps the band           Not blanked. The NCO keeps its phase accumulator and takes only a new
+                                      increment at a load, so a word sent again leaves every sample as it
+                                      was. This holds whether no decision is accepted, the decision names
+                                      the current band, or its band is disabled in BAND_MASK.
+Core reset                            ``blank_done`` is cleared, so 80 ticks are blanked from the first tick
+                                      with RUN set. The core reset sends band 0's word, and the NCO may
+                                      hold another band's word or, after an adc reset, none. RUN resets to
+                                      0 and ``waited`` holds at 0 while RUN is low, so the blanking is
+                                      counted from the start of the search.
+RUN cleared and set during blanking   ``waited`` is cleared while RUN is low, and ``blank_done`` keeps its
+                                      value, so 80 ticks are blanked again from the first tick with RUN
+                                      set. This blanks up to 80 ticks more than the samples need.
+BAND_MASK written during blanking     The blanking and its end are unchanged. The write takes effect on
+                                      hits and timeouts as in release 1.3, after the blanking.
+Hit on the tick of a timeout          Outside blanking, as in release 1.3: the hit starts a search and no
+                                      timeout is made. On the last blanked tick the hit is not taken, and
+                                      the next tick can take a hit or time out.
+Return from HOLD or SYNC to SEARCH    Not blanked, because the band is unchanged. ``waited`` is cleared
+                                      and the search goes on as in release 1.3.
+TIMEOUT below 81                      After a band change the timeout comes on tick 81. Otherwise TIMEOUT
+                                      counts as in release 1.3.
+====================================  ======================================================================
+
+Software cannot read the release from the block. ID keeps its value,
+because its bits are constants that synthesis merged into the read data
+logic, and changing them takes more gates at the register file than a
+metal-only change should spend on it. This is acceptable because the
+register map, the reset values and every setting are those of release 1.3,
+and 1.4 only drops hits from windows that hold samples of the previous
+band. Behaviour tells them apart: with TIMEOUT below 80, 1.3 times out
+TIMEOUT ticks after a band change and 1.4 on tick 81.
+
+Logic in Spare Cells
+--------------------
+
+The change needs eleven logic cells and one flop. They come from the two
+spare groups beside the sync control, 17_2 (north-east of the band
+register) and 17_3 (beside the ``waited`` counter and the timeout compare).
+The band register changes exactly when the D input of one of its flops
+differs from its Q output, so the band change is taken from those pins
+and needs no net of the timeout logic. Nets are named as in the routed
+release 1.3 netlist. Reach is the largest, over the nets that a spare
+joins, of the Manhattan distance between cell centres from the spare to
+the nearest other cell on that net.
+
+==========================  ============================================  ======================  ==========
+Spare                       Inputs                                        Output                  Reach (um)
+==========================  ============================================  ======================  ==========
+``spare_17_2_xnor2``        band[0] D (``_04394_``), band[0] Q            ``band_same_0``         20
+                            (``net1736``)
+``spare_17_3_xnor2``        band[1] D (``_04396_``), band[1] Q            ``band_same_1``         166
+                            (``net1739``)
+``spare_17_2_inv``          band[2] Q (``net1742``)                       ``band_q_n_2``          14
+``spare_17_2_mux2_a``       S: band[2] D (``_04398_``), A0: band[2] Q,    ``band_differs_2``      42
+                            A1: ``band_q_n_2``
+``spare_17_2_nand2``        ``band_same_0``, ``band_same_1``              ``band_differs_01``     134
+``spare_17_2_a21o``         A1, A2: ``band_differs_2``, B1:               ``band_change``         8
+                            ``band_differs_01``
+``spare_17_3_a21o``         A1: waited[6], A2: waited[4], B1:             ``blank_hold``          145
+                            ``blank_done``
+``spare_17_2_nor2b``        A: ``band_change``, B_N: ``blank_hold``       ``blank_next``          145
+``spare_17_2_flop_core``    D: ``blank_next``                             ``blank_done`` (Q)      135
+``spare_17_3_and2``         coarse hit (``net1797``), ``blank_done``      ``hit_open``, to        124
+                                                                          ``_36655_``/A2
+``spare_17_3_inv``          timeout compare (``_01693_``)                 ``compare_n``           22
+``spare_17_3_nand2``        ``compare_n``, ``blank_done``                 ``compare_open``, to    133
+                                                                          ``hold12620``/A, the
+                                                                          one load of ``_01693_``
+==========================  ============================================  ======================  ==========
+
+``_01693_`` is high while waited + 1 is below TIMEOUT, so ``compare_open``
+is high, and no timeout is made, while ``blank_done`` is low.
+
+The flop is a scan flop of the core clock domain and joins the trees at
+the nearest points with a free pin, as listed below. The new scan link is
+short, so the group's delay cell ``spare_17_2_delay`` is kept for it in case
+the routed hold check misses there.
+
+===============  ================================================  ============================
+Pin              Net                                               Loads before and after
+===============  ================================================  ============================
+CLK              ``clknet_leaf_8_clock_branch_core_6_2_net``,      6, then 7 (band[0] and
+                 the leaf of the band register                     band[1] are on it)
+RESET_B          ``reset_tree_u_core_rst_6_0_6_net``               7, then 8
+SCE              ``test_tree_scan_en_9_1_2_net``, the branch       7, then 8 (every leaf near
+                 above the leaves                                  the group has 8)
+SCD              ``u_sync_ctrl.since[7]``                          the link to ``since[8]``
+Q                to ``u_sync_ctrl.since[8]``/SCD                   the flop joins the chain
+                                                                   between ``since[7]`` and
+                                                                   ``since[8]``
+===============  ================================================  ============================
+
+The core chain that holds ``since[7]`` grows by one flop. No other chain
+changes.
+
+Tests
+~~~~~
+
+The testbench runs of release 1.3 stay, each with its checks, and the
+patch adds the runs listed below. The first two must fail on the release
+1.3 RTL and pass on the patched RTL. An expected file that the rule
+changes is listed in the run record with the line that changed and why.
+
+=====================  ===========================================================================
+Run                    Case and check
+=====================  ===========================================================================
+blank_peaks0           HOLD.PEAKS 0, a neighbouring-band preamble across a timeout that changes
+                       the band: no ``demod_sync`` on the new band, and SEARCH throughout
+blank_peaks2           HOLD.PEAKS 2, the same stimulus: HOLD is never entered from a blanked
+                       window
+blank_cases            a kept-band timeout (word sent again, a preamble found at once), TIMEOUT
+                       below 81, a hit on the tick of a timeout, a return from HOLD, RUN cleared
+                       and set and a BAND_MASK write during the blanking, each with the tick on
+                       which the first hit is taken
+blank_reset            a core reset in mid-search: 80 ticks blanked from RUN, with the word of
+                       band 0 sent again
+mask_held              as in 1.3, and the word sent at each timeout on a kept band is observed at
+                       the NCO, and BAND_MASK is written one core cycle before and one after a
+                       coarse hit
+rst_core               as in 1.3, and the first outputs after the core reset read the half-band's
+                       reset zeros
+=====================  ===========================================================================
+
+ECO Stage
+---------
+
+The ECO is a scripted stage on the rebuilt 1.3 database. It takes each
+listed spare input off its tie net and onto its net, moves the loads named
+above, and routes only the touched nets, with every other wire held. It
+mends antennas by routing alone, because a diode is a base-layer change,
+and hold by routing or by the spare delay cells. It writes the final
+database, DEF and GDS. The ECO's targets, set before its first run, are
+listed below.
+
+===============================  =================================================================
+Figure                           Target
+===============================  =================================================================
+Cells added, removed, moved      0, 0, 0, 0
+and resized
+Nets rerouted                    at most 45: the 12 new nets, the 14 existing nets that gain or
+                                 lose a pin, up to 10 tie nets, and the nets of a delay cell
+Masks that may change            Metal1 to Metal4 and Via1 to Via3
+Masks held                       TopMetal1 and TopVia1 (the supply straps and pins), and Metal5
+                                 and Via4 as the aim
+New wires in the 64x64 stack     none (the stack's channels lie more than 1 mm west of both
+channels                         groups)
+Global route overflow            reported, no worse than 1.3
+===============================  =================================================================
+
+Every other target is that of release 1.3 on the ECO layout: SIGNOFF PASS
+in every mode and corner, power, skew and insertion, throughput, retune,
+coverage and mutants, timing models within 20 ps, and every own check. The
+new paths start at the band register and ``waited`` and end at
+``blank_done`` (four gates), and start at ``blank_done`` and end at the
+sync control registers through the hit and timeout logic. Both lie inside
+one 10 ns core cycle with a few nanoseconds to spare. The clock leaf gains
+one sink, so the core insertion and skew should stay within a few
+picoseconds of 1.3.
+
 Sign-off
 ========
 
