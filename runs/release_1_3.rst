@@ -185,8 +185,14 @@ The planted faults gave these lines, among others:
   parasitics check rejects the unscaled extraction: FAIL  func: setup: flow reads up to 0.566 ns more slack than sign-off, over the margin of 0.06 ns
 
 The DEF and netlist of this run equal those of the development build from
-which doc/layout.png and doc/spare_groups.png were drawn (SHA-256 9744f6e0
-and 1154c5b9).
+which doc/layout.png and doc/spare_groups.png were drawn. Their SHA-256 are
+listed below. The metal-only ECO of release 1.4 starts only from a database
+whose DEF and netlist have exactly these values.
+
+::
+
+  DEF      SHA-256 9744f6e07ca40ef20eb8de41304611453cc25facebab733aea2f6f6da2bf08d8
+  Netlist  SHA-256 1154c5b90be9e15809713af896af847e99f09bef6d38a49b03674da2333e1176
 
 5 Release Run
 -------------
