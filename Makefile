@@ -30,7 +30,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad spare-table spare-table-check spare-table-check-bad \
-        versions clean-flow
+        versions clean-flow eco-source eco-synth eco-layout eco-start-bad eco-compare
 
 all: gds timing images
 
@@ -968,6 +968,111 @@ scan-en-delay-bad: $(FLOW_DIR)/$(SCAN_EN_STAGE).odb scripts/scan_en_timing.tcl s
 	  && grep '^FAIL  slow setup: ' $(SCAN_EN_BAD_DIR)/slow.rpt | grep -q -F " at $$pin"
 	! grep '^FAIL' $(SCAN_EN_BAD_DIR)/slow.rpt | grep -v '^FAIL  slow setup: 1 of '
 	@echo "scan_en check rejects the chain: $$(grep -m 1 '^FAIL' $(SCAN_EN_BAD_DIR)/slow.rpt)"
+
+# ----------------------------------------------------------------------------
+# Blanking ECO, release 1.4
+# ----------------------------------------------------------------------------
+
+# The release 1.3 sources, constraints and flow stay as they are. The ECO
+# patches a copy of the sources and rewires spares of the rebuilt 1.3
+# database, on metal alone.
+ECO_DIR      := build/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_FLOW     := $(ECO_DIR)/flow
+ECO_PATCH    := eco/blanking.patch
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_COPIED   := $(RTL_FILES) $(wildcard tb/*) $(wildcard tests/cases/*) $(wildcard model/*.py) design.json
+ECO_STAGE     = FLOW_DIR=$(ECO_FLOW) $(1) $(call LAYOUT_RUN,$(2),$(3))
+ECO_TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+ECO_HELD     := Metal5,Via4,TopVia1,TopMetal1
+
+# The 64x64 stack (three SRAMs at x 1404.8 um, 784.48 um wide, from y 654.44
+# to 930.48 um) and its channels, which the new wires keep out of
+ECO_KEEP_OUT := 64x64 stack:1404800,654440,2189280,930480
+
+eco-source: $(ECO_SRC)/design.json
+eco-synth:  $(ECO_FLOW)/1_synth.v
+eco-layout: $(ECO_FLOW)/12_final.gds
+
+# The start must be the release 1.3 database byte for byte
+$(ECO_DIR)/start.checked: $(FLOW_DIR)/12_final.odb eco/check_start.py runs/release_1_3.rst
+	@mkdir -p $(ECO_DIR)
+	python3 eco/check_start.py --record runs/release_1_3.rst --def $(FLOW_DIR)/12_final.def --netlist $(FLOW_DIR)/12_final.v
+	@touch $@
+
+eco-start-bad: $(FLOW_DIR)/12_final.odb eco/check_start.py runs/release_1_3.rst
+	@mkdir -p $(ECO_DIR)/start_bad
+	{ cat $(FLOW_DIR)/12_final.def; echo "# changed"; } > $(ECO_DIR)/start_bad/12_final.def
+	! python3 eco/check_start.py --record runs/release_1_3.rst --def $(ECO_DIR)/start_bad/12_final.def \
+	  --netlist $(FLOW_DIR)/12_final.v > $(ECO_DIR)/start_bad/check.log 2>&1
+	grep -q '^FAIL  DEF ' $(ECO_DIR)/start_bad/check.log
+	! grep -q '^FAIL  Netlist ' $(ECO_DIR)/start_bad/check.log
+	@echo "start check rejects a changed DEF: $$(grep -m 1 '^FAIL' $(ECO_DIR)/start_bad/check.log | cut -c 1-80)"
+
+# Patched copy; its design.json names the copy's files from the project root
+$(ECO_SRC)/design.json: $(ECO_PATCH) $(ECO_COPIED) eco/copy_design.py
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 eco/copy_design.py $(ECO_SRC)
+
+$(ECO_RTL): $(ECO_SRC)/design.json
+
+# Synthesis of the patched RTL with the release 1.3 script and settings,
+# which sign-off's equivalence check takes as the reference netlist
+$(ECO_FLOW)/1_synth.v: $(ECO_SRC)/design.json $(SDC_FILES) tools/synth.tcl
+	@mkdir -p $(ECO_FLOW)/synth
+	$(call run_logged,$(call SYNTH_RUN,$(ECO_FLOW)/synth,constraints/rxfe_func.sdc,$(ECO_RTL)),$(ECO_FLOW)/1_synth.log)
+	@grep -E 'Cell count' $(ECO_FLOW)/1_synth.log
+	cp $(ECO_FLOW)/synth/rxfe.v $@
+
+# Spares wired on the checked start, the old branches to departed pins
+# taken off, the changed nets routed in a scratch session and spliced back
+$(ECO_FLOW)/eco_start.odb: $(ECO_DIR)/start.checked
+	@mkdir -p $(ECO_FLOW)
+	cp $(FLOW_DIR)/12_final.odb $@
+
+$(ECO_FLOW)/eco_patch.odb: $(ECO_FLOW)/eco_start.odb eco/patch.tcl flow/common.tcl flow/settings/scan.tcl
+	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_start ECO_TO=eco_patch ECO_STITCH_LOG=$(FLOW_DIR)/6_stitch.log,$(LAYOUT_THREADS_LIGHT),eco/patch.tcl),$(ECO_FLOW)/eco_patch.log)
+	@grep -E '^ECO patch' $(ECO_FLOW)/eco_patch.log
+	grep -E '^Chain ' $(ECO_FLOW)/eco_patch.log > $(ECO_FLOW)/chains.log
+
+$(ECO_FLOW)/eco_prune.def: $(ECO_FLOW)/eco_patch.odb eco/prune_routes.py
+	$(call run_logged,python3 eco/prune_routes.py --def $(ECO_FLOW)/eco_patch.def --departed $(ECO_FLOW)/eco_patch.departed \
+	  --held $(ECO_HELD) --out $@,$(ECO_FLOW)/eco_prune.log)
+
+$(ECO_FLOW)/eco_route_scratch.def: $(ECO_FLOW)/eco_prune.def eco/route.tcl eco/settings.tcl eco/wires.tcl flow/common.tcl flow/settings/route.tcl
+	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_prune ECO_NETS=$(ECO_FLOW)/eco_patch.nets ECO_TO=eco_route_scratch,$(LAYOUT_THREADS_PLACE),eco/route.tcl),$(ECO_FLOW)/eco_route_scratch.log)
+	@grep -E '^ECO route|GRT-0096|^Total  |GRT-0302|ANT-0002' $(ECO_FLOW)/eco_route_scratch.log
+	@grep 'DRT-0199' $(ECO_FLOW)/eco_route_scratch.log | tail -n 1
+
+$(ECO_FLOW)/eco_route.odb: $(ECO_FLOW)/eco_route_scratch.def eco/splice.tcl eco/wires.tcl eco/compare_def.py
+	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_patch ECO_TO=eco_route ECO_NETS=$(ECO_FLOW)/eco_patch.nets \
+	  ECO_ROUTES=$<,$(LAYOUT_THREADS_LIGHT),eco/splice.tcl),$(ECO_FLOW)/eco_route.log)
+	@grep -E '^ECO splice' $(ECO_FLOW)/eco_route.log
+
+# Nets rerouted, the layers where wiring changed and the keep-out, against
+# the start. Held layers that changed are reported, and do not stop the stage.
+eco-compare: $(ECO_FLOW)/12_final.odb eco/compare_def.py
+	python3 eco/compare_def.py --start $(FLOW_DIR)/12_final.def --final $(ECO_FLOW)/12_final.def \
+	  --changed $(ECO_FLOW)/eco_patch.nets --routes $(ECO_FLOW)/eco_route_scratch.def --lef $(ECO_TECH_LEF) \
+	  --held $(ECO_HELD) --keep-out '$(ECO_KEEP_OUT)' | tee $(ECO_FLOW)/compare.txt
+
+$(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/eco_route.odb eco/finish.tcl flow/common.tcl
+	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_route ECO_TO=12_final,$(LAYOUT_THREADS_LIGHT),eco/finish.tcl),$(ECO_FLOW)/12_final.log)
+
+$(ECO_FLOW)/12_final.gds: $(ECO_FLOW)/12_final.odb scripts/merge_gds.py
+	$(call run_logged,$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_FLOW)/12_final.def --tech $(PLATFORM)/sg13g2.lyt \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) --out $@,$(ECO_FLOW)/12_final_gds.log)
+	@tail -n 1 $(ECO_FLOW)/12_final_gds.log
+
+# The project's checks on the ECO layout: the same targets with the ECO's
+# folder, its chain list and its sign-off output, its final files taken as
+# built
+ECO_CHECK = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) SCAN_CHAIN_LOG=$(ECO_FLOW)/chains.log \
+            SIGNOFF_CONFIG=signoff/rxfe_eco.toml SIGNOFF_OUT=build/signoff/rxfe_eco \
+            $(foreach file,12_final.odb 12_final.def 12_final.v 12_final.gds,-o $(ECO_FLOW)/$(file))
 
 # ----------------------------------------------------------------------------
 # Sign-off
