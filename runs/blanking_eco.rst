@@ -98,7 +98,17 @@ Core sink of the spare flop     n/a                  2.022 ns func, 2.356
 ==============================  ===================  ===================
 
 Slack, electrical (slew, capacitance and fanout), corners, parasitics,
-antenna, grid, placement, structure and crossings passed. The new scan
+clocks, constrained, exceptions, sdc, routing, antenna, grid, placement,
+structure and crossings passed. Power and static drop could not be
+measured, because the workload run of the release 1.3 bench fails on the
+ECO netlist: the patch is still the RTL alone, and the bench and model of
+1.3 expect the timeout grid without blanking.
+
+::
+
+  ERROR power        0 of 1 items passed, 585 s
+          error run: the workload test=workload fails on the final netlist: BENCH FAIL workload: 2 misses, after: 213660.0 ns: timeout grid: output 303 + 25 core cycles, every 24 outputs
+ The new scan
 link meets hold by 0.194 ns, so ``spare_17_2_delay`` stays unused. The
 frozen check failed on the two Via4 and their Metal5 above, which are the
 open item of this stage:
@@ -109,5 +119,6 @@ open item of this stage:
           fail layer/Metal5: 2 changes: blank_hold (Via4_YX new at 3461.28 436.38), net1797 (Via4_YX new at 3441.12 417.48)
           fail layer/Via4: 2 changes: blank_hold (Via4_YX new at 3461.28 436.38), net1797 (Via4_YX new at 3441.12 417.48)
 
-The DRC and LVS decks, the bench, coverage, mutants and power were not
-run, and the clock report was not run on the ECO folder.
+The equivalence and rtl checks had not ended when this record was
+written. The DRC and LVS decks, the bench, coverage and mutants were not
+run, and make clock-report was not run on the ECO folder.
