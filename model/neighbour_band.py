@@ -105,13 +105,11 @@ def rejection(setup, copies=8):
 # Coarse hits from a preamble
 # ----------------------------------------------------------------------------
 
-def burst_trial(setup, rng, tuned, band, retune_at=None):
-    """Hits of the windows that hold any sample of a preamble burst.
+def burst_windows(setup, rng, tuned, band, retune_at=None):
+    """Burst start, newest product, Q, Rn and coarse hit of every window.
 
     The chain is tuned to band from the start and to tuned from retune_at
-    on, or to tuned throughout when retune_at is None. Gives the number of
-    hits, their distances from the retune in decimated samples and the
-    largest metric.
+    on, or to tuned throughout when retune_at is None.
     """
     start = LEAD + int(rng.integers(0, PERIOD))
     length = COPIES * PERIOD
@@ -127,8 +125,18 @@ def burst_trial(setup, rng, tuned, band, retune_at=None):
     offset = int(rng.integers(0, DECIMATION))
     r_i, r_q = baseband(setup, samples, words, int(rng.integers(0, 1 << 32)), offset)
     q, rn, hit = sync.metric(r_i, r_q, setup.real, setup.imag, TAU)
-
     ends = DECIMATION * np.arange(len(hit)) + offset
+    return start, ends, q, rn, hit
+
+
+def burst_trial(setup, rng, tuned, band, retune_at=None):
+    """Hits of the windows that hold any sample of a preamble burst.
+
+    Gives the number of hits, their distances from the retune in decimated
+    samples and the largest metric.
+    """
+    start, ends, q, rn, hit = burst_windows(setup, rng, tuned, band, retune_at)
+    length = COPIES * PERIOD
     held = (ends >= start) & (ends < start + length + (sync.LENGTH + 16) * DECIMATION)
     if retune_at is not None:
         held &= ends >= start + retune_at
