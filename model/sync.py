@@ -48,16 +48,20 @@ def metric(r_i, r_q, s_i, s_q, tau):
 # Sync control
 # ----------------------------------------------------------------------------
 
-def sync_control(q, rn, hit, run, timeout, hold_peaks, frame):
+def sync_control(q, rn, hit, run, timeout, hold_peaks, frame, blanked=None):
     """Runs the state machine over the ticks of the windows.
 
-    run gives RUN at each tick. Returns the peak samples marked with
-    demod_sync, the windows that time out and the state after each tick.
+    run gives RUN at each tick. A tick marked in blanked takes no hit and
+    makes no timeout, while waited counts on. Returns the peak samples
+    marked with demod_sync, the windows that time out and the state after
+    each tick.
     """
     state, waited, taken, since, confirmed = SEARCH, 0, 0, 0, 0
     searching, found, best = False, False, 0
     marks, timeouts, states = [], [], []
     limit = max(timeout, 1)
+    if blanked is None:
+        blanked = np.zeros(len(q), dtype=bool)
     for w in range(len(q)):
         take = last = opening = False
         if not run[w]:
@@ -66,10 +70,10 @@ def sync_control(q, rn, hit, run, timeout, hold_peaks, frame):
             if searching:
                 take, last = True, taken == SPAN
                 taken += 1
-            elif hit[w]:
+            elif hit[w] and not blanked[w]:
                 searching = opening = take = True
                 taken = 1
-            elif waited + 1 >= limit:
+            elif waited + 1 >= limit and not blanked[w]:
                 waited = 0
                 timeouts.append(w)
             else:
