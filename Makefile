@@ -289,12 +289,32 @@ parasitics-calibrate: $(FLOW_DIR)/12_final.odb $(PARASITICS_SETS) scripts/parasi
 # session of its own; constraints of each mode. It reads the whole sign-off
 # run of the layout.
 HANDOFF_DIR     := build/handoff
-HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF_DIR) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),flow/handoff.tcl)
+HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF_DIR) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),$(HANDOFF_SCRIPT))
 HANDOFF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C
 
-handoff: $(FLOW_DIR)/12_final.gds flow/handoff.tcl flow/common.tcl
+# Checks of the timing models, as named in the run record Reset Pins in the
+# Shift Models. The default, writer, keeps the model writer's tables, as
+# release 1.3 did. port-wires moves every check table along the constrained
+# pin's slew by the growth of its port net's delay. timer-arcs times the
+# checks of each port whose net delay grows with slew again at every slew,
+# with 0.02 and 0.5 ns added to the tables' slews.
+HANDOFF_MODELS ?= writer
+ifeq ($(HANDOFF_MODELS),writer)
+HANDOFF_SCRIPT = flow/handoff.tcl
+HANDOFF_AMEND  = true
+else ifeq ($(HANDOFF_MODELS),port-wires)
+HANDOFF_SCRIPT = scripts/handoff_port_wires.tcl
+HANDOFF_AMEND  = python3 scripts/model_port_wires.py --model $(1) --growth $(basename $(1)).wires --out $(1)
+else ifeq ($(HANDOFF_MODELS),timer-arcs)
+HANDOFF_SCRIPT = scripts/handoff_timer_arcs.tcl
+HANDOFF_AMEND  = python3 scripts/model_timer_arcs.py --model $(1) --arcs $(basename $(1)).arcs --out $(1)
+else
+$(error HANDOFF_MODELS must be writer, port-wires or timer-arcs, not $(HANDOFF_MODELS))
+endif
+
+handoff: $(FLOW_DIR)/12_final.gds $(HANDOFF_SCRIPT) flow/handoff.tcl flow/common.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	rm -f $(HANDOFF_DIR)/*.lib
+	rm -f $(HANDOFF_DIR)/*.lib $(HANDOFF_DIR)/*.wires $(HANDOFF_DIR)/*.arcs
 	cp $(FLOW_DIR)/12_final.gds $(HANDOFF_DIR)/rxfe.gds
 	cp $(FLOW_DIR)/12_final.v $(HANDOFF_DIR)/rxfe.v
 	@for entry in $(HANDOFF_CORNERS); do \
@@ -304,6 +324,7 @@ handoff: $(FLOW_DIR)/12_final.gds flow/handoff.tcl flow/common.tcl
 	    echo "timing model of $$mode at $$corner"; \
 	    log=$(HANDOFF_DIR)/$${mode}_$$corner.log; \
 	    CORNER=$$corner MODE=$$mode SPEF=$$spef $(HANDOFF_RUN) > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    $(call HANDOFF_AMEND,$(HANDOFF_DIR)/rxfe_$${mode}_$$corner.lib) >> $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
 	  done; \
 	done
 	@ls $(HANDOFF_DIR)
