@@ -96,6 +96,11 @@ timing_models.rst              a timing model of every mode at every corner,
                                check over nine slews and loads (shift at the
                                slow corner 1.5 ps over its tolerance,
                                then listed at 25 ps with its reason)
+timing_models_reset.rst        the reset pins' setup in the shift models,
+                               short by the growth of their port nets' delay
+                               with slew; two ways of stating the checks,
+                               both within 4.5 ps, and their listed bounds
+                               removed
 power_release_1_0.rst          power of release 1.0 by unit, class and bank,
                                which picked the banks of release 1.1
 power_release_1_1.rst          power of release 1.1 (41.17 mW, goal 59.0)
