@@ -1179,7 +1179,7 @@ First mixer product on the new word (retune limit)          12 after T
 First sample whose oldest product is new, newest product    12 + 31 + 317 = 360
                                                             after T at most
 Newest product of r(j0), from its arrival at the            no more than 48 before T
-correlator (550 to 700 ns after that product) and its
+correlator (560 to 720 ns after that product) and its
 slot (tick at step 8, lag within the 150 ns jitter)
 Products between the newest of r(j0) and the newest of      408 at most
 the first clean sample
@@ -1190,7 +1190,20 @@ first clean sample is at most r(j0 + 12) (K = 12, since 12 x 32 = 384 and
 13 x 32 = 416 exceeds 408). The first clean window is then the one ending
 at r(j0 + 75), reported in slot j0 + 76, so 75 ticks must be blanked.
 Blanking 80 ticks leaves five windows of margin for the latencies, and
-costs at most five windows (3.2 us) of search after a band change. The count is taken from the ``waited`` counter, which is
+costs at most five windows (3.2 us) of search after a band change.
+
+The bit-exact model confirms the count. With every product before the
+word change drawn anew, the decimated outputs change up to 316 products
+after the change, so 9 or 10 samples after the change are mixed, by
+decimation phase. With the longest latencies (the gap from the newest
+product of r(j0) to the first new product is at most 60 adc cycles), the
+last mixed sample is r(j0 + 11), and the first clean window is again the
+one ending at r(j0 + 75). The count stays within 80 for gaps up to 227 adc
+cycles. The figures come from ``model/blanking.py`` at commit 17a46be, run
+from the repository root as ``python3 -m model.blanking`` (seed 1, 1,000
+trials for each band pair, about four minutes).
+
+The count is taken from the ``waited`` counter, which is
 cleared at the timeout and counts every tick in SEARCH while no search
 runs. It first has bits 6 and 4 both set at 80, so one gate ends the
 blanking.
@@ -1217,11 +1230,16 @@ Timeout that keeps the band           Not blanked. The NCO keeps its phase accum
                                       increment at a load, so a word sent again leaves every sample as it
                                       was. This holds whether no decision is accepted, the decision names
                                       the current band, or its band is disabled in BAND_MASK.
-Core reset                            ``blank_done`` is cleared, so 80 ticks are blanked from the first tick
-                                      with RUN set. The core reset sends band 0's word, and the NCO may
-                                      hold another band's word or, after an adc reset, none. RUN resets to
-                                      0 and ``waited`` holds at 0 while RUN is low, so the blanking is
-                                      counted from the start of the search.
+Core reset                            ``blank_done`` is cleared, so the first 80 ticks with RUN set are
+                                      blanked. The core reset also resets the NCO, which runs with no
+                                      increment until band 0's word arrives, so the first samples after
+                                      the reset are mixed with that zero word. RUN is a configuration
+                                      register and keeps its value through a core reset, so with RUN set
+                                      the windows ending at r(0) to r(79) are blanked and r(80) is the
+                                      first that can hit, 17 windows after the correlator's own first
+                                      window r(63). After a configuration reset RUN is 0, ``waited`` holds
+                                      at 0, and the blanking is counted from the first tick after RUN is
+                                      set.
 RUN cleared and set during blanking   ``waited`` is cleared while RUN is low, and ``blank_done`` keeps its
                                       value, so 80 ticks are blanked again from the first tick with RUN
                                       set. This blanks up to 80 ticks more than the samples need.
@@ -1234,7 +1252,69 @@ Return from HOLD or SYNC to SEARCH    Not blanked, because the band is unchanged
                                       and the search goes on as in release 1.3.
 TIMEOUT below 81                      After a band change the timeout comes on tick 81. Otherwise TIMEOUT
                                       counts as in release 1.3.
+NCO_WORD of the current band          Not blanked. The new word goes out at the next timeout, which keeps
+written, or a configuration reset     the band, so the windows of the next 75 ticks can hold samples mixed
+                                      with the old word and can hit. A configuration reset returns every
+                                      word to its reset value with the same effect. Software must change
+                                      the word of a band only while that band is not the current one
+                                      (``demod_band``).
+Preamble across the end of blanking   A preamble whose best window ends at r(j0 + 76) to r(j0 + 79) is
+                                      clean but blanked. If the window ending at r(j0 + 80) still exceeds
+                                      TAU, the search starts there, on the falling side of the peak, and
+                                      marks its first window, up to four samples after the true peak.
+                                      Otherwise the copy is lost and the next copy is found.
 ====================================  ======================================================================
+
+Cost and Gain
+~~~~~~~~~~~~~
+
+The figures below come from the same model run (``python3 -m
+model.blanking`` at commit 17a46be). Each burst holds three preamble
+copies at the levels of the testbench run mask_held, with the chain
+retuned away from the burst's band at a random point of the burst, and the
+same 14,000 bursts (1,000 for each of the 14 pairs of neighbouring bands)
+are run without and with the rule. Bounds are one-sided at 95%
+confidence.
+
+=========================================================  ====================  =====================
+Figure                                                     Release 1.3           Release 1.4
+=========================================================  ====================  =====================
+Bursts that hit after the retune away from their band      11,505 (82.2%),       0, below 2.1 x 10^-4
+                                                           latest 57 samples
+                                                           after the retune
+Windows reported after the timeout that hit                11,787 bursts         0
+False sync on the new band, HOLD.PEAKS 0                   11,787 bursts         0, below 2.1 x 10^-4
+False sync on the new band, HOLD.PEAKS 2                   0                     0
+=========================================================  ====================  =====================
+
+The first figure counts hits from windows that end after the first product
+on the new word, as the section Neighbouring Band does (2,281 of 2,800
+there). The second also counts the two windows that are reported after the
+timeout but end before the new word arrives.
+
+The cost falls on a preamble of the new band that arrives while the chain
+is still tuned away from it. The table below gives, by the arrival of its
+first copy counted in samples from the first product on the new word, the
+share of such bursts that synchronize and the median sample of the sync
+after the arrival (20 trials at each arrival).
+
+=================  ==================  ==================  ==================  ==================
+Arrival            PEAKS 0, 1.3        PEAKS 0, 1.4        PEAKS 2, 1.3        PEAKS 2, 1.4
+=================  ==================  ==================  ==================  ==================
+-180 to -117       95.9%, 196          3.9%, 196           0%                  0%
+-116 to -53        100%, 132           100%, 196           0.1%                0%
+-52 to 11          100%, 68            100%, 132           96.1%, 196          3.6%, 196
+12 and later       100%, 68            100%, 68            100%, 196           100%, 196
+=================  ==================  ==================  ==================  ==================
+
+A preamble that arrives 12 samples or more after the new word is found
+exactly as in release 1.3. One that arrives earlier is found one copy later
+with HOLD.PEAKS 0, and is lost when the copy that 1.3 would take lies in
+the blanked windows, since those windows hold samples of the previous
+band. This is the price of the rule: 1.3 found these preambles from
+windows whose older part was received on the wrong band. One 1.3 sync in
+7,860 trials came from a mixed window 4 samples after the retune, and 1.4
+synchronizes on the first copy instead.
 
 Software cannot read the release from the block. ID keeps its value,
 because its bits are constants that synthesis merged into the read data
@@ -1325,10 +1405,12 @@ blank_peaks2           HOLD.PEAKS 2, the same stimulus: HOLD is never entered fr
                        window
 blank_cases            a kept-band timeout (word sent again, a preamble found at once), TIMEOUT
                        below 81, a hit on the tick of a timeout, a return from HOLD, RUN cleared
-                       and set and a BAND_MASK write during the blanking, each with the tick on
-                       which the first hit is taken
-blank_reset            a core reset in mid-search: 80 ticks blanked from RUN, with the word of
-                       band 0 sent again
+                       and set and a BAND_MASK write during the blanking, a new NCO_WORD of the
+                       current band sent at a kept timeout (not blanked), and a peak at the end
+                       of the blanking, each with the tick on which the first hit is taken and
+                       the sample marked
+blank_reset            a core reset in mid-search with RUN set: the windows ending at r(0) to
+                       r(79) blanked, with the word of band 0 sent again
 mask_held              as in 1.3, and the word sent at each timeout on a kept band is observed at
                        the NCO, and BAND_MASK is written one core cycle before and one after a
                        coarse hit
@@ -1365,12 +1447,21 @@ Global route overflow            reported, no worse than 1.3
 Every other target is that of release 1.3 on the ECO layout: SIGNOFF PASS
 in every mode and corner, power, skew and insertion, throughput, retune,
 coverage and mutants, timing models within 20 ps, and every own check. The
-new paths start at the band register and ``waited`` and end at
-``blank_done`` (four gates), and start at ``blank_done`` and end at the
-sync control registers through the hit and timeout logic. Both lie inside
-one 10 ns core cycle with a few nanoseconds to spare. The clock leaf gains
-one sink, so the core insertion and skew should stay within a few
-picoseconds of 1.3.
+longest new path runs from ``waited`` through the timeout compare, the
+two hold buffers after it, the timeout term and the band register's
+multiplexer to its D pins, and on through the four new gates to
+``blank_done``, about 36 cells. An estimate on the placed wires gave
+about 1.3 ns of setup slack at the slow corner for it, and 2.0 ns at
+band[1], 0.4 ns less than before. The paths from ``blank_done`` through
+the hit and timeout logic are shorter. The clock leaf gains one sink, so
+the core insertion and skew should stay within a few picoseconds of 1.3.
+
+The used spares leave their groups, so the spare table check of the ECO
+layout takes a list of the twelve used spares: it must accept exactly
+those, fail on any other spare that is not tied (a planted one included),
+and report the reach of each kind that is left. The core chain that holds
+``since[7]`` (chain 2) grows from 1,081 to 1,082 flops, and the scan shift
+run and the floorplan check take the ECO's chain lengths.
 
 Sign-off
 ========
