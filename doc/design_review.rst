@@ -247,3 +247,46 @@ S6    The group count, tie cells and area are       minor     Restated from the 
       understated (about 99 groups, 4 to 5 tie
       cells each, about 25,800 um^2).
 ====  ============================================  ========  ====================================================  ==================================
+
+Review of Release 1.4
+=====================
+
+The plan of release 1.4 (specification, section Release 1.4: the blanking
+rule and its derivation, the cases, the logic in spare cells and the ECO's
+targets) was reviewed against the requirements before any patch or ECO
+script was written. The review worked the cases through the RTL and the
+routed release 1.3 netlist, evaluated the timeout compare's cone on 20,000
+vectors, and timed a scratch copy of the ECO on the placed wires. It
+found no fault in the tick indexing, in the band change taken from the
+band register's D and Q pins, in the polarities of the compare and the hit,
+in reach, fanout and the 64x64 stack channels, or in the RUN, BAND_MASK,
+timeout-edge and HOLD cases. The findings are listed below.
+
+====  ============================================  ========  ====================================================  ==================================
+Case  Failing case                                  Severity  Fix, or reason for none                               Covered by
+====  ============================================  ========  ====================================================  ==================================
+T1    The spare table check fails every group       serious   The ECO's spare check takes the list of the twelve    make spare-table-check on the ECO
+      whose spare is wired in, so groups 17_2 and             used spares, accepts exactly those, fails any other   layout, and its planted fault
+      17_3 fail it on the ECO layout.                         spare that is not tied, and reports the reach left.
+T2    The new flop makes chain 2 1,082 flops        serious   The ECO writes its own chain list, and the scan       make scan-shift and
+      long, and the scan shift run compares each              shift run and floorplan check read it on the ECO      check-floorplan on the ECO layout
+      chain with the stitch log's 1,081.                      layout.
+T3    A write of NCO_WORD for the current band      minor     Stated as a case that is not blanked, with the rule   blank_cases (new word of the
+      goes out at the next kept timeout with no               for software (write a band's word only while it is    current band at a kept timeout)
+      band change, so no blanking follows, and a              not the current band). Detecting a changed word
+      configuration reset does the same.                      would take a 32-bit compare, beyond the spares.
+T4    The core reset case assumed RUN low after     minor     Restated: RUN holds through a core reset and the NCO  blank_reset
+      the reset and an NCO that keeps its word.               is reset with it, so the windows ending at r(0) to
+      RUN is a configuration register and holds,              r(79) are blanked, 17 beyond the correlator's own
+      and the NCO is reset by the core reset.                 first window.
+T5    A clean peak at r(j0 + 76) to r(j0 + 79)      minor     Stated as a case, with the model's cost of the rule   blank_cases (peak at the end of
+      is blanked, and a search can start on the               for a new-band preamble that arrives before the new   the blanking)
+      falling side of the peak, marking a sample              word.
+      up to four samples late.
+T6    The longest new path is about 36 cells        minor     Restated with the path and its estimate (about        sign-off timing of the ECO layout
+      (waited, compare, hold buffers, timeout                 1.3 ns at the slow corner).                           in every mode and corner
+      term, band multiplexer, four new gates),
+      not four.
+T7    The arrival after the newest product is 560   note      Restated. The bound of 48 adc cycles and K stand.     none needed
+      to 720 ns, not 550 to 700.
+====  ============================================  ========  ====================================================  ==================================
