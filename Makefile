@@ -29,7 +29,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
         check-stages-bad clock-report clock-report-bad reset-report reset-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad occ-gate-classes-bad occ-gate-windows-bad scan-en-delay scan-en-delay-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
-        pin-table pin-table-check pin-table-check-bad spare-table spare-table-check spare-table-check-bad \
+        pin-table pin-table-check pin-table-check-bad spare-table spare-table-check spare-table-check-bad spare-table-check-used-bad \
         versions clean-flow
 
 all: gds timing images
@@ -493,8 +493,12 @@ SPARE_DIR    = $(FLOW_DIR)/spares
 SPARE_FILES := scripts/spare_table.tcl flow/settings/spares.tcl flow/settings/scan.tcl flow/common.tcl
 SPARE_RUN    = STAGE=$(SPARE_STAGE) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),$(1))
 
+# A layout after a metal-only change names the spares that it wired in;
+# the check then accepts exactly those and reports the reach that is left
+SPARE_USED ?=
+
 # $(1) folder of the stage, $(2) table, $(3) reference, $(4) report
-SPARE_CHECK = FLOW_DIR=$(1) TABLE=$(2) REFERENCE=$(3) REPORT=$(4) $(call SPARE_RUN,scripts/check_spares.tcl)
+SPARE_CHECK = FLOW_DIR=$(1) TABLE=$(2) REFERENCE=$(3) REPORT=$(4) USED=$(SPARE_USED) $(call SPARE_RUN,scripts/check_spares.tcl)
 
 spare-table: $(FLOW_DIR)/$(SPARE_STAGE).odb $(SPARE_FILES)
 	@mkdir -p $(SPARE_DIR)
@@ -505,7 +509,7 @@ spare-table-check: $(FLOW_DIR)/$(SPARE_STAGE).odb $(SPARE_FILES) scripts/check_s
 	@mkdir -p $(SPARE_DIR)
 	@$(call SPARE_CHECK,$(FLOW_DIR),$(SPARE_DIR)/spare_cells.csv,doc/spare_cells.csv,$(SPARE_DIR)/check.rpt) \
 	  > $(SPARE_DIR)/check.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL)  ' $(SPARE_DIR)/check.log; \
+	grep -E '^(PASS|FAIL|NOTE)  ' $(SPARE_DIR)/check.log; \
 	[ $$status -eq 0 ] && grep -q '^check_spares: all passed$$' $(SPARE_DIR)/check.log \
 	  || { grep -v -E '^(PASS|FAIL)  ' $(SPARE_DIR)/check.log | tail -n 2; echo "FAILED: see $(SPARE_DIR)/check.log, make spare-table rewrites doc/spare_cells.csv"; exit 1; }
 
@@ -533,6 +537,23 @@ spare-table-check-bad: $(FLOW_DIR)/$(SPARE_STAGE).odb $(SPARE_FILES) scripts/che
 	! grep '^FAIL' $(SPARE_BAD_DIR)/check.rpt | grep -v -x -F -f <(grep '^FAIL' $(SPARE_BAD_DIR)/unchanged/check.rpt) \
 	  | grep -v -e '^FAIL  group $(SPARE_BAD_GROUP): no $(SPARE_BAD_KIND)$$' -e '^FAIL  table: ' -e '^FAIL  reach of $(SPARE_BAD_KIND): '
 	@echo "spare check rejects the removed spare: $$(grep -m 1 '^FAIL  group' $(SPARE_BAD_DIR)/check.rpt)"
+
+# On a layout with spares in use, the check must also fail where a spare
+# that the list leaves out has an input on a signal net, for that group alone
+SPARE_WIRED_CELL ?= spare_17_2_and2
+SPARE_WIRED_NET  ?= net1736
+SPARE_WIRED_DIR   = $(SPARE_DIR)/wired_bad
+
+spare-table-check-used-bad: $(FLOW_DIR)/$(SPARE_STAGE).odb $(SPARE_FILES) scripts/check_spares.tcl scripts/damage_stage.tcl
+	test -n "$(SPARE_USED)"
+	rm -rf $(SPARE_WIRED_DIR) && mkdir -p $(SPARE_WIRED_DIR)
+	$(call run_logged,FAULT=spare_wired SPARE=$(SPARE_WIRED_CELL) PIN=A NET=$(SPARE_WIRED_NET) STAGE=$(SPARE_STAGE) \
+	  TARGET=$(SPARE_WIRED_DIR)/$(SPARE_STAGE).odb $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/damage_stage.tcl),$(SPARE_WIRED_DIR)/damage.log)
+	! $(call SPARE_CHECK,$(SPARE_WIRED_DIR),$(SPARE_WIRED_DIR)/spare_cells.csv,doc/spare_cells.csv,$(SPARE_WIRED_DIR)/check.rpt) \
+	  > $(SPARE_WIRED_DIR)/check.log 2>&1
+	grep -q '^FAIL  group [0-9_]*: $(SPARE_WIRED_CELL)/A not tied low by the group$$' $(SPARE_WIRED_DIR)/check.rpt
+	test "$$(grep -c '^FAIL' $(SPARE_WIRED_DIR)/check.rpt)" -eq 1
+	@echo "spare check rejects the unlisted spare in use: $$(grep -m 1 '^FAIL  group' $(SPARE_WIRED_DIR)/check.rpt)"
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -6,6 +6,7 @@ source scripts/spare_table.tcl
 
 set reference $::env(REFERENCE)
 set report    $::env(REPORT)
+set used_list [expr {[info exists ::env(USED)] ? $::env(USED) : ""}]
 
 set out [open $report w]
 set failures 0
@@ -18,6 +19,12 @@ proc result {ok text} {
   if {!$ok} {
     incr failures
   }
+}
+
+proc note {text} {
+  global out
+  puts "NOTE  $text"
+  puts $out "NOTE  $text"
 }
 
 # ----------------------------------------------------------------------------
@@ -154,6 +161,39 @@ if {$missing} {
 }
 
 # ----------------------------------------------------------------------------
+# Spares in use
+# ----------------------------------------------------------------------------
+
+# A metal-only change lists the spares that it wired in, one name a line.
+# Those must be wired, and every other spare must still be tied and open.
+set used {}
+if {$used_list ne ""} {
+  set bad_lines {}
+  if {![file exists $used_list]} {
+    lappend bad_lines "no file"
+  } else {
+    set handle [open $used_list]
+    set number 0
+    foreach line [split [read $handle] "\n"] {
+      incr number
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+      }
+      if {![info exists spare_kind($line)] || [regexp {^tie_} $spare_kind($line)] || $line in $used} {
+        lappend bad_lines "line $number: $line"
+      } else {
+        lappend used $line
+      }
+    }
+    close $handle
+  }
+  if {[llength $bad_lines] > 0 || [llength $used] == 0} {
+    result 0 "used: $used_list has [llength $bad_lines] lines that name no unused-kind spare once, the first: [lindex $bad_lines 0]"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Group contents, ties and open outputs
 # ----------------------------------------------------------------------------
 
@@ -166,8 +206,10 @@ set tied_inputs 0
 set tie_count   0
 set tie_nets    {}
 set incomplete  0
+set wired       {}
 dict for {group cells} $members {
   set faults {}
+  set in_use [lmap inst $cells { expr {[$inst getName] in $used ? $inst : [continue]} }]
   set ties {}
   set found {}
   foreach inst $cells {
@@ -198,9 +240,28 @@ dict for {group cells} $members {
     lappend faults "no tie cell"
   }
 
-  # Inputs on the group's own ties, outputs on no net
+  # Inputs on the group's own ties, outputs on no net, but for the spares in use
   foreach inst $cells {
     if {$inst in $ties} {
+      continue
+    }
+    if {$inst in $in_use} {
+      set joined 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set driver [driver_of $net]
+        if {[$iterm isOutputSignal] || $driver eq "" || [$driver getInst] ni $ties} {
+          set joined 1
+        }
+      }
+      if {$joined} {
+        lappend wired [$inst getName]
+      } else {
+        lappend faults "[$inst getName] is listed as used but still tied and open"
+      }
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -232,7 +293,7 @@ dict for {group cells} $members {
     lappend tie_nets $net
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
     set strangers [lmap load $loads { expr {$load in $cells ? [continue] : [$load getName]} }]
-    if {[llength $loads] == 0} {
+    if {[llength $loads] == 0 && [llength $in_use] == 0} {
       lappend faults "[$tie getName] drives nothing"
     } elseif {[llength $loads] > $spare_tie_loads} {
       lappend faults "[$tie getName] drives [llength $loads] pins, over $spare_tie_loads"
@@ -250,6 +311,10 @@ dict for {group cells} $members {
 if {$incomplete == 0} {
   result 1 [format "groups: %d groups hold the %d logic kinds each, %d inputs tied low by their %d own tie cells, at most %d pins each, every output open" \
     [dict size $members] [llength $logic_kinds] $tied_inputs $tie_count $spare_tie_loads]
+}
+if {$used_list ne ""} {
+  result [expr {[llength $wired] == [llength $used]}] \
+    "used: [llength $wired] of the [llength $used] listed spares are wired in ([first_names $wired])"
 }
 
 # ----------------------------------------------------------------------------
@@ -306,8 +371,10 @@ proc worst_reach {points targets} {
   return [list $worst $worst_name $beyond]
 }
 
+# After a change, what is left is reported: a kind whose reach has grown
+# beyond the limit is noted for the next change, not failed
 proc report_reach {label what points targets} {
-  global reach spare_reach
+  global reach spare_reach used
   if {[llength $points] == 0 || [llength $targets] == 0} {
     result 0 "$label: [llength $points] $what and [llength $targets] spares"
     return
@@ -316,6 +383,8 @@ proc report_reach {label what points targets} {
   set text [format "%s: %d %s, worst %.2f um at %s" $label [llength $points] $what [dbu $worst] $name]
   if {$beyond == 0} {
     result 1 "$text, within $spare_reach um"
+  } elseif {[llength $used] > 0} {
+    note "$text, $beyond beyond $spare_reach um after the change"
   } else {
     result 0 "$text, $beyond beyond $spare_reach um"
   }
@@ -323,6 +392,9 @@ proc report_reach {label what points targets} {
 
 set kind_points {}
 foreach inst $spare_cells {
+  if {[$inst getName] in $used} {
+    continue
+  }
   lassign [centre $inst] x y
   dict lappend kind_points $spare_kind([$inst getName]) [list $x $y]
 }
@@ -365,7 +437,7 @@ if {[llength $loose] == 0} {
 
 set logic_count 0
 foreach inst $spare_cells {
-  if {$spare_kind([$inst getName]) in $logic_kinds} {
+  if {$spare_kind([$inst getName]) in $logic_kinds && [$inst getName] ni $used} {
     incr logic_count
   }
 }

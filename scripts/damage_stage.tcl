@@ -107,6 +107,25 @@ switch $fault {
     }
     puts "Removed $::env(SPARE)"
   }
+  spare_wired {
+    # One input of a spare moved from its tie net onto a signal net
+    set inst [$block findInst $::env(SPARE)]
+    set net [$block findNet $::env(NET)]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      error "no spare cell $::env(SPARE) or net $::env(NET)"
+    }
+    set iterm [$inst findITerm $::env(PIN)]
+    set tie [$iterm getNet]
+    foreach object [list $inst $tie $net] {
+      $object setDoNotTouch 0
+    }
+    $iterm disconnect
+    $iterm connect $net
+    foreach object [list $inst $tie] {
+      $object setDoNotTouch 1
+    }
+    puts "Moved $::env(SPARE)/$::env(PIN) to $::env(NET)"
+  }
   default {
     error "unknown fault $fault"
   }
