@@ -1355,8 +1355,8 @@ Spare                       Inputs                                        Output
                             ``blank_done``
 ``spare_17_2_nor2b``        A: ``band_change``, B_N: ``blank_hold``       ``blank_next``          145
 ``spare_17_2_flop_core``    D: ``blank_next``                             ``blank_done`` (Q)      135
-``spare_17_3_and2``         coarse hit (``net1797``), ``blank_done``      ``hit_open``, to        124
-                                                                          ``_36655_``/A2
+``spare_17_3_and2``         band enable of the current band               ``hit_open``, to        124
+                            (``net12696``), ``blank_done``                ``_36655_``/A1
 ``spare_17_3_inv``          timeout compare (``_01693_``)                 ``compare_n``           22
 ``spare_17_3_nand2``        ``compare_n``, ``blank_done``                 ``compare_open``, to    133
                                                                           ``hold12620``/A, the
@@ -1364,7 +1364,12 @@ Spare                       Inputs                                        Output
 ==========================  ============================================  ======================  ==========
 
 ``_01693_`` is high while waited + 1 is below TIMEOUT, so ``compare_open``
-is high, and no timeout is made, while ``blank_done`` is low.
+is high, and no timeout is made, while ``blank_done`` is low. ``_36655_``
+forms the hit term of the search from the current band's BAND_MASK bit
+(A1) and the coarse hit (A2), so the gate is placed on the band enable,
+whose net is local to the sync control. The coarse hit's own net runs from
+the correlator on Metal5, and a new branch from it would change that
+mask.
 
 The flop is a scan flop of the core clock domain and joins the trees at
 the nearest points with a free pin, as listed below. The new scan link is
