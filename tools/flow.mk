@@ -150,3 +150,16 @@ grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' run.log || { tail -n 20 run.log; echo
 grep -m 1 -E 'Found difference for .*$(2)' run.log | sed 's/^.*Found/found/' | grep . \
   || { tail -n 20 run.log; echo "the first difference is not at $(2)"; exit 1; }
 endef
+
+# A run on a planted fault whose difference lies deeper than the search can
+# reach in its budget; $(1) job file, $(2) planted instance. It passes only
+# where the proof does not pass and the first suspect of the diagnosis is
+# that instance, so that a proof that passes, or stops for another reason,
+# fails here.
+define EQUIV_RUN_SUSPECT
+eqcheck --config $(1) > run.log 2>&1; status=$$?; \
+[ $$status -ne 0 ] || { tail -n 20 run.log; echo "the proof passed on the planted fault"; exit 1; }; \
+grep -m 1 'diagnosis: suspect:' run.log | grep -q 'suspect: $(2) ' || { tail -n 20 run.log; echo "$(2) is not the first suspect"; exit 1; }; \
+echo "exit $$status, $$(grep -m 1 'Verdict:' run.log | sed 's/^.*Verdict: //' | cut -c 1-60)"; \
+grep -m 1 'diagnosis: suspect:' run.log | sed 's/^.*diagnosis: //'
+endef
