@@ -30,7 +30,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad spare-table spare-table-check spare-table-check-bad spare-table-check-used-bad \
-        versions clean-flow eco-source eco-synth eco-layout eco-start-bad eco-compare
+        versions clean-flow eco-source eco-synth eco-layout eco-start-bad eco-compare eco-equivalence eco-equivalence-bad eco-bench
 
 all: gds timing images
 
@@ -1110,11 +1110,48 @@ $(ECO_FLOW)/12_final.gds: $(ECO_FLOW)/12_final.odb scripts/merge_gds.py
 	@tail -n 1 $(ECO_FLOW)/12_final_gds.log
 
 # The project's checks on the ECO layout: the same targets with the ECO's
-# folder, its chain list and its sign-off output, its final files taken as
-# built
-ECO_CHECK = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) SCAN_CHAIN_LOG=$(ECO_FLOW)/chains.log \
-            SIGNOFF_CONFIG=signoff/rxfe_eco.toml SIGNOFF_OUT=build/signoff/rxfe_eco \
-            $(foreach file,12_final.odb 12_final.def 12_final.v 12_final.gds,-o $(ECO_FLOW)/$(file))
+# folder, its chain list, its used spares, its sign-off views and its own
+# hand-off folders, its final files taken as built
+ECO_VIEWS := build/signoff/rxfe_eco_views
+ECO_CHECK  = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) SCAN_CHAIN_LOG=$(ECO_FLOW)/chains.log \
+             SIGNOFF_CONFIG=signoff/rxfe_eco.toml SIGNOFF_OUT=$(ECO_VIEWS) SPARE_USED=eco/used_spares.txt \
+             HANDOFF_MODELS=port-wires HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_check \
+             CHECK_STAGE=12_final SPARE_STAGE=12_final \
+             $(foreach file,12_final.odb 12_final.def 12_final.v 12_final.gds,-o $(ECO_FLOW)/$(file))
+
+# ----------------------------------------------------------------------------
+# Equivalence of the blanking ECO
+# ----------------------------------------------------------------------------
+
+# The ECO netlist against the patched RTL, with the release 1.3 synthesis
+# stages as hints, which name every register but the spare flop
+ECO_EQUIV_DIR = $(realpath $(ECO_DIR))/equivalence
+ECO_BAD_DIR   = $(realpath $(ECO_DIR))/equivalence_bad
+
+# $(1) folder, $(2) netlist
+define ECO_EQUIVALENCE
+rm -rf $(1) && mkdir -p $(1)/in
+python3 scripts/remove_scan_outputs.py $(2) $(1)/in/netlist.v
+$(call EQUIV_PREPARE,$(1),$(ECO_RTL),$(SLOW_LIBERTY),$(FLOW_DIR)/synth/stages)
+endef
+
+eco-equivalence: $(ECO_FLOW)/12_final.odb $(ECO_SRC)/design.json tools/equiv_job.yaml
+	$(call ECO_EQUIVALENCE,$(ECO_EQUIV_DIR),$(ECO_FLOW)/12_final.v)
+	cd $(ECO_EQUIV_DIR) && $(call run_logged,$(call EQUIV_RUN,job.yaml),run.log)
+	@tail -n 1 $(ECO_EQUIV_DIR)/run.log
+
+# The same proof with the compare gate of the blanking inverted, which lets
+# the timeout through while blank_done is low. The first tick comes
+# hundreds of core cycles after reset, deeper than the search reaches, so
+# the proof cannot end in a difference. It must fail, and name the gate
+# as its first suspect.
+ECO_BAD_CELL := spare_17_3_nand2
+
+eco-equivalence-bad: $(ECO_FLOW)/12_final.odb $(ECO_SRC)/design.json tools/equiv_job.yaml scripts/damage_netlist.py
+	rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
+	python3 scripts/damage_netlist.py $(ECO_FLOW)/12_final.v $(ECO_BAD_DIR)/12_final.v invert-cell $(ECO_BAD_CELL)
+	$(call ECO_EQUIVALENCE,$(ECO_BAD_DIR)/proof,$(ECO_BAD_DIR)/12_final.v)
+	cd $(ECO_BAD_DIR)/proof && $(call EQUIV_RUN_SUSPECT,job.yaml,$(ECO_BAD_CELL))
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -1129,34 +1166,53 @@ SIGNOFF_CI_GROUPS := lock,design,bench$(if $(filter 1,$(SIGNOFF_MUTANTS)),$(comm
 signoff-checks:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_CI_GROUPS) --out build/signoff/ci
 
-# Every stage from synthesis to the GDS, the whole sign-off, which writes
-# its main figures into runs/signoff.csv to be committed, then the project's
-# own checks, the hand-off views and their checks, then each check on its
-# planted fault, every one on its own so that one failure does not hide the
-# others
-OWN_CHECKS := capture-slack rail-drop hold-compare parasitics-compare check-floorplan clock-report reset-report occ occ-gate scan-en-delay \
-              equivalence scan-shift reset-x wells pin-table-check spare-table-check
+# Release 1.4 is the blanking ECO on the rebuilt release 1.3 layout. make
+# signoff rebuilds 1.3 from synthesis and checks its hashes, makes the ECO,
+# and runs the whole sign-off of the ECO layout, which writes its main
+# figures into runs/signoff.csv to be committed. Beside that run, a
+# sign-off of the timing and layout groups writes the views that the
+# project's own checks read, so that they need not wait for the decks.
+# Then come the own checks on the ECO layout, its equivalence with the
+# patched RTL, the hand-off views and their checks, and each check on its
+# planted fault, every one on its own so that one failure does not hide
+# the others.
+ECO_OWN_CHECKS := capture-slack rail-drop hold-compare parasitics-compare check-floorplan clock-report reset-report occ occ-gate \
+                  scan-en-delay scan-shift reset-x wells pin-table-check spare-table-check
 
-# The runs of the same checks on planted faults, each of which must fail
-FAULT_CHECKS := check-floorplan-bad clock-report-bad reset-report-bad occ-gate-bad occ-gate-classes-bad \
-                occ-gate-windows-bad scan-en-delay-bad scan-shift-bad reset-x-bad wells-bad \
-                pin-table-check-bad spare-table-check-bad handoff-sdc-bad handoff-check-bad parasitics-compare-bad
+# The runs of the same checks on planted faults, each of which must fail.
+# The floorplan check's faults are planted in the placed release 1.3
+# database, the others in the ECO layout.
+ECO_FAULT_CHECKS := clock-report-bad reset-report-bad occ-gate-bad occ-gate-classes-bad occ-gate-windows-bad scan-en-delay-bad \
+                    scan-shift-bad reset-x-bad wells-bad pin-table-check-bad spare-table-check-bad spare-table-check-used-bad \
+                    handoff-sdc-bad handoff-check-bad parasitics-compare-bad
+ECO_PROJECT_CHECKS := eco-start-bad eco-equivalence eco-equivalence-bad check-floorplan-bad
 
-signoff: export CHECK_STAGE := 12_final
-signoff: export EQUIV_STAGE := 12_final
 signoff:
 	rm -f $(FLOW_DIR)/1_synth.v
-	$(MAKE) --no-print-directory gds timing images
-	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) || failed=$$((failed + 1)); \
-	for check in $(OWN_CHECKS) handoff handoff-sdc handoff-check $(FAULT_CHECKS); do \
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco-layout eco-synth eco-compare
+	@mkdir -p build/signoff; failed=0; \
+	signoff run signoff/rxfe_eco.toml -j $(SIGNOFF_CORES) --record --out build/signoff/rxfe_eco > build/signoff/rxfe_eco.log 2>&1 & whole=$$!; \
+	signoff run signoff/rxfe_eco.toml -j 4 --only timing,layout --out $(ECO_VIEWS) > build/signoff/rxfe_eco_views.log 2>&1; \
+	echo "views: $$(tail -n 1 build/signoff/rxfe_eco_views.log)"; \
+	for check in $(ECO_PROJECT_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
 	done; \
+	for check in $(ECO_OWN_CHECKS) handoff handoff-sdc handoff-check $(ECO_FAULT_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(ECO_CHECK) $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
+	done; \
+	wait $$whole || failed=$$((failed + 1)); \
+	echo "=== sign-off of the ECO layout"; tail -n 3 build/signoff/rxfe_eco.log; \
 	test $$failed -eq 0
 
+# The bench of release 1.4 on the patched copy
+eco-bench: $(ECO_SRC)/design.json
+	signoff run signoff/rxfe_eco.toml -j $(SIGNOFF_CORES) --only design,bench --out build/signoff/eco_bench
+
 # Each check runs on its own, so that one failure does not hide the others
-CI_CHECKS := signoff-checks check-floorplan check-floorplan-bad check-stages-bad occ \
+CI_CHECKS := signoff-checks eco-bench check-floorplan check-floorplan-bad check-stages-bad occ \
              scan-shift scan-shift-bad reset-x reset-x-bad equivalence early spare-table-check spare-table-check-bad
 
 # CI builds the layout up to placement, so the netlist benches run there
