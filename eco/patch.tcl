@@ -23,7 +23,7 @@ set start_nets {
   _04398_                                  _39436_/Y                                      {u_sync_ctrl.band\[2\]$_DFFE_PN0P_/D}
   u_sync_ctrl.waited[6]                    {u_sync_ctrl.waited\[6\]$_DFFE_PN0P_/Q}        -
   u_sync_ctrl.waited[4]                    {u_sync_ctrl.waited\[4\]$_DFFE_PN0P_/Q}        -
-  net1797                                  rebuffer1797/X                                 _36655_/A2
+  net12696                                 hold12766/X                                    _36655_/A1
   _01693_                                  _36732_/Y                                      hold12620/A
   u_sync_ctrl.since[7]                     {u_sync_ctrl.since\[7\]$_DFF_PN0_/Q}           {u_sync_ctrl.since\[8\]$_DFF_PN0_/SCD}
   clknet_leaf_8_clock_branch_core_6_2_net  clkbuf_leaf_8_clock_branch_core_6_2_net/X      {u_sync_ctrl.band\[0\]$_DFFE_PN0P_/CLK}
@@ -65,7 +65,7 @@ set spare_pins {
   spare_17_2_flop_core  SCE      test_tree_scan_en_9_1_2_net
   spare_17_2_flop_core  SCD      u_sync_ctrl.since[7]
   spare_17_2_flop_core  Q        blank_done
-  spare_17_3_and2       A        net1797
+  spare_17_3_and2       A        net12696
   spare_17_3_and2       B        blank_done
   spare_17_3_and2       X        hit_open
   spare_17_3_inv        A        _01693_
@@ -77,7 +77,7 @@ set spare_pins {
 
 # Loads that leave their net for a new one
 set moved_loads {
-  _36655_                                A2   net1797               hit_open
+  _36655_                                A1   net12696              hit_open
   hold12620                              A    _01693_               compare_open
   {u_sync_ctrl.since\[8\]$_DFF_PN0_}     SCD  u_sync_ctrl.since[7]  blank_done
 }
