@@ -1085,13 +1085,14 @@ $(ECO_FLOW)/eco_prune.def: $(ECO_FLOW)/eco_patch.odb eco/prune_routes.py
 	  --held $(ECO_HELD) --out $@,$(ECO_FLOW)/eco_prune.log)
 
 $(ECO_FLOW)/eco_route_scratch.def: $(ECO_FLOW)/eco_prune.def eco/route.tcl eco/settings.tcl eco/wires.tcl flow/common.tcl flow/settings/route.tcl
-	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_prune ECO_NETS=$(ECO_FLOW)/eco_patch.nets ECO_TO=eco_route_scratch,$(LAYOUT_THREADS_PLACE),eco/route.tcl),$(ECO_FLOW)/eco_route_scratch.log)
+	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_prune ECO_NETS=$(ECO_FLOW)/eco_patch.nets ECO_DEPARTED=$(ECO_FLOW)/eco_patch.departed \
+	  ECO_TO=eco_route_scratch,$(LAYOUT_THREADS_PLACE),eco/route.tcl),$(ECO_FLOW)/eco_route_scratch.log)
 	@grep -E '^ECO route|GRT-0096|^Total  |GRT-0302|ANT-0002' $(ECO_FLOW)/eco_route_scratch.log
 	@grep 'DRT-0199' $(ECO_FLOW)/eco_route_scratch.log | tail -n 1
 
 $(ECO_FLOW)/eco_route.odb: $(ECO_FLOW)/eco_route_scratch.def eco/splice.tcl eco/wires.tcl eco/compare_def.py
 	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_patch ECO_TO=eco_route ECO_NETS=$(ECO_FLOW)/eco_patch.nets \
-	  ECO_ROUTES=$<,$(LAYOUT_THREADS_LIGHT),eco/splice.tcl),$(ECO_FLOW)/eco_route.log)
+	  ECO_ROUTES=$< ECO_KEPT=$(ECO_FLOW)/eco_route_scratch.kept ECO_OLD_ROUTES=$(ECO_FLOW)/eco_prune.def,$(LAYOUT_THREADS_LIGHT),eco/splice.tcl),$(ECO_FLOW)/eco_route.log)
 	@grep -E '^ECO splice' $(ECO_FLOW)/eco_route.log
 
 # Nets rerouted, the layers where wiring changed and the keep-out, against
@@ -1099,6 +1100,7 @@ $(ECO_FLOW)/eco_route.odb: $(ECO_FLOW)/eco_route_scratch.def eco/splice.tcl eco/
 eco-compare: $(ECO_FLOW)/12_final.odb eco/compare_def.py
 	python3 eco/compare_def.py --start $(FLOW_DIR)/12_final.def --final $(ECO_FLOW)/12_final.def \
 	  --changed $(ECO_FLOW)/eco_patch.nets --routes $(ECO_FLOW)/eco_route_scratch.def --lef $(ECO_TECH_LEF) \
+	  --kept $(ECO_FLOW)/eco_route_scratch.kept --kept-from $(ECO_FLOW)/eco_prune.def \
 	  --held $(ECO_HELD) --keep-out '$(ECO_KEEP_OUT)' | tee $(ECO_FLOW)/compare.txt
 
 $(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/eco_route.odb eco/finish.tcl flow/common.tcl

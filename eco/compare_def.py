@@ -82,7 +82,8 @@ def via_layers(lef_paths):
         name = None
         with open(path) as handle:
             for line in handle:
-                match = re.match(r"^\s*VIA\s+(\S+)", line)
+                # The kit's LEF writes the keyword as Via
+                match = re.match(r"^\s*VIA\s+(\S+)", line, re.I)
                 if match:
                     name = match.group(1)
                     vias[name] = set()
@@ -101,6 +102,8 @@ def main():
     parser.add_argument("--final", required=True)
     parser.add_argument("--changed", required=True, help="list of the nets that the patch changed")
     parser.add_argument("--routes", help="scratch DEF whose routes the changed nets must carry")
+    parser.add_argument("--kept", help="changed nets whose wire was held in the scratch session, each with its branch nets")
+    parser.add_argument("--kept-from", help="DEF with the old wire of the held nets")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF with the vias")
     parser.add_argument("--held", default="", help="layers that must not change, comma separated")
     parser.add_argument("--keep-out", action="append", default=[], metavar="NAME:X1,Y1,X2,Y2",
@@ -123,6 +126,9 @@ def main():
 
     rerouted = []
     drawn = set()
+    added = Counter()
+    removed = Counter()
+    touched = {}
     for name in sorted(set(start_nets) | set(final_nets)):
         old = routing(start_nets.get(name, ""))
         new = routing(final_nets.get(name, ""))
@@ -130,17 +136,43 @@ def main():
             continue
         rerouted.append(name)
         old_paths, new_paths = paths(old), paths(new)
+        for items, count in ((old_paths - new_paths, removed), (new_paths - old_paths, added)):
+            for item, number in items.items():
+                for layer in layers([item], vias):
+                    count[layer] += number
+                    touched.setdefault(layer, set()).add(name)
         drawn |= layers(old_paths - new_paths, vias) | layers(new_paths - old_paths, vias)
         if name not in changed:
             print(f"FAIL  net {name} is rerouted but was not changed by the patch")
             faults += 1
 
+    # Kept nets carry their old paths beside the scratch session's new ones
     if args.routes:
         _, scratch = sections(args.routes)
+        branches = {}
+        old_wire = {}
+        if args.kept:
+            with open(args.kept) as handle:
+                branches = {line.split()[0]: line.split()[1:] for line in handle if line.strip()}
+            _, old_wire = sections(args.kept_from)
         for name in sorted(changed):
-            if routing(scratch.get(name, "")) != routing(final_nets.get(name, "")):
+            expected = paths(routing(scratch.get(name, "")))
+            if name in branches:
+                expected += paths(routing(old_wire.get(name, "")))
+                for branch in branches[name]:
+                    expected += paths(routing(scratch.get(branch, "")))
+            if expected != paths(routing(final_nets.get(name, ""))):
                 print(f"FAIL  net {name} does not carry the scratch route")
                 faults += 1
+
+    # Wiring paths added and taken off, by layer
+    order = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+             "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+    print(f"{'Layer':<10} {'Added':>6} {'Removed':>8}  Nets")
+    for layer in order:
+        nets = sorted(touched.get(layer, ()))
+        shown = ", ".join(nets[:6]) + (f" and {len(nets) - 6} more" if len(nets) > 6 else "")
+        print(f"{layer:<10} {added[layer]:>6} {removed[layer]:>8}  {shown or '-'}")
 
     held = [layer for layer in args.held.split(",") if layer]
     for layer in held:

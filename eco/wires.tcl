@@ -110,10 +110,48 @@ proc encode_paths {net paths} {
   $encoder end
 }
 
+# A via shape's layer boxes where it stands. The shape's box is the via's
+# own box moved to its place, which gives the place whatever the
+# enclosures.
+proc via_rects {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  set box [$via getBBox]
+  set dx [expr {[$shape xMin] - [$box xMin]}]
+  set dy [expr {[$shape yMin] - [$box yMin]}]
+  set rects {}
+  foreach part [$via getBoxes] {
+    lappend rects [list [[$part getTechLayer] getName] [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
+      [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]
+  }
+  return [list $via $dx $dy $rects]
+}
+
+# Every shape of a net's wire as a layer and box, via cuts and enclosures
+# included
+proc wire_rects {net} {
+  set shape [odb::new_dbShape]
+  set shapes [odb::new_dbWireShapeItr]
+  set rects {}
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      lappend rects {*}[lindex [via_rects $shape] 3]
+    } else {
+      lappend rects [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $rects
+}
+
 # A net's wire turned into special wiring of the same shapes, which the
-# router keeps as it is. A via shape's box is the via's own box moved to
-# its place, which gives the place whatever the enclosures.
-proc hold_wire {net} {
+# router keeps as it is, less the shapes listed by layer and box. A via
+# with a listed box is held as its other boxes, and its cut as a blockage:
+# held as wire, a cut without its enclosure is a violation of the net.
+proc hold_wire {net {left_out {}}} {
+  global tech cut_blockages
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
   set shape [odb::new_dbShape]
@@ -122,16 +160,26 @@ proc hold_wire {net} {
   $shapes begin $wire
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
+      lassign [via_rects $shape] via dx dy rects
+      set kept [lmap rect $rects { if {$rect in $left_out} continue else { set rect } }]
+      if {[llength $kept] == [llength $rects]} {
+        odb::dbSBox_create $swire $via $dx $dy NONE
+        incr count
+      } else {
+        foreach rect $kept {
+          set layer [$tech findLayer [lindex $rect 0]]
+          if {[$layer getType] eq "CUT"} {
+            lappend cut_blockages [odb::dbObstruction_create [$net getBlock] $layer {*}[lrange $rect 1 4]]
+          } else {
+            odb::dbSBox_create $swire $layer {*}[lrange $rect 1 4] NONE
+          }
+          incr count
+        }
       }
-      set box [$via getBBox]
-      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-    } else {
+    } elseif {[list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] ni $left_out} {
       odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      incr count
     }
-    incr count
   }
   odb::dbWire_destroy $wire
   return $count
