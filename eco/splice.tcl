@@ -28,6 +28,7 @@ set routes [read_net_statements $::env(ECO_ROUTES) [concat $changed {*}[dict val
 set old_routes [read_net_statements $::env(ECO_OLD_ROUTES) [dict keys $branches]]
 set spliced 0
 set paths 0
+set dropped 0
 foreach name $changed {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -44,12 +45,38 @@ foreach name $changed {
     if {![dict exists $old_routes $name]} {
       error "ECO fault: held net $name is not in the pruned DEF"
     }
-    set wiring [concat $wiring [wiring_paths [dict get $old_routes $name]]]
+    set old_wiring [lsearch -all -inline -not -exact [wiring_paths [dict get $old_routes $name]] {}]
+    encode_paths $net $old_wiring
+    set old_rects [wire_rects $net]
+    odb::dbWire_destroy [$net getWire]
+    set wiring [concat $wiring $old_wiring]
+
+    # The router lays patches over a branch's pin island, which is old
+    # wire of the net. Those that lie within an old shape are left out, to
+    # avoid loose patches on top of the wire.
     foreach branch [dict get $branches $name] {
       if {![dict exists $routes $branch]} {
         error "ECO fault: branch $branch of $name is not in the scratch DEF"
       }
-      set wiring [concat $wiring [wiring_paths [dict get $routes $branch]]]
+      foreach path [wiring_paths [dict get $routes $branch]] {
+        if {[regexp {^(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)$} $path -> layer x y x1 y1 x2 y2]} {
+          set patch [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+          set covered 0
+          foreach rect $old_rects {
+            lassign $rect rect_layer rx1 ry1 rx2 ry2
+            if {$rect_layer eq $layer && $rx1 <= [lindex $patch 0] && $ry1 <= [lindex $patch 1]
+                && [lindex $patch 2] <= $rx2 && [lindex $patch 3] <= $ry2} {
+              set covered 1
+              break
+            }
+          }
+          if {$covered} {
+            incr dropped
+            continue
+          }
+        }
+        lappend wiring $path
+      }
     }
   }
   set wiring [lsearch -all -inline -not -exact $wiring {}]
@@ -60,6 +87,7 @@ foreach name $changed {
   }
 }
 puts "ECO splice: $spliced of [llength $changed] changed nets given their routes ($paths paths)"
+puts "ECO splice: $dropped branch patches left out, each within old wire of its net"
 
 global_connect
 check_placement -verbose
