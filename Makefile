@@ -1118,6 +1118,10 @@ ECO_CHECK = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) SCAN_CHAIN_LOG=$(E
             SIGNOFF_CONFIG=signoff/rxfe_eco.toml SIGNOFF_OUT=build/signoff/rxfe_eco \
             $(foreach file,12_final.odb 12_final.def 12_final.v 12_final.gds,-o $(ECO_FLOW)/$(file))
 
+# make eco-check-NAME runs the check NAME on the ECO layout
+eco-check-%:
+	$(ECO_CHECK) $*
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
