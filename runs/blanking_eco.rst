@@ -108,7 +108,8 @@ ECO netlist: the patch is still the RTL alone, and the bench and model of
 
   ERROR power        0 of 1 items passed, 585 s
           error run: the workload test=workload fails on the final netlist: BENCH FAIL workload: 2 misses, after: 213660.0 ns: timeout grid: output 303 + 25 core cycles, every 24 outputs
- The new scan
+
+The new scan
 link meets hold by 0.194 ns, so ``spare_17_2_delay`` stays unused. The
 frozen check failed on the two Via4 and their Metal5 above, which are the
 open item of this stage:
@@ -122,3 +123,164 @@ open item of this stage:
 The equivalence and rtl checks had not ended when this record was
 written. The DRC and LVS decks, the bench, coverage and mutants were not
 run, and make clock-report was not run on the ECO folder.
+
+4 Second Round: Metal5 and Via4 Held
+------------------------------------
+
+The kept method of the first round raised the router's top layer to Metal5
+for every changed net, because net1739 and ``test_tree_scan_en_9_1_2_net``
+keep Metal5 in their old wire and the router routes a net anew where it has
+wire above its top layer. With Metal5 open, the router drew the two new
+Via4. Since the hit gate moved to ``spare_17_3_and2`` on net12696, net1797
+is no longer changed, and the two nets above are the only changed nets with
+Metal5. Both only gain pins (``spare_17_3_xnor2``/B and
+``spare_17_2_flop_core``/SCE).
+
+Each such net is now held in the scratch session like every unchanged net,
+and each new pin is routed as a branch net of its own to a pin laid on the
+held wire, so the top layer is Metal4 for every net that is routed. The
+top layer is the router's only hard bound on layers, which is why a second
+pass with Metal5 open for the two nets was not tried. The splice gives the
+net its old paths and the branch's wire. The branch pin was formed in three
+ways, each judged at the scratch route, as listed below.
+
+==============================================  ===========  ==================================================
+Branch pin                                      Scratch DRC  Markers
+==============================================  ===========  ==================================================
+The nearest Metal2 to Metal4 wire piece, cut    9            4 shorts and 2 spacing markers between each net
+from the held wire                                           and its own branch at the piece's end vias, 3
+                                                             minimum-area markers at the via pads left held
+The island of that shape on its layer, via      5            LEF58 enclosure at the held cuts whose enclosure
+enclosures included, and the vias that touch                 on the island's layer had become the pin
+it held as their other shapes
+The island, with those cuts held as cut         0            none
+blockages (kept)
+==============================================  ===========  ==================================================
+
+Every marker of the first two forms lay where a net met its own branch, so
+none would have stood in the spliced layout, but the kept form leaves the
+scratch route clean. The router lays patches over the island, which are
+old wire of the net, and the wiring check of the spliced layout read one of
+them as a loose patch. The splice now leaves out each branch patch that
+lies within an old shape of its net, and eco/compare_def.py accepts exactly
+those as missing (it fails on a kept list that omits the branches). The
+lines below are from ``make eco-layout eco-compare`` at commit 0c862b0.
+
+::
+
+  ECO route: 54334 nets held as 941141 special shapes, 33 nets to route
+  ECO route: spare_17_3_xnor2/B leaves net1739 for net1739_branch_1, which ends on Metal3 of the held wire, 138.3 um away
+  ECO route: spare_17_2_flop_core/SCE leaves test_tree_scan_en_9_1_2_net for test_tree_scan_en_9_1_2_net_branch_1, which ends on Metal2 of the held wire, 66.1 um away
+  ECO route: top layer Metal4 for the changed nets
+  Total          1652493           165            0.01%             0 /  0 /  0
+  [WARNING DRT-9989] 1 net(s) keep patches (RECT) of over 512 squares of the narrowest wire, or over 32 away from vias, which sign-off can refuse (net1739_branch_1 has 53, 53 of them away from vias).
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+  ECO splice: 33 of 33 changed nets given their routes (802 paths)
+  ECO splice: 7 branch patches left out, each within old wire of its net
+  [INFO ANT-0002] Found 0 net violations.
+
+The global route of the changed nets has no overflow (release 1.3: 5 / 2 /
+687 in the Total line of its global route, from the spare tie nets in the
+64x64 stack channels). The router's own rule check over the changed area
+(x 2,600 to 3,600 um, y 0 to 500 um) of the final database finds 0
+violations, and its wiring check finds one fault, a Metal1 loop on the
+untouched ``spare_18_3_tie_1_net`` that the start has too.
+
+The wiring that changed is listed below by layer, from make eco-compare at
+commit 0c862b0, as paths added and taken off against the start DEF. Paths
+taken off include old paths that the router wrote anew.
+
+==========  =====  =======  ============================================================
+Layer       Added  Removed  Nets
+==========  =====  =======  ============================================================
+Metal1      58     59       all 33 changed nets
+Via1        53     36       all 33
+Metal2      207    152      all 33
+Via2        72     43       all but ``band_differs_01``
+Metal3      247    75       all but ``band_differs_01``
+Via3        72     0        27 nets, all but ``band_change``, ``band_differs_01``,
+                            ``band_differs_2``, ``clknet_leaf_8_clock_branch_core_6_2_net``,
+                            ``spare_17_2_tie_1_net`` and ``spare_17_3_tie_0_net``
+Metal4      126    0        the same 27
+Via4        0      0        none
+Metal5      0      0        none
+TopVia1     0      0        none
+TopMetal1   0      0        none
+==========  =====  =======  ============================================================
+
+::
+
+  PASS  64x64 stack: 0 changed wire points inside, the nearest changed wire 449.8 um east of it
+  Nets rerouted: 33 of 54367, all of them changed by the patch
+  Layers where wiring was added or taken off: Metal1, Metal2, Metal3, Metal4, Via1, Via2, Via3
+  PASS  0 faults
+
+5 Sign-off of the Second Round
+------------------------------
+
+``signoff run signoff/rxfe_eco.toml -j 4 --only timing,layout,frozen,goals
+--out build/signoff/eco_tl`` judged the layout of commit 0c862b0. The
+frozen check, with Metal5 and Via4 held, now passes.
+
+::
+
+  PASS  frozen       9 of 9 items passed, 208 s
+          note: clock_tree: frozen.except allows 1 changes
+  PASS  routing      6 of 6 items passed, 583 s
+  PASS  antenna      1 of 1 items passed, 130 s
+  PASS  slack        63 of 63 items passed, 791 s
+  PASS  electrical   28 of 28 items passed, 787 s
+  PASS  clocks       27 of 27 items passed, 1099 s
+  SIGNOFF FAIL rxfe_eco (not signed off): 14 passed; failed: power, ir, goals; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, drc, lvs, rebuilt, levels, faults, record
+
+Placement, macros, grid, parasitics, corners, constrained, exceptions and
+sdc passed as well. The frozen items base_layers, pins, outline,
+clock_tree and the layers TopMetal1, TopVia1, Metal5 and Via4 read 0
+changes. The goals cells_added, cells_removed, cells_moved and
+cells_resized are 0, and nets_rerouted is 33 (at most 45).
+
+The figures are listed below against release 1.3 (its record, commit
+6c9d504, and ``make clock-report`` on the rebuilt start at commit 7575bcd)
+and the first round. The ECO's clock figures come from ``make
+eco-check-clock-report`` at commit 7575bcd on the layout of 0c862b0.
+
+==============================  ==================  ==================  ===================================
+Figure                          Release 1.3         First round         Second round
+==============================  ==================  ==================  ===================================
+Setup, slow, func and capture   +0.619 ns           +0.619 ns           +0.619 ns,
+                                                                        ``u_fft.u_stage_3.second_half`` to
+                                                                        ``u_fft.u_stage_3.g_sram.g_packed.held[11]``/D
+Hold, fast, func and capture    +0.094 ns           +0.094 ns           +0.094 ns, ``s_axi_araddr[5]`` to
+                                                                        ``u_regs.read_index[3]``/D
+Hold, fast, shift               not recorded        +0.107 ns           +0.107 ns, ``u_delay.sram_write``
+                                                                        to the 1024x64 SRAM's A_WEN
+Core skew, slow                 0.416 ns            not run             0.416 ns (adc 0.352, cfg 0.200)
+Core capture insertion, slow    2.637 ns            not run             2.637 ns
+Clock pin slew, typical         97.8 ps             not recorded        97.8 ps
+Frozen                          n/a                 7 of 9, Metal5 and  9 of 9
+                                                    Via4 changed
+Nets rerouted                   n/a                 33                  33
+Global route overflow           5 / 2 / 687         0 / 0 / 0           0 / 0 / 0
+Scratch DRC, antennas           n/a                 0, 0                0, 0
+==============================  ==================  ==================  ===================================
+
+The worst paths of the block are those of release 1.3, and hold meets at
+every mode and corner, so ``spare_17_2_delay`` stays unused and the stage
+has no hold step.
+
+6 Open Items
+------------
+
+Power and static drop still fail to run, for the cause given in section 3,
+and so the goals power_mw, bench_baseband_msps, bench_fft_msps and
+bench_retune_adc_cycles measured nothing:
+
+::
+
+  ERROR power        0 of 1 items passed, 631 s
+          error run: the workload test=workload fails on the final netlist: BENCH FAIL workload: 2 misses, after: 213660.0 ns: timeout grid: output 303 + 25 core cycles, every 24 outputs
+
+The logic group (equiv, rtl, structure, crossings), the DRC and LVS decks,
+the bench, coverage, mutants and gatesim were not run on this layout, nor
+were the project's own checks other than clock-report.
