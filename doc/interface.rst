@@ -312,6 +312,40 @@ the mask is taken on the ninth running edge, with BAND_MASK as it is on
 that edge, and where it stops between T and D the window is decided with
 the mask taken at T once the clock runs again.
 
+Search after a Band Change
+--------------------------
+
+From release 1.4 the sync control blanks the 80 ticks after a band change,
+which is a timeout at which ``demod_band`` takes a new value. In those
+ticks no coarse hit starts a fine search and no timeout is made, because
+the windows still hold samples mixed with the previous band's word (see
+Release 1.4 in the specification). How TIMEOUT and the other settings meet
+the blanking is listed below.
+
+===============================================  ==============================================================
+Case                                             Outcome in release 1.4
+===============================================  ==============================================================
+TIMEOUT of 81 or more                            Unchanged. The search times out TIMEOUT ticks after the band
+                                                 change, as in release 1.3, since the blanked ticks count.
+TIMEOUT below 81                                 The first timeout after a band change comes on tick 81, and
+                                                 the band is held at least that long. Later timeouts on the
+                                                 same band come every TIMEOUT ticks.
+Timeout that keeps the band                      Not blanked. The word is sent again and the NCO keeps its
+                                                 phase, so no sample changes.
+Core reset with RUN set                          The windows ending at r(0) to r(79) are blanked.
+CONTROL.RUN cleared during blanking              80 ticks are blanked again from the first tick with RUN set.
+BAND_MASK written during blanking                Taken as in release 1.3. The blanking is unchanged.
+NCO_WORD of the current band written             Not blanked. The new word goes out at the next timeout. Write
+                                                 a band's word only while that band is not in ``demod_band``.
+===============================================  ==============================================================
+
+Software cannot read the release. ID, the register map and every reset
+value are those of release 1.3, and the two releases differ only in the
+hits that 1.4 drops after a band change. Where a driver must know, it can
+set TIMEOUT below 81 with decisions that alternate between two bands and
+time the changes of STATUS.BAND: release 1.3 can change band every TIMEOUT
+ticks, and release 1.4 no sooner than 81 ticks after the last change.
+
 Crossings
 ---------
 
