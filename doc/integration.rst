@@ -578,16 +578,19 @@ is on no chain, so the flop is stitched between two neighbouring flops of
 its domain's chain. That chain then grows by one flop, which pattern
 generation must take in.
 
-A spare taken into use is renamed to the register or gate that it
-becomes. The capture constraints find the register file's flops by their
-synthesized names (``u_regs.*$*``), so a register file flop made from a
-spare is timed in capture only under its new name.
+A spare taken into use keeps its name, because the sign-off of a
+metal-only change compares every cell with the start by name, and a
+renamed cell reads as one removed and one added. Release 1.4 keeps the
+names of its twelve spares. The capture constraints find the register
+file's flops by their synthesized names (``u_regs.*$*``), so a register
+file flop made from a spare must be added to them by its spare name.
 
 The touched nets are then routed again incrementally by the router, and
 the changed layout must pass sign-off and the equivalence run against the
-changed RTL. ``make spare-table`` writes the table of the changed layout,
-and ``make spare-table-check`` then reports each group that gave a cell
-as lacking that kind.
+changed RTL. ``make spare-table-check`` takes the list of the spares in
+use (``SPARE_USED``, eco/used_spares.txt for release 1.4): it requires
+exactly those to be wired, every other spare to stay tied with its output
+open, and it reports the reach of each kind that is left.
 
 A metal-only change can move or resize no cell and can use only the
 spares within reach of its logic. A larger change still needs placement.
