@@ -29,8 +29,8 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
         check-stages-bad clock-report clock-report-bad reset-report reset-report-bad capture-slack rail-drop hold-compare occ occ-gate occ-gate-bad occ-gate-classes-bad occ-gate-windows-bad scan-en-delay scan-en-delay-bad scan-shift scan-shift-bad reset-x reset-x-bad wells wells-bad \
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
-        pin-table pin-table-check pin-table-check-bad spare-table spare-table-check spare-table-check-bad \
-        versions clean-flow
+        pin-table pin-table-check pin-table-check-bad spare-table spare-table-check spare-table-check-bad spare-table-check-used-bad \
+        versions clean-flow eco-source eco-synth eco-layout eco-start-bad eco-compare
 
 all: gds timing images
 
@@ -289,12 +289,32 @@ parasitics-calibrate: $(FLOW_DIR)/12_final.odb $(PARASITICS_SETS) scripts/parasi
 # session of its own; constraints of each mode. It reads the whole sign-off
 # run of the layout.
 HANDOFF_DIR     := build/handoff
-HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF_DIR) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),flow/handoff.tcl)
+HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF_DIR) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),$(HANDOFF_SCRIPT))
 HANDOFF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C
 
-handoff: $(FLOW_DIR)/12_final.gds flow/handoff.tcl flow/common.tcl
+# Checks of the timing models, as named in the run record Reset Pins in the
+# Shift Models. The default, writer, keeps the model writer's tables, as
+# release 1.3 did. port-wires moves every check table along the constrained
+# pin's slew by the growth of its port net's delay. timer-arcs times the
+# checks of each port whose net delay grows with slew again at every slew,
+# with 0.02 and 0.5 ns added to the tables' slews.
+HANDOFF_MODELS ?= writer
+ifeq ($(HANDOFF_MODELS),writer)
+HANDOFF_SCRIPT = flow/handoff.tcl
+HANDOFF_AMEND  = true
+else ifeq ($(HANDOFF_MODELS),port-wires)
+HANDOFF_SCRIPT = scripts/handoff_port_wires.tcl
+HANDOFF_AMEND  = python3 scripts/model_port_wires.py --model $(1) --growth $(basename $(1)).wires --out $(1)
+else ifeq ($(HANDOFF_MODELS),timer-arcs)
+HANDOFF_SCRIPT = scripts/handoff_timer_arcs.tcl
+HANDOFF_AMEND  = python3 scripts/model_timer_arcs.py --model $(1) --arcs $(basename $(1)).arcs --out $(1)
+else
+$(error HANDOFF_MODELS must be writer, port-wires or timer-arcs, not $(HANDOFF_MODELS))
+endif
+
+handoff: $(FLOW_DIR)/12_final.gds $(HANDOFF_SCRIPT) flow/handoff.tcl flow/common.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	rm -f $(HANDOFF_DIR)/*.lib
+	rm -f $(HANDOFF_DIR)/*.lib $(HANDOFF_DIR)/*.wires $(HANDOFF_DIR)/*.arcs
 	cp $(FLOW_DIR)/12_final.gds $(HANDOFF_DIR)/rxfe.gds
 	cp $(FLOW_DIR)/12_final.v $(HANDOFF_DIR)/rxfe.v
 	@for entry in $(HANDOFF_CORNERS); do \
@@ -304,6 +324,7 @@ handoff: $(FLOW_DIR)/12_final.gds flow/handoff.tcl flow/common.tcl
 	    echo "timing model of $$mode at $$corner"; \
 	    log=$(HANDOFF_DIR)/$${mode}_$$corner.log; \
 	    CORNER=$$corner MODE=$$mode SPEF=$$spef $(HANDOFF_RUN) > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    $(call HANDOFF_AMEND,$(HANDOFF_DIR)/rxfe_$${mode}_$$corner.lib) >> $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
 	  done; \
 	done
 	@ls $(HANDOFF_DIR)
@@ -472,8 +493,12 @@ SPARE_DIR    = $(FLOW_DIR)/spares
 SPARE_FILES := scripts/spare_table.tcl flow/settings/spares.tcl flow/settings/scan.tcl flow/common.tcl
 SPARE_RUN    = STAGE=$(SPARE_STAGE) $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),$(1))
 
+# A layout after a metal-only change names the spares that it wired in;
+# the check then accepts exactly those and reports the reach that is left
+SPARE_USED ?=
+
 # $(1) folder of the stage, $(2) table, $(3) reference, $(4) report
-SPARE_CHECK = FLOW_DIR=$(1) TABLE=$(2) REFERENCE=$(3) REPORT=$(4) $(call SPARE_RUN,scripts/check_spares.tcl)
+SPARE_CHECK = FLOW_DIR=$(1) TABLE=$(2) REFERENCE=$(3) REPORT=$(4) USED=$(SPARE_USED) $(call SPARE_RUN,scripts/check_spares.tcl)
 
 spare-table: $(FLOW_DIR)/$(SPARE_STAGE).odb $(SPARE_FILES)
 	@mkdir -p $(SPARE_DIR)
@@ -484,7 +509,7 @@ spare-table-check: $(FLOW_DIR)/$(SPARE_STAGE).odb $(SPARE_FILES) scripts/check_s
 	@mkdir -p $(SPARE_DIR)
 	@$(call SPARE_CHECK,$(FLOW_DIR),$(SPARE_DIR)/spare_cells.csv,doc/spare_cells.csv,$(SPARE_DIR)/check.rpt) \
 	  > $(SPARE_DIR)/check.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL)  ' $(SPARE_DIR)/check.log; \
+	grep -E '^(PASS|FAIL|NOTE)  ' $(SPARE_DIR)/check.log; \
 	[ $$status -eq 0 ] && grep -q '^check_spares: all passed$$' $(SPARE_DIR)/check.log \
 	  || { grep -v -E '^(PASS|FAIL)  ' $(SPARE_DIR)/check.log | tail -n 2; echo "FAILED: see $(SPARE_DIR)/check.log, make spare-table rewrites doc/spare_cells.csv"; exit 1; }
 
@@ -512,6 +537,23 @@ spare-table-check-bad: $(FLOW_DIR)/$(SPARE_STAGE).odb $(SPARE_FILES) scripts/che
 	! grep '^FAIL' $(SPARE_BAD_DIR)/check.rpt | grep -v -x -F -f <(grep '^FAIL' $(SPARE_BAD_DIR)/unchanged/check.rpt) \
 	  | grep -v -e '^FAIL  group $(SPARE_BAD_GROUP): no $(SPARE_BAD_KIND)$$' -e '^FAIL  table: ' -e '^FAIL  reach of $(SPARE_BAD_KIND): '
 	@echo "spare check rejects the removed spare: $$(grep -m 1 '^FAIL  group' $(SPARE_BAD_DIR)/check.rpt)"
+
+# On a layout with spares in use, the check must also fail where a spare
+# that the list leaves out has an input on a signal net, for that group alone
+SPARE_WIRED_CELL ?= spare_17_2_and2
+SPARE_WIRED_NET  ?= net1736
+SPARE_WIRED_DIR   = $(SPARE_DIR)/wired_bad
+
+spare-table-check-used-bad: $(FLOW_DIR)/$(SPARE_STAGE).odb $(SPARE_FILES) scripts/check_spares.tcl scripts/damage_stage.tcl
+	test -n "$(SPARE_USED)"
+	rm -rf $(SPARE_WIRED_DIR) && mkdir -p $(SPARE_WIRED_DIR)
+	$(call run_logged,FAULT=spare_wired SPARE=$(SPARE_WIRED_CELL) PIN=A NET=$(SPARE_WIRED_NET) STAGE=$(SPARE_STAGE) \
+	  TARGET=$(SPARE_WIRED_DIR)/$(SPARE_STAGE).odb $(call LAYOUT_RUN,$(LAYOUT_THREADS_LIGHT),scripts/damage_stage.tcl),$(SPARE_WIRED_DIR)/damage.log)
+	! $(call SPARE_CHECK,$(SPARE_WIRED_DIR),$(SPARE_WIRED_DIR)/spare_cells.csv,doc/spare_cells.csv,$(SPARE_WIRED_DIR)/check.rpt) \
+	  > $(SPARE_WIRED_DIR)/check.log 2>&1
+	grep -q '^FAIL  group [0-9_]*: $(SPARE_WIRED_CELL)/A not tied low by the group$$' $(SPARE_WIRED_DIR)/check.rpt
+	test "$$(grep -c '^FAIL' $(SPARE_WIRED_DIR)/check.rpt)" -eq 1
+	@echo "spare check rejects the unlisted spare in use: $$(grep -m 1 '^FAIL  group' $(SPARE_WIRED_DIR)/check.rpt)"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -968,6 +1010,111 @@ scan-en-delay-bad: $(FLOW_DIR)/$(SCAN_EN_STAGE).odb scripts/scan_en_timing.tcl s
 	  && grep '^FAIL  slow setup: ' $(SCAN_EN_BAD_DIR)/slow.rpt | grep -q -F " at $$pin"
 	! grep '^FAIL' $(SCAN_EN_BAD_DIR)/slow.rpt | grep -v '^FAIL  slow setup: 1 of '
 	@echo "scan_en check rejects the chain: $$(grep -m 1 '^FAIL' $(SCAN_EN_BAD_DIR)/slow.rpt)"
+
+# ----------------------------------------------------------------------------
+# Blanking ECO, release 1.4
+# ----------------------------------------------------------------------------
+
+# The release 1.3 sources, constraints and flow stay as they are. The ECO
+# patches a copy of the sources and rewires spares of the rebuilt 1.3
+# database, on metal alone.
+ECO_DIR      := build/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_FLOW     := $(ECO_DIR)/flow
+ECO_PATCH    := eco/blanking.patch
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_COPIED   := $(RTL_FILES) $(wildcard tb/*) $(wildcard tests/cases/*) $(wildcard model/*.py) design.json
+ECO_STAGE     = FLOW_DIR=$(ECO_FLOW) $(1) $(call LAYOUT_RUN,$(2),$(3))
+ECO_TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+ECO_HELD     := Metal5,Via4,TopVia1,TopMetal1
+
+# The 64x64 stack (three SRAMs at x 1404.8 um, 784.48 um wide, from y 654.44
+# to 930.48 um) and its channels, which the new wires keep out of
+ECO_KEEP_OUT := 64x64 stack:1404800,654440,2189280,930480
+
+eco-source: $(ECO_SRC)/design.json
+eco-synth:  $(ECO_FLOW)/1_synth.v
+eco-layout: $(ECO_FLOW)/12_final.gds
+
+# The start must be the release 1.3 database byte for byte
+$(ECO_DIR)/start.checked: $(FLOW_DIR)/12_final.odb eco/check_start.py runs/release_1_3.rst
+	@mkdir -p $(ECO_DIR)
+	python3 eco/check_start.py --record runs/release_1_3.rst --def $(FLOW_DIR)/12_final.def --netlist $(FLOW_DIR)/12_final.v
+	@touch $@
+
+eco-start-bad: $(FLOW_DIR)/12_final.odb eco/check_start.py runs/release_1_3.rst
+	@mkdir -p $(ECO_DIR)/start_bad
+	{ cat $(FLOW_DIR)/12_final.def; echo "# changed"; } > $(ECO_DIR)/start_bad/12_final.def
+	! python3 eco/check_start.py --record runs/release_1_3.rst --def $(ECO_DIR)/start_bad/12_final.def \
+	  --netlist $(FLOW_DIR)/12_final.v > $(ECO_DIR)/start_bad/check.log 2>&1
+	grep -q '^FAIL  DEF ' $(ECO_DIR)/start_bad/check.log
+	! grep -q '^FAIL  Netlist ' $(ECO_DIR)/start_bad/check.log
+	@echo "start check rejects a changed DEF: $$(grep -m 1 '^FAIL' $(ECO_DIR)/start_bad/check.log | cut -c 1-80)"
+
+# Patched copy; its design.json names the copy's files from the project root
+$(ECO_SRC)/design.json: $(ECO_PATCH) $(ECO_COPIED) eco/copy_design.py
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 eco/copy_design.py $(ECO_SRC)
+
+$(ECO_RTL): $(ECO_SRC)/design.json
+
+# Synthesis of the patched RTL with the release 1.3 script and settings,
+# which sign-off's equivalence check takes as the reference netlist
+$(ECO_FLOW)/1_synth.v: $(ECO_SRC)/design.json $(SDC_FILES) tools/synth.tcl
+	@mkdir -p $(ECO_FLOW)/synth
+	$(call run_logged,$(call SYNTH_RUN,$(ECO_FLOW)/synth,constraints/rxfe_func.sdc,$(ECO_RTL)),$(ECO_FLOW)/1_synth.log)
+	@grep -E 'Cell count' $(ECO_FLOW)/1_synth.log
+	cp $(ECO_FLOW)/synth/rxfe.v $@
+
+# Spares wired on the checked start, the old branches to departed pins
+# taken off, the changed nets routed in a scratch session and spliced back
+$(ECO_FLOW)/eco_start.odb: $(ECO_DIR)/start.checked
+	@mkdir -p $(ECO_FLOW)
+	cp $(FLOW_DIR)/12_final.odb $@
+
+$(ECO_FLOW)/eco_patch.odb: $(ECO_FLOW)/eco_start.odb eco/patch.tcl flow/common.tcl flow/settings/scan.tcl
+	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_start ECO_TO=eco_patch ECO_STITCH_LOG=$(FLOW_DIR)/6_stitch.log,$(LAYOUT_THREADS_LIGHT),eco/patch.tcl),$(ECO_FLOW)/eco_patch.log)
+	@grep -E '^ECO patch' $(ECO_FLOW)/eco_patch.log
+	grep -E '^Chain ' $(ECO_FLOW)/eco_patch.log > $(ECO_FLOW)/chains.log
+
+$(ECO_FLOW)/eco_prune.def: $(ECO_FLOW)/eco_patch.odb eco/prune_routes.py
+	$(call run_logged,python3 eco/prune_routes.py --def $(ECO_FLOW)/eco_patch.def --departed $(ECO_FLOW)/eco_patch.departed \
+	  --held $(ECO_HELD) --out $@,$(ECO_FLOW)/eco_prune.log)
+
+$(ECO_FLOW)/eco_route_scratch.def: $(ECO_FLOW)/eco_prune.def eco/route.tcl eco/settings.tcl eco/wires.tcl flow/common.tcl flow/settings/route.tcl
+	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_prune ECO_NETS=$(ECO_FLOW)/eco_patch.nets ECO_TO=eco_route_scratch,$(LAYOUT_THREADS_PLACE),eco/route.tcl),$(ECO_FLOW)/eco_route_scratch.log)
+	@grep -E '^ECO route|GRT-0096|^Total  |GRT-0302|ANT-0002' $(ECO_FLOW)/eco_route_scratch.log
+	@grep 'DRT-0199' $(ECO_FLOW)/eco_route_scratch.log | tail -n 1
+
+$(ECO_FLOW)/eco_route.odb: $(ECO_FLOW)/eco_route_scratch.def eco/splice.tcl eco/wires.tcl eco/compare_def.py
+	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_patch ECO_TO=eco_route ECO_NETS=$(ECO_FLOW)/eco_patch.nets \
+	  ECO_ROUTES=$<,$(LAYOUT_THREADS_LIGHT),eco/splice.tcl),$(ECO_FLOW)/eco_route.log)
+	@grep -E '^ECO splice' $(ECO_FLOW)/eco_route.log
+
+# Nets rerouted, the layers where wiring changed and the keep-out, against
+# the start. Held layers that changed are reported, and do not stop the stage.
+eco-compare: $(ECO_FLOW)/12_final.odb eco/compare_def.py
+	python3 eco/compare_def.py --start $(FLOW_DIR)/12_final.def --final $(ECO_FLOW)/12_final.def \
+	  --changed $(ECO_FLOW)/eco_patch.nets --routes $(ECO_FLOW)/eco_route_scratch.def --lef $(ECO_TECH_LEF) \
+	  --held $(ECO_HELD) --keep-out '$(ECO_KEEP_OUT)' | tee $(ECO_FLOW)/compare.txt
+
+$(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/eco_route.odb eco/finish.tcl flow/common.tcl
+	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_route ECO_TO=12_final,$(LAYOUT_THREADS_LIGHT),eco/finish.tcl),$(ECO_FLOW)/12_final.log)
+
+$(ECO_FLOW)/12_final.gds: $(ECO_FLOW)/12_final.odb scripts/merge_gds.py
+	$(call run_logged,$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_FLOW)/12_final.def --tech $(PLATFORM)/sg13g2.lyt \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) --out $@,$(ECO_FLOW)/12_final_gds.log)
+	@tail -n 1 $(ECO_FLOW)/12_final_gds.log
+
+# The project's checks on the ECO layout: the same targets with the ECO's
+# folder, its chain list and its sign-off output, its final files taken as
+# built
+ECO_CHECK = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) SCAN_CHAIN_LOG=$(ECO_FLOW)/chains.log \
+            SIGNOFF_CONFIG=signoff/rxfe_eco.toml SIGNOFF_OUT=build/signoff/rxfe_eco \
+            $(foreach file,12_final.odb 12_final.def 12_final.v 12_final.gds,-o $(ECO_FLOW)/$(file))
 
 # ----------------------------------------------------------------------------
 # Sign-off
