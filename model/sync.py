@@ -126,3 +126,105 @@ def sync_control(q, rn, hit, run, timeout, hold_peaks, frame, blanked=None):
                 state, waited = SEARCH, 0
         states.append(state)
     return marks, timeouts, states
+
+
+BLANK_TICKS = 80
+
+
+def sync_trace(q, rn, hit, run, timeout, hold_peaks, frame, decision=None, mask=None, band=0):
+    """The state machine with the band register and the blanking rule.
+
+    decision gives the accepted decision at each tick (None while none has
+    been accepted since reset) and mask the BAND_MASK read at its edge. The
+    trace starts from a core reset, so the first 80 ticks with RUN set are
+    blanked.
+    """
+    count = len(q)
+    decision = decision if decision is not None else [None] * count
+    mask = mask if mask is not None else [0xFF] * count
+    state, waited, taken, since, confirmed = SEARCH, 0, 0, 0, 0
+    searching, found, best = False, False, 0
+    blank_done = False
+    marks, timeouts, states, bands, opened, blanked, changes = [], [], [], [], [], [], []
+    limit = max(timeout, 1)
+    for w in range(count):
+        take = last = opening = False
+
+        # The edge after the tick on which waited reaches 80 ends the blanking
+        if waited == BLANK_TICKS:
+            blank_done = True
+
+        enabled = bool(mask[w] >> band & 1)
+        if not run[w]:
+            state, waited, taken, since, confirmed, searching = SEARCH, 0, 0, 0, 0, False
+        elif state == SEARCH:
+            if searching:
+                take, last = True, taken == SPAN
+                taken += 1
+            elif hit[w] and enabled and blank_done:
+                searching = opening = take = True
+                taken = 1
+                opened.append(w)
+            else:
+                if hit[w] and enabled:
+                    blanked.append(w)
+                if blank_done and waited + 1 >= limit:
+                    waited = 0
+                    timeouts.append(w)
+                    chosen = decision[w]
+                    if chosen is not None and mask[w] >> chosen & 1 and chosen != band:
+                        band = chosen
+                        blank_done = False
+                        changes.append(w)
+                else:
+                    waited += 1
+        elif state == HOLD:
+            since += 1
+            if 56 <= since <= 72:
+                take = True
+                if since == 56:
+                    searching = opening = True
+                last = since == 72
+        else:
+            step = since + 1
+            if step >= frame:
+                state, waited, searching = SEARCH, 0, False
+            else:
+                since = step
+                if step >= 56 and (step % 64 >= 56 or step % 64 <= 8):
+                    take = True
+                    if step % 64 == 56:
+                        searching = opening = True
+                    last = step % 64 == 8
+
+        # Fine search, a tie keeping the earlier window
+        if take and opening:
+            best, found = w, bool(hit[w])
+        elif take:
+            if q[w] * rn[best] > q[best] * rn[w]:
+                best = w
+            found = found or bool(hit[w])
+        if take and last and searching:
+            searching = False
+            if found:
+                since = w - best
+                if state == SEARCH:
+                    if hold_peaks == 0:
+                        state = SYNC
+                        marks.append(best)
+                    else:
+                        state, confirmed = HOLD, 0
+                elif state == HOLD:
+                    if confirmed + 1 >= hold_peaks:
+                        state = SYNC
+                        marks.append(best)
+                    else:
+                        confirmed += 1
+                else:
+                    marks.append(best)
+            elif state == HOLD:
+                state, waited = SEARCH, 0
+        states.append(state)
+        bands.append(band)
+    return {"marks": marks, "timeouts": timeouts, "states": states, "bands": bands,
+            "opened": opened, "blanked": blanked, "changes": changes}
