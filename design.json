@@ -88,10 +88,10 @@
     "plusargs": [
       "+test=workload",
       "+test=bands +then=mask_decide +cases=tests/cases/",
-      "+test=retune_cfg",
-      "+test=rst_adc",
+      "+test=retune_cfg +then=blank_peaks0,blank_peaks2",
+      "+test=rst_adc +then=blank_reset",
       "+test=rst_core +then=mask_core_reset",
-      "+test=rst_cfg",
+      "+test=rst_cfg +then=blank_cases +cases=tests/cases/",
       "+test=quiet +then=mask_held +cases=tests/cases/",
       "+test=frames +then=mask_edge +cases=tests/cases/",
       "+test=after_reset +then=fir_timing +cases=tests/cases/",

@@ -1072,7 +1072,10 @@
     stim_noise(300, 32);
     wait_band(3, 4.0 * WINDOW_US);
     tuned = $realtime;
-    wait_us(60.0);
+
+    // The band change to 3 blanks the next 80 ticks, so the search on band 3
+    // is waited for that much longer
+    wait_us(60.0 + BLANK_TICKS * 64.0 * period_ns / 1000.0);
     stop_polling();
     segment_close();
 
