@@ -289,7 +289,7 @@ def write_masks(name, wave):
 # ----------------------------------------------------------------------------
 
 TRACE_TICKS = 600
-STATE_SPAN = 150
+STATE_SPAN = 160
 
 
 def read_sync_cases(name):
@@ -360,7 +360,7 @@ def write_sync_cases(name):
              f"// each state change over the {STATE_SPAN} ticks from the reference, all in ticks after it"]
     for case, timeout, peaks, frame, events in read_sync_cases(name):
         trace, ref = trace_events(events, timeout, peaks, frame)
-        first = next((w for w in trace["opened"] if w > ref), None)
+        first = next((w for w in trace["opened"] if ref < w < ref + STATE_SPAN), None)
         stop = min(first if first is not None else TRACE_TICKS, ref + STATE_SPAN)
 
         def before(ticks):

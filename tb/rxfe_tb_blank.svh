@@ -3,40 +3,8 @@
 // ============================================================================
 
   // --------------------------------------------------------------------------
-  // State log
+  // Hits of the sync model
   // --------------------------------------------------------------------------
-
-  // Every state that the poller reads, with the time of the read
-  real state_seen_time[$];
-  int  state_seen[$];
-  bit  state_watch_on = 1'b0;
-
-  task automatic watch_states();
-    state_seen_time.delete();
-    state_seen.delete();
-    state_watch_on = 1'b1;
-    fork
-      begin
-        int last;
-        last = -1;
-        while (state_watch_on) begin
-          @(posedge cfg_clk);
-          if (poll_on && poll_primed && int'(last_status[1:0]) != last) begin
-            last = int'(last_status[1:0]);
-            state_seen_time.push_back($realtime);
-            state_seen.push_back(last);
-          end
-        end
-      end
-    join_none
-  endtask
-
-  function automatic int states_entered(input int state, input real from, input real to);
-    int count;
-    count = 0;
-    foreach (state_seen[n]) if (state_seen[n] == state && state_seen_time[n] > from && state_seen_time[n] < to) count++;
-    return count;
-  endfunction
 
   function automatic int blanked_between(input real from, input real to);
     int count;
@@ -274,7 +242,7 @@
 
   // Expected results of each case from the model, over the span that it
   // gives them for
-  localparam int CASE_SPAN = 150;
+  localparam int CASE_SPAN = 160;
 
   string case_name_expected[$];
   int    case_first_expected[$];
@@ -373,7 +341,7 @@
   task automatic run_blank_cases();
     real changed [6];
     real returned [2];
-    real resend;
+    real resend_at [3];
 
     fresh_start(1800.0);
     read_blank_expected();
@@ -416,16 +384,20 @@
     wait_seen(STATE_SYNC, 4.0 * WINDOW_US, "mask_write");
     change_to(1, 8'h02, changed[4]);
 
-    // A new word of the current band, sent at the kept timeout on tick 105,
-    // and a hit from the tick after it. Band 1 is the only one enabled, so
-    // every timeout keeps it.
+    // New words of the current band, each sent at the next kept timeout
+    // (ticks 105, 129 and 153), and a hit from the tick after the last.
+    // Band 1 is the only one enabled, so every timeout keeps it.
     collect_retunes(0);
-    write_mid(REG_NCO_WORD + 12'(4 * 1), 32'h4000_0000, changed[4], 89);
-    word_shadow[1] = 32'h4000_0000;
-    write_mid(REG_THRESHOLD, 32'd0, changed[4], 105);
-    resend = changed[4] + 105.0 * tick_ns();
-    add_item(ITEM_LOAD, adc_edge_at(resend) + 1, adc_edge_at(resend) + 20, 32'h4000_0000, resend,
-             "band 1 word resent at the kept timeout on tick 105");
+    for (int k = 0; k < 3; k++) begin
+      write_mid(REG_NCO_WORD + 12'(4 * 1), 32'(k + 1) * 32'h4000_0000 + 32'h0100_0000, changed[4], 89 + 24 * k);
+      word_shadow[1] = 32'(k + 1) * 32'h4000_0000 + 32'h0100_0000;
+      resend_at[k] = changed[4] + (105.0 + 24.0 * k) * tick_ns();
+    end
+    write_mid(REG_THRESHOLD, 32'd0, changed[4], 153);
+    foreach (resend_at[k]) begin
+      add_item(ITEM_LOAD, adc_edge_at(resend_at[k]) + 1, adc_edge_at(resend_at[k]) + 20, 32'(k + 1) * 32'h4000_0000 + 32'h0100_0000,
+               resend_at[k], $sformatf("band 1 word %0d resent at the kept timeout on tick %0d", k, 105 + 24 * k));
+    end
     wait_seen(STATE_SYNC, 4.0 * WINDOW_US, "kept_word");
 
     // Return from HOLD, band 2 decided again

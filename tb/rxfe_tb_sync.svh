@@ -333,6 +333,42 @@
   endfunction
 
   // --------------------------------------------------------------------------
+  // State log
+  // --------------------------------------------------------------------------
+
+  // Every state that the poller reads, with the time of the read
+  real state_seen_time[$];
+  int  state_seen[$];
+  bit  state_watch_on = 1'b0;
+
+  task automatic watch_states();
+    state_seen_time.delete();
+    state_seen.delete();
+    state_watch_on = 1'b1;
+    fork
+      begin
+        int last;
+        last = -1;
+        while (state_watch_on) begin
+          @(posedge cfg_clk);
+          if (poll_on && poll_primed && int'(last_status[1:0]) != last) begin
+            last = int'(last_status[1:0]);
+            state_seen_time.push_back($realtime);
+            state_seen.push_back(last);
+          end
+        end
+      end
+    join_none
+  endtask
+
+  function automatic int states_entered(input int state, input real from, input real to);
+    int count;
+    count = 0;
+    foreach (state_seen[n]) if (state_seen[n] == state && state_seen_time[n] > from && state_seen_time[n] < to) count++;
+    return count;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Check against the port
   // --------------------------------------------------------------------------
 
