@@ -50,6 +50,12 @@ GATE_SIM_MODELS  = -v $(GATE_SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 GATE_SIM_OPTIONS = -nospecify +define+FUNCTIONAL --threads 4 --build-threads 4 --seed 1
 GATE_SIM         = timeout 600 poppy sim $(GATE_SIM_OPTIONS)
 
+# RTL testbench, one run; $(1) file list, $(2) top, $(3) plusargs. The kit's
+# cell and SRAM models stand in for the instantiated cells and macros. The
+# bench prints BENCH PASS or BENCH FAIL as its last word.
+BENCH_SIM = timeout 900 poppy sim -f $(1) $(GATE_SIM_MODELS) --top $(2) --timescale 1ns/1ps +define+FUNCTIONAL \
+            -nospecify --threads 4 --build-threads 4 --seed 1 $(3)
+
 # Scan shift through every chain; $(1) netlist, $(2) chain list. The bench
 # exits 1 on a failed check.
 SCAN_SIM  = $(GATE_SIM) -f tests/scan/scan.f $(1) $(GATE_SIM_MODELS) --top scan_tb +chains=$(2)
