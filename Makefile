@@ -30,7 +30,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad spare-table spare-table-check spare-table-check-bad spare-table-check-used-bad \
-        versions clean-flow eco-source eco-synth eco-layout eco-start-bad eco-compare
+        versions clean-flow eco-source eco-synth eco-layout eco-start-bad eco-compare bench-sim
 
 all: gds timing images
 
@@ -740,6 +740,34 @@ wells-bad: $(FLOW_DIR)/12_final.gds scripts/clip_gds.py
 	! ( $(call wells_check,$(WELLS_DIR)_bad) ) > $(WELLS_DIR)_bad/check.log 2>&1
 	test $$(grep -c "^FAIL  stack_[0-9]*: [0-9]* markers 'NW.b1'" $(WELLS_DIR)_bad/check.log) -eq $$(ls $(WELLS_DIR)_bad/stack_*.gds | wc -l)
 	@echo "NWell check flags the planted wells: $$(grep -m 1 '^FAIL' $(WELLS_DIR)_bad/check.log)"
+
+# ----------------------------------------------------------------------------
+# RTL testbench
+# ----------------------------------------------------------------------------
+
+# Every run of a design description's bench in the simulator, as sign-off
+# runs them in Verilator; BENCH_DESIGN=build/eco/src/design.json takes the
+# patched copy. A run passes when its log holds BENCH PASS and no BENCH FAIL.
+BENCH_DESIGN ?= design.json
+BENCH_DIR    ?= build/bench
+BENCH_TOP    := rxfe_tb
+
+bench-sim: scripts/bench_files.py
+	rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	python3 scripts/bench_files.py $(BENCH_DESIGN) > $(BENCH_DIR)/bench.f
+	python3 scripts/bench_files.py --runs $(BENCH_DESIGN) > $(BENCH_DIR)/runs.txt
+	@passed=0; failed=0; n=0; \
+	while read -r plusargs; do \
+	  n=$$((n + 1)); log=$(BENCH_DIR)/run_$$n.log; \
+	  $(call BENCH_SIM,$(BENCH_DIR)/bench.f,$(BENCH_TOP),$$plusargs +period_ns=10) > $$log 2>&1 < /dev/null; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); echo "PASS  $$plusargs"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$plusargs: $$(grep -m 1 -E '^BENCH FAIL|error' $$log) (see $$log)"; \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "bench: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0
 
 # ----------------------------------------------------------------------------
 # Clock controller simulation
