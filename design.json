@@ -83,7 +83,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 67,
+    "seconds": 78,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
