@@ -83,15 +83,15 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 78,
+    "seconds": 67,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=bands +then=mask_decide +cases=tests/cases/",
-      "+test=retune_cfg +then=blank_peaks0,blank_peaks2",
-      "+test=rst_adc +then=blank_reset",
+      "+test=retune_cfg",
+      "+test=rst_adc",
       "+test=rst_core +then=mask_core_reset",
-      "+test=rst_cfg +then=blank_cases +cases=tests/cases/",
+      "+test=rst_cfg",
       "+test=quiet +then=mask_held +cases=tests/cases/",
       "+test=frames +then=mask_edge +cases=tests/cases/",
       "+test=after_reset +then=fir_timing +cases=tests/cases/",

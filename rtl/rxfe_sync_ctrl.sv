@@ -99,17 +99,13 @@ module rxfe_sync_ctrl
   logic        mark_next;
   logic [5:0]  phase;
   logic        hit_enabled;
-  logic        blank_done;
-  logic        compare_open;
 
   assign since_tick = (since == 16'hFFFF) ? since : since + 1'b1;
   assign phase      = since_tick[5:0];
 
   // A coarse hit on a disabled band starts no fine search, so the search
-  // times out and retunes to an enabled band. After a band change neither a
-  // hit nor a timeout is taken until the blanking ends.
-  assign hit_enabled  = corr_hit & band_mask[band] & blank_done;
-  assign compare_open = blank_done && (waited + 1'b1 >= timeout);
+  // times out and retunes to an enabled band
+  assign hit_enabled = corr_hit & band_mask[band];
 
   always_comb begin
     state_next     = state;
@@ -143,7 +139,7 @@ module rxfe_sync_ctrl
               last_next      = (taken == 4'(SPAN));
               searching_next = 1'b1;
               taken_next     = taken + 1'b1;
-            end else if (compare_open) begin
+            end else if (waited + 1'b1 >= timeout) begin
               timed_out   = 1'b1;
               waited_next = '0;
             end else begin
@@ -267,28 +263,6 @@ module rxfe_sync_ctrl
       if (timed_out && decided && band_mask[chosen]) begin
         band <= chosen;
       end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Blanking after a band change
-  // --------------------------------------------------------------------------
-
-  // Windows that end up to 75 samples after a band change can hold samples
-  // mixed with the previous word, so 80 ticks are blanked. waited is cleared
-  // by the timeout and first has bits 6 and 4 set at 80. The core reset also
-  // starts a blanking, because it sends band 0's word.
-  logic band_change;
-
-  assign band_change = timed_out && decided && band_mask[chosen] && (chosen != band);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      blank_done <= 1'b0;
-    end else if (band_change) begin
-      blank_done <= 1'b0;
-    end else if (waited[6] && waited[4]) begin
-      blank_done <= 1'b1;
     end
   end
 

@@ -546,7 +546,6 @@ module rxfe_tb;
   `include "rxfe_tb_cases.svh"
   `include "rxfe_tb_spectrum.svh"
   `include "rxfe_tb_mask.svh"
-  `include "rxfe_tb_blank.svh"
 
   task automatic run_named(input string name);
     case (name)
@@ -570,10 +569,6 @@ module rxfe_tb;
       "mask_cfg_reset": run_mask_cfg_reset();
       "mask_core_reset": run_mask_core_reset();
       "fir_timing":  run_fir_timing();
-      "blank_peaks0": run_blank_peaks(0);
-      "blank_peaks2": run_blank_peaks(2);
-      "blank_reset":  run_blank_reset();
-      "blank_cases":  run_blank_cases();
       default:    abort_run($sformatf("no run named %s", name));
     endcase
   endtask

@@ -10,9 +10,6 @@
   int          delay_shadow   = 830;
   int          timeout_shadow = 136;
 
-  // Ticks without hit or timeout after a band change
-  localparam int BLANK_TICKS = 80;
-
   initial for (int c = 0; c < BANDS; c++) word_shadow[c] = band_word(c);
 
   // Pin to product register through the capture register, 5 (W + 1) cycles
@@ -194,44 +191,12 @@
     note($sformatf("timeout grid: output %0d + %0d core cycles, every %0d outputs", j, grid_offset, timeout_shadow));
   endtask
 
-  // After a band change the timeout compare waits out the blanking, so the
-  // next timeout comes TIMEOUT ticks later, or 81 if TIMEOUT is smaller
-  function automatic int first_timeout_after_change();
-    return (timeout_shadow < BLANK_TICKS + 1) ? BLANK_TICKS + 1 : timeout_shadow;
-  endfunction
-
-  // The output of a tick's own slot follows it by a fixed lead, whatever the
-  // gap before that slot, so each change is placed by that output
-  function automatic int output_after(input real when);
-    int j;
-    j = output_before(when);
-    while (j < demod_time.size() - 1 && demod_time[j] <= when) j++;
-    return j;
-  endfunction
-
-  function automatic int lead_to_output(input int change);
-    int j;
-    j = output_after(band_change_time[change]);
-    return int'((demod_time[j] - band_change_time[change]) / period_ns + 0.5);
-  endfunction
-
   function automatic bit on_grid(input int change);
     int j;
-    int base;
-    int first;
-    j = output_after(band_change_time[change]);
-    base = output_after(band_change_time[change - 1]);
-    first = first_timeout_after_change();
-    return (j - base >= first) && ((j - base - first) % timeout_shadow == 0)
-           && lead_to_output(change) == lead_to_output(change - 1);
-  endfunction
-
-  // First timeout at or after output j_from, counted from the last band change
-  function automatic int next_timeout_output(input int j_from);
-    int first;
-    first = output_before(band_change_time[band_change_time.size() - 1]) + first_timeout_after_change();
-    if (j_from <= first) return first;
-    return first + ((j_from - first + timeout_shadow - 1) / timeout_shadow) * timeout_shadow;
+    int offset;
+    j = output_before(band_change_time[change]);
+    offset = int'((band_change_time[change] - demod_time[j]) / period_ns + 0.5);
+    return ((j - grid_output) % timeout_shadow == 0) && offset == grid_offset;
   endfunction
 
   // Core edge c rises at (c - 0.5) periods and cfg edge n is core edge 2n - 1
@@ -291,10 +256,11 @@
 
     // Next timeout far enough ahead for the write
     j_now = demod_count - 1;
-    j_timeout = next_timeout_output(j_now);
+    j_timeout = grid_output + ((j_now - grid_output + timeout_shadow) / timeout_shadow) * timeout_shadow;
+    if (j_timeout - timeout_shadow >= j_now) j_timeout -= timeout_shadow;
     predicted = demod_time[j_now] + ((j_timeout - j_now) * 64 + grid_offset) * period_ns;
     if (predicted - $realtime < (2 * write_latency + 2) * period_ns) begin
-      j_timeout = next_timeout_output(j_timeout + 1);
+      j_timeout += timeout_shadow;
     end
     while (demod_count - 1 < j_timeout - 1) @(negedge core_clk);
     predicted = demod_time[j_timeout - 1] + (64 + grid_offset) * period_ns;

@@ -960,13 +960,8 @@
     bit  held_again;
     int  late_hits;
     int  none_hits;
-    int  none_strobes;
-    real tail_start;
-    longint attempt_edge[$];
-    int  attempt_window[$];
-    bit  attempt_before[$];
 
-    fresh_start(2800.0);
+    fresh_start(1500.0);
     detection_setup("mask_held", watchdog_us, 24);
     set_sync_registers(2, 128);
     set_run(1'b1);
@@ -993,21 +988,14 @@
       @(posedge cfg_clk);
     end
     if (held_again) miss("mask_held: search with no band enabled took a hit");
-
-    // Checks of the case itself, taken before BAND_MASK is written around
-    // hits on band 6
-    tail_start = $realtime;
-    none_strobes = strobes_after(-1, written);
-    check_masked_decisions("mask_held");
-    mask_around_hits(attempt_edge, attempt_window, attempt_before);
-
     stop_polling();
-    state_watch_on = 1'b0;
     segment_close();
     analyse_sync();
     check_timeouts(0);
     check_band_changes(mask_time[0], "mask_held");
-    if (none_strobes != 0) miss("mask_held: demod_sync with no band enabled");
+
+    if (strobes_after(-1, written) != 0) miss("mask_held: demod_sync with no band enabled");
+    check_masked_decisions("mask_held");
 
     // The case must give the hits that search is to ignore. The retune to
     // band 6 comes while band 5 copies still arrive, and the correlator
@@ -1016,102 +1004,11 @@
     // from the buffer's delay after their segment starts.
     late_hits = masked_between(resumed[1] - 64.0 * period_ns, left[1]);
     copies_in = adc_time[play_start_edge + segment_first_sample[8] + delay_samples(delay_shadow)];
-    none_hits = masked_between(copies_in, tail_start);
+    none_hits = masked_between(copies_in, $realtime);
     if (late_hits == 0) miss("mask_held: no hit on disabled band 5 in search");
     if (none_hits == 0) miss("mask_held: no hit at band 6 with no band enabled");
     note($sformatf("mask_held: %0d hits on disabled band 5 in search, %0d at band 6 with no band enabled",
                    late_hits, none_hits));
-
-    judge_mask_around_hits(attempt_edge, attempt_window, attempt_before);
-  endtask
-
-  // At THRESHOLD 0 every window is a hit. BAND_MASK enables band 6 on the
-  // cfg edge one core cycle before the tick of a window, or one after it,
-  // so that the search opens on that window or on the next one. The tick is
-  // predicted from the port and its edge is judged afterwards, so attempts
-  // go on until both offsets have been reached on cfg edges. Each search is
-  // then ended in HOLD, with THRESHOLD 0xFFFF and band 6 disabled.
-  localparam int MASK_ATTEMPTS = 24;
-
-  task automatic mask_around_hits(ref longint edges[$], ref int windows[$], ref bit ahead[$]);
-    int     j;
-    int     window;
-    longint tick_edge;
-    longint edge_number;
-    bit     kind;
-    int     count [2];
-
-    watch_states();
-    set_threshold(0);
-    count = '{0, 0};
-    for (int n = 0; n < MASK_ATTEMPTS && (count[0] < 2 || count[1] < 2); n++) begin
-      kind = (count[1] <= count[0]);
-      j = demod_count - 1;
-      window = j + 18;
-      tick_edge = core_edge_at(demod_time[j] + (2 * 64.0 - 41.0) * period_ns);
-      edge_number = tick_edge + (kind ? -1 : 1);
-      if (edge_number % 2 == 0) begin
-        wait_us(64.0 * period_ns / 1000.0);
-        continue;
-      end
-      mask_at_edge(edge_number, 8'h40);
-      edges.push_back(edge_number);
-      windows.push_back(window);
-      ahead.push_back(kind);
-      count[kind]++;
-      wait_us(4.0 * 64.0 * period_ns / 1000.0);
-      set_threshold(16'hFFFF);
-      set_mask(8'h00);
-      wait_state(STATE_HOLD, 30.0 * 64.0 * period_ns / 1000.0, "search at THRESHOLD 0");
-      wait_state(STATE_SEARCH, 120.0 * 64.0 * period_ns / 1000.0, "HOLD at THRESHOLD 0xFFFF");
-      set_threshold(0);
-      wait_us(2.0 * 64.0 * period_ns / 1000.0);
-    end
-    set_threshold(16'hFFFF);
-    wait_us(30.0 * 64.0 * period_ns / 1000.0);
-  endtask
-
-  // Only attempts that met a tick one core cycle away count. The model must
-  // open its search on the window (write before) or the next (write after),
-  // and the port must enter HOLD on the tick that the model gives.
-  task automatic judge_mask_around_hits(ref longint edges[$], ref int windows[$], ref bit ahead[$]);
-    int     met [2];
-    int     opened;
-    longint tick_edge;
-    real    hold_model;
-    real    hold_seen;
-    met = '{0, 0};
-    foreach (edges[n]) begin
-      tick_edge = core_edge_at(tick_time(0, windows[n]));
-      if (edges[n] - tick_edge != (ahead[n] ? -1 : 1)) continue;
-      met[ahead[n]]++;
-      opened = -1;
-      foreach (taken_tick[m]) begin
-        if (opened < 0 && taken_tick[m] > core_time(edges[n])) opened = int'((taken_tick[m] - tick_time(0, windows[n])) / (64.0 * period_ns));
-      end
-      if (opened != (ahead[n] ? 0 : 1)) begin
-        miss($sformatf("mask_held: BAND_MASK written one core cycle %0s the tick of window %0d, the model opens the search %0d windows after it",
-                       ahead[n] ? "before" : "after", windows[n], opened));
-      end
-      hold_model = -1.0;
-      for (int w = windows[n]; w < expected_state.size() && hold_model < 0.0; w++) begin
-        if (expected_state[w] == STATE_HOLD) hold_model = expected_tick[w];
-      end
-      hold_seen = -1.0;
-      foreach (state_seen[m]) begin
-        if (hold_seen < 0.0 && state_seen[m] == STATE_HOLD && state_seen_time[m] > core_time(edges[n])) hold_seen = state_seen_time[m];
-      end
-      if (hold_model < 0.0 || hold_seen < hold_model || hold_seen > hold_model + 32.0 * period_ns) begin
-        miss($sformatf("mask_held: BAND_MASK written one core cycle %0s the tick of window %0d, HOLD seen at %0.0f ns, the model enters it at %0.0f ns",
-                       ahead[n] ? "before" : "after", windows[n], hold_seen, hold_model));
-      end
-    end
-    if (met[1] == 0 || met[0] == 0) begin
-      miss($sformatf("mask_held: BAND_MASK met a tick one core cycle before it %0d times and one after it %0d times",
-                     met[1], met[0]));
-    end
-    note($sformatf("mask_held: BAND_MASK written one core cycle before a hit %0d times and one after %0d times, in %0d attempts",
-                   met[1], met[0], edges.size()));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1175,10 +1072,7 @@
     stim_noise(300, 32);
     wait_band(3, 4.0 * WINDOW_US);
     tuned = $realtime;
-
-    // The band change to 3 blanks the next 80 ticks, so the search on band 3
-    // is waited for that much longer
-    wait_us(60.0 + BLANK_TICKS * 64.0 * period_ns / 1000.0);
+    wait_us(60.0);
     stop_polling();
     segment_close();
 

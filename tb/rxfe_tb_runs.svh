@@ -162,16 +162,13 @@
     else $display("FIGURE retune_adc_cycles %0d", int'(retune_worst));
   endtask
 
-  // Every band change falls on the timeout grid that the one before it starts
+  // Every timeout in search falls on the grid of TIMEOUT outputs
   task automatic check_grid();
     int off_grid;
     off_grid = 0;
     for (int n = 0; n < band_change_time.size(); n++) begin
-      if (n == 0 || band_change_time[n] <= demod_time[grid_output] + 1.0) continue;
-      if (!on_grid(n)) begin
-        off_grid++;
-        note($sformatf("band change to %0d at %0.0f ns is off the timeout grid", band_change_to[n], band_change_time[n]));
-      end
+      if (band_change_time[n] <= demod_time[grid_output] + 1.0) continue;
+      if (!on_grid(n)) off_grid++;
     end
     if (grid_output < 0) miss("no timeout seen");
     else if (off_grid > 0) miss($sformatf("%0d timeouts off the grid of %0d outputs", off_grid, timeout_shadow));

@@ -128,9 +128,6 @@
   int  sync_expected_total = 0;
   int  hits_seen = 0;
   real masked_tick[$];
-  real blanked_tick[$];
-  real taken_tick[$];
-  real timeout_tick[$];
   int  coarse_before_timeout = -1;
 
   // +mask_read_shift=N moves the model's BAND_MASK read by N core edges, so
@@ -167,8 +164,6 @@
     bit  last;
     bit  opening;
     bit  enabled;
-    bit  blank_done;
-    bit  timed_out;
     real at_edge;
     logic [7:0] mask;
     int  s;
@@ -181,15 +176,10 @@
     searching = 1'b0;
     found = 1'b0;
     best = 0;
-    blank_done = 1'b0;
     for (int w = 0; w < count; w++) begin
       take = 1'b0;
       last = 1'b0;
       opening = 1'b0;
-      timed_out = 1'b0;
-
-      // The core edge after the tick on which waited reaches 80 ends the blanking
-      if (waited == BLANK_TICKS) blank_done = 1'b1;
 
       // A coarse hit counts only on a band enabled at the edge of its tick
       at_edge = tick_time(first, w) + mask_read_shift * period_ns;
@@ -210,22 +200,18 @@
               take = 1'b1;
               last = (taken == SPAN);
               taken++;
-            end else if (metric_hit[w] && enabled && blank_done) begin
+            end else if (metric_hit[w] && enabled) begin
               searching = 1'b1;
               opening = 1'b1;
               take = 1'b1;
               taken = 1;
               hits_seen++;
-              taken_tick.push_back(tick_time(first, w));
               if (coarse_before_timeout < 0) coarse_before_timeout = timeout_shadow - 1 - waited;
             end else begin
-              if (metric_hit[w] && !enabled) masked_tick.push_back(tick_time(first, w));
-              else if (metric_hit[w]) blanked_tick.push_back(tick_time(first, w));
-              if (blank_done && waited + 1 >= (timeout_shadow == 0 ? 1 : timeout_shadow)) begin
+              if (metric_hit[w]) masked_tick.push_back(tick_time(first, w));
+              if (waited + 1 >= (timeout_shadow == 0 ? 1 : timeout_shadow)) begin
                 waited = 0;
-                timed_out = 1'b1;
                 expected_timeout.push_back(first + w);
-                timeout_tick.push_back(tick_time(first, w));
               end else begin
                 waited++;
               end
@@ -302,12 +288,6 @@
           waited = 0;
         end
       end
-
-      // A timeout that changes the band starts the blanking. The port shows
-      // whether the band changed on this tick's edge.
-      if (timed_out && band_at(tick_time(first, w) + 3.0 * period_ns) != band_at(tick_time(first, w) - 3.0 * period_ns)) begin
-        blank_done = 1'b0;
-      end
       expected_state.push_back(state);
       expected_fft_on.push_back(run_at(tick_time(first, w)) && (state == STATE_SEARCH
                                 || (state == STATE_SYNC && since + 192 >= frame_shadow)));
@@ -333,42 +313,6 @@
   endfunction
 
   // --------------------------------------------------------------------------
-  // State log
-  // --------------------------------------------------------------------------
-
-  // Every state that the poller reads, with the time of the read
-  real state_seen_time[$];
-  int  state_seen[$];
-  bit  state_watch_on = 1'b0;
-
-  task automatic watch_states();
-    state_seen_time.delete();
-    state_seen.delete();
-    state_watch_on = 1'b1;
-    fork
-      begin
-        int last;
-        last = -1;
-        while (state_watch_on) begin
-          @(posedge cfg_clk);
-          if (poll_on && poll_primed && int'(last_status[1:0]) != last) begin
-            last = int'(last_status[1:0]);
-            state_seen_time.push_back($realtime);
-            state_seen.push_back(last);
-          end
-        end
-      end
-    join_none
-  endtask
-
-  function automatic int states_entered(input int state, input real from, input real to);
-    int count;
-    count = 0;
-    foreach (state_seen[n]) if (state_seen[n] == state && state_seen_time[n] > from && state_seen_time[n] < to) count++;
-    return count;
-  endfunction
-
-  // --------------------------------------------------------------------------
   // Check against the port
   // --------------------------------------------------------------------------
 
@@ -384,9 +328,6 @@
     expected_tick.delete();
     expected_timeout.delete();
     masked_tick.delete();
-    blanked_tick.delete();
-    taken_tick.delete();
-    timeout_tick.delete();
     if (core_segment_start.size() == 0) core_segment_start.push_back(0);
     foreach (core_segment_start[n]) begin
       first = core_segment_start[n];
