@@ -30,7 +30,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad spare-table spare-table-check spare-table-check-bad spare-table-check-used-bad \
-        versions clean-flow eco-source eco-synth eco-layout eco-start-bad eco-compare eco-equivalence eco-equivalence-bad eco-bench bench-sim
+        versions clean-flow eco-source eco-synth eco-layout eco-start-bad eco-compare eco-equivalence eco-equivalence-bad eco-bench bench-sim eco-mutants eco-mutants-bad
 
 all: gds timing images
 
@@ -1219,7 +1219,7 @@ ECO_OWN_CHECKS := capture-slack rail-drop hold-compare parasitics-compare check-
 ECO_FAULT_CHECKS := clock-report-bad reset-report-bad occ-gate-bad occ-gate-classes-bad occ-gate-windows-bad scan-en-delay-bad \
                     scan-shift-bad reset-x-bad wells-bad pin-table-check-bad spare-table-check-bad spare-table-check-used-bad \
                     handoff-sdc-bad handoff-check-bad parasitics-compare-bad
-ECO_PROJECT_CHECKS := eco-start-bad eco-equivalence eco-equivalence-bad check-floorplan-bad
+ECO_PROJECT_CHECKS := eco-start-bad eco-equivalence eco-equivalence-bad eco-mutants eco-mutants-bad check-floorplan-bad
 
 signoff:
 	rm -f $(FLOW_DIR)/1_synth.v
@@ -1240,6 +1240,34 @@ signoff:
 	wait $$whole || failed=$$((failed + 1)); \
 	echo "=== sign-off of the ECO layout"; tail -n 3 build/signoff/rxfe_eco.log; \
 	test $$failed -eq 0
+
+# Mutants of the blanking logic, each in a copy of the patched sources
+# with the bench runs of the blanking alone; every one must fail a run.
+# eco-mutants-bad runs a copy with no change, which must survive.
+ECO_MUTANTS_DIR ?= build/eco/mutants
+ECO_MUTANTS     ?= hit_ungated timeout_ungated no_band_change kept_band_blanked blank_72_ticks reset_unblanked
+
+eco-mutants: $(ECO_SRC)/design.json scripts/blanking_mutants.py scripts/bench_files.py
+	rm -rf $(ECO_MUTANTS_DIR)
+	python3 scripts/blanking_mutants.py --source $(ECO_SRC) --out $(ECO_MUTANTS_DIR) --only $(ECO_MUTANTS)
+	@survived=0; \
+	for mutant in $(ECO_MUTANTS); do \
+	  $(MAKE) --no-print-directory bench-sim BENCH_DESIGN=$(ECO_MUTANTS_DIR)/$$mutant/design.json \
+	    BENCH_DIR=$(ECO_MUTANTS_DIR)/$$mutant/bench > $(ECO_MUTANTS_DIR)/$$mutant.log 2>&1; \
+	  logs=$$(grep -l '^BENCH FAIL' $(ECO_MUTANTS_DIR)/$$mutant/bench/run_*.log 2>/dev/null); \
+	  if [ -n "$$logs" ]; then \
+	    echo "caught    $$mutant: $$(grep -h -m 1 '^MISS' $$logs | head -n 1 | cut -c 1-100)"; \
+	  else \
+	    survived=$$((survived + 1)); echo "survived  $$mutant: $$(tail -n 1 $(ECO_MUTANTS_DIR)/$$mutant.log)"; \
+	  fi; \
+	done; \
+	echo "blanking mutants: $$survived of $(words $(ECO_MUTANTS)) survived"; \
+	test $$survived -eq 0
+
+eco-mutants-bad: $(ECO_SRC)/design.json scripts/blanking_mutants.py scripts/bench_files.py
+	! $(MAKE) --no-print-directory eco-mutants ECO_MUTANTS=none ECO_MUTANTS_DIR=build/eco/mutants_bad > build/eco/mutants_bad.log 2>&1
+	grep -q '^survived  none' build/eco/mutants_bad.log
+	@echo "mutant check rejects an unchanged copy: $$(grep -m 1 '^survived' build/eco/mutants_bad.log)"
 
 # The bench of release 1.4 on the patched copy
 eco-bench: $(ECO_SRC)/design.json
