@@ -30,7 +30,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad spare-table spare-table-check spare-table-check-bad spare-table-check-used-bad \
-        versions clean-flow eco-source eco-synth eco-layout eco-start-bad eco-compare eco-equivalence eco-equivalence-bad eco-bench bench-sim
+        versions clean-flow eco-source eco-synth eco-layout eco-start-bad eco-compare eco-equivalence eco-equivalence-bad eco-bench bench-sim eco-mutants
 
 all: gds timing images
 
@@ -1240,6 +1240,35 @@ signoff:
 	wait $$whole || failed=$$((failed + 1)); \
 	echo "=== sign-off of the ECO layout"; tail -n 3 build/signoff/rxfe_eco.log; \
 	test $$failed -eq 0
+
+# Mutants of the blanking logic, each in a copy of the patched RTL, run in
+# the simulator until a bench run fails. Every mutant must be caught.
+ECO_MUTANTS := eco/blank_mutants.txt
+
+eco-mutants: $(ECO_SRC)/design.json eco/mutate.py $(ECO_MUTANTS) scripts/bench_files.py
+	rm -rf $(ECO_DIR)/mutants && mkdir -p $(ECO_DIR)/mutants
+	python3 scripts/bench_files.py --runs $(ECO_SRC)/design.json > $(ECO_DIR)/mutants/runs.txt
+	@caught=0; survived=0; \
+	for name in $$(python3 eco/mutate.py --list $(ECO_MUTANTS)); do \
+	  dir=$(ECO_DIR)/mutants/$$name; mkdir -p $$dir; \
+	  python3 eco/mutate.py --list $(ECO_MUTANTS) --name $$name --source $(ECO_SRC)/rtl/rxfe_sync_ctrl.sv \
+	    --out $$dir/rxfe_sync_ctrl.sv || exit 1; \
+	  python3 scripts/bench_files.py $(ECO_SRC)/design.json \
+	    | sed "s#^$(ECO_SRC)/rtl/rxfe_sync_ctrl.sv\$$#$$dir/rxfe_sync_ctrl.sv#" > $$dir/bench.f; \
+	  grep -q "^$$dir/rxfe_sync_ctrl.sv$$" $$dir/bench.f || { echo "mutant $$name not in its file list"; exit 1; }; \
+	  verdict="survived"; n=0; \
+	  while read -r plusargs; do \
+	    n=$$((n + 1)); log=$$dir/run_$$n.log; \
+	    $(call BENCH_SIM,$$dir/bench.f,$(BENCH_TOP),$$plusargs +period_ns=10) > $$log 2>&1 < /dev/null; \
+	    if ! grep -q '^BENCH PASS' $$log || grep -q '^BENCH FAIL' $$log; then \
+	      verdict="caught by $$plusargs: $$(grep -m 1 '^MISS' $$log | cut -c 1-120)"; break; \
+	    fi; \
+	  done < $(ECO_DIR)/mutants/runs.txt; \
+	  echo "$$name: $$verdict"; \
+	  case "$$verdict" in caught*) caught=$$((caught + 1));; *) survived=$$((survived + 1));; esac; \
+	done; \
+	echo "blanking mutants: $$caught caught, $$survived survived"; \
+	test $$survived -eq 0 && test $$caught -gt 0
 
 # The bench of release 1.4 on the patched copy
 eco-bench: $(ECO_SRC)/design.json
