@@ -1241,33 +1241,48 @@ signoff:
 	echo "=== sign-off of the ECO layout"; tail -n 3 build/signoff/rxfe_eco.log; \
 	test $$failed -eq 0
 
-# Mutants of the blanking logic, each in a copy of the patched sources
-# with the bench runs of the blanking alone; every one must fail a run.
-# eco-mutants-bad runs a copy with no change, which must survive.
-ECO_MUTANTS_DIR ?= build/eco/mutants
-ECO_MUTANTS     ?= hit_ungated timeout_ungated no_band_change kept_band_blanked blank_72_ticks reset_unblanked
+# Mutants of the blanking logic, each in a copy of the patched RTL, run in
+# the simulator until a bench run fails. A mutant is caught only by a run
+# that ends in BENCH FAIL; a run that ends in neither verdict stops the
+# check. eco-mutants-bad runs a mutant that changes nothing, which must
+# survive.
+ECO_MUTANTS     ?= eco/blank_mutants.txt
+ECO_MUTANTS_DIR ?= $(ECO_DIR)/mutants
 
-eco-mutants: $(ECO_SRC)/design.json scripts/blanking_mutants.py scripts/bench_files.py
-	rm -rf $(ECO_MUTANTS_DIR)
-	python3 scripts/blanking_mutants.py --source $(ECO_SRC) --out $(ECO_MUTANTS_DIR) --only $(ECO_MUTANTS)
-	@survived=0; \
-	for mutant in $(ECO_MUTANTS); do \
-	  $(MAKE) --no-print-directory bench-sim BENCH_DESIGN=$(ECO_MUTANTS_DIR)/$$mutant/design.json \
-	    BENCH_DIR=$(ECO_MUTANTS_DIR)/$$mutant/bench > $(ECO_MUTANTS_DIR)/$$mutant.log 2>&1; \
-	  logs=$$(grep -l '^BENCH FAIL' $(ECO_MUTANTS_DIR)/$$mutant/bench/run_*.log 2>/dev/null); \
-	  if [ -n "$$logs" ]; then \
-	    echo "caught    $$mutant: $$(grep -h -m 1 '^MISS' $$logs | head -n 1 | cut -c 1-100)"; \
-	  else \
-	    survived=$$((survived + 1)); echo "survived  $$mutant: $$(tail -n 1 $(ECO_MUTANTS_DIR)/$$mutant.log)"; \
-	  fi; \
+eco-mutants: $(ECO_SRC)/design.json eco/mutate.py $(ECO_MUTANTS) scripts/bench_files.py
+	rm -rf $(ECO_MUTANTS_DIR) && mkdir -p $(ECO_MUTANTS_DIR)
+	python3 scripts/bench_files.py --runs $(ECO_SRC)/design.json > $(ECO_MUTANTS_DIR)/runs.txt
+	@caught=0; survived=0; \
+	for name in $$(python3 eco/mutate.py --list $(ECO_MUTANTS)); do \
+	  dir=$(ECO_MUTANTS_DIR)/$$name; mkdir -p $$dir; \
+	  python3 eco/mutate.py --list $(ECO_MUTANTS) --name $$name --source $(ECO_SRC)/rtl/rxfe_sync_ctrl.sv \
+	    --out $$dir/rxfe_sync_ctrl.sv || exit 1; \
+	  python3 scripts/bench_files.py $(ECO_SRC)/design.json \
+	    | sed "s#^$(ECO_SRC)/rtl/rxfe_sync_ctrl.sv\$$#$$dir/rxfe_sync_ctrl.sv#" > $$dir/bench.f; \
+	  grep -q "^$$dir/rxfe_sync_ctrl.sv$$" $$dir/bench.f || { echo "mutant $$name not in its file list"; exit 1; }; \
+	  verdict="survived"; n=0; \
+	  while read -r plusargs; do \
+	    n=$$((n + 1)); log=$$dir/run_$$n.log; \
+	    $(call BENCH_SIM,$$dir/bench.f,$(BENCH_TOP),$$plusargs +period_ns=10) > $$log 2>&1 < /dev/null; \
+	    if grep -q '^BENCH FAIL' $$log; then \
+	      verdict="caught by $$plusargs: $$(grep -m 1 '^MISS' $$log | cut -c 1-120)"; break; \
+	    elif ! grep -q '^BENCH PASS' $$log; then \
+	      echo "$$name: run $$n ended in no verdict (see $$log)"; exit 1; \
+	    fi; \
+	  done < $(ECO_MUTANTS_DIR)/runs.txt; \
+	  echo "$$name: $$verdict"; \
+	  case "$$verdict" in caught*) caught=$$((caught + 1));; *) survived=$$((survived + 1));; esac; \
 	done; \
-	echo "blanking mutants: $$survived of $(words $(ECO_MUTANTS)) survived"; \
-	test $$survived -eq 0
+	echo "blanking mutants: $$caught caught, $$survived survived"; \
+	test $$survived -eq 0 && test $$caught -gt 0
 
-eco-mutants-bad: $(ECO_SRC)/design.json scripts/blanking_mutants.py scripts/bench_files.py
-	! $(MAKE) --no-print-directory eco-mutants ECO_MUTANTS=none ECO_MUTANTS_DIR=build/eco/mutants_bad > build/eco/mutants_bad.log 2>&1
-	grep -q '^survived  none' build/eco/mutants_bad.log
-	@echo "mutant check rejects an unchanged copy: $$(grep -m 1 '^survived' build/eco/mutants_bad.log)"
+eco-mutants-bad: $(ECO_SRC)/design.json eco/mutate.py scripts/bench_files.py
+	@mkdir -p $(ECO_DIR)/mutants_bad
+	printf 'unchanged\tblank_done <= 1\x27b1;\tblank_done <= 1\x27b1;\n' > $(ECO_DIR)/mutants_bad/list.txt
+	! $(MAKE) --no-print-directory eco-mutants ECO_MUTANTS=$(ECO_DIR)/mutants_bad/list.txt \
+	  ECO_MUTANTS_DIR=$(ECO_DIR)/mutants_bad/run > $(ECO_DIR)/mutants_bad/check.log 2>&1
+	grep -q '^unchanged: survived' $(ECO_DIR)/mutants_bad/check.log
+	@echo "mutant check rejects a mutant that changes nothing: $$(grep -m 1 '^unchanged' $(ECO_DIR)/mutants_bad/check.log)"
 
 # The bench of release 1.4 on the patched copy
 eco-bench: $(ECO_SRC)/design.json
