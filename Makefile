@@ -30,7 +30,7 @@ run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)";
         parasitics-compare parasitics-compare-bad parasitics-calibrate \
         signoff-checks signoff handoff handoff-sdc handoff-sdc-bad handoff-check handoff-check-bad \
         pin-table pin-table-check pin-table-check-bad spare-table spare-table-check spare-table-check-bad spare-table-check-used-bad \
-        versions clean-flow eco-source eco-synth eco-layout eco-start-bad eco-compare eco-equivalence eco-equivalence-bad eco-bench bench-sim eco-mutants eco-mutants-bad
+        versions clean-flow eco-source eco-synth eco-layout eco-start-bad eco-compare eco-equivalence eco-equivalence-bad eco-bench bench-sim eco-mutants eco-mutants-bad eco-picture
 
 all: gds timing images
 
@@ -1130,6 +1130,16 @@ eco-compare: $(ECO_FLOW)/12_final.odb eco/compare_def.py
 	  --changed $(ECO_FLOW)/eco_patch.nets --routes $(ECO_FLOW)/eco_route_scratch.def --lef $(ECO_TECH_LEF) \
 	  --kept $(ECO_FLOW)/eco_route_scratch.kept --kept-from $(ECO_FLOW)/eco_prune.def \
 	  --held $(ECO_HELD) --keep-out '$(ECO_KEEP_OUT)' | tee $(ECO_FLOW)/compare.txt
+
+# The region of the blanking ECO on its layout, with the twelve spares in
+# use and the changed nets highlighted
+eco-picture: doc/eco_region.png
+
+doc/eco_region.png: $(ECO_FLOW)/12_final.odb eco/used_spares.txt scripts/save_image.tcl
+	@mkdir -p $(ECO_FLOW)/images
+	$(call run_logged,DEF=$(ECO_FLOW)/12_final.def IMAGE=$@ WIDTH=1600 AREA='2600 0 3600 500' \
+	  HIGHLIGHT='$(shell grep -v '^#' eco/used_spares.txt)' HIGHLIGHT_NETS="$$(cat $(ECO_FLOW)/eco_patch.nets)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit scripts/save_image.tcl,$(ECO_FLOW)/images/eco_region.log)
 
 $(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/eco_route.odb eco/finish.tcl flow/common.tcl
 	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_route ECO_TO=12_final,$(LAYOUT_THREADS_LIGHT),eco/finish.tcl),$(ECO_FLOW)/12_final.log)

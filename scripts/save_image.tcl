@@ -29,10 +29,21 @@ if {![string match *grid* $::env(DEF)]} {
   gui::set_display_controls "Nets/Ground" visible false
 }
 
-# Spare groups in the highlight colour over the cells, wires left out
+# Cells in the highlight colour over the others, wires left out
 if {[info exists ::env(HIGHLIGHT)]} {
   gui::set_display_controls "Nets/*" visible false
-  select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+  foreach pattern $::env(HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight 0
+  }
+  gui::clear_selections
+}
+
+# Nets in the second highlight colour, over cells without the fill
+if {[info exists ::env(HIGHLIGHT_NETS)]} {
+  gui::set_display_controls "Instances/Physical/*" visible false
+  foreach name $::env(HIGHLIGHT_NETS) {
+    select -type Net -name $name -highlight 1
+  }
   gui::clear_selections
 }
 
@@ -41,6 +52,10 @@ set die [[ord::get_db_block] getDieArea]
 set margin [expr {0.02 * [ord::dbu_to_microns [$die dx]]}]
 set area [list [expr {[ord::dbu_to_microns [$die xMin]] - $margin}] [expr {[ord::dbu_to_microns [$die yMin]] - $margin}] \
                [expr {[ord::dbu_to_microns [$die xMax]] + $margin}] [expr {[ord::dbu_to_microns [$die yMax]] + $margin}]]
+# AREA, in um, draws a part of the die instead
+if {[info exists ::env(AREA)]} {
+  set area $::env(AREA)
+}
 set width 3200
 if {[info exists ::env(WIDTH)]} {
   set width $::env(WIDTH)
