@@ -1410,17 +1410,17 @@ blank_peaks2           HOLD.PEAKS 2, the same stimulus: HOLD is never entered fr
                        window
 blank_cases            a kept-band timeout (word sent again, a preamble found at once), TIMEOUT
                        below 81, a hit on the tick of a timeout, a return from HOLD, RUN cleared
-                       and set and a BAND_MASK write during the blanking, a new NCO_WORD of the
-                       current band sent at a kept timeout (not blanked), and a peak at the end
-                       of the blanking, each with the tick on which the first hit is taken and
-                       the sample marked
+                       and set and a BAND_MASK write during the blanking, new NCO_WORD values of
+                       the current band sent at kept timeouts and each placed at the NCO (not
+                       blanked), a kept timeout whose decision names a disabled band, and a peak
+                       at the end of the blanking, each with the tick on which the first hit is
+                       taken and the sample marked
 blank_reset            a core reset in mid-search with RUN set: the windows ending at r(0) to
                        r(79) blanked, with the word of band 0 sent again
-mask_held              as in 1.3, and the word sent at each timeout on a kept band is observed at
-                       the NCO, and BAND_MASK is written one core cycle before and one after a
-                       coarse hit
-rst_core               as in 1.3, and the first outputs after the core reset read the half-band's
-                       reset zeros
+mask_held              as in 1.3, and BAND_MASK written one core cycle before and one after the
+                       tick of a coarse hit
+mask_core_reset        as in 1.3, with the wait after the retune to band 3 longer by the 80
+                       blanked ticks
 =====================  ===========================================================================
 
 ECO Stage
