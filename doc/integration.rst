@@ -24,14 +24,22 @@ The function, clocking and capture protocol are given in the
 Sheetflood-RXFE Specification, and every port and register in the
 Sheetflood-RXFE Interface document.
 
-These notes describe release 1.3 beside release 1.2. Release 1.3 (commit
-6c9d504) is laid out again from the RTL, into which the band mask of release
-1.2 has been folded, and it holds spare cells for later metal-only changes
-(see Spare Cells). It keeps the outline, the pins, the function and the
-register map of release 1.2. Its clock insertion delays and port margins
-come from the new layout, and they are given below beside those of release
-1.2. The shift models of core_rst_n and adc_rst_n are up to 25.7 ps
-optimistic, and the chip must allow for it (see Timing Models).
+These notes describe release 1.4 beside release 1.3. Release 1.4 is a
+metal-only ECO on the routed layout of release 1.3: after a band change the
+sync control takes no coarse hit and makes no timeout for 80 ticks (see
+Release 1.4 in the specification). Its logic is made of twelve spare cells
+wired on Metal1 to Metal4 (see Spare Cells), so the cells, their places,
+the fill, every base layer, the pins, the outline, the register map and
+the supply straps are those of release 1.3, and so are the clock
+insertion delays and port margins given below. One scan chain grows by a
+flop. The timing models of release 1.4 carry the delay of each port net's
+growth with slew, so the margin that release 1.3 asked for at the reset
+pins in shift is no longer needed (see Timing Models).
+
+Release 1.3 (commit 6c9d504) is laid out again from the RTL, into which the
+band mask of release 1.2 has been folded, and it holds spare cells for
+later metal-only changes. It keeps the outline, the pins, the function and
+the register map of release 1.2.
 
 Release 1.2 (commit 048e1e0) adds the register BAND_MASK as a functional ECO
 on the routed layout of release 1.1. It keeps the pins, the outline, the
@@ -44,11 +52,13 @@ through clock gates and writes the registers that hold samples once per
 sample, which brought the power at the workload from the 73.74 mW of
 release 1.0 down to 41.17 mW.
 
-The figures of release 1.3 come from the whole sign-off run of release 1.3
-and from the project's own checks on its layout, each named by its make
-target. The figures of release 1.2 come from the whole sign-off run and the
-own checks of ``make signoff`` on commit 048e1e0, in which every check
-passed. Where release 1.1 is named, its figures come from the sign-off runs
+The figures of release 1.4 come from the whole sign-off run of
+signoff/rxfe_eco.toml and the project's own checks that ``make signoff``
+ran on the ECO layout (see the run record Release 1.4), each named by its
+make target. The figures of release 1.3 come from the whole sign-off run of
+release 1.3 and from the project's own checks on its layout. The figures of
+release 1.2 come from the whole sign-off run and the own checks of ``make
+signoff`` on commit 048e1e0, in which every check passed. Where release 1.1 is named, its figures come from the sign-off runs
 of the release 1.1 layout unless another run is named.
 
 Pins
@@ -422,25 +432,29 @@ Every flop except those of the two clock controllers is on one of eight
 chains, and each chain stays within one clock domain. Chain n runs from
 scan_in[n] to scan_out[n]. The chains of both layouts are listed below,
 for release 1.2 as the ECO's patch stage joined its 17 new flops to the
-chains of their domains, and for release 1.3 from ``make check-floorplan``
-on its layout.
+chains of their domains, and for releases 1.3 and 1.4 from ``make
+check-floorplan`` on each layout. The spare flop that release 1.4 takes into
+use (``spare_17_2_flop_core``, which holds ``blank_done``) stands on chain
+2 between ``u_sync_ctrl.since[7]`` and ``u_sync_ctrl.since[8]``.
 
-=====  ======  ===========  ===========
-Chain  Domain  Flops (1.2)  Flops (1.3)
-=====  ======  ===========  ===========
-0      core    1080         1081
-1      core    1081         1081
-2      core    1081         1081
-3      core    1082         1081
-4      core    1082         1081
-5      core    1081         1082
-6      adc     992          992
-7      cfg     611          611
-=====  ======  ===========  ===========
+=====  ======  ===========  ===========  ===========
+Chain  Domain  Flops (1.2)  Flops (1.3)  Flops (1.4)
+=====  ======  ===========  ===========  ===========
+0      core    1080         1081         1081
+1      core    1081         1081         1081
+2      core    1081         1081         1082
+3      core    1082         1081         1081
+4      core    1082         1081         1081
+5      core    1081         1082         1082
+6      adc     992          992          992
+7      cfg     611          611          611
+=====  ======  ===========  ===========  ===========
 
-Both releases hold 8,090 scan flops and need 1,082 shift cycles for a full
-load, 43.3 us at 25 MHz. The spare flops of release 1.3 are on no chain
-(see Spare Cells). scan_out is tied low in the RTL and driven by the chains
+Releases 1.2 and 1.3 hold 8,090 scan flops and release 1.4 holds 8,091.
+Each needs 1,082 shift cycles for a full load, 43.3 us at 25 MHz, because
+the longest chain keeps 1,082 flops. Pattern generation must take in the
+new flop on chain 2. The other spare flops are on no chain (see Spare
+Cells). scan_out is tied low in the RTL and driven by the chains
 in the netlist.
 
 Keep-outs
@@ -597,6 +611,53 @@ spares within reach of its logic. A larger change still needs placement.
 The band mask of release 1.2, for example, took 94 multiplexers in the
 detector area, where the 18 groups within 200 um hold 36.
 
+Spares Used by Release 1.4
+--------------------------
+
+Release 1.4 took the twelve spares listed below from groups 17_2 and 17_3,
+beside the sync control. Each keeps its name, and eco/used_spares.txt
+lists them for the spare check. Their nets and reach are given in the
+specification, section Release 1.4.
+
+========================  ====================  =======================================
+Spare                     Cell                  Function in release 1.4
+========================  ====================  =======================================
+``spare_17_2_xnor2``      ``sg13g2_xnor2_1``    band[0] unchanged
+``spare_17_3_xnor2``      ``sg13g2_xnor2_1``    band[1] unchanged
+``spare_17_2_inv``        ``sg13g2_inv_1``      band[2] Q inverted
+``spare_17_2_mux2_a``     ``sg13g2_mux2_1``     band[2] changes
+``spare_17_2_nand2``      ``sg13g2_nand2_1``    band[0] or band[1] changes
+``spare_17_2_a21o``       ``sg13g2_a21o_1``     band change
+``spare_17_3_a21o``       ``sg13g2_a21o_1``     blanking ends or has ended
+``spare_17_2_nor2b``      ``sg13g2_nor2b_1``    next value of ``blank_done``
+``spare_17_2_flop_core``  ``sg13g2_sdfrbp_1``   ``blank_done``, on chain 2
+``spare_17_3_and2``       ``sg13g2_and2_1``     hit term gated by ``blank_done``
+``spare_17_3_inv``        ``sg13g2_inv_1``      timeout compare inverted
+``spare_17_3_nand2``      ``sg13g2_nand2_1``    timeout compare gated by ``blank_done``
+========================  ====================  =======================================
+
+The change rerouted 33 nets and changed wiring on Metal1 to Metal4 and
+Via1 to Via3 alone. Metal5, Via4, TopVia1, TopMetal1 and every base layer
+equal those of release 1.3, and no new wire runs in the channels of the
+64x64 stack. The spare delay cell ``spare_17_2_delay`` stays unused,
+because every new path meets hold. Every other spare is tied and open as
+in release 1.3.
+
+The groups that gave a cell now lack it, so the reach of four kinds rose
+above 200 um for some cells, as listed below from ``make
+spare-table-check`` on the ECO layout. Every other kind, and the spare
+flops of every domain, stay within 174.9 um. A later change to the sync
+control or its neighbours must take these kinds from the next groups out.
+
+=======  ======================  ======================================
+Kind     Worst reach after 1.4   Cells beyond 200 um
+=======  ======================  ======================================
+xnor2    226.9 um                287
+a21o     224.2 um                208
+nand2    225.7 um                205
+inv      222.2 um                190
+=======  ======================  ======================================
+
 Hand-off Views
 ==============
 
@@ -723,11 +784,36 @@ load would pass.
 Results
 -------
 
-The check was run on the release 1.3 layout by ``make handoff-check``,
-with the views that ``make handoff`` wrote from the parasitics of the whole
-sign-off run of release 1.3. Its results are listed below. Each line
-compares every arc at the nine points of the grid, and gives the difference
-of largest size, the model less the block.
+The check was run on the release 1.4 layout by ``make handoff-check``,
+with the views that ``make handoff`` wrote from sign-off's parasitics of
+the ECO layout. The models of release 1.4 are those of the model writer
+with each setup and hold table moved along the constrained pin's slew by
+the growth of its port net's delay with slew (``HANDOFF_MODELS =
+port-wires``, see the run record Reset Pins in the Shift Models). Its
+results are listed below. Each line compares every arc at the nine points
+of the grid, and gives the difference of largest size, the model less the
+block.
+
+=======  ======  ====  ==========  ================  ================================================  ======
+Mode     Corner  Arcs  Clock pins  Worst difference  Worst arc, slew and load                          Result
+=======  ======  ====  ==========  ================  ================================================  ======
+func     slow    608   3           +2.5 ps           s_axi_rdata[6] clock to output, 0.02 ns, 150 fF   pass
+func     fast    608   3           +1.5 ps           s_axi_wvalid setup, 0.02 ns, 5 fF                 pass
+func     typ     608   3           +2.8 ps           demod_band[0] clock to output, 0.5 ns, 150 fF     pass
+shift    slow    692   3           -4.5 ps           core_rst_n setup, 0.5 ns, 5 fF                    pass
+shift    fast    692   3           +2.0 ps           demod_band[0] clock to output, 0.5 ns, 150 fF     pass
+shift    typ     692   3           -3.1 ps           core_rst_n setup, 0.5 ns, 5 fF                    pass
+capture  slow    620   3           +3.0 ps           demod_i[2] clock to output, 0.5 ns, 50 fF         pass
+capture  fast    620   3           +1.9 ps           demod_band[2] clock to output, 0.5 ns, 150 fF     pass
+capture  typ     620   3           +2.8 ps           demod_band[0] clock to output, 0.5 ns, 150 fF     pass
+=======  ======  ====  ==========  ================  ================================================  ======
+
+Every arc of release 1.4 agrees within 4.5 ps, and the check's list of
+known model differences no longer holds the reset pins. The chip needs no
+added margin on any pin of release 1.4.
+
+The same check on the release 1.3 layout, with the writer's own tables,
+gave the results below.
 
 =======  ======  ====  ==========  ================  ================================================  ======
 Mode     Corner  Arcs  Clock pins  Worst difference  Worst arc, slew and load                          Result
@@ -753,7 +839,8 @@ the model writer's setup grows less with input slew than the block's, and
 the block meets recovery at these pins in shift with 17.9 ns to spare. The
 models are optimistic on these arcs, so the chip must add 26 ps to the
 setup of both pins in shift, or time them with the netlist and the
-extraction. Every other arc of release 1.3 agrees within 4.0 ps.
+extraction. Every other arc of release 1.3 agrees within 4.0 ps. The
+margin applies to release 1.3 alone.
 
 The same check on the release 1.2 layout ran in ``make signoff`` on commit
 048e1e0, with the views that ``make handoff`` wrote from the parasitics of
