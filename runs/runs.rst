@@ -131,4 +131,8 @@ blanking_eco.rst               the blanking rule in twelve 1.3 spares, three
                                ways of routing with held wires, and the
                                first sign-off of the ECO layout, which fails
                                frozen on two new Via4 with Metal5
+blanking_bench.rst             the bench runs of the blanking rule, each
+                               failing on the 1.3 sync control and passing
+                               on 1.4, the 1.3 bench lines the rule changes,
+                               and mutants of the new logic
 =============================  =================================================
