@@ -1360,7 +1360,8 @@ Spare                       Inputs                                        Output
 ``spare_17_3_inv``          timeout compare (``_01693_``)                 ``compare_n``           22
 ``spare_17_3_nand2``        ``compare_n``, ``blank_done``                 ``compare_open``, to    133
                                                                           ``hold12620``/A, the
-                                                                          one load of ``_01693_``
+                                                                          one load of
+                                                                          ``_01693_``
 ==========================  ============================================  ======================  ==========
 
 ``_01693_`` is high while waited + 1 is below TIMEOUT, so ``compare_open``

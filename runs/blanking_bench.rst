@@ -109,8 +109,8 @@ simulator:
 ======================================================================  ===========================
 Command                                                                 Result
 ======================================================================  ===========================
-``signoff run signoff/rxfe_eco.toml --only design,bench --out           PASS, 18 of 18 runs, 150 s
-build/signoff/eco_bench``                                               (runs 67 s)
+``signoff run signoff/rxfe_eco.toml --only design,bench``               PASS, 18 of 18 runs, 150 s
+                                                                        (runs 67 s)
 The same on the patch of commit aa8ffb8                                 PASS, 18 of 18 runs, 139 s
                                                                         (runs 75 s)
 ``make bench-sim BENCH_DESIGN=build/eco/src/design.json``               12 passed, 0 failed
