@@ -22,9 +22,10 @@ clock gates of release 1.1. The two band mask runs are the ECO of release
 they have no overflow or area of their own. The last four runs are the
 relayout of release 1.3 from the folded RTL, whose record is Spare Cells and
 Clock Sinks, and the last of them, "First routed layout with spares", is
-the release 1.3 layout. The run "Blanking ECO, first" is the metal-only
-ECO of release 1.4 on that layout, timed by sign-off, whose overflow is
-that of the changed nets alone. The runs are listed in the order they were
+the release 1.3 layout. The runs "Blanking ECO, first" and "Blanking ECO,
+Metal5 held" are the metal-only ECO of release 1.4 on that layout, timed
+by sign-off, whose overflow is that of the changed nets alone. The second
+is the release 1.4 layout. The runs are listed in the order they were
 made.
 
 ===============================  =======  =======  =====  ======  ========  ====  =========  ===========
@@ -52,6 +53,7 @@ Spares in free sites             ECO      +0.441   0.000  +0.079  n/a       0   
 No spares in the stack channels  ECO      +0.437   0.000  +0.076  56 t      0     n/a        n/a
 First routed layout with spares  ECO      +0.571   0.000  +0.078  687 t     0     n/a        53.1%
 Blanking ECO, first              ECO      +0.619   0.000  +0.094  0 t       0     n/a        53.1%
+Blanking ECO, Metal5 held        ECO      +0.619   0.000  +0.094  0 t       0     n/a        53.1%
 ===============================  =======  =======  =====  ======  ========  ====  =========  ===========
 
 The record of each run that decided something is listed below.
@@ -128,11 +130,18 @@ release_1_3.rst                whole sign-off run and release run of release
                                checks and their planted faults, and the two
                                own-check faults mended before the run
 blanking_eco.rst               the blanking rule in twelve 1.3 spares, three
-                               ways of routing with held wires, and the
-                               first sign-off of the ECO layout, which fails
-                               frozen on two new Via4 with Metal5
+                               ways of routing with held wires, the first
+                               sign-off, which fails frozen on two new Via4
+                               with Metal5, and the second round, which
+                               routes new pins of nets with Metal5 as
+                               branches to the held wire and holds Metal5
+                               and Via4
 blanking_bench.rst             the bench runs of the blanking rule, each
                                failing on the 1.3 sync control and passing
                                on 1.4, the 1.3 bench lines the rule changes,
                                and mutants of the new logic
+release_1_4.rst                whole sign-off run and release run of release
+                               1.4 on the ECO layout, its own checks and
+                               their planted faults, and the findings of the
+                               release 1.3 review closed
 =============================  =================================================
