@@ -878,66 +878,74 @@ Checked
 -------
 
 The checks of both layouts and their results are listed below. For
-release 1.2 each ran in the whole sign-off run of commit 048e1e0 or among
-the project's checks that ``make signoff`` ran after it. For release 1.3
-each ran in the whole sign-off run of release 1.3 or as one of the
-project's own checks on its layout, such as ``make clock-report``, ``make
-occ-gate`` and ``make scan-en-delay``.
+release 1.3 each ran in the whole sign-off run of release 1.3 or as one of
+the project's own checks on its layout. For release 1.4 each ran in the
+whole sign-off run of signoff/rxfe_eco.toml that ``make signoff`` made on
+commit 3b540c5, or as one of the project's own checks that it ran on the
+ECO layout, such as ``make clock-report``, ``make occ-gate`` and ``make
+scan-en-delay``.
 
-=======================================  ==================================  ==================================
-Check                                    Release 1.2                         Release 1.3
-=======================================  ==================================  ==================================
-Timing, three modes at three corners     met, setup +0.086 ns (slow, FFT     met, setup +0.619 ns (slow, FFT
-                                         stage 3 output), hold +0.069 ns     stage 3 held data), hold +0.094 ns
-                                         (fast, shift, mask_taken[7] data    (fast, capture, s_axi_araddr[5] to
-                                         input)                              the read index register)
-Clock tree, skew and insertion per       skew 0.30 core, 0.34 adc, 0.22      skew 0.42 core, 0.35 adc, 0.20
-domain, slow corner                      cfg, insertion 2.27 to 2.63 ns      cfg, insertion 2.29 to 2.64 ns
-Clock gate enables, 114 gates, three     setup at least +4.131 ns, hold at   setup at least +3.392 ns, hold at
-modes                                    least +0.470 ns                     least +0.485 ns
-Electrical rules, three corners          no pin over its limits              no pin over its limits
-Static drop                              0.0545% VDD, 0.0507% VSS            0.0618% VDD, 0.0742% VSS
-Power, workload run, typical corner      41.33 mW, goal 59 mW                41.15 mW, goal 59 mW
-Routing and antenna                      no violation, open or short         no violation, open or short
-LVS                                      match, 185,235 instances, 54,048    match, 185,435 instances, 55,878
-                                         nets, 185 ports                     nets, 185 ports
-Frozen layout and ECO goals              ports, pins, outline, placement     n/a, laid out again from the RTL
-                                         and trees kept, 352 cells added,
-                                         235 removed, 0 moved, 989 nets
-                                         rerouted
-NWell rules at the SRAM stacks           no marker in either stack           no marker in either stack
-Floorplan, ports, scan chains and gate   every rule met                      every rule met
-test enables
-Equivalence of the final netlist         proved against the patched RTL,     proved against the RTL, scan_en
-                                         and against release 1.1 with        at 0
-                                         BAND_MASK at 0xFF
-Scan shift simulation, final netlist     pass, every chain at its length     pass, every chain at its length
-Four-state simulation after reset        no control output unknown           no control output unknown
-Clock controller simulation              pass at every phase                 pass at every phase
-Clock controller simulation with delays  pass at slow and fast, 22           pass at slow and fast, 32
-                                         violations at slow in windowed      violations at slow in their
-                                         classes                             classes, none at fast
-scan_en against the test protocol        setup +8.128 ns (slow), hold        setup +7.717 ns (slow), hold
-                                         +28.912 ns                          +28.793 ns
-Pin tables against the layout            match                               match
-Hand-off constraints                     every object matched, three modes   every object matched, three modes
-Timing models against the block          every arc within 10.0 ps            pass, reset setup arcs in shift up
-                                                                             to 25.7 ps optimistic against a
-                                                                             listed 30 ps, every other arc
-                                                                             within 4.0 ps
-DRC, kit's deck with its extra rules     0 markers, 862 rules                0 markers, 862 rules
-Testbench on the synthesized and final   pass, every run and the seven       pass, every run and the eight
-netlists                                 band mask and FIR runs              band mask and FIR runs
-Testbench coverage, RTL                  98.8% of lines, 98.4% of branches   98.8% of lines, 98.4% of branches
-Mutants, RTL                             27 of 30, 20 of 20 in control       27 of 30, 20 of 20 in control
-=======================================  ==================================  ==================================
+================================================  ==================================  ==================================
+Check                                             Release 1.3                         Release 1.4
+================================================  ==================================  ==================================
+Timing, three modes at three corners              met, setup +0.619 ns (slow, FFT     met, the same worst paths, setup
+                                                  stage 3 held data), hold +0.094 ns  +0.619 ns and hold +0.094 ns
+                                                  (fast, capture, s_axi_araddr[5] to
+                                                  the read index register)
+Clock tree, skew and insertion per domain, slow   skew 0.42 core, 0.35 adc, 0.20      the same, with the spare flop as
+corner                                            cfg, insertion 2.29 to 2.64 ns      one more core sink
+Clock gate enables, 114 gates, three modes        setup at least +3.392 ns, hold at   setup at least +3.392 ns, hold at
+                                                  least +0.485 ns                     least +0.485 ns
+Electrical rules, three corners                   no pin over its limits              no pin over its limits
+Static drop                                       0.0618% VDD, 0.0742% VSS            0.0618% VDD, 0.0742% VSS
+Power, workload run, typical corner               41.15 mW, goal 59 mW                41.17 mW, goal 59 mW
+Routing and antenna                               no violation, open or short         no violation, open or short
+LVS                                               match, 185,435 instances, 55,878    match, 185,435 instances, 55,878
+                                                  nets, 185 ports                     nets, 185 ports
+Frozen layout and ECO goals                       n/a, laid out again from the RTL    base layers, pins, outline, clock
+                                                                                      tree (one sink added) and Metal5,
+                                                                                      Via4, TopVia1 and TopMetal1 kept;
+                                                                                      0 cells added, removed, moved or
+                                                                                      resized; 33 nets rerouted
+NWell rules at the SRAM stacks                    no marker in either stack           no marker in either stack
+Floorplan, ports, scan chains and gate test       every rule met                      every rule met
+enables
+Equivalence of the final netlist                  proved against the RTL, scan_en at  proved against the patched RTL,
+                                                  0                                   scan_en at 0; sign-off's equiv
+                                                                                      leaves 14 mixer registers
+                                                                                      undecided (a tool row), and its
+                                                                                      rtl check passes
+Scan shift simulation, final netlist              pass, every chain at its length     pass, every chain at its length
+Four-state simulation after reset                 no control output unknown           no control output unknown
+Clock controller simulation                       pass at every phase                 pass at every phase
+Clock controller simulation with delays           pass at slow and fast, 32           pass at slow and fast, 32
+                                                  violations at slow in their         violations at slow in their
+                                                  classes, none at fast               classes, none at fast
+scan_en against the test protocol                 setup +7.717 ns (slow), hold        setup +7.675 ns (slow), hold
+                                                  +28.793 ns                          +28.815 ns
+Pin tables against the layout                     match                               match
+Hand-off constraints                              every object matched, three modes   every object matched, three modes
+Timing models against the block                   pass, reset setup arcs in shift up  pass, every arc within 4.5 ps,
+                                                  to 25.7 ps optimistic against a     none listed
+                                                  listed 30 ps, every other arc
+                                                  within 4.0 ps
+DRC, kit's deck with its extra rules              0 markers, 862 rules                0 markers, 862 rules
+Testbench on the synthesized and final netlists   pass, every run and the eight band  pass, every run, the new blanking
+                                                  mask and FIR runs                   runs included
+Testbench coverage, RTL                           98.8% of lines, 98.4% of branches   99.0% of lines, 98.5% of branches
+Mutants, RTL                                      27 of 30, 20 of 20 in control       27 of 30, 20 of 20 in control; 9
+                                                                                      of 9 blanking mutants
+================================================  ==================================  ==================================
 
 The equivalence proofs are the project's own runs. Sign-off's check of
-the release 1.2 netlist against the patched RTL proved all but 440 of its
-26,121 compare points, and 64 random runs of 20,000 cycles found no
-difference at those 440. Sign-off's check of the release 1.3 netlist
-against its synthesized netlist proved every one of its 26,121 compare
-points.
+the release 1.3 netlist against its synthesized netlist proved every one of
+its 26,121 compare points. Against the resynthesis of the patched RTL,
+sign-off's equiv check of the release 1.4 netlist proved every output,
+clock, reset and macro input and 8,088 of 8,102 next states, and left the
+14 bits of the mixer's output register undecided, whose products the ECO
+netlist keeps from the release 1.3 synthesis. Its rtl check against the
+patched RTL passed, with 329 of 26,124 compare points resting on random
+cycles.
 
 The clock controller simulation with delays sorts each timing check
 violation into a class of the bench's list of violation classes, which
