@@ -278,8 +278,8 @@ The following were not run, or not met:
 * The rows of runs/signoff.csv were committed from the timing and layout
   run of the release checkout before the whole run ended, so that the
   release run could start beside it. The whole run's record then wrote the same file.
-* CI was run on commit 12084a7 (14 passed, 0 failed, 16 minutes), not on
-  the release commit, whose change to the planted equivalence fault's check
-  CI does not run.
+* CI was run on commits 12084a7 and 49772e5 (14 passed, 0 failed, 16
+  minutes each), not on the release commit 3b540c5 itself, whose change to
+  the planted equivalence fault's check CI does not run.
 * Metal density and fill, the inside of the SRAMs, dynamic drop and test
   patterns, as in release 1.3.
