@@ -180,20 +180,21 @@ Register Access
 
 The slave accepts one write and one read at a time, and the two are
 independent. Its timing is listed below. Edges are rising edges of
-``cfg_clk``.
+``cfg_clk``, and a handshake is taken on the edge that ends the cycle in
+which VALID and READY are both high.
 
 ===============================  ==================================================================
 Transfer                         Timing
 ===============================  ==================================================================
 AW and W handshakes              AWREADY and WREADY are high while the slave is idle. Each falls on
-                                 the edge after its own handshake and stays low until the edge
-                                 after the B handshake.
+                                 the edge of its own handshake and rises again on the edge of the
+                                 B handshake.
 Write commit                     On the first edge after both AW and W have been taken, the
                                  register is written and BVALID rises. This is the write edge.
 Write response                   BRESP is OKAY, or SLVERR for an unmapped or RO address, and holds
                                  until BREADY.
-AR handshake                     ARREADY is high while idle, falls on the edge after the handshake
-                                 and stays low until the edge after the R handshake.
+AR handshake                     ARREADY is high while idle, falls on the edge of its own
+                                 handshake and rises again on the edge of the R handshake.
 Read data                        On the first edge after the AR handshake, RDATA and RRESP take
                                  the register and RVALID rises. This is the read edge.
 ===============================  ==================================================================
@@ -262,8 +263,10 @@ acknowledge of the transfer in flight, at most 8 core cycles later (11 with
 late first stages). The adc side takes the value on the third adc edge
 after the launch, 40 to 60 ns later (80 ns at most with a late first
 stage). Values written faster than the handshake can carry them may never
-reach the adc side, but the last one always does. The delay buffer's output steps by the change in
-delay at its next read (see the delay buffer in the ADC chain section).
+reach the adc side, and a value that the next one replaces at the adc side
+before the delay buffer's next read is never used. The last one always
+reaches it. The delay buffer's output steps by the change in delay at its
+next read (see the delay buffer in the ADC chain section).
 
 An NCO_WORD[c] write whose write edge comes before the core edge that
 launches band c's word is sent with it. A write on the launch edge or later
@@ -297,8 +300,9 @@ enabled in BAND_MASK at the timeout edge         NCO is retuned to it.
 Timeout, with that band disabled at the          The band is kept, and its own word is sent again. A write on
 timeout edge                                     the timeout edge or later is not seen by that timeout.
 Band disabled while held (HOLD) or               The band stays tuned until the hold fails or the frame ends.
-synchronized (SYNC)                              Back in search no coarse hit on it starts a fine search, so
-                                                 the search times out TIMEOUT samples later and retunes.
+synchronized (SYNC)                              Peaks in HOLD and SYNC count whatever BAND_MASK holds. Back
+                                                 in search no coarse hit on it starts a fine search, so the
+                                                 search times out TIMEOUT samples later and retunes.
 No band enabled, or a core reset onto a          The block searches on that band without taking a hit, and each
 disabled band                                    timeout sends its word again until a decision names an
                                                  enabled band.
@@ -307,7 +311,11 @@ disabled band                                    timeout sends its word again un
 The FFT clock stops while RUN is low, in HOLD and in most of SYNC (see FFT
 Clock Gate in the specification). T is the ninth edge of the FFT clock
 after the window's last bin and D the thirteenth, counted on edges at
-which the clock runs. Where the clock stops between the last bin and T,
+which the clock runs. When RUN is written to 0, the last running edge of
+the FFT clock is the first core edge after the write edge. When RUN is
+written to 1, the first running edge is the second core edge after the
+write edge. The four edges with ``fft_restart`` high are running edges, so
+a window in flight advances on them, and T and D count them. Where the clock stops between the last bin and T,
 the mask is taken on the ninth running edge, with BAND_MASK as it is on
 that edge, and where it stops between T and D the window is decided with
 the mask taken at T once the clock runs again.
@@ -440,8 +448,9 @@ While ``core_rst_n`` is asserted, the ports behave as listed below.
 Port                 While asserted
 ===================  ==========================================================================
 ``adc_data``         Captured and delayed as usual. The adc side of the crossings and the NCO
-                     are in reset, so the NCO word is 0, the delay is 830 words, and samples
-                     offered to the FIFOs are dropped.
+                     are in reset, so the NCO word is 0 and samples offered to the FIFOs are
+                     dropped. The delay returns to 830 words as a DELAY change that appears
+                     on the adc edge at which the adc side of the crossings enters reset.
 ``demod_valid``      Low.
 ``demod_i/q``        Not valid.
 ``demod_sync``       Low.

@@ -129,10 +129,11 @@ Changing the Delay
 ~~~~~~~~~~~~~~~~~~
 
 W is sampled once per slot, on the edge that ends phase 1, and the word read
-with it is sent out in the next slot. A new W therefore takes effect at a
-word boundary, the start of a slot, 4 to 8 cycles after it appears at
-``delay_words``. Before that boundary ``out_sample`` follows the old delay
-and from it the new one. When the delay grows by d words, the last 5 d
+with it is sent out in the next slot. A W that is replaced at
+``delay_words`` before the edge that samples it is never used. A new W
+therefore takes effect at a word boundary, the start of a slot, 4 to 8
+cycles after it appears at ``delay_words``. Before that boundary
+``out_sample`` follows the old delay and from it the new one. When the delay grows by d words, the last 5 d
 samples are given again, and when it shrinks by d words, 5 d samples are
 skipped. This happens once at the boundary, and every sample sent out is
 still a whole stored sample.

@@ -487,11 +487,13 @@ BAND_MASK write on the timeout edge or later is not seen by that timeout.
 
 In SEARCH a coarse hit starts a fine search only if the band's bit of
 BAND_MASK is 1 at that edge, so the block never synchronizes on a band that
-is disabled while it searches. A band that is disabled while it is held
-(HOLD) or synchronized (SYNC) stays tuned until the hold fails or the frame
-ends. Back in SEARCH no hit on it counts, so the search times out TIMEOUT
-samples later and the band register takes the accepted decision, which
-the detector has by then made from the enabled bands only. With no band
+is disabled while it searches. Peaks in HOLD and SYNC count whatever
+BAND_MASK holds. A band that is disabled while it is held (HOLD) or
+synchronized (SYNC) stays tuned until the hold fails or the frame ends.
+Back in SEARCH no hit on it counts, so the search times out TIMEOUT samples
+later. The detector's first decision after the return comes about 193
+samples later, so a shorter TIMEOUT keeps the disabled band at its first
+timeout and leaves it at a later one. With no band
 enabled, or after a core reset onto a disabled band 0, the block searches
 on its band without taking a hit, and each timeout keeps the band and
 sends its word again.
