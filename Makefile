@@ -1040,21 +1040,26 @@ scan-en-delay-bad: $(FLOW_DIR)/$(SCAN_EN_STAGE).odb scripts/scan_en_timing.tcl s
 	@echo "scan_en check rejects the chain: $$(grep -m 1 '^FAIL' $(SCAN_EN_BAD_DIR)/slow.rpt)"
 
 # ----------------------------------------------------------------------------
-# Blanking ECO, release 1.4
+# Metal-only ECOs, releases 1.4 and 1.5
 # ----------------------------------------------------------------------------
 
-# The release 1.3 sources, constraints and flow stay as they are. The ECO
-# patches a copy of the sources and rewires spares of the rebuilt 1.3
-# database, on metal alone.
+# The release 1.3 sources, constraints and flow stay as they are. Each later
+# release is a patch of a copy of the sources and a round of spare rewiring
+# on the routed database of the release before: the blanking change of 1.4
+# on the rebuilt 1.3 database, and the FFT restart of 1.5 on the 1.4 one.
+# ECO_FLOW holds the last round, the release layout.
 ECO_DIR      := build/eco
 ECO_SRC      := $(ECO_DIR)/src
 ECO_FLOW     := $(ECO_DIR)/flow
-ECO_PATCH    := eco/blanking.patch
+ECO_BLANKING := $(ECO_DIR)/blanking
+ECO_PATCHES  := eco/blanking.patch eco/fft_restart.patch
 ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_COPIED   := $(RTL_FILES) $(wildcard tb/*) $(wildcard tests/cases/*) $(wildcard model/*.py) design.json
-ECO_STAGE     = FLOW_DIR=$(ECO_FLOW) $(1) $(call LAYOUT_RUN,$(2),$(3))
 ECO_TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 ECO_HELD     := Metal5,Via4,TopVia1,TopMetal1
+
+# One layout stage in folder $(1); $(2) settings, $(3) threads, $(4) script
+ECO_STAGE = FLOW_DIR=$(1) $(2) $(call LAYOUT_RUN,$(3),$(4))
 
 # The 64x64 stack (three SRAMs at x 1404.8 um, 784.48 um wide, from y 654.44
 # to 930.48 um) and its channels, which the new wires keep out of
@@ -1064,10 +1069,15 @@ eco-source: $(ECO_SRC)/design.json
 eco-synth:  $(ECO_FLOW)/1_synth.v
 eco-layout: $(ECO_FLOW)/12_final.gds
 
-# The start must be the release 1.3 database byte for byte
+# The start of each round must be the database of the release before, byte
+# for byte, as its run record gives it
 $(ECO_DIR)/start.checked: $(FLOW_DIR)/12_final.odb eco/check_start.py runs/release_1_3.rst
 	@mkdir -p $(ECO_DIR)
 	python3 eco/check_start.py --record runs/release_1_3.rst --def $(FLOW_DIR)/12_final.def --netlist $(FLOW_DIR)/12_final.v
+	@touch $@
+
+$(ECO_DIR)/blanking.checked: $(ECO_BLANKING)/12_final.odb eco/check_start.py runs/release_1_4.rst
+	python3 eco/check_start.py --record runs/release_1_4.rst --def $(ECO_BLANKING)/12_final.def --netlist $(ECO_BLANKING)/12_final.v
 	@touch $@
 
 eco-start-bad: $(FLOW_DIR)/12_final.odb eco/check_start.py runs/release_1_3.rst
@@ -1080,11 +1090,11 @@ eco-start-bad: $(FLOW_DIR)/12_final.odb eco/check_start.py runs/release_1_3.rst
 	@echo "start check rejects a changed DEF: $$(grep -m 1 '^FAIL' $(ECO_DIR)/start_bad/check.log | cut -c 1-80)"
 
 # Patched copy; its design.json names the copy's files from the project root
-$(ECO_SRC)/design.json: $(ECO_PATCH) $(ECO_COPIED) eco/copy_design.py
+$(ECO_SRC)/design.json: $(ECO_PATCHES) $(ECO_COPIED) eco/copy_design.py
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model design.json $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 eco/copy_design.py $(ECO_SRC)
 
 $(ECO_RTL): $(ECO_SRC)/design.json
@@ -1097,57 +1107,68 @@ $(ECO_FLOW)/1_synth.v: $(ECO_SRC)/design.json $(SDC_FILES) tools/synth.tcl
 	@grep -E 'Cell count' $(ECO_FLOW)/1_synth.log
 	cp $(ECO_FLOW)/synth/rxfe.v $@
 
-# Spares wired on the checked start, the old branches to departed pins
-# taken off, the changed nets routed in a scratch session and spliced back
-$(ECO_FLOW)/eco_start.odb: $(ECO_DIR)/start.checked
-	@mkdir -p $(ECO_FLOW)
-	cp $(FLOW_DIR)/12_final.odb $@
+# One round in folder $(1) from the database $(2), checked by $(3), with the
+# change $(4): spares wired, the old branches to departed pins taken off,
+# the changed nets routed in a scratch session and spliced back, the final
+# database and its GDS
+define ECO_ROUND
+$(1)/eco_start.odb: $(3)
+	@mkdir -p $(1)
+	cp $(2) $$@
 
-$(ECO_FLOW)/eco_patch.odb: $(ECO_FLOW)/eco_start.odb eco/patch.tcl flow/common.tcl flow/settings/scan.tcl
-	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_start ECO_TO=eco_patch ECO_STITCH_LOG=$(FLOW_DIR)/6_stitch.log,$(LAYOUT_THREADS_LIGHT),eco/patch.tcl),$(ECO_FLOW)/eco_patch.log)
-	@grep -E '^ECO patch' $(ECO_FLOW)/eco_patch.log
-	grep -E '^Chain ' $(ECO_FLOW)/eco_patch.log > $(ECO_FLOW)/chains.log
+$(1)/eco_patch.odb: $(1)/eco_start.odb eco/patch.tcl $(4) flow/common.tcl flow/settings/scan.tcl
+	$$(call run_logged,$$(call ECO_STAGE,$(1),ECO_FROM=eco_start ECO_TO=eco_patch ECO_CHANGE=$(4) ECO_STITCH_LOG=$$(FLOW_DIR)/6_stitch.log,$$(LAYOUT_THREADS_LIGHT),eco/patch.tcl),$(1)/eco_patch.log)
+	@grep -E '^ECO patch' $(1)/eco_patch.log
+	grep -E '^Chain ' $(1)/eco_patch.log > $(1)/chains.log
 
-$(ECO_FLOW)/eco_prune.def: $(ECO_FLOW)/eco_patch.odb eco/prune_routes.py
-	$(call run_logged,python3 eco/prune_routes.py --def $(ECO_FLOW)/eco_patch.def --departed $(ECO_FLOW)/eco_patch.departed \
-	  --held $(ECO_HELD) --out $@,$(ECO_FLOW)/eco_prune.log)
+$(1)/eco_prune.def: $(1)/eco_patch.odb eco/prune_routes.py
+	$$(call run_logged,python3 eco/prune_routes.py --def $(1)/eco_patch.def --departed $(1)/eco_patch.departed \
+	  --held $$(ECO_HELD) --out $$@,$(1)/eco_prune.log)
 
-$(ECO_FLOW)/eco_route_scratch.def: $(ECO_FLOW)/eco_prune.def eco/route.tcl eco/settings.tcl eco/wires.tcl flow/common.tcl flow/settings/route.tcl
-	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_prune ECO_NETS=$(ECO_FLOW)/eco_patch.nets ECO_DEPARTED=$(ECO_FLOW)/eco_patch.departed \
-	  ECO_TO=eco_route_scratch,$(LAYOUT_THREADS_PLACE),eco/route.tcl),$(ECO_FLOW)/eco_route_scratch.log)
-	@grep -E '^ECO route|GRT-0096|^Total  |GRT-0302|ANT-0002' $(ECO_FLOW)/eco_route_scratch.log
-	@grep 'DRT-0199' $(ECO_FLOW)/eco_route_scratch.log | tail -n 1
+$(1)/eco_route_scratch.def: $(1)/eco_prune.def eco/route.tcl eco/settings.tcl eco/wires.tcl flow/common.tcl flow/settings/route.tcl
+	$$(call run_logged,$$(call ECO_STAGE,$(1),ECO_FROM=eco_prune ECO_NETS=$(1)/eco_patch.nets ECO_DEPARTED=$(1)/eco_patch.departed \
+	  ECO_TO=eco_route_scratch,$$(LAYOUT_THREADS_PLACE),eco/route.tcl),$(1)/eco_route_scratch.log)
+	@grep -E '^ECO route|GRT-0096|^Total  |GRT-0302|ANT-0002' $(1)/eco_route_scratch.log
+	@grep 'DRT-0199' $(1)/eco_route_scratch.log | tail -n 1
 
-$(ECO_FLOW)/eco_route.odb: $(ECO_FLOW)/eco_route_scratch.def eco/splice.tcl eco/wires.tcl eco/compare_def.py
-	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_patch ECO_TO=eco_route ECO_NETS=$(ECO_FLOW)/eco_patch.nets \
-	  ECO_ROUTES=$< ECO_KEPT=$(ECO_FLOW)/eco_route_scratch.kept ECO_OLD_ROUTES=$(ECO_FLOW)/eco_prune.def,$(LAYOUT_THREADS_LIGHT),eco/splice.tcl),$(ECO_FLOW)/eco_route.log)
-	@grep -E '^ECO splice' $(ECO_FLOW)/eco_route.log
+$(1)/eco_route.odb: $(1)/eco_route_scratch.def eco/splice.tcl eco/wires.tcl eco/compare_def.py
+	$$(call run_logged,$$(call ECO_STAGE,$(1),ECO_FROM=eco_patch ECO_TO=eco_route ECO_NETS=$(1)/eco_patch.nets \
+	  ECO_ROUTES=$$< ECO_KEPT=$(1)/eco_route_scratch.kept ECO_OLD_ROUTES=$(1)/eco_prune.def,$$(LAYOUT_THREADS_LIGHT),eco/splice.tcl),$(1)/eco_route.log)
+	@grep -E '^ECO splice' $(1)/eco_route.log
 
-# Nets rerouted, the layers where wiring changed and the keep-out, against
-# the start. Held layers that changed are reported, and do not stop the stage.
+$(1)/12_final.odb: $(1)/eco_route.odb eco/finish.tcl flow/common.tcl
+	$$(call run_logged,$$(call ECO_STAGE,$(1),ECO_FROM=eco_route ECO_TO=12_final,$$(LAYOUT_THREADS_LIGHT),eco/finish.tcl),$(1)/12_final.log)
+
+$(1)/12_final.gds: $(1)/12_final.odb scripts/merge_gds.py
+	$$(call run_logged,$$(PYTHON_EXE) scripts/merge_gds.py --def $(1)/12_final.def --tech $$(PLATFORM)/sg13g2.lyt \
+	  $$(foreach lef,$$(CELL_LEFS),--lef $$(lef)) $$(foreach gds,$$(CELL_GDS),--gds $$(gds)) --out $$@,$(1)/12_final_gds.log)
+	@tail -n 1 $(1)/12_final_gds.log
+endef
+
+$(eval $(call ECO_ROUND,$(ECO_BLANKING),$(FLOW_DIR)/12_final.odb,$(ECO_DIR)/start.checked,eco/blanking.tcl))
+$(eval $(call ECO_ROUND,$(ECO_FLOW),$(ECO_BLANKING)/12_final.odb,$(ECO_DIR)/blanking.checked,eco/fft_restart.tcl))
+
+# Nets rerouted, the layers where wiring changed and the keep-out, for each
+# round against its start and for the release against release 1.3. Held
+# layers that changed are reported, and do not stop the target.
+ECO_COMPARE = python3 eco/compare_def.py --start $(1) --final $(2)/12_final.def \
+  --changed $(2)/eco_patch.nets --routes $(2)/eco_route_scratch.def --lef $(ECO_TECH_LEF) \
+  --kept $(2)/eco_route_scratch.kept --kept-from $(2)/eco_prune.def \
+  --held $(ECO_HELD) --keep-out '$(ECO_KEEP_OUT)'
+
 eco-compare: $(ECO_FLOW)/12_final.odb eco/compare_def.py
-	python3 eco/compare_def.py --start $(FLOW_DIR)/12_final.def --final $(ECO_FLOW)/12_final.def \
-	  --changed $(ECO_FLOW)/eco_patch.nets --routes $(ECO_FLOW)/eco_route_scratch.def --lef $(ECO_TECH_LEF) \
-	  --kept $(ECO_FLOW)/eco_route_scratch.kept --kept-from $(ECO_FLOW)/eco_prune.def \
-	  --held $(ECO_HELD) --keep-out '$(ECO_KEEP_OUT)' | tee $(ECO_FLOW)/compare.txt
+	$(call ECO_COMPARE,$(ECO_BLANKING)/12_final.def,$(ECO_FLOW)) | tee $(ECO_FLOW)/compare.txt
 
-# The region of the blanking ECO on its layout, with the twelve spares in
-# use and the changed nets highlighted
+# The region of each round on the release layout, with the spares that the
+# round wired in and its changed nets highlighted
 eco-picture: doc/eco_region.png
 
 doc/eco_region.png: $(ECO_FLOW)/12_final.odb eco/used_spares.txt scripts/save_image.tcl
 	@mkdir -p $(ECO_FLOW)/images
 	$(call run_logged,DEF=$(ECO_FLOW)/12_final.def IMAGE=$@ WIDTH=1600 AREA='2600 0 3600 500' \
-	  HIGHLIGHT='$(shell grep -v '^#' eco/used_spares.txt)' HIGHLIGHT_NETS="$$(cat $(ECO_FLOW)/eco_patch.nets)" QT_QPA_PLATFORM=offscreen \
+	  HIGHLIGHT='$(shell grep -v '^#' eco/used_spares.txt)' \
+	  HIGHLIGHT_NETS="$$(cat $(ECO_BLANKING)/eco_patch.nets $(ECO_FLOW)/eco_patch.nets)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui -exit scripts/save_image.tcl,$(ECO_FLOW)/images/eco_region.log)
-
-$(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/eco_route.odb eco/finish.tcl flow/common.tcl
-	$(call run_logged,$(call ECO_STAGE,ECO_FROM=eco_route ECO_TO=12_final,$(LAYOUT_THREADS_LIGHT),eco/finish.tcl),$(ECO_FLOW)/12_final.log)
-
-$(ECO_FLOW)/12_final.gds: $(ECO_FLOW)/12_final.odb scripts/merge_gds.py
-	$(call run_logged,$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_FLOW)/12_final.def --tech $(PLATFORM)/sg13g2.lyt \
-	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) --out $@,$(ECO_FLOW)/12_final_gds.log)
-	@tail -n 1 $(ECO_FLOW)/12_final_gds.log
 
 # The project's checks on the ECO layout: the same targets with the ECO's
 # folder, its chain list, its used spares, its sign-off views and its own
@@ -1251,12 +1272,12 @@ signoff:
 	echo "=== sign-off of the ECO layout"; tail -n 3 build/signoff/rxfe_eco.log; \
 	test $$failed -eq 0
 
-# Mutants of the blanking logic, each in a copy of the patched RTL, run in
-# the simulator until a bench run fails. A mutant is caught only by a run
-# that ends in BENCH FAIL; a run that ends in neither verdict stops the
-# check. eco-mutants-bad runs a mutant that changes nothing, which must
-# survive.
-ECO_MUTANTS     ?= eco/blank_mutants.txt
+# Mutants of the blanking and FFT restart logic, each in a copy of its
+# patched RTL file, run in the simulator until a bench run fails. A mutant
+# is caught only by a run that ends in BENCH FAIL; a run that ends in
+# neither verdict stops the check. eco-mutants-bad runs a mutant that
+# changes nothing, which must survive.
+ECO_MUTANTS     ?= eco/mutants.txt
 ECO_MUTANTS_DIR ?= $(ECO_DIR)/mutants
 
 eco-mutants: $(ECO_SRC)/design.json eco/mutate.py $(ECO_MUTANTS) scripts/bench_files.py
@@ -1265,11 +1286,10 @@ eco-mutants: $(ECO_SRC)/design.json eco/mutate.py $(ECO_MUTANTS) scripts/bench_f
 	@caught=0; survived=0; \
 	for name in $$(python3 eco/mutate.py --list $(ECO_MUTANTS)); do \
 	  dir=$(ECO_MUTANTS_DIR)/$$name; mkdir -p $$dir; \
-	  python3 eco/mutate.py --list $(ECO_MUTANTS) --name $$name --source $(ECO_SRC)/rtl/rxfe_sync_ctrl.sv \
-	    --out $$dir/rxfe_sync_ctrl.sv || exit 1; \
-	  python3 scripts/bench_files.py $(ECO_SRC)/design.json \
-	    | sed "s#^$(ECO_SRC)/rtl/rxfe_sync_ctrl.sv\$$#$$dir/rxfe_sync_ctrl.sv#" > $$dir/bench.f; \
-	  grep -q "^$$dir/rxfe_sync_ctrl.sv$$" $$dir/bench.f || { echo "mutant $$name not in its file list"; exit 1; }; \
+	  file=$$(python3 eco/mutate.py --list $(ECO_MUTANTS) --name $$name --root $(ECO_SRC) --out $$dir) || exit 1; \
+	  mutated=$$dir/$$(basename $$file); \
+	  python3 scripts/bench_files.py $(ECO_SRC)/design.json | sed "s#^$$file\$$#$$mutated#" > $$dir/bench.f; \
+	  grep -q "^$$mutated$$" $$dir/bench.f || { echo "mutant $$name not in its file list"; exit 1; }; \
 	  verdict="survived"; n=0; \
 	  while read -r plusargs; do \
 	    n=$$((n + 1)); log=$$dir/run_$$n.log; \
@@ -1283,18 +1303,18 @@ eco-mutants: $(ECO_SRC)/design.json eco/mutate.py $(ECO_MUTANTS) scripts/bench_f
 	  echo "$$name: $$verdict"; \
 	  case "$$verdict" in caught*) caught=$$((caught + 1));; *) survived=$$((survived + 1));; esac; \
 	done; \
-	echo "blanking mutants: $$caught caught, $$survived survived"; \
+	echo "ECO mutants: $$caught caught, $$survived survived"; \
 	test $$survived -eq 0 && test $$caught -gt 0
 
 eco-mutants-bad: $(ECO_SRC)/design.json eco/mutate.py scripts/bench_files.py
 	@mkdir -p $(ECO_DIR)/mutants_bad
-	printf 'unchanged\tblank_done <= 1\x27b1;\tblank_done <= 1\x27b1;\n' > $(ECO_DIR)/mutants_bad/list.txt
+	printf 'unchanged\trtl/rxfe_sync_ctrl.sv\tblank_done <= 1\x27b1;\tblank_done <= 1\x27b1;\n' > $(ECO_DIR)/mutants_bad/list.txt
 	! $(MAKE) --no-print-directory eco-mutants ECO_MUTANTS=$(ECO_DIR)/mutants_bad/list.txt \
 	  ECO_MUTANTS_DIR=$(ECO_DIR)/mutants_bad/run > $(ECO_DIR)/mutants_bad/check.log 2>&1
 	grep -q '^unchanged: survived' $(ECO_DIR)/mutants_bad/check.log
 	@echo "mutant check rejects a mutant that changes nothing: $$(grep -m 1 '^unchanged' $(ECO_DIR)/mutants_bad/check.log)"
 
-# The bench of release 1.4 on the patched copy
+# The bench of the patched copy
 eco-bench: $(ECO_SRC)/design.json
 	signoff run signoff/rxfe_eco.toml -j $(SIGNOFF_CORES) --only design,bench --out build/signoff/eco_bench
 

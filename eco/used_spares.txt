@@ -1,5 +1,5 @@
 # ============================================================================
-# used_spares.txt : spare cells wired in by the blanking ECO
+# used_spares.txt : spare cells wired in by the ECOs
 # ============================================================================
 spare_17_2_xnor2
 spare_17_3_xnor2
@@ -13,3 +13,5 @@ spare_17_2_flop_core
 spare_17_3_and2
 spare_17_3_inv
 spare_17_3_nand2
+spare_16_3_inv
+spare_16_3_nand2
