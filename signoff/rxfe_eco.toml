@@ -1,5 +1,5 @@
 # ============================================================================
-# rxfe_eco.toml : sign-off of the blanking ECO, release 1.4
+# rxfe_eco.toml : sign-off of the metal-only ECOs, releases 1.4 and 1.5
 # ============================================================================
 
 include = "signoff/rxfe.limits.toml"
@@ -8,8 +8,8 @@ design = "$eco/src/design.json"
 patience = 3                       # routed IHP decks over a 3.7 mm2 die
 related_clocks = [["core_clk", "cfg_clk"]]
 
-# The ECO's final stage on the rebuilt release 1.3 database; -D eco=FOLDER
-# judges another run
+# The last ECO round's final stage, on the rebuilt release 1.3 database and
+# the release 1.4 round; -D eco=FOLDER judges another run
 [vars]
 eco  = "build/eco"
 flow = "build/flow"
@@ -41,7 +41,8 @@ reason = "spare_17_2_flop_core holds blank_done and is clocked from the leaf of 
 figure = "power_mw"
 max = 59.0
 
-# The ECO's own bounds, set in the specification, section ECO Stage
+# The ECO's own bounds against release 1.3, set in the specification,
+# sections ECO Stage and ECO Round
 [[goal]]
 figure = "cells_added"
 max = 0
