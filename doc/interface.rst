@@ -399,7 +399,8 @@ The minimum low time of each pin is listed below.
 ==============  ===========================  ==========================================
 Pin             Minimum low time             Also reaches
 ==============  ===========================  ==========================================
-``adc_rst_n``   80 ns, both clocks running   core side of the FIFOs and handshakes
+``adc_rst_n``   80 ns, both clocks running   core side of the FIFOs and handshakes, FFT
+                                             and detector restart
 ``core_rst_n``  80 ns, both clocks running   adc side of the FIFOs and handshakes, NCO
 ``cfg_rst_n``   3 cfg cycles                 nothing outside the register file
 ==============  ===========================  ==========================================
@@ -424,7 +425,9 @@ Port                 While asserted
 ``demod_i/q``        Not valid.
 ``demod_sync``       Low.
 ``demod_band``       Holds, because no decimated sample arrives to count a timeout.
-``demod_quiet``      Sampled, but no window is formed.
+``demod_quiet``      Sampled, but no window is formed, because the FFT and the detector are
+                     held in restart. STATUS.DECISION_SEQ does not toggle for windows without
+                     samples.
 AXI4-Lite            As usual. STATUS shows the core domain's current state.
 ===================  ==========================================================================
 
@@ -438,6 +441,11 @@ at most with late first stages). The NCO then holds the word of the band in
 ``demod_band``, with its phase starting from 0, and the delay holds
 DELAY.WORDS. ``demod_valid`` resumes after the latency of the chain, and
 the delay buffer gives samples of 0 until DELAY words have been written.
+From release 1.5 the FFT starts on the first sample of the half-band
+decimator and discards its first window, so the first band decision after
+the reset comes from the second window of samples, no sooner than 123.39
+us after the pin rises. Until then the accepted decision and
+``demod_band`` hold.
 
 Reset of core Alone
 -------------------

@@ -605,7 +605,9 @@ minimum low time of each pin are given in the clocking section.
 
 Each FIFO and handshake between the adc and core domains is cleared on both
 sides when either reset is asserted, using a synchronized copy of the other
-side's reset. Once both sides are out of reset, the core resends the delay
+side's reset. The half-band decimator is cleared with the core side, and
+from release 1.5 the FFT and the detector are held in restart with it, so
+no window is formed while the adc side is in reset. Once both sides are out of reset, the core resends the delay
 setting on the configuration handshake and the current band's NCO word on
 the retune handshake. The adc settings are therefore restored a fixed
 number of cycles after the later release, whichever domain was reset.
@@ -625,7 +627,8 @@ demod_sync        low                                 low                       
                                                                                           holds the sync control in search
 demod_band        holds, because no decimated sample  0                                   holds, because RUN = 0 stops
                   arrives to count a timeout                                              retunes
-demod_quiet       sampled, but no window is formed    ignored                             used as usual
+demod_quiet       sampled, but no window is formed,   ignored                             used as usual
+                  because the FFT is held in restart
 AXI4-Lite         as usual, and STATUS shows the      as usual, and STATUS shows the      no READY raised, BVALID and RVALID
                   core's current state                core's reset values                 low
 ================  ==================================  ==================================  ==================================
@@ -647,7 +650,9 @@ demod_sync                     as usual                            low until a p
                                                                    after a band decision              a preamble is found
 demod_band                     holds, and that band's NCO word     0 until the first timeout after a  as usual once RUN is 1
                                and the delay are resent, with the  decision, and band 0's NCO word
-                               NCO phase starting at 0             and the delay are resent
+                               NCO phase starting at 0. The first  and the delay are resent
+                               decision comes from the second
+                               window of samples after release
 demod_quiet                    as usual                            sampled from the first core edge   as usual
                                                                    after release
 AXI4-Lite                      as usual                            as usual                           a request in the first cfg cycle
@@ -1150,7 +1155,7 @@ cells, wired on Metal1 to Metal4. The frozen design is release 1.3 as
 released, and make rebuilds its routed database from the 1.3 scripts and
 checks it against the SHA-256 of its DEF and netlist in the run record
 Release 1.3. The RTL, model, testbench, cases and design description of 1.4
-are one patch in ``eco/``, applied to a copy. Releases 1.0 to 1.3 stay
+are one patch in ``eco/``, applied to a copy. Releases 1.0 to 1.4 stay
 buildable from their commits.
 
 Blanking Rule
@@ -1469,6 +1474,98 @@ and report the reach of each kind that is left. The core chain that holds
 ``since[7]`` (chain 2) grows from 1,081 to 1,082 flops, and the scan shift
 run and the floorplan check take the ECO's chain lengths.
 
+Release 1.5
+===========
+
+Release 1.5 holds the FFT and the band detector in restart while the adc
+side is in reset, so that no window is formed of missing samples. It is a
+second metal-only ECO, on the routed release 1.4 layout. Two spare cells
+of group 16_3 carry the change on Metal1 to Metal4, and the cells, their
+places, the fill and every base layer stay those of release 1.3. The RTL,
+testbench and design description of 1.5 are a second patch in ``eco/``,
+applied to the copy after the release 1.4 patch, and make rebuilds the
+1.4 database from the 1.3 one and checks it against the SHA-256 in the
+run record Release 1.4 before the second round starts.
+
+Windows during an adc Reset
+---------------------------
+
+Up to release 1.4 the FFT took the core reset alone. Its slot grid runs
+freely once started and takes 0 in every slot without a new sample, so
+while the adc side was in reset it went on forming windows of zeros, one
+every 4,096 core cycles. Their band sums are equal and empty, which
+decides the lowest enabled band, and the first timeout after samples
+flowed again tuned the block away from the band that carried the signal.
+The case below shows it.
+
+=====================================  ======================================================
+Step of the case                       Release 1.4
+=====================================  ======================================================
+Set-up                                 DETECT 0x000, THRESHOLD 0xFFFF, RUN 1, a 600 LSB tone
+                                       in band 5 over 40 LSB rms of noise, band 5 tuned
+adc reset alone                        low from 291.4 us for 205 us, both clocks running
+Decisions during the reset             band 0, four windows of zeros and one of few samples
+First timeout after release            ``demod_band`` 5 to 0 at 566.5 us, NCO on band 0
+Next timeout                           back to band 5 at 653.5 us
+=====================================  ======================================================
+
+The restart of the FFT and the detector is now
+
+   fft_hold = fft_restart or not core_link_rst_n
+
+where ``core_link_rst_n`` is the core side's link reset, which the core
+reset and the synchronized adc reset both assert and which already clears
+the half-band decimator and the core side of the FIFOs. While it is
+asserted and the FFT clock runs, the FFT's grid is stopped, its window
+tags are cleared, no bin is output and a window in progress or being
+output is dropped. The detector drops the window it was taking and starts
+its average afresh, and it keeps its noise table and ``decision_seq``.
+Once samples flow again the grid starts on the first sample of the
+half-band decimator, and that first window is discarded, so the zeros of
+the decimator's cleared lines never reach a decision. The accepted
+decision and the band register hold through the reset, and the first
+decision after it comes from the second window of samples, no sooner than
+20 ns + 2,048 samples + 8,241 core cycles, or 123.39 us, after the pin
+rises. In HOLD and SYNC the FFT clock is stopped and no window is formed
+in any case, and the sync control restarts the FFT when it runs the clock
+again.
+
+The link reset asserts asynchronously, so the restart can reach the FFT's
+registers at any point of a core cycle. It stays asserted for at least
+80 ns, eight core cycles, so every register has taken it by the second
+edge, and its release is synchronous to the core clock.
+
+ECO Round
+---------
+
+Synthesis inverted the restart once, in ``_36370_``, ahead of the repair
+buffers that carry it to the FFT and the detector. The round takes that
+inverter's input off the restart register and drives it from the spare
+nand2 of group 16_3, whose inputs are the register's output through the
+spare inverter of the same group and the link reset from the leaf net
+``reset_tree_core_link_3_0_2_net``, about 470 um west. The scan path keeps
+the register's own output. The round runs the stages of release 1.4 on the
+1.4 database, and its targets are listed below.
+
+===============================  =================================================================
+Figure                           Target
+===============================  =================================================================
+Cells added, removed, moved      0, 0, 0, 0
+and resized
+Nets rerouted                    at most 10 in the round: the 2 new nets, the restart and the
+                                 link leaf, and tie nets; at most 45 against release 1.3
+Masks that may change            Metal1 to Metal4 and Via1 to Via3
+Masks held                       Metal5, Via4, TopVia1 and TopMetal1
+New wires in the 64x64 stack     none
+channels
+===============================  =================================================================
+
+Every other target is that of release 1.4. The restart path gains two
+gates and the link wire, and the link leaf gains one load of eight. The
+testbench run rst_adc_band (see the Verification Plan) covers the case,
+and the mutant that takes the link term out of ``fft_hold`` is listed
+with the blanking mutants for ``make eco-mutants``.
+
 Sign-off
 ========
 
@@ -1535,7 +1632,8 @@ spectrum           the decision of every window, none included, over a quiet slo
 =================  ===========================================================================
 
 The band mask runs below came with release 1.2 and are part of the bench
-since release 1.3, which adds mask_core_reset. The sign-off takes twelve
+since release 1.3, which adds mask_core_reset. rst_adc_band, from release
+1.5, covers the FFT and detector held in restart during an adc reset. The sign-off takes twelve
 runs, so each follows one of the runs above in the same simulation. In the
 axi run the unmapped words probed are 0x02C to 0x038, because 0x028 is
 BAND_MASK. The twelve runs take 67 s in all (whole sign-off of release
@@ -1566,6 +1664,12 @@ mask_cfg_reset    axi               a cfg reset with a decision in flight, and a
                                     read of BAND_MASK in the first cfg cycle after it
 fir_timing        after_reset       every FIR2 output cycle against the insert schedule of
                                     the model
+rst_adc_band      blank_reset       an adc reset of five windows with band 5 tuned: at most
+                                    two decisions within 42.57 us of the fall, none before
+                                    the second window after release (123.39 us after the
+                                    rise), every decision on band 5, and ``demod_band``,
+                                    STATUS.BAND and STATUS.DECISION at 5 over two timeouts
+                                    after samples flow again
 ================  ================  ==========================================================
 
 The workload run gives the three figures that the specification bounds.

@@ -37,7 +37,8 @@ Port                Dir  Width  Function
 ``clk``             in   1      ``fft_clk``
 ``rst_n``           in   1      core reset, active low, asserted and released on ``clk``
 ``restart``         in   1      FFT restart from the sync control, high in the first cycles
-                                after the gated clock starts again
+                                after the gated clock starts again, or while the link reset
+                                is asserted
 ``in_valid``        in   1      a bin is presented
 ``in_index``        in   10     natural bin index k, in bit-reversed order within a window
 ``in_i``            in   W      real part of the bin, two's complement

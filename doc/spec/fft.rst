@@ -34,7 +34,7 @@ Port             Direction  Width       Description
 ``gate_enable``  in         1           enable of the FFT gate
 ``scan_en``      in         1           opens every stage gate in scan shift
 ``rst_n``        in         1           core reset, active low
-``restart``      in         1           synchronous restart from sync control
+``restart``      in         1           synchronous restart, from sync control or the link reset
 ``in_valid``     in         1           ``in_i``, ``in_q`` and ``in_quiet`` hold a new sample
 ``in_i``         in         FFT_WIDTH   real part, two's complement
 ``in_q``         in         FFT_WIDTH   imaginary part, two's complement
@@ -75,6 +75,12 @@ cleared, no bin is output and a sample presented with ``in_valid`` is ignored.
 Bins of windows that were in progress are not output afterwards.
 The next window to be output after reset or restart carries ``out_discard``
 on all of its bins. Reset has the same effect.
+
+From release 1.5 ``restart`` is also high while the link reset of the core
+side is asserted, as during an adc reset alone, when no sample arrives.
+The FFT then forms no window of the zeros that it would take in empty
+slots, and once samples flow again its grid starts on the first of them
+with the first window discarded.
 
 Stage order and arithmetic
 --------------------------
