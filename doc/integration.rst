@@ -24,17 +24,25 @@ The function, clocking and capture protocol are given in the
 Sheetflood-RXFE Specification, and every port and register in the
 Sheetflood-RXFE Interface document.
 
-These notes describe release 1.4 beside release 1.3. Release 1.4 is a
-metal-only ECO on the routed layout of release 1.3: after a band change the
-sync control takes no coarse hit and makes no timeout for 80 ticks (see
-Release 1.4 in the specification). Its logic is made of twelve spare cells
-wired on Metal1 to Metal4 (see Spare Cells), so the cells, their places,
-the fill, every base layer, the pins, the outline, the register map and
-the supply straps are those of release 1.3, and so are the clock
-insertion delays and port margins given below. One scan chain grows by a
-flop. The timing models of release 1.4 carry the delay of each port net's
-growth with slew, so the margin that release 1.3 asked for at the reset
-pins in shift is no longer needed (see Timing Models).
+These notes describe release 1.5 beside release 1.4. Release 1.5 is a
+second metal-only ECO, on the routed layout of release 1.4: while the adc
+side is in reset, the FFT and the band detector are held in restart, so no
+window of missing samples is formed (see Release 1.5 in the
+specification, and Reset of adc Alone in the Interface document). Two more
+spare cells carry the change on Metal1 to Metal4, and it adds no flop, no
+clock sink and no port load, so the cells, their places, the fill, every
+base layer, the pins, the outline, the register map, the supply straps,
+the scan chains and the clock insertion delays are those of release 1.4.
+
+Release 1.4 (commit 3b540c5) is a metal-only ECO on the routed layout of
+release 1.3: after a band change the sync control takes no coarse hit and
+makes no timeout for 80 ticks (see Release 1.4 in the specification). Its
+logic is made of twelve spare cells wired on Metal1 to Metal4 (see Spare
+Cells), so its layout is that of release 1.3 but for one scan chain, which
+grows by a flop. The timing models of releases 1.4 and 1.5 carry the
+delay of each port net's growth with slew, so the margin that release 1.3
+asked for at the reset pins in shift is no longer needed (see Timing
+Models).
 
 Release 1.3 (commit 6c9d504) is laid out again from the RTL, into which the
 band mask of release 1.2 has been folded, and it holds spare cells for
@@ -52,10 +60,10 @@ through clock gates and writes the registers that hold samples once per
 sample, which brought the power at the workload from the 73.74 mW of
 release 1.0 down to 41.17 mW.
 
-The figures of release 1.4 come from the whole sign-off run of
+The figures of releases 1.4 and 1.5 come from the whole sign-off run of
 signoff/rxfe_eco.toml and the project's own checks that ``make signoff``
-ran on the ECO layout (see the run record Release 1.4), each named by its
-make target. The figures of release 1.3 come from the whole sign-off run of
+ran on the ECO layout of each (see the run records Release 1.4 and Release
+1.5), each named by its make target. The figures of release 1.3 come from the whole sign-off run of
 release 1.3 and from the project's own checks on its layout. The figures of
 release 1.2 come from the whole sign-off run and the own checks of ``make
 signoff`` on commit 048e1e0, in which every check passed. Where release 1.1 is named, its figures come from the sign-off runs
@@ -450,7 +458,8 @@ Chain  Domain  Flops (1.2)  Flops (1.3)  Flops (1.4)
 7      cfg     611          611          611
 =====  ======  ===========  ===========  ===========
 
-Releases 1.2 and 1.3 hold 8,090 scan flops and release 1.4 holds 8,091.
+Releases 1.2 and 1.3 hold 8,090 scan flops and releases 1.4 and 1.5 hold
+8,091, on the same chains.
 Each needs 1,082 shift cycles for a full load, 43.3 us at 25 MHz, because
 the longest chain keeps 1,082 flops. Pattern generation must take in the
 new flop on chain 2. The other spare flops are on no chain (see Spare
@@ -594,15 +603,15 @@ generation must take in.
 
 A spare taken into use keeps its name, because the sign-off of a
 metal-only change compares every cell with the start by name, and a
-renamed cell reads as one removed and one added. Release 1.4 keeps the
-names of its twelve spares. The capture constraints find the register
+renamed cell reads as one removed and one added. Releases 1.4 and 1.5 keep
+the names of their fourteen spares. The capture constraints find the register
 file's flops by their synthesized names (``u_regs.*$*``), so a register
 file flop made from a spare must be added to them by its spare name.
 
 The touched nets are then routed again incrementally by the router, and
 the changed layout must pass sign-off and the equivalence run against the
 changed RTL. ``make spare-table-check`` takes the list of the spares in
-use (``SPARE_USED``, eco/used_spares.txt for release 1.4): it requires
+use (``SPARE_USED``, eco/used_spares.txt for releases 1.4 and 1.5): it requires
 exactly those to be wired, every other spare to stay tied with its output
 open, and it reports the reach of each kind that is left.
 
@@ -611,16 +620,17 @@ spares within reach of its logic. A larger change still needs placement.
 The band mask of release 1.2, for example, took 94 multiplexers in the
 detector area, where the 18 groups within 200 um hold 36.
 
-Spares Used by Release 1.4
---------------------------
+Spares Used by Releases 1.4 and 1.5
+-----------------------------------
 
 Release 1.4 took the twelve spares listed below from groups 17_2 and 17_3,
-beside the sync control. Each keeps its name, and eco/used_spares.txt
-lists them for the spare check. Their nets and reach are given in the
-specification, section Release 1.4.
+beside the sync control, and release 1.5 took two more from group 16_3.
+Each keeps its name, and eco/used_spares.txt lists them for the spare
+check. Their nets are given in the specification, sections Release 1.4 and
+Release 1.5.
 
 ========================  ====================  =======================================
-Spare                     Cell                  Function in release 1.4
+Spare                     Cell                  Function
 ========================  ====================  =======================================
 ``spare_17_2_xnor2``      ``sg13g2_xnor2_1``    band[0] unchanged
 ``spare_17_3_xnor2``      ``sg13g2_xnor2_1``    band[1] unchanged
@@ -634,10 +644,12 @@ Spare                     Cell                  Function in release 1.4
 ``spare_17_3_and2``       ``sg13g2_and2_1``     hit term gated by ``blank_done``
 ``spare_17_3_inv``        ``sg13g2_inv_1``      timeout compare inverted
 ``spare_17_3_nand2``      ``sg13g2_nand2_1``    timeout compare gated by ``blank_done``
+``spare_16_3_inv``        ``sg13g2_inv_1``      restart register's output inverted
+``spare_16_3_nand2``      ``sg13g2_nand2_1``    ``fft_hold``, the restart or the link reset
 ========================  ====================  =======================================
 
-The change rerouted 33 nets and changed wiring on Metal1 to Metal4 and
-Via1 to Via3 alone. Metal5, Via4, TopVia1, TopMetal1 and every base layer
+Release 1.4 rerouted 33 nets and release 1.5 five more, and both changed
+wiring on Metal1 to Metal4 and Via1 to Via3 alone. Metal5, Via4, TopVia1, TopMetal1 and every base layer
 equal those of release 1.3, and no new wire runs in the channels of the
 64x64 stack. The spare delay cell ``spare_17_2_delay`` stays unused,
 because every new path meets hold. Every other spare is tied and open as
@@ -645,18 +657,20 @@ in release 1.3.
 
 The groups that gave a cell now lack it, so the reach of four kinds rose
 above 200 um for some cells, as listed below from ``make
-spare-table-check`` on the ECO layout. Every other kind, and the spare
-flops of every domain, stay within 174.9 um. A later change to the sync
-control or its neighbours must take these kinds from the next groups out.
+spare-table-check`` on the ECO layout of each release. Every other kind,
+and the spare flops of every domain, stay within 174.9 um. A later change
+to the sync control or its neighbours must take these kinds from the next
+groups out.
 
-=======  ======================  ======================================
-Kind     Worst reach after 1.4   Cells beyond 200 um
-=======  ======================  ======================================
-xnor2    226.9 um                287
-a21o     224.2 um                208
-nand2    225.7 um                205
-inv      222.2 um                190
-=======  ======================  ======================================
+=======  ======================  ======================  ======================
+Kind     Worst reach after 1.4   Worst reach after 1.5   Cells beyond 200 um
+                                                         after 1.5
+=======  ======================  ======================  ======================
+xnor2    226.9 um                226.9 um                287
+a21o     224.2 um                224.2 um                208
+nand2    225.7 um                227.3 um                285
+inv      222.2 um                230.8 um                294
+=======  ======================  ======================  ======================
 
 Hand-off Views
 ==============
@@ -784,9 +798,10 @@ load would pass.
 Results
 -------
 
-The check was run on the release 1.4 layout by ``make handoff-check``,
-with the views that ``make handoff`` wrote from sign-off's parasitics of
-the ECO layout. The models of release 1.4 are those of the model writer
+The check was run on the release 1.4 and 1.5 layouts by ``make
+handoff-check``, with the views that ``make handoff`` wrote from sign-off's
+parasitics of each ECO layout, and gave the same results on both to the
+tenth of a picosecond. The models are those of the model writer
 with each setup and hold table moved along the constrained pin's slew by
 the growth of its port net's delay with slew (``HANDOFF_MODELS =
 port-wires``, see the run record Reset Pins in the Shift Models). Its
@@ -808,9 +823,9 @@ capture  fast    620   3           +1.9 ps           demod_band[2] clock to outp
 capture  typ     620   3           +2.8 ps           demod_band[0] clock to output, 0.5 ns, 150 fF     pass
 =======  ======  ====  ==========  ================  ================================================  ======
 
-Every arc of release 1.4 agrees within 4.5 ps, and the check's list of
-known model differences no longer holds the reset pins. The chip needs no
-added margin on any pin of release 1.4.
+Every arc of releases 1.4 and 1.5 agrees within 4.5 ps, and the check's
+list of known model differences no longer holds the reset pins. The chip
+needs no added margin on any pin of either release.
 
 The same check on the release 1.3 layout, with the writer's own tables,
 gave the results below.
@@ -877,75 +892,78 @@ Checks
 Checked
 -------
 
-The checks of both layouts and their results are listed below. For
-release 1.3 each ran in the whole sign-off run of release 1.3 or as one of
-the project's own checks on its layout. For release 1.4 each ran in the
-whole sign-off run of signoff/rxfe_eco.toml that ``make signoff`` made on
-commit 3b540c5, or as one of the project's own checks that it ran on the
-ECO layout, such as ``make clock-report``, ``make occ-gate`` and ``make
+The checks of both layouts and their results are listed below. Each ran
+in the whole sign-off run of signoff/rxfe_eco.toml that ``make signoff``
+made on the release commit (3b540c5 for release 1.4, 497d9a4 for release
+1.5), or as one of the project's own checks that it ran on the ECO layout,
+such as ``make clock-report``, ``make occ-gate`` and ``make
 scan-en-delay``.
 
 ================================================  ==================================  ==================================
-Check                                             Release 1.3                         Release 1.4
+Check                                             Release 1.4                         Release 1.5
 ================================================  ==================================  ==================================
-Timing, three modes at three corners              met, setup +0.619 ns (slow, FFT     met, the same worst paths, setup
-                                                  stage 3 held data), hold +0.094 ns  +0.619 ns and hold +0.094 ns
-                                                  (fast, capture, s_axi_araddr[5] to
-                                                  the read index register)
-Clock tree, skew and insertion per domain, slow   skew 0.42 core, 0.35 adc, 0.20      the same, with the spare flop as
-corner                                            cfg, insertion 2.29 to 2.64 ns      one more core sink
-Clock gate enables, 114 gates, three modes        setup at least +3.392 ns, hold at   setup at least +3.392 ns, hold at
-                                                  least +0.485 ns                     least +0.485 ns
+Timing, three modes at three corners              met, the same worst paths, setup    met, setup +0.556 ns (slow, func,
+                                                  +0.619 ns and hold +0.094 ns        link reset into the FFT restart),
+                                                                                      hold +0.094 ns (fast, the same
+                                                                                      path as 1.4)
+Clock tree, skew and insertion per domain, slow   the same, with the spare flop as    the same as 1.4, with no sink
+corner                                            one more core sink                  added
+Clock gate enables, 114 gates, three modes        setup at least +3.392 ns, hold at   setup at least +3.264 ns (detector
+                                                  least +0.485 ns                     tag gate, whose enable now takes
+                                                                                      the restart), hold at least +0.485
+                                                                                      ns
 Electrical rules, three corners                   no pin over its limits              no pin over its limits
 Static drop                                       0.0618% VDD, 0.0742% VSS            0.0618% VDD, 0.0742% VSS
-Power, workload run, typical corner               41.15 mW, goal 59 mW                41.17 mW, goal 59 mW
+Power, workload run, typical corner               41.17 mW, goal 59 mW                41.17 mW, goal 59 mW
 Routing and antenna                               no violation, open or short         no violation, open or short
 LVS                                               match, 185,435 instances, 55,878    match, 185,435 instances, 55,878
                                                   nets, 185 ports                     nets, 185 ports
-Frozen layout and ECO goals                       n/a, laid out again from the RTL    base layers, pins, outline, clock
-                                                                                      tree (one sink added) and Metal5,
-                                                                                      Via4, TopVia1 and TopMetal1 kept;
-                                                                                      0 cells added, removed, moved or
-                                                                                      resized; 33 nets rerouted
+Frozen layout and ECO goals                       base layers, pins, outline, clock   base layers, pins, outline, clock
+                                                  tree (one sink added) and Metal5,   tree (the 1.4 sink) and Metal5,
+                                                  Via4, TopVia1 and TopMetal1 kept;   Via4, TopVia1 and TopMetal1 kept;
+                                                  0 cells added, removed, moved or    0 cells added, removed, moved or
+                                                  resized; 33 nets rerouted           resized; 38 nets rerouted against
+                                                                                      1.3
 NWell rules at the SRAM stacks                    no marker in either stack           no marker in either stack
 Floorplan, ports, scan chains and gate test       every rule met                      every rule met
 enables
-Equivalence of the final netlist                  proved against the RTL, scan_en at  proved against the patched RTL,
-                                                  0                                   scan_en at 0; sign-off's equiv
-                                                                                      leaves 14 mixer registers
-                                                                                      undecided (a tool row), and its
-                                                                                      rtl check passes
+Equivalence of the final netlist                  proved against the patched RTL,     proved against the patched RTL,
+                                                  scan_en at 0; sign-off's equiv      scan_en at 0; sign-off's equiv
+                                                  leaves 14 mixer registers           leaves 47 multiplier product
+                                                  undecided (a tool row), and its     registers undecided (a tool row),
+                                                  rtl check passes                    and its rtl check passes
 Scan shift simulation, final netlist              pass, every chain at its length     pass, every chain at its length
 Four-state simulation after reset                 no control output unknown           no control output unknown
 Clock controller simulation                       pass at every phase                 pass at every phase
 Clock controller simulation with delays           pass at slow and fast, 32           pass at slow and fast, 32
                                                   violations at slow in their         violations at slow in their
                                                   classes, none at fast               classes, none at fast
-scan_en against the test protocol                 setup +7.717 ns (slow), hold        setup +7.675 ns (slow), hold
-                                                  +28.793 ns                          +28.815 ns
+scan_en against the test protocol                 setup +7.675 ns (slow), hold        setup +7.675 ns (slow), hold
+                                                  +28.815 ns                          +28.815 ns
 Pin tables against the layout                     match                               match
 Hand-off constraints                              every object matched, three modes   every object matched, three modes
-Timing models against the block                   pass, reset setup arcs in shift up  pass, every arc within 4.5 ps,
-                                                  to 25.7 ps optimistic against a     none listed
-                                                  listed 30 ps, every other arc
-                                                  within 4.0 ps
+Timing models against the block                   pass, every arc within 4.5 ps,      pass, every arc within 4.5 ps,
+                                                  none listed                         none listed
 DRC, kit's deck with its extra rules              0 markers, 862 rules                0 markers, 862 rules
-Testbench on the synthesized and final netlists   pass, every run and the eight band  pass, every run, the new blanking
-                                                  mask and FIR runs                   runs included
-Testbench coverage, RTL                           98.8% of lines, 98.4% of branches   99.0% of lines, 98.5% of branches
-Mutants, RTL                                      27 of 30, 20 of 20 in control       27 of 30, 20 of 20 in control; 9
-                                                                                      of 9 blanking mutants
+Testbench on the synthesized and final netlists   pass, every run, the new blanking   pass, every run, rst_adc_band
+                                                  runs included                       included
+Testbench coverage, RTL                           99.0% of lines, 98.5% of branches   99.0% of lines, 98.5% of branches
+Mutants, RTL                                      27 of 30, 20 of 20 in control; 9    27 of 30, 20 of 20 in control; 10
+                                                  of 9 blanking mutants               of 10 mutants of the patched logic
 ================================================  ==================================  ==================================
 
 The equivalence proofs are the project's own runs. Sign-off's check of
 the release 1.3 netlist against its synthesized netlist proved every one of
 its 26,121 compare points. Against the resynthesis of the patched RTL,
-sign-off's equiv check of the release 1.4 netlist proved every output,
-clock, reset and macro input and 8,088 of 8,102 next states, and left the
-14 bits of the mixer's output register undecided, whose products the ECO
-netlist keeps from the release 1.3 synthesis. Its rtl check against the
-patched RTL passed, with 329 of 26,124 compare points resting on random
-cycles.
+sign-off's equiv check proved every output, clock, reset and macro input
+of the release 1.4 and 1.5 netlists. It left undecided the next states of
+registers that multiplier products feed, whose products the ECO netlist
+keeps from the release 1.3 synthesis while the resynthesis builds them
+anew: the 14 bits of the mixer's output register in release 1.4, and 47
+registers in release 1.5 (``u_mixer.out_q``, ``u_fft.u_twiddle_1.product``
+and ``u_halfband.product_b``). Its rtl check against the patched RTL passed
+on both, with 329 of 26,124 compare points of release 1.4 resting on
+random cycles.
 
 The clock controller simulation with delays sorts each timing check
 violation into a class of the bench's list of violation classes, which

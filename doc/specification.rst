@@ -1531,9 +1531,11 @@ in any case, and the sync control restarts the FFT when it runs the clock
 again.
 
 The link reset asserts asynchronously, so the restart can reach the FFT's
-registers at any point of a core cycle. It stays asserted for at least
-80 ns, eight core cycles, so every register has taken it by the second
-edge, and its release is synchronous to the core clock.
+registers at any point of a core cycle, and a register may take it one
+edge later than its neighbour. It stays asserted for at least 80 ns, eight
+core cycles, so every register of the FFT and the detector has taken it by
+the second edge on which their clock runs. Its release comes from the
+reset synchronizers on a core edge and is timed like any other path.
 
 ECO Round
 ---------

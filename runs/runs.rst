@@ -25,8 +25,9 @@ Clock Sinks, and the last of them, "First routed layout with spares", is
 the release 1.3 layout. The runs "Blanking ECO, first" and "Blanking ECO,
 Metal5 held" are the metal-only ECO of release 1.4 on that layout, timed
 by sign-off, whose overflow is that of the changed nets alone. The second
-is the release 1.4 layout. The runs are listed in the order they were
-made.
+is the release 1.4 layout. The run "FFT restart ECO" is the second ECO
+round, of release 1.5, on that layout, also timed by sign-off. The runs
+are listed in the order they were made.
 
 ===============================  =======  =======  =====  ======  ========  ====  =========  ===========
 Run                              Stage    WNS ns   TNS    Hold    Overflow  DRC   Cells um2  Utilization
@@ -54,6 +55,7 @@ No spares in the stack channels  ECO      +0.437   0.000  +0.076  56 t      0   
 First routed layout with spares  ECO      +0.571   0.000  +0.078  687 t     0     n/a        53.1%
 Blanking ECO, first              ECO      +0.619   0.000  +0.094  0 t       0     n/a        53.1%
 Blanking ECO, Metal5 held        ECO      +0.619   0.000  +0.094  0 t       0     n/a        53.1%
+FFT restart ECO                  ECO      +0.556   0.000  +0.094  0 t       0     n/a        53.1%
 ===============================  =======  =======  =====  ======  ========  ====  =========  ===========
 
 The record of each run that decided something is listed below.
@@ -144,4 +146,8 @@ release_1_4.rst                whole sign-off run and release run of release
                                1.4 on the ECO layout, its own checks and
                                their planted faults, and the findings of the
                                release 1.3 review closed
+release_1_5.rst                the FFT restart and its bench run, the second
+                               ECO round on the release 1.4 layout, the whole
+                               sign-off run and release run of release 1.5,
+                               its own checks and their planted faults
 =============================  =================================================
