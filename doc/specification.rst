@@ -607,10 +607,11 @@ Each FIFO and handshake between the adc and core domains is cleared on both
 sides when either reset is asserted, using a synchronized copy of the other
 side's reset. The half-band decimator is cleared with the core side, and
 from release 1.5 the FFT and the detector are held in restart with it, so
-no window is formed while the adc side is in reset. Once both sides are out of reset, the core resends the delay
-setting on the configuration handshake and the current band's NCO word on
-the retune handshake. The adc settings are therefore restored a fixed
-number of cycles after the later release, whichever domain was reset.
+no window is formed while the adc side is in reset. Once both sides are out
+of reset, the core resends the delay setting on the configuration handshake
+and the current band's NCO word on the retune handshake. The adc settings
+are therefore restored a fixed number of cycles after the later release,
+whichever domain was reset.
 
 What each port does while one reset is asserted alone is given below.
 
@@ -1563,7 +1564,7 @@ channels
 ===============================  =================================================================
 
 Every other target is that of release 1.4. The restart path gains two
-gates and the link wire, and the link leaf gains one load of eight. The
+gates and the link wire, and the link leaf gains a seventh load. The
 testbench run rst_adc_band (see the Verification Plan) covers the case,
 and the mutant that takes the link term out of ``fft_hold`` is listed
 with the blanking mutants for ``make eco-mutants``.
@@ -1635,11 +1636,11 @@ spectrum           the decision of every window, none included, over a quiet slo
 
 The band mask runs below came with release 1.2 and are part of the bench
 since release 1.3, which adds mask_core_reset. rst_adc_band, from release
-1.5, covers the FFT and detector held in restart during an adc reset. The sign-off takes twelve
-runs, so each follows one of the runs above in the same simulation. In the
-axi run the unmapped words probed are 0x02C to 0x038, because 0x028 is
-BAND_MASK. The twelve runs take 67 s in all (whole sign-off of release
-1.3).
+1.5, covers the FFT and detector held in restart during an adc reset. The
+sign-off takes twelve runs, so each follows one of the runs above in the
+same simulation. In the axi run the unmapped words probed are 0x02C to
+0x038, because 0x028 is BAND_MASK. The twelve runs take 53 s in all (whole
+sign-off of release 1.5).
 
 ================  ================  ==========================================================
 Run               After             Checks
