@@ -242,7 +242,15 @@ eco-equivalence`` proved the ECO netlist EQUIVALENT to the patched RTL.
 signoff/pending holds the equiv item as a tool row; its text named the
 mixer alone when the runs were made, and now names all 47 registers.
 
-6 Not Run or Not Met
+6 CI
+----
+
+``.ci/run`` from a clean clone with an empty HOME ran ``make ci`` on the
+record commit aa080f4 (14 passed, none failed, 921 s) and on commit
+cb4b33e, which adds this record (14 passed, none failed, 793 s). Its
+checks include the bench of the patched copy, with rst_adc_band.
+
+7 Not Run or Not Met
 --------------------
 
 The following were not run, or not met:
