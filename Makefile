@@ -747,14 +747,22 @@ wells-bad: $(FLOW_DIR)/12_final.gds scripts/clip_gds.py
 
 # Every run of a design description's bench in the simulator, as sign-off
 # runs them in Verilator; BENCH_DESIGN=build/eco/src/design.json takes the
-# patched copy. A run passes when its log holds BENCH PASS and no BENCH FAIL.
+# patched copy. A run passes when its log holds BENCH PASS and no BENCH FAIL,
+# fails when it holds BENCH FAIL, and is an error with neither verdict.
+# BENCH_SWAP=FILE=COPY simulates COPY in place of the source FILE, and
+# BENCH_STOP=1 ends at the first run that does not pass.
 BENCH_DESIGN ?= design.json
 BENCH_DIR    ?= build/bench
 BENCH_TOP    := rxfe_tb
+BENCH_SWAP   ?=
+BENCH_STOP   ?= 0
+BENCH_FROM    = $(firstword $(subst =, ,$(BENCH_SWAP)))
+BENCH_TO      = $(lastword $(subst =, ,$(BENCH_SWAP)))
 
 bench-sim: scripts/bench_files.py
 	rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
-	python3 scripts/bench_files.py $(BENCH_DESIGN) > $(BENCH_DIR)/bench.f
+	python3 scripts/bench_files.py $(BENCH_DESIGN) $(if $(BENCH_SWAP),| sed 's#^$(BENCH_FROM)$$#$(BENCH_TO)#') > $(BENCH_DIR)/bench.f
+	$(if $(BENCH_SWAP),grep -qx '$(BENCH_TO)' $(BENCH_DIR)/bench.f || { echo "$(BENCH_FROM) is not in the file list"; exit 1; })
 	python3 scripts/bench_files.py --runs $(BENCH_DESIGN) > $(BENCH_DIR)/runs.txt
 	@passed=0; failed=0; n=0; \
 	while read -r plusargs; do \
@@ -762,9 +770,12 @@ bench-sim: scripts/bench_files.py
 	  $(call BENCH_SIM,$(BENCH_DIR)/bench.f,$(BENCH_TOP),$$plusargs +period_ns=10) > $$log 2>&1 < /dev/null; \
 	  if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); echo "PASS  $$plusargs"; \
+	  elif grep -q '^BENCH FAIL' $$log; then \
+	    failed=$$((failed + 1)); echo "FAIL  $$plusargs: $$(grep -m 1 -E '^MISS|^BENCH FAIL' $$log | cut -c 1-120) (see $$log)"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$plusargs: $$(grep -m 1 -E '^BENCH FAIL|error' $$log) (see $$log)"; \
+	    failed=$$((failed + 1)); echo "ERROR $$plusargs: no verdict (see $$log)"; \
 	  fi; \
+	  if [ $(BENCH_STOP) = 1 ] && [ $$failed -gt 0 ]; then break; fi; \
 	done < $(BENCH_DIR)/runs.txt; \
 	echo "bench: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
@@ -1148,16 +1159,14 @@ endef
 $(eval $(call ECO_ROUND,$(ECO_BLANKING),$(FLOW_DIR)/12_final.odb,$(ECO_DIR)/start.checked,eco/blanking.tcl))
 $(eval $(call ECO_ROUND,$(ECO_FLOW),$(ECO_BLANKING)/12_final.odb,$(ECO_DIR)/blanking.checked,eco/fft_restart.tcl))
 
-# Nets rerouted, the layers where wiring changed and the keep-out, for each
-# round against its start and for the release against release 1.3. Held
-# layers that changed are reported, and do not stop the target.
-ECO_COMPARE = python3 eco/compare_def.py --start $(1) --final $(2)/12_final.def \
-  --changed $(2)/eco_patch.nets --routes $(2)/eco_route_scratch.def --lef $(ECO_TECH_LEF) \
-  --kept $(2)/eco_route_scratch.kept --kept-from $(2)/eco_prune.def \
-  --held $(ECO_HELD) --keep-out '$(ECO_KEEP_OUT)'
-
+# Nets rerouted, the layers where wiring changed and the keep-out of the
+# last round, against the release 1.4 database. Held layers that changed are
+# reported, and do not stop the target.
 eco-compare: $(ECO_FLOW)/12_final.odb eco/compare_def.py
-	$(call ECO_COMPARE,$(ECO_BLANKING)/12_final.def,$(ECO_FLOW)) | tee $(ECO_FLOW)/compare.txt
+	python3 eco/compare_def.py --start $(ECO_BLANKING)/12_final.def --final $(ECO_FLOW)/12_final.def \
+	  --changed $(ECO_FLOW)/eco_patch.nets --routes $(ECO_FLOW)/eco_route_scratch.def --lef $(ECO_TECH_LEF) \
+	  --kept $(ECO_FLOW)/eco_route_scratch.kept --kept-from $(ECO_FLOW)/eco_prune.def \
+	  --held $(ECO_HELD) --keep-out '$(ECO_KEEP_OUT)' | tee $(ECO_FLOW)/compare.txt
 
 # The region of each round on the release layout, with the spares that the
 # round wired in and its changed nets highlighted
@@ -1282,26 +1291,19 @@ ECO_MUTANTS_DIR ?= $(ECO_DIR)/mutants
 
 eco-mutants: $(ECO_SRC)/design.json eco/mutate.py $(ECO_MUTANTS) scripts/bench_files.py
 	rm -rf $(ECO_MUTANTS_DIR) && mkdir -p $(ECO_MUTANTS_DIR)
-	python3 scripts/bench_files.py --runs $(ECO_SRC)/design.json > $(ECO_MUTANTS_DIR)/runs.txt
 	@caught=0; survived=0; \
 	for name in $$(python3 eco/mutate.py --list $(ECO_MUTANTS)); do \
 	  dir=$(ECO_MUTANTS_DIR)/$$name; mkdir -p $$dir; \
 	  file=$$(python3 eco/mutate.py --list $(ECO_MUTANTS) --name $$name --root $(ECO_SRC) --out $$dir) || exit 1; \
-	  mutated=$$dir/$$(basename $$file); \
-	  python3 scripts/bench_files.py $(ECO_SRC)/design.json | sed "s#^$$file\$$#$$mutated#" > $$dir/bench.f; \
-	  grep -q "^$$mutated$$" $$dir/bench.f || { echo "mutant $$name not in its file list"; exit 1; }; \
-	  verdict="survived"; n=0; \
-	  while read -r plusargs; do \
-	    n=$$((n + 1)); log=$$dir/run_$$n.log; \
-	    $(call BENCH_SIM,$$dir/bench.f,$(BENCH_TOP),$$plusargs +period_ns=10) > $$log 2>&1 < /dev/null; \
-	    if grep -q '^BENCH FAIL' $$log; then \
-	      verdict="caught by $$plusargs: $$(grep -m 1 '^MISS' $$log | cut -c 1-120)"; break; \
-	    elif ! grep -q '^BENCH PASS' $$log; then \
-	      echo "$$name: run $$n ended in no verdict (see $$log)"; exit 1; \
-	    fi; \
-	  done < $(ECO_MUTANTS_DIR)/runs.txt; \
-	  echo "$$name: $$verdict"; \
-	  case "$$verdict" in caught*) caught=$$((caught + 1));; *) survived=$$((survived + 1));; esac; \
+	  $(MAKE) --no-print-directory bench-sim BENCH_DESIGN=$(ECO_SRC)/design.json BENCH_DIR=$$dir/bench \
+	    BENCH_SWAP=$$file=$$dir/$$(basename $$file) BENCH_STOP=1 > $$dir/bench.log 2>&1; \
+	  if grep -q '^ERROR ' $$dir/bench.log || ! grep -q '^bench: ' $$dir/bench.log; then \
+	    echo "$$name: a run ended in no verdict, or the bench did not start (see $$dir/bench.log)"; exit 1; \
+	  elif grep -q '^FAIL ' $$dir/bench.log; then \
+	    caught=$$((caught + 1)); echo "$$name: caught by $$(grep -m 1 '^FAIL ' $$dir/bench.log | cut -c 7-)"; \
+	  else \
+	    survived=$$((survived + 1)); echo "$$name: survived"; \
+	  fi; \
 	done; \
 	echo "ECO mutants: $$caught caught, $$survived survived"; \
 	test $$survived -eq 0 && test $$caught -gt 0

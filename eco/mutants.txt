@@ -1,5 +1,5 @@
 # ============================================================================
-# blank_mutants.txt : mutants of the blanking and FFT restart logic
+# mutants.txt : mutants of the blanking and FFT restart logic
 # ============================================================================
 # name, file of the patched copy, the text and its replacement, separated by tabs
 hit_not_blanked	rtl/rxfe_sync_ctrl.sv	corr_hit & band_mask[band] & blank_done;	corr_hit & band_mask[band];
