@@ -195,6 +195,13 @@ The planted faults gave these lines, among others:
   reset check rejects a flop without reset: reset: demod_band unknown in 6547 samples, first at 100.0 ns
   parasitics check rejects the unscaled extraction: FAIL  func: setup: flow reads up to 0.566 ns more slack than sign-off, over the margin of 0.06 ns
 
+After these runs, commit f2d790c made ``make eco-mutants`` run each mutant
+through ``make bench-sim``, which takes the mutated file in place of its
+source and stops at the first run that does not pass, in place of a loop
+of its own. On the development build it caught the same ten mutants by
+the same runs, eco-mutants-bad still failed as it must, and bench-sim
+passed all twelve runs of the patched copy.
+
 The own checks ran first on a development build of the same layout, whose
 ECO DEF and netlist equal those of the release run:
 
