@@ -441,11 +441,11 @@ at most with late first stages). The NCO then holds the word of the band in
 ``demod_band``, with its phase starting from 0, and the delay holds
 DELAY.WORDS. ``demod_valid`` resumes after the latency of the chain, and
 the delay buffer gives samples of 0 until DELAY words have been written.
-From release 1.5 the FFT starts on the first sample of the half-band
-decimator and discards its first window, so the first band decision after
-the reset comes from the second window of samples, no sooner than 123.39
-us after the pin rises. Until then the accepted decision and
-``demod_band`` hold.
+The FFT starts on the first sample of the half-band decimator and
+discards its first window, so the first band decision after the reset
+comes from the second window of samples, no sooner than 123.39 us after
+the pin rises. Until then the accepted decision holds, and a timeout takes
+it into ``demod_band`` as usual.
 
 Reset of core Alone
 -------------------

@@ -606,8 +606,8 @@ minimum low time of each pin are given in the clocking section.
 Each FIFO and handshake between the adc and core domains is cleared on both
 sides when either reset is asserted, using a synchronized copy of the other
 side's reset. The half-band decimator is cleared with the core side, and
-from release 1.5 the FFT and the detector are held in restart with it, so
-no window is formed while the adc side is in reset. Once both sides are out
+the FFT and the detector are held in restart with it, so no window is
+formed while the adc side is in reset. Once both sides are out
 of reset, the core resends the delay setting on the configuration handshake
 and the current band's NCO word on the retune handshake. The adc settings
 are therefore restored a fixed number of cycles after the later release,
@@ -1491,31 +1491,13 @@ run record Release 1.4 before the second round starts.
 Windows during an adc Reset
 ---------------------------
 
-Up to release 1.4 the FFT took the core reset alone. Its slot grid runs
-freely once started and takes 0 in every slot without a new sample, so
-while the adc side was in reset it went on forming windows of zeros, one
-every 4,096 core cycles. Their band sums are equal and empty, which
-decides the lowest enabled band, and the first timeout after samples
-flowed again tuned the block away from the band that carried the signal.
-The case below shows it.
-
-=====================================  ======================================================
-Step of the case                       Release 1.4
-=====================================  ======================================================
-Set-up                                 DETECT 0x000, THRESHOLD 0xFFFF, RUN 1, a 600 LSB tone
-                                       in band 5 over 40 LSB rms of noise, band 5 tuned
-adc reset alone                        low from 291.4 us for 205 us, both clocks running
-Decisions during the reset             band 0, four windows of zeros and one of few samples
-First timeout after release            ``demod_band`` 5 to 0 at 566.5 us, NCO on band 0
-Next timeout                           back to band 5 at 653.5 us
-=====================================  ======================================================
-
-The restart of the FFT and the detector is now
+Release 1.5 adds the core side's link reset to the restart of the FFT and
+the band detector. Their restart is
 
    fft_hold = fft_restart or not core_link_rst_n
 
 where ``core_link_rst_n`` is the core side's link reset, which the core
-reset and the synchronized adc reset both assert and which already clears
+reset and the synchronized adc reset both assert and which also clears
 the half-band decimator and the core side of the FIFOs. While it is
 asserted and the FFT clock runs, the FFT's grid is stopped, its window
 tags are cleared, no bin is output and a window in progress or being
@@ -1524,19 +1506,17 @@ its average afresh, and it keeps its noise table and ``decision_seq``.
 Once samples flow again the grid starts on the first sample of the
 half-band decimator, and that first window is discarded, so the zeros of
 the decimator's cleared lines never reach a decision. The accepted
-decision and the band register hold through the reset, and the first
-decision after it comes from the second window of samples, no sooner than
-20 ns + 2,048 samples + 8,241 core cycles, or 123.39 us, after the pin
-rises. In HOLD and SYNC the FFT clock is stopped and no window is formed
-in any case, and the sync control restarts the FFT when it runs the clock
-again.
+decision and the band register hold through the reset, and after it a
+timeout takes the accepted decision into the band register as usual. The
+first decision after the reset comes from the second window of samples,
+no sooner than 20 ns + 2,048 samples + 8,241 core cycles, or 123.39 us,
+after the pin rises. In HOLD and SYNC the FFT clock is stopped and no
+window is formed in any case, and the sync control restarts the FFT when
+it runs the clock again.
 
-The link reset asserts asynchronously, so the restart can reach the FFT's
-registers at any point of a core cycle, and a register may take it one
-edge later than its neighbour. It stays asserted for at least 80 ns, eight
-core cycles, so every register of the FFT and the detector has taken it by
-the second edge on which their clock runs. Its release comes from the
-reset synchronizers on a core edge and is timed like any other path.
+The link reset is asserted and released on a core edge by the reset
+synchronizers, so every register of the FFT and the detector takes the
+restart on the same edge, and the path is timed like any other.
 
 ECO Round
 ---------

@@ -29,11 +29,18 @@ Commit aa080f4 differs from 497d9a4 in runs/signoff.csv only.
 The bench run rst_adc_band, chained after rst_adc and blank_reset, tunes
 band 5 with a 600 LSB tone over 40 LSB rms of noise, holds ``adc_rst_n``
 low for 205 us from 291.4 us, and follows the block over two timeouts
-after samples flow again. On release 1.4's logic it fails. The mutant
+after samples flow again. On release 1.4's logic it fails. There the FFT
+took the core reset alone: its slot grid ran on while the adc side was in
+reset and took 0 in every slot without a sample, so it formed a window of
+zeros every 4,096 core cycles. The band sums of such a window are equal
+and empty, which decides the lowest enabled band, and the first timeout
+after samples flowed again tuned the block away from band 5. The mutant
 restart_without_link of ``make eco-mutants``, which takes the link term
 out of ``fft_hold`` and so gives the restart of release 1.4, is caught by
 it, and a scratch copy of the RTL in which the FFT was left on the core
-reset alone failed it with 15 misses, among them:
+reset alone failed it with 15 misses. In that copy decisions during the
+reset named band 0, ``demod_band`` went from 5 to 0 at the first timeout
+after the rise and back to 5 at the next. Among the misses:
 
 ::
 

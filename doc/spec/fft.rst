@@ -76,8 +76,8 @@ Bins of windows that were in progress are not output afterwards.
 The next window to be output after reset or restart carries ``out_discard``
 on all of its bins. Reset has the same effect.
 
-From release 1.5 ``restart`` is also high while the link reset of the core
-side is asserted, as during an adc reset alone, when no sample arrives.
+``restart`` is also high while the link reset of the core side is
+asserted, as during an adc reset alone, when no sample arrives.
 The FFT then forms no window of the zeros that it would take in empty
 slots, and once samples flow again its grid starts on the first of them
 with the first window discarded.
