@@ -261,8 +261,11 @@ mixer alone when the runs were made, and now names all 47 registers.
 
 ``.ci/run`` from a clean clone with an empty HOME ran ``make ci`` on the
 record commit aa080f4 (14 passed, none failed, 921 s) and on commit
-cb4b33e, which adds this record (14 passed, none failed, 793 s). Its
-checks include the bench of the patched copy, with rst_adc_band.
+cb4b33e, which adds this record (14 passed, none failed, 793 s), on
+commit 9f4ad07, after the mutant check's loop was replaced by bench-sim
+(14 passed, none failed, 787 s), and on commit 16a2176, which changes
+documents only (14 passed, none failed, 1,021 s). Its checks include the
+bench of the patched copy, with rst_adc_band.
 
 7 Not Run or Not Met
 --------------------
